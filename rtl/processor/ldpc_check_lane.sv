@@ -11,7 +11,7 @@ module ldpc_check_lane (
   // Magnitudes are 3 bits, since -8 never occurs in a frame unit. A check
   // row that reads a bank word never written since reset also holds an
   // erased unit, whose zeros silence the row whatever the magnitude is.
-  logic [2:0] magnitude [6];
+  logic [5:0][2:0] magnitude;
   logic [6:0] reached;
   logic [6:0] reached_twice;
   logic [2:0] min1;

@@ -3,8 +3,8 @@ module ldpc_check_unit (
   input  logic        stage_clk,
   input  logic        message_clk,
   input  logic [2:0]  offset,
-  input  logic [63:0] q [2][3],
-  output logic [63:0] r [2][3]
+  input  logic [1:0][2:0][63:0] q,
+  output logic [1:0][2:0][63:0] r
 );
 
   // Edge order inside a lane: (A,0) (A,1) (A,2) (B,0) (B,1) (B,2).

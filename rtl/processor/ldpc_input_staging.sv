@@ -12,9 +12,9 @@ module ldpc_input_staging #(
   input  logic [4:0]   beat_key_base,
   input  logic [1:0]   arrive_slot,
   input  logic         write_open,
-  input  logic [1:0]   pass_slot [2],
-  input  logic [4:0]   pass_base [2],
-  input  logic [5:0]   pass_done [2],
+  input  logic [1:0][1:0]   pass_slot,
+  input  logic [1:0][4:0]   pass_base,
+  input  logic [1:0][5:0]   pass_done,
   output logic         write_valid,
   output logic [6:0]   write_address,
   output logic [255:0] write_data
@@ -22,21 +22,19 @@ module ldpc_input_staging #(
 
   logic [DEPTH-1:0] valid_q;
   logic [DEPTH-1:0] released_q;
-  logic [4:0]       word_q [DEPTH];
-  logic [1:0]       slot_q [DEPTH];
-  logic [4:0]       key_q [DEPTH];
-  logic [255:0]     data_q [DEPTH];
+  logic [DEPTH-1:0][4:0]       word_q;
+  logic [DEPTH-1:0][1:0]       slot_q;
+  logic [DEPTH-1:0][4:0]       key_q;
+  logic [DEPTH-1:0][255:0]     data_q;
 
   // RELEASE
   // A word may overwrite its bank location once the variable pass over that
   // slot has read the old word. The pass reads b + 1, ..., b + 31, b.
-  function automatic logic released(logic [4:0] word, logic [1:0] slot,
-                                    logic [1:0] pass_slot_in [2], logic [4:0] pass_base_in [2],
-                                    logic [5:0] pass_done_in [2]);
+  function automatic logic released(logic [4:0] word, logic [1:0] slot);
     logic result;
     result = 1'b1;
     for (int c = 0; c < 2; c++) begin
-      if (pass_slot_in[c] == slot && {1'b0, word - pass_base_in[c] - 5'd1} >= pass_done_in[c]) begin
+      if (pass_slot[c] == slot && {1'b0, word - pass_base[c] - 5'd1} >= pass_done[c]) begin
         result = 1'b0;
       end
     end
@@ -48,7 +46,7 @@ module ldpc_input_staging #(
   // begun, go ahead of the arriving unit's, and within a unit the key is the
   // word's read slot in the next check pass.
   logic [DEPTH-1:0] candidate;
-  logic [5:0]       priority_key [DEPTH];
+  logic [DEPTH-1:0][5:0]       priority_key;
   logic [DEPTH-1:0] winner;
 
   always_comb begin
@@ -106,10 +104,10 @@ module ldpc_input_staging #(
       for (int i = 0; i < DEPTH; i++) begin
         if (allocate[i]) begin
           valid_q[i] <= 1'b1;
-          released_q[i] <= released(beat_word, beat_slot, pass_slot, pass_base, pass_done);
+          released_q[i] <= released(beat_word, beat_slot);
         end else begin
           valid_q[i] <= valid_q[i] && !winner[i];
-          released_q[i] <= released_q[i] || released(word_q[i], slot_q[i], pass_slot, pass_base, pass_done);
+          released_q[i] <= released_q[i] || released(word_q[i], slot_q[i]);
         end
       end
     end

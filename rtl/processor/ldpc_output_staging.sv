@@ -5,8 +5,8 @@ module ldpc_output_staging (
   input  logic         scan_en,
   input  logic         push,
   input  logic [1:0]   push_slot,
-  input  logic [255:0] group [2],
-  input  logic [4:0]   word [2],
+  input  logic [1:0][255:0] group,
+  input  logic [1:0][4:0]   word,
   input  logic         unit_valid,
   input  logic         unit_sof,
   input  logic         pop,
@@ -25,10 +25,10 @@ module ldpc_output_staging (
   //   1          2 and 6        1 and 3            2 and 6
   //   2          3 and 7        1 and 3            3 and 7
   //   3          4              2                  4
-  logic [255:0] data_q [4];
-  logic [6:0]   tag_q [4];
+  logic [3:0][255:0] data_q;
+  logic [3:0][6:0]   tag_q;
   logic [3:0]   load;
-  logic [6:0]   new_tag [2];
+  logic [1:0][6:0]   new_tag;
 
   // tag: {frame start, word, unit received since reset}
   always_comb begin

@@ -5,21 +5,12 @@ module ldpc_proc_config (
   input  logic        scan_en,
   input  logic [23:0] cfg_word,
   input  logic        load_working,
-  output logic [8:0]  staged_shift  [2][3][8],
-  output logic [8:0]  working_shift [2][3][8],
+  output logic [1:0][2:0][7:0][8:0]  staged_shift,
+  output logic [1:0][2:0][7:0][8:0]  working_shift,
   output logic [2:0]  working_offset
 );
 
-  // DEFAULT TABLE
-  localparam logic [8:0] DefaultShift [2][3][8] = '{
-    '{'{9'd394, 9'd430, 9'd41,  9'd265, 9'd497, 9'd414, 9'd310, 9'd488},
-      '{9'd366, 9'd223, 9'd142, 9'd288, 9'd143, 9'd97,  9'd256, 9'd150},
-      '{9'd317, 9'd101, 9'd75,  9'd338, 9'd483, 9'd103, 9'd362, 9'd444}},
-    '{'{9'd323, 9'd209, 9'd488, 9'd453, 9'd266, 9'd63,  9'd14,  9'd95},
-      '{9'd408, 9'd1,   9'd505, 9'd341, 9'd249, 9'd333, 9'd64,  9'd195},
-      '{9'd227, 9'd244, 9'd145, 9'd458, 9'd93,  9'd82,  9'd327, 9'd501}}
-  };
-  localparam logic [2:0] DefaultOffset = 3'd1;
+  import ldpc_config_pkg::*;
 
   // BROADCAST DECODE
   logic       cfg_valid;
@@ -54,8 +45,14 @@ module ldpc_proc_config (
   // STAGED COPY
   always_ff @(posedge staged_clk) begin
     if (!rst_n) begin
-      staged_shift <= DefaultShift;
-      staged_offset <= DefaultOffset;
+      for (int v = 0; v < 2; v++) begin
+        for (int d = 0; d < 3; d++) begin
+          for (int p = 0; p < 8; p++) begin
+            staged_shift[v][d][p] <= default_shift(24 * v + 8 * d + p);
+          end
+        end
+      end
+      staged_offset <= DEFAULT_OFFSET;
     end else if (staged_write) begin
       for (int v = 0; v < 2; v++) begin
         for (int d = 0; d < 3; d++) begin
@@ -76,8 +73,14 @@ module ldpc_proc_config (
   // The clock gate carries the load enable.
   always_ff @(posedge working_clk) begin
     if (!rst_n) begin
-      working_shift <= DefaultShift;
-      working_offset <= DefaultOffset;
+      for (int v = 0; v < 2; v++) begin
+        for (int d = 0; d < 3; d++) begin
+          for (int p = 0; p < 8; p++) begin
+            working_shift[v][d][p] <= default_shift(24 * v + 8 * d + p);
+          end
+        end
+      end
+      working_offset <= DEFAULT_OFFSET;
     end else begin
       working_shift <= staged_shift;
       working_offset <= staged_offset;

@@ -9,27 +9,27 @@ module ldpc_proc_control (
   input  logic        beat_sof,
 
   // configuration copies
-  input  logic [8:0]  staged_shift  [2][3][8],
-  input  logic [8:0]  working_shift [2][3][8],
+  input  logic [1:0][2:0][7:0][8:0]  staged_shift,
+  input  logic [1:0][2:0][7:0][8:0]  working_shift,
   input  logic [2:0]  working_offset,
   output logic        load_working,
 
   // input staging
   output logic [1:0]  beat_slot,
-  output logic [4:0]  beat_key_base [2],
+  output logic [1:0][4:0]  beat_key_base,
   output logic [1:0]  arrive_slot,
   output logic        write_open,
-  output logic [1:0]  pass_slot [2],
-  output logic [4:0]  pass_base [2][2],
-  output logic [5:0]  pass_done [2],
+  output logic [1:0][1:0]  pass_slot,
+  output logic [1:0][1:0][4:0]  pass_base,
+  output logic [1:0][5:0]  pass_done,
 
   // check pass
   output logic        check_read,
-  output logic [6:0]  check_address [2][3],
+  output logic [1:0][2:0][6:0]  check_address,
   output logic        fwd_first,
   output logic        fwd_shift,
   output logic        fwd_wrap,
-  output logic [3:0]  fwd_offset [2][3],
+  output logic [1:0][2:0][3:0]  fwd_offset,
   output logic        check_load,
   output logic        check_stage_load,
   output logic        message_load,
@@ -39,13 +39,13 @@ module ldpc_proc_control (
   output logic        inv_first,
   output logic        update,
   output logic        update_wrap,
-  output logic [3:0]  inv_offset [2][3],
-  output logic [6:0]  var_address [2],
-  output logic [6:0]  back_address [2][2],
+  output logic [1:0][2:0][3:0]  inv_offset,
+  output logic [1:0][6:0]  var_address,
+  output logic [1:0][1:0][6:0]  back_address,
   output logic        update_unit_valid,
   output logic        var_load,
   output logic        var_valid,
-  output logic [4:0]  var_word [2],
+  output logic [1:0][4:0]  var_word,
   output logic [1:0]  var_slot,
   output logic        var_unit_valid,
   output logic        var_unit_sof,
@@ -72,7 +72,7 @@ module ldpc_proc_control (
   pass_context_t next_context;
   logic          current;
   logic          tail_context;
-  logic [5:0]    var_count [2];
+  logic [1:0][5:0]    var_count;
 
   // WINDOW SLOTS
   logic [5:0] beat_count;
@@ -81,8 +81,8 @@ module ldpc_proc_control (
   logic [1:0] next_slot;
   logic [3:0] slot_valid_q;
   logic [3:0] slot_sof_q;
-  logic [2:0] slot_phase_q [4];
-  logic [4:0] key_base_q [2];
+  logic [3:0][2:0] slot_phase_q;
+  logic [1:0][4:0] key_base_q;
 
   assign first_beat = beat_valid && beat_count == 6'd0;
   assign next_slot = arrive_slot_q + 2'd1;
@@ -95,7 +95,9 @@ module ldpc_proc_control (
       arrive_slot_q <= 2'd3;
       slot_valid_q <= '0;
       slot_sof_q <= '0;
-      slot_phase_q <= '{default: 3'd7};
+      for (int slot = 0; slot < 4; slot++) begin
+        slot_phase_q[slot] <= 3'd7;
+      end
     end else if (beat_valid) begin
       beat_count <= beat_count + 6'd1;
       if (first_beat) begin
@@ -112,8 +114,8 @@ module ldpc_proc_control (
   // order of that row's (v, 0) shift. A row 0 and the row after it take the
   // staged copy, which the working copy loads at the frame start.
   logic [2:0] continue_phase;
-  logic [8:0] continue_shift [2];
-  logic [4:0] unit_key_base [2];
+  logic [1:0][8:0] continue_shift;
+  logic [1:0][4:0] unit_key_base;
 
   assign continue_phase = slot_phase_q[arrive_slot_q] + 3'd1;
 
@@ -184,7 +186,7 @@ module ldpc_proc_control (
   // sit in the two slots below.
   logic [1:0] row_slot;
   logic [2:0] row_phase;
-  logic [8:0] row_shift [2][3];
+  logic [1:0][2:0][8:0] row_shift;
 
   assign row_slot = arrive_slot_q - 2'd1;
   assign row_phase = slot_phase_q[row_slot];
@@ -354,11 +356,11 @@ module ldpc_proc_control (
   logic       var_stage;
   logic       var_stage_valid;
   logic       var_stage_sof;
-  logic [4:0] var_stage_word [2];
+  logic [1:0][4:0] var_stage_word;
   logic [1:0] var_stage_slot;
   logic [1:0] update_slot;
   logic       update_unit_sof;
-  logic [4:0] update_word [2];
+  logic [1:0][4:0] update_word;
 
   assign inv_first = message_valid && message_index == 5'd0;
 

@@ -69,8 +69,8 @@ module ldpc_processor #(
   assign beat_sof = hin_ctrl_q[7];
 
   // CONFIGURATION
-  logic [8:0] staged_shift  [2][3][8];
-  logic [8:0] working_shift [2][3][8];
+  logic [1:0][2:0][7:0][8:0] staged_shift;
+  logic [1:0][2:0][7:0][8:0] working_shift;
   logic [2:0] working_offset;
   logic       load_working;
 
@@ -87,18 +87,18 @@ module ldpc_processor #(
 
   // CONTROL
   logic [1:0] beat_slot;
-  logic [4:0] beat_key_base [2];
+  logic [1:0][4:0] beat_key_base;
   logic [1:0] arrive_slot;
   logic       write_open;
-  logic [1:0] pass_slot [2];
-  logic [4:0] pass_base [2][2];
-  logic [5:0] pass_done [2];
+  logic [1:0][1:0] pass_slot;
+  logic [1:0][1:0][4:0] pass_base;
+  logic [1:0][5:0] pass_done;
   logic       check_read;
-  logic [6:0] check_address [2][3];
+  logic [1:0][2:0][6:0] check_address;
   logic       fwd_first;
   logic       fwd_shift;
   logic       fwd_wrap;
-  logic [3:0] fwd_offset [2][3];
+  logic [1:0][2:0][3:0] fwd_offset;
   logic       check_load;
   logic       check_stage_load;
   logic       message_load;
@@ -106,13 +106,13 @@ module ldpc_processor #(
   logic       inv_first;
   logic       update;
   logic       update_wrap;
-  logic [3:0] inv_offset [2][3];
-  logic [6:0] var_address [2];
-  logic [6:0] back_address [2][2];
+  logic [1:0][2:0][3:0] inv_offset;
+  logic [1:0][6:0] var_address;
+  logic [1:0][1:0][6:0] back_address;
   logic       update_unit_valid;
   logic       var_load;
   logic       var_valid;
-  logic [4:0] var_word [2];
+  logic [1:0][4:0] var_word;
   logic [1:0] var_slot;
   logic       var_unit_valid;
   logic       var_unit_sof;
@@ -169,11 +169,11 @@ module ldpc_processor #(
 
   // INPUT STAGING
   logic         stage_write [2];
-  logic [6:0]   stage_address [2];
-  logic [255:0] stage_data [2];
+  logic [1:0][6:0]   stage_address;
+  logic [1:0][255:0] stage_data;
 
   for (genvar v = 0; v < 2; v++) begin : g_staging
-    logic [4:0] base [2];
+    logic [1:0][4:0] base;
 
     assign base[0] = pass_base[0][v];
     assign base[1] = pass_base[1][v];
@@ -205,12 +205,12 @@ module ldpc_processor #(
   // the check write-back in phases 4 to 7; the staging writes in phases 0
   // to 3. The d = 2 messages go straight to the variable unit.
   logic        bank_read_enable [8];
-  logic [6:0]  bank_read_address [8];
-  logic [63:0] bank_read_data [8];
+  logic [7:0][6:0]  bank_read_address;
+  logic [7:0][63:0] bank_read_data;
   logic        bank_write_enable [8];
-  logic [6:0]  bank_write_address [8];
-  logic [63:0] bank_write_data [8];
-  logic [63:0] storage_word [2][3];
+  logic [7:0][6:0]  bank_write_address;
+  logic [7:0][63:0] bank_write_data;
+  logic [1:0][2:0][63:0] storage_word;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
@@ -292,8 +292,8 @@ module ldpc_processor #(
   );
 
   // CHECK PASS
-  logic [63:0] check_word [2][3];
-  logic [63:0] message [2][3];
+  logic [1:0][2:0][63:0] check_word;
+  logic [1:0][2:0][63:0] message;
 
   for (genvar v = 0; v < 2; v++) begin : g_type
     for (genvar d = 0; d < 3; d++) begin : g_delay
@@ -327,11 +327,11 @@ module ldpc_processor #(
   );
 
   // VARIABLE PASS
-  logic [63:0]  read_ch [2];
-  logic [63:0]  read_r0 [2];
-  logic [63:0]  read_r1 [2];
-  logic [63:0]  forwarded_r2 [2];
-  logic [255:0] group [2];
+  logic [1:0][63:0]  read_ch;
+  logic [1:0][63:0]  read_r0;
+  logic [1:0][63:0]  read_r1;
+  logic [1:0][63:0]  forwarded_r2;
+  logic [1:0][255:0] group;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
@@ -371,10 +371,10 @@ module ldpc_processor #(
 
   // HAZARD CHECKS
   // Shadow state for the assertions only; synthesis drops it with them.
-  logic [127:0] unread [2];
-  logic [127:0] completed [2][3];
-  logic [7:0]   completed_time [2][3][128];
-  logic [127:0] message_written [2][2];
+  logic [1:0][127:0] unread;
+  logic [1:0][2:0][127:0] completed;
+  logic [1:0][2:0][127:0][7:0]   completed_time;
+  logic [1:0][1:0][127:0] message_written;
   logic [7:0]   cycle;
 
   always_ff @(posedge clk) begin

@@ -2,20 +2,20 @@
 module ldpc_variable_unit (
   input  logic         update_clk,
   input  logic         load_clk,
-  input  logic [63:0]  read_ch [2],
-  input  logic [63:0]  read_r0 [2],
-  input  logic [63:0]  read_r1 [2],
-  input  logic [63:0]  forwarded_r2 [2],
-  output logic [255:0] group [2]
+  input  logic [1:0][63:0]  read_ch,
+  input  logic [1:0][63:0]  read_r0,
+  input  logic [1:0][63:0]  read_r1,
+  input  logic [1:0][63:0]  forwarded_r2,
+  output logic [1:0][255:0] group
 );
 
   // The d = 2 message comes straight from the inverse realigner in the
   // cycle of the bank reads, so it waits one cycle for the read data.
-  logic [63:0] r2_held [2];
-  logic [63:0] ch_q [2];
-  logic [63:0] r0_q [2];
-  logic [63:0] r1_q [2];
-  logic [63:0] r2_q [2];
+  logic [1:0][63:0] r2_held;
+  logic [1:0][63:0] ch_q;
+  logic [1:0][63:0] r0_q;
+  logic [1:0][63:0] r1_q;
+  logic [1:0][63:0] r2_q;
 
   always_ff @(posedge update_clk) begin
     r2_held <= forwarded_r2;

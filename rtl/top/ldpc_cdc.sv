@@ -1,6 +1,5 @@
 // Crossings between pclk and clk, with the core-side commit controller.
 module ldpc_cdc
-  import ldpc_top_pkg::*;
 (
   input  logic                clk,
   input  logic                core_rst_n,     // core reset, synchronized to clk
@@ -40,6 +39,8 @@ module ldpc_cdc
   input  logic                ready,
   input  logic                overrun
 );
+
+  import ldpc_config_pkg::*;
 
   localparam int STATUS_BITS = 71;
 

@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 
 PROC_TEST := $(BUILD)/proc
-PROC_TEST_RTL := models/fakeregfile_128x64.v rtl/common/ldpc_bank.sv rtl/common/ldpc_clock_gate.sv \
+PROC_TEST_RTL := models/fakeregfile_128x64.v rtl/common/ldpc_config_pkg.sv rtl/common/ldpc_bank.sv rtl/common/ldpc_clock_gate.sv \
                  $(sort $(wildcard rtl/processor/*.sv))
 PROC_TEST_BIN := $(PROC_TEST)/obj/proc_tb
 

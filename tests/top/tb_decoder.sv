@@ -2,7 +2,7 @@
 
 module tb_decoder;
 
-  import ldpc_top_pkg::*;
+  import ldpc_config_pkg::*;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;

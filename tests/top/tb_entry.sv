@@ -2,7 +2,7 @@
 
 module tb_entry;
 
-  import ldpc_top_pkg::*;
+  import ldpc_config_pkg::*;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;

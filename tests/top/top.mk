@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 TOP_BUILD := build/top
-TOP_RTL := rtl/top/ldpc_top_pkg.sv rtl/common/ldpc_sync.sv rtl/common/ldpc_reset_sync.sv \
+TOP_RTL := rtl/common/ldpc_config_pkg.sv rtl/common/ldpc_sync.sv rtl/common/ldpc_reset_sync.sv \
            rtl/top/ldpc_reset_station.sv rtl/top/ldpc_cfg_station.sv rtl/top/ldpc_entry.sv \
            rtl/top/ldpc_payload.sv rtl/top/ldpc_unsat.sv rtl/top/ldpc_exit.sv rtl/top/ldpc_apb.sv \
            rtl/top/ldpc_cdc.sv rtl/top/ldpc_decoder.sv
@@ -13,8 +13,8 @@ TOP_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-styl
 TOP_BENCHES := tb_entry tb_exit tb_decoder
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-tb_entry_FILES := rtl/top/ldpc_top_pkg.sv rtl/top/ldpc_entry.sv $(TOP_CLOCK_GATE) tests/top/tb_entry.sv
-tb_exit_FILES := rtl/top/ldpc_top_pkg.sv rtl/top/ldpc_payload.sv rtl/top/ldpc_unsat.sv \
+tb_entry_FILES := rtl/common/ldpc_config_pkg.sv rtl/top/ldpc_entry.sv $(TOP_CLOCK_GATE) tests/top/tb_entry.sv
+tb_exit_FILES := rtl/common/ldpc_config_pkg.sv rtl/top/ldpc_payload.sv rtl/top/ldpc_unsat.sv \
                  rtl/top/ldpc_exit.sv $(TOP_CLOCK_GATE) tests/top/tb_exit.sv
 tb_decoder_FILES := $(TOP_RTL) $(TOP_CLOCK_GATE) $(TOP_PROCESSOR) tests/top/tb_decoder.sv
 

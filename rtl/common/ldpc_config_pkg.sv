@@ -1,5 +1,5 @@
-// Reset values of the configuration registers and copies.
-package ldpc_top_pkg;
+// Reset values of the configuration registers and copies at both levels.
+package ldpc_config_pkg;
 
   localparam int SHIFTS = 48;
   localparam int CFG_ADDR_OFFSET = 48;
