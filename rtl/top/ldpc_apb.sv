@@ -1,5 +1,6 @@
 // APB register file on pclk.
 module ldpc_apb
+  import ldpc_config_pkg::*;
 (
   input  logic                pclk,
   input  logic                rst_n,
@@ -30,8 +31,6 @@ module ldpc_apb
   output logic [2:0]          offset,
   output logic [SHIFTS*9-1:0] shift
 );
-
-  import ldpc_config_pkg::*;
 
   // ADDRESS DECODE
   logic [9:0] word_addr;

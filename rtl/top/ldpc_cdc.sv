@@ -1,5 +1,6 @@
 // Crossings between pclk and clk, with the core-side commit controller.
 module ldpc_cdc
+  import ldpc_config_pkg::*;
 (
   input  logic                clk,
   input  logic                core_rst_n,     // core reset, synchronized to clk
@@ -39,8 +40,6 @@ module ldpc_cdc
   input  logic                ready,
   input  logic                overrun
 );
-
-  import ldpc_config_pkg::*;
 
   localparam int STATUS_BITS = 71;
 

@@ -1,5 +1,6 @@
 // Tenino-LDPC decoder top: entry, processor chain, exit and APB registers.
 module ldpc_decoder
+  import ldpc_config_pkg::*;
 #(
   parameter int LANES = 16
 ) (
@@ -28,8 +29,6 @@ module ldpc_decoder
   input  logic [8:0]  scan_in,
   output logic [8:0]  scan_out
 );
-
-  import ldpc_config_pkg::*;
 
   // Only sixteen lanes are built. Any other value instantiates a module that
   // does not exist, which stops elaboration.

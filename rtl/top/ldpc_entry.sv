@@ -1,5 +1,6 @@
 // LLR entry: scaling, one-unit buffer and the unit sender to processor 0.
 module ldpc_entry
+  import ldpc_config_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,8 +24,6 @@ module ldpc_entry
   output logic [15:0]  dropped,
   output logic [15:0]  overruns
 );
-
-  import ldpc_config_pkg::*;
 
   localparam logic [1:0] KIND_FRAME   = 2'd0;
   localparam logic [1:0] KIND_ERASURE = 2'd1;

@@ -1,5 +1,6 @@
 // Exit: hard decisions, frame tracking, payload and unsatisfied-check count.
 module ldpc_exit
+  import ldpc_config_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,8 +18,6 @@ module ldpc_exit
   output logic [15:0]  frames,
   output logic [20:0]  last_unsat
 );
-
-  import ldpc_config_pkg::*;
 
   function automatic logic hard_bit(input logic [3:0] ch, input logic [3:0] q0,
                                     input logic [3:0] q1, input logic [3:0] q2);

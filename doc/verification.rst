@@ -1,0 +1,479 @@
+Tenino-LDPC verification
+========================
+
+The top-level testbench ``ldpc_tb`` (``tb/ldpc_tb.sv``) drives ``ldpc_decoder``
+from the reference model's case files in ``tests/cases`` and checks every
+payload word, every frame counter and every APB response against the
+Tenino-LDPC specification and the Tenino-LDPC interface specification. We wrote
+it from those two documents alone. It runs under Verilator (``--binary
+--timing``) once per ``+test`` argument, and the sign-off tool runs it the same
+way. A short Icarus bench in ``tests/fourstate`` adds a four-state check of
+the control outputs after reset.
+
+Testbench
+---------
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at the ``+period_ns`` period (0.889 ns in every run) and ``pclk``
+at 10 ns. The first ``pclk`` edge is at 3.3 ns, so the two clocks drift
+against each other. Both resets are low at time 0 and are released after
+100 ns.
+
+The bench drives all inputs at falling clock edges so that they cannot race
+the design's rising edges, which matters for the zero-delay gate-level runs.
+``pay_*`` is sampled at the falling edge of ``clk``. The APB outputs are
+sampled 1 ns before the rising edge of ``pclk``, because ``apb_prdata`` and
+``apb_pslverr`` may follow the address combinationally. APB transfers run
+back to back, a setup and an access phase in 20 ns, under a lock that the
+test sequence and the counter checker both take.
+
+Case files
+~~~~~~~~~~
+
+Each array entry carries a flag bit above the data that ``$readmemh`` clears.
+A missing file, a short file or a file with extra lines therefore stops the
+run with ``BENCH FAIL``. The bench also checks that each frame's length equals
+the ``FRAME_LEN`` of its configuration, and that the beat, word and frame
+counts agree with ``meta.hex``.
+
+Monitors
+~~~~~~~~
+
+These run in every test:
+
+- Payload. Every word is compared with ``pay.hex`` in frame order. ``pay_sof``
+  must be 1 exactly with word 0 of unit 0. Within a unit the words must be
+  exactly 2 cycles apart. ``pay_valid`` must never be high in two
+  consecutive cycles, and ``pay_data`` and ``pay_sof`` must be 0 while it is
+  low. ``pay_valid`` must be 0 from the 16th cycle of a core reset on. No
+  ``pay_*`` bit may be unknown once the core has been in reset for 32 cycles.
+  A word with no frame due is an error.
+- APB. In every access phase ``apb_pready`` must be 1 once the ``pclk``
+  logic is out of reset (no wait states) and 0 while it is in reset. The
+  ``pclk`` logic counts as in reset from ``presetn`` low up to the second
+  rising edge of ``pclk`` after ``presetn`` rises. ``apb_prdata`` must be 0
+  outside the access phase of a read. ``apb_pready``, ``apb_pslverr`` and the
+  read data must be known.
+- Frame counters. 300 ns after the last payload word of each frame, the
+  bench reads ``FRAMES`` (frames completed since the last core reset) and
+  ``LAST_UNSAT`` (from ``unsat.hex``). The copies are at most 200 ns old, and
+  a frame is complete at the exit no later than its last payload word.
+
+A global watchdog ends a run at 150 us of simulated time, and every wait on
+a status bit or on frames has its own time-out. Each error prints a line
+starting with ``BENCH FAIL``, and a run ends with ``BENCH PASS`` only when no
+error was counted. Every bench variable has an initial value, so the random
+starts of the gate-level runs only change the design's state.
+
+Runs
+----
+
+The runs are listed in the order of the plusargs. Each one resets both
+domains, waits for the automatic commit, programs the registers that differ
+from the case's configuration, commits, sets ``ENABLE`` and waits for
+``READY`` before the first beat. Frames follow each other with the
+specification's minimum pause of 192 idle cycles unless the run says
+otherwise. The last column names the findings of the design review record
+that the run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 26 18
+
+   * - run
+     - stimulus and checks
+     - interface rules
+     - review findings
+   * - ``workload``
+     - Three frames of 40 units at full rate. Measures the payload rate from
+       the first word of unit 4 to the first word of unit 36 of frame 0, and
+       prints ``FIGURE lanes 16`` and ``FIGURE payload_bits_per_cycle``. Its
+       activity is used for power.
+     - LLR stream, payload stream, enable and ready
+     - R3, R4, S3
+   * - ``shifts``
+     - Shift table with 37, 1, 15, 511 and multiples of 16 written through
+       APB, two frames of 12 units.
+     - registers, commit
+     - R1
+   * - ``adversarial``
+     - Shift table with (A, 0) at 0 against (A, 2) at 0 in phases 0 to 3
+       and 37 in phases 4 to 7, and (B, 2) at 245 against (B, 0) at 0 and
+       245, written through APB. Two frames of 16 units.
+     - registers, commit
+     - R2, S4
+   * - ``commit``
+     - Configuration 1 is written during frame 0 and committed at its unit
+       32. ``BUSY`` must read 1 right after the write and clear before frame
+       0's last beat. Frame 0 must decode under configuration 0 and frames 1
+       and 2 (24 units, ``OFFSET`` 2, ``LLR_SCALE`` 5) under configuration 1.
+       A second commit at unit 2 of frame 1 must hold ``BUSY``. Meanwhile
+       writes to ``OFFSET``, ``LLR_SCALE``, ``FRAME_LEN``, ``SHIFT[7]`` and
+       ``COMMIT`` must end with ``apb_pslverr`` and change nothing, and a
+       ``CTRL`` write must be accepted.
+     - commit, conflicts
+     - R5, S1
+   * - ``reset``
+     - ``rst_n`` alone is pulsed at unit 8 of frame 1, with the stream
+       running through the reset. During the reset ``CORE_RESET`` must read
+       1, ``CTRL`` 0, and ``FRAMES``, ``LAST_UNSAT`` and ``DROPPED`` 0, and
+       writes to ``CTRL``, ``COMMIT``, ``FRAME_LEN``, ``LLR_SCALE``,
+       ``OFFSET`` and ``SHIFT`` must end with ``apb_pslverr`` and change
+       nothing. A beat and an APB read of ``STATUS`` are sent in the first
+       cycle after ``rst_n`` rises, and the read must complete with no wait
+       state. The rest of frame 1 follows 16 cycles later and must be counted
+       in ``DROPPED``. ``BUSY`` must be seen for the automatic commit and
+       must clear. ``ENABLE`` must read 0. Frames 0 and 2 are compared, and
+       frame 1 must produce no payload.
+     - resets (``rst_n`` alone), conflicts
+     - R6, R7, S2
+   * - ``presetn``
+     - ``presetn`` alone is pulsed after 32 beats of unit 6 of frame 0, with
+       a read of ``CTRL`` waiting through the reset. ``apb_pready`` must stay
+       0 until the second rising edge of ``pclk`` after ``presetn`` rises
+       and be 1 in the next access phase. Every register must then read its
+       reset value, ``BUSY`` must read 1 (the automatic commit waits for the
+       frame start of frame 0) and ``READY`` 0. Frame 0 is completed with
+       erasure units and must match the case. Frame 1 (64 units, the reset
+       defaults) is then streamed and compared.
+     - resets (``presetn`` alone), enable and ready, conflicts
+     - R6, S5
+   * - ``disable``
+     - As ``presetn``, but the cut is a write of 0 to ``CTRL``. ``READY``
+       must read 0, and 7 beats sent afterwards must be counted in
+       ``DROPPED``.
+     - enable and ready
+     - none
+   * - ``gaps``
+     - Random ``llr_valid`` gaps (70% none, 27% 1 to 6 cycles, 3% 40 to
+       130 cycles) with random data on ``llr_data`` while it is low. Frame 1
+       starts at least 529 cycles after frame 0, so that it arrives during
+       the flush units. A gap of 400 cycles is inside unit 3 of frame 1, and frame 2
+       follows frame 1 after exactly 192 idle cycles. The stream then stops,
+       and the flush must bring frame 2 out.
+     - LLR stream, frames and termination
+     - R8, S3
+   * - ``noisy``
+     - One frame of 16 units with errors left. The case must expect a
+       ``LAST_UNSAT`` above 0, and the design must match it.
+     - payload, ``LAST_UNSAT``
+     - R14
+   * - ``apb``
+     - Reset value of every register. ``apb_pslverr`` for reads and writes
+       of 14 unmapped and 8 unaligned addresses, for writes to the five
+       read-only registers, and for ``FRAME_LEN`` written with 0 and with
+       0x1000, after which every register must still hold its reset value.
+       Both values of every bit of every read-write field, with ones written
+       to the unused bits. ``COMMIT`` reads 0. Five beats while not ready
+       must be counted in ``DROPPED``. A commit while a frame start is in the
+       chain must hold ``BUSY`` and refuse writes to ``COMMIT``,
+       ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` and ``SHIFT``, while a
+       ``CTRL`` write of 0 must act at once. An overrun is made by one beat
+       that arrives while a whole unit waits behind the inserted units.
+       ``OVERRUNS`` must then read 1 and ``OVERRUN`` must stay set until a
+       core reset. During a core reset alone, configuration and ``CTRL``
+       writes must fail. Last, both resets together with a read waiting
+       through them, after which every register must read its reset value.
+     - APB, registers, commit, resets, conflicts
+     - R6, S3
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+Besides the monitors, every run that streams frames ends with ``STATUS``
+showing no ``OVERRUN``, ``BUSY`` or ``CORE_RESET``, ``OVERRUNS`` at 0 and
+``DROPPED`` at the count of beats that the run sent while the core was not
+ready. Every run streams the LLR beats in the stream's order, with A word
+``k`` in beat ``2k`` and B word ``k`` in beat ``2k + 1``.
+
+Decisions on the specification
+------------------------------
+
+The specifications leave a few points open. The bench settles them as a user
+of the block would expect:
+
+- A ``FRAME_LEN`` write whose field ``[11:0]`` is 0 (for example 0x1000)
+  counts as a write of 0 and must end with ``apb_pslverr``, because the
+  register cannot hold 0.
+- ``BUSY`` during a core reset is not specified. The bench accepts 0 or 1.
+  An early version of the RTL read 1, and the present one reads 0.
+- A frame counts as completed at the exit no later than its last payload
+  word, so ``FRAMES`` and ``LAST_UNSAT`` are read 300 ns after that word.
+- A commit made at unit 32 of a 40-unit frame must end before the frame's
+  last beat. No frame start is in the chain then, and no frame can start at
+  the entry for another 8 units.
+- "The first cycle after the reset ends" is the first ``clk`` cycle after
+  ``rst_n`` rises for the LLR beat, and the first ``pclk`` cycle for the
+  setup phase of the APB transfer. That beat may be ignored or counted, so
+  ``DROPPED`` may be one above the count of later beats.
+- The overrun case assumes that the entry starts to send a complete unit
+  within 20 cycles and sends the three inserted units in 192 cycles. The
+  payload of the two frames around the overrun is not compared, and neither
+  are their counters, because the interface specification says they are not
+  decoded correctly.
+
+Four-state run
+--------------
+
+``make fourstate`` builds ``tests/fourstate/fourstate_tb.sv`` with Icarus
+Verilog 13 (``-g2012``) and the behavioural SRAM model. All inputs are
+driven from time 0 and both resets are held for 100 ns. The bench then
+writes ``FRAME_LEN``, commits, sets ``ENABLE``, sends 160 cycles of random
+beats and makes a few reads, 840 ns in all. It fails if ``pay_valid``,
+``pay_sof``, ``pay_data``, ``apb_pready`` or ``apb_pslverr`` is X or Z at any
+sample from the fourth ``pclk`` edge after reset, or ``apb_prdata`` is in the
+access phase of a read. It also fails if an assertion message appears after
+the reset release.
+
+Icarus 13 cannot elaborate the processor RTL, so the target takes the
+processor from a Yosys (``read_slang``) conversion of the processor's RTL
+into plain Verilog. The SRAM is kept as a black box. The top-level RTL is
+compiled as written, with the package moved ahead of its users.
+``FOURSTATE_PROCESSOR=rtl`` compiles the processor RTL directly. The
+converted processor keeps every flip-flop's reset and the latch of every
+clock gate. It is more pessimistic about X than the RTL, because its muxes
+propagate an unknown select while an ``if`` takes the else branch.
+
+The processor's own assertions see unknown state until their registered
+reset arrives. In this run they print messages in the first six ``clk``
+cycles of reset only, and those are not judged.
+
+To show that the check fails, we removed the reset of ``out_active`` (which
+drives ``pay_valid``) in a copy of ``ldpc_payload.sv`` under ``build/tb``.
+We then ran ``make fourstate FOURSTATE_TOP="..."`` with that copy in place of
+the original. The run reported ``FOURSTATE FAIL ... pay_valid unknown`` from
+144 ns on, and make exited with an error.
+
+Results
+-------
+
+These results are from the RTL as it stood when this note was written,
+with the case files in ``tests/cases``. ``make bench-rtl`` builds the bench
+with Verilator 5.046 (``-j 4``) and runs every test at 0.889 ns. Every run
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 14 12
+
+   * - run
+     - result
+     - simulated (us)
+     - wall (s)
+     - words compared
+     - frames
+   * - ``workload``
+     - pass
+     - 10.2
+     - 0.68
+     - 3840
+     - 3
+   * - ``shifts``
+     - pass
+     - 5.5
+     - 0.32
+     - 768
+     - 2
+   * - ``adversarial``
+     - pass
+     - 5.7
+     - 0.38
+     - 1024
+     - 2
+   * - ``commit``
+     - pass
+     - 8.4
+     - 0.64
+     - 2816
+     - 3
+   * - ``reset``
+     - pass
+     - 9.6
+     - 0.61
+     - 1024
+     - 2 of 3
+   * - ``presetn``
+     - pass
+     - 9.8
+     - 0.67
+     - 2560
+     - 2
+   * - ``disable``
+     - pass
+     - 7.1
+     - 0.43
+     - 1024
+     - 2
+   * - ``gaps``
+     - pass
+     - 10.0
+     - 0.54
+     - 768
+     - 3
+   * - ``noisy``
+     - pass
+     - 3.9
+     - 0.24
+     - 512
+     - 1
+   * - ``apb``
+     - pass
+     - 17.4
+     - 0.97
+     - 64
+     - 3
+
+The ten runs take 5.5 s together on this machine. The sign-off tool's
+bench check (``signoff run signoff/ldpc_decoder.toml --only
+lock,design,bench``) passes all 14 of its items, confirms both clock
+periods, and records 6.5 s of simulation. It reads these figures from the
+``workload`` run:
+
+======================================  =====
+figure                                  value
+======================================  =====
+``bench_lanes``                         16
+``bench_payload_bits_per_cycle``        8.0
+======================================  =====
+
+The rate is 16,384 payload bits over the 2,048 cycles between the first
+words of units 4 and 36 of frame 0, which is one unit every 64 cycles.
+
+The ``gaps`` run also passes with seeds 2, 3, 7, 12345 and 99999. The
+sign-off coverage check reaches 100% of the lines (927 of 927) and 99.5% of
+the branches (365 of 367). The two branches left are the ``else`` arms at
+``ldpc_proc_config.sv`` line 56 and ``ldpc_processor.sv`` line 399.
+
+The sign-off mutant check cannot read the present RTL (see below). We ran
+it on a copy of the project under ``build/tb`` in which only the
+``import`` of the configuration package was moved into the module headers
+of ``ldpc_apb`` and ``ldpc_cdc``. It caught 28 of 30 mutants over all
+modules and 20 of 20 in control logic. Three further mutants were proved
+equivalent and replaced. The survivors are a compare stuck at 0 in one check lane of ``u_proc5``, which
+only a rare magnitude pattern reaches, and an inverted data bit of one
+syndrome word in ``ldpc_unsat``. Each group writes that word an even number
+of times, so the inversion cancels.
+
+The four-state run passes: no control output is unknown from the fourth
+``pclk`` edge after reset to the end at 840 ns.
+
+Failures found
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - failure
+     - cause
+     - status
+   * - ``presetn`` read ``DROPPED`` as 1629 and then lost frame 1.
+     - bench
+     - The bench left ``llr_valid`` high after the last beat of frame 0.
+       It now drops ``llr_valid`` before the reset pulse.
+   * - ``apb`` read ``STATUS`` as 3 (``BUSY`` with ``CORE_RESET``) during a
+       core reset.
+     - specification gap
+     - The specifications do not say what ``BUSY`` reads during a core
+       reset. The bench now accepts either value. The present RTL reads 1
+       (``CORE_RESET`` alone).
+   * - Icarus 13 cannot elaborate the processor RTL.
+     - RTL portability
+     - ``ldpc_proc_config.sv`` lines 51, 61 and 79 index a multi-dimensional
+       packed array with loop variables on the left of a nonblocking
+       assignment ("Array index expressions must be constant here").
+       ``ldpc_proc_control.sv`` line 287 (``context_q[current].unit_valid``)
+       stops Icarus with an internal assertion. An earlier version also
+       used an unpacked array ``localparam`` and ``'{default: ...}`` on an
+       unpacked array, both refused. The four-state run uses a conversion
+       of the processor until the RTL parses.
+   * - Yosys (``read_slang``) cannot read the RTL, so the sign-off mutant
+       check does not run.
+     - RTL portability
+     - ``ldpc_apb.sv`` line 31 and ``ldpc_cdc.sv`` line 16 use ``SHIFTS``
+       in the port list but import ``ldpc_config_pkg`` in the module body,
+       after the ports. Verilator accepts it, slang does not. The import
+       belongs in the module header.
+   * - The processor's design file does not list ``ldpc_config_pkg.sv``,
+       which ``ldpc_proc_config.sv`` imports.
+     - design file
+     - It builds only because the bench's file list names the package.
+
+The bench has found no functional disagreement between the RTL and the
+specifications.
+
+Bench validation
+----------------
+
+To check that the bench catches what it claims, we planted one fault at a
+time in copies of the RTL under ``build/tb`` and ran the runs named below.
+Each of them failed with the message shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - fault
+     - runs
+     - first message
+   * - ``apb_pready`` tied to 1
+     - ``presetn``, ``apb``
+     - ``apb_pready is 1 in an access phase while the pclk logic is in
+       reset``
+   * - no ``apb_pslverr`` for ``FRAME_LEN`` = 0
+     - ``apb``
+     - ``write of 00000000 to FRAME_LEN ended with pslverr 0``
+   * - configuration writes accepted while ``BUSY``
+     - ``commit``, ``apb``
+     - ``write of 00000001 to OFFSET ended with pslverr 0``
+   * - ``apb_prdata`` also driven in writes
+     - ``apb``
+     - ``apb_prdata is 0000018a outside the access phase of a read``
+   * - ``DROPPED`` never counts
+     - ``disable``, ``reset``, ``apb``
+     - ``DROPPED reads 00000000, expected 00000007``
+   * - ``OVERRUNS`` never counts
+     - ``apb``
+     - ``OVERRUNS reads 00000000, expected 00000001``
+   * - ``pay_sof`` at word 0 of every unit
+     - ``workload``
+     - ``pay_sof is 1 at word 0 of unit 1 of frame 0``
+   * - ``FRAMES`` never counts
+     - ``workload``
+     - ``FRAMES reads 00000000, expected 00000001 after frame 0``
+   * - ``LAST_UNSAT`` one too high
+     - ``workload``, ``noisy``
+     - ``LAST_UNSAT reads 000000d3, expected 000000d2``
+
+A short ``pay.hex``, a missing ``llr.hex`` and a missing case directory each
+stop the run at time 0 with ``BENCH FAIL ... cannot be used``. The bench
+runner ``tb/run_bench.sh`` fails ``make bench-rtl`` whenever a run's last
+line is not ``BENCH PASS``, as it did for the ``presetn`` failure above.
+Both make targets stop with an error when ``design.json`` cannot be read.
+
+Not covered
+-----------
+
+- Scan. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not
+  checked.
+- Wrap of the 16-bit counters, ``FRAME_LEN`` above 64 or at 4095, and
+  ``LLR_SCALE`` 0 and 15 or ``OFFSET`` 0 and 7 with channel data. Those
+  values are written and read back, but no frame is decoded with them.
+- More than one overrun beat, and the payload and counters of the frames
+  around an overrun.
+- A commit that waits across several short frames in continuous traffic.
+  The ``commit`` run holds one across frames 1 and 2 only.
+- ``presetn`` while the core is in reset, and ``rst_n`` during a commit
+  broadcast.
+- The 200 ns age limit of the ``STATUS`` copies. The bench only waits
+  longer than it.
+- APB transfers that break the protocol (``apb_penable`` without a setup
+  phase, or signals that change during the access phase).
+- ``LANES`` = 8. The bench cannot override parameters.
+- The four-state run is 840 ns long and produces no payload, so
+  ``pay_data`` is only checked while ``pay_valid`` is 0. Its processor is a
+  conversion, not the RTL.
+- The gate-level, power and processor-level runs are the sign-off tool's
+  and were not run here.
