@@ -17,4 +17,7 @@ help:
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/backend.mk
+include tests/proc/proc.mk
+include tests/top/top.mk
 include scripts/checks.mk

@@ -1,6 +1,7 @@
 {
   "top": "ldpc_decoder",
   "files": [
+    "rtl/common/ldpc_config_pkg.sv",
     "rtl/common/ldpc_bank.sv",
     "rtl/common/ldpc_clock_gate.sv",
     "rtl/common/ldpc_reset_sync.sv",
@@ -17,7 +18,6 @@
     "rtl/processor/ldpc_variable_lane.sv",
     "rtl/processor/ldpc_variable_unit.sv",
     "rtl/processor/ldpc_processor.sv",
-    "rtl/common/ldpc_config_pkg.sv",
     "rtl/top/ldpc_apb.sv",
     "rtl/top/ldpc_cdc.sv",
     "rtl/top/ldpc_cfg_station.sv",

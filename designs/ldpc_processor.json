@@ -1,6 +1,7 @@
 {
   "top": "ldpc_processor",
   "files": [
+    "rtl/common/ldpc_config_pkg.sv",
     "rtl/common/ldpc_bank.sv",
     "rtl/common/ldpc_clock_gate.sv",
     "rtl/common/ldpc_reset_sync.sv",
@@ -35,7 +36,6 @@
   "bench": {
     "top": "ldpc_tb",
     "files": [
-      "rtl/common/ldpc_config_pkg.sv",
       "rtl/top/ldpc_apb.sv",
       "rtl/top/ldpc_cdc.sv",
       "rtl/top/ldpc_cfg_station.sv",

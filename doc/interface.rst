@@ -41,6 +41,9 @@ A beat is a cycle with ``llr_valid`` high. There is no back-pressure.
 - A unit is 64 beats. Beat ``2k`` carries A word ``k`` and beat ``2k+1``
   carries B word ``k`` (variables ``16k`` to ``16k+15``, lane ``i`` being
   variable ``16k+i``).
+- The type A beats of a frame's last two units (termination units) are
+  accepted and counted like any other beat, but their values are replaced by
+  +7.
 - A frame is ``FRAME_LEN`` units. The first accepted beat after
   ``STATUS.READY`` rises starts a frame, and so does the first accepted beat
   after a frame's last beat.
@@ -72,12 +75,15 @@ Payload stream
 
 - One word is 16 type A bits of one unit of a frame. The 32 words of a unit
   come in index order, one every other cycle (``pay_valid`` high for one
-  cycle, then low for one), and units come in frame order.
+  cycle, then low for one), and units come in frame order. A frame of
+  ``FRAME_LEN`` units gives ``FRAME_LEN - 2`` units of payload, since its last
+  two units are termination units.
 - ``pay_sof`` is 1 with word 0 of unit 0 of a frame and 0 otherwise.
 - The deframer cannot stall the stream. ``pay_valid`` is 0 during core reset
   and while nothing is to be sent. ``pay_data`` and ``pay_sof`` are 0 when
   ``pay_valid`` is 0.
-- Only frame units produce payload. The inserted units produce none.
+- Only frame units other than the two termination units produce payload.
+  The inserted units produce none.
 
 APB
 ---
@@ -93,7 +99,7 @@ except in the access phase of a read. ``apb_pslverr`` is valid with
 - a write to ``CTRL`` while ``STATUS.CORE_RESET`` is 1;
 - a write to ``COMMIT``, ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` or
   ``SHIFT`` while ``STATUS.CORE_RESET`` or ``STATUS.BUSY`` is 1;
-- a write of 0 to ``FRAME_LEN``.
+- a write of a value below 3 to ``FRAME_LEN`` (bits 11:0).
 
 Registers
 ~~~~~~~~~
@@ -106,7 +112,7 @@ offset        name        access  reset           fields
 0x000         CTRL        RW      0               [0] ENABLE
 0x004         STATUS      RO                      [0] CORE_RESET, [1] BUSY, [2] READY, [3] OVERRUN
 0x008         COMMIT      WO      reads 0         any write starts a commit
-0x010         FRAME_LEN   RW      64              [11:0] frame length in units, 1 to 4095
+0x010         FRAME_LEN   RW      64              [11:0] frame length in units, 3 to 4095
 0x014         LLR_SCALE   RW      4               [3:0] LLR scale, in eighths
 0x018         OFFSET      RW      1               [2:0] min-sum offset
 0x020         FRAMES      RO      0               [15:0] frames completed at the exit, wraps

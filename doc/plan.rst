@@ -56,10 +56,16 @@ class      phase 0 to 7
 Frames and termination
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A frame is ``L`` units (``FRAME_LEN``, 1 to 4095, default 64) that the encoder
+A frame is ``L`` units (``FRAME_LEN``, 3 to 4095, default 64) that the encoder
 codes from a zero state, so units ``-1`` and ``-2`` of a frame are taken as
-all-zero. The frame is not terminated at its end. Rows ``L`` and beyond do
-not exist for the frame.
+all-zero. The last two units of a frame are termination units: their
+information bits are 0 and carry no payload, and only their parity bits are
+coded as usual. The stream still carries all 64 beats of them, and the entry
+replaces their type A channel values by +7 (a certain 0). Rows ``L`` and
+beyond do not exist for the frame. Without the known termination bits, the
+last unit's information bits would be covered by a single check, and frames
+would need about 11 dB of Eb/N0 to decode in full, against about 3.5 dB with
+them (reference model, 40 frames of 64 units).
 
 The decoder enforces both ends with units that it inserts itself:
 
@@ -86,10 +92,10 @@ frame's last unit, so that the frame leaves the chain (each processor holds
 three units). A flush unit starts only while no beat of the next unit is
 buffered, which keeps the pause rule sufficient.
 
-Termination overhead is three unit times per frame, so the stream's payload
-rate over a long run is ``9 * L / (L + 3)`` Gb/s. The throughput figure of
-the bench is measured inside a frame body, where it is 8 payload bits per
-cycle.
+Termination overhead is five unit times per frame (two termination units and
+three inserted units), so the payload rate over a long run is
+``9 * (L - 2) / (L + 3)`` Gb/s. The throughput figure of the bench is measured
+inside a frame body, where it is 8 payload bits per cycle.
 
 Arithmetic
 ----------
@@ -206,15 +212,22 @@ Bank port schedule
 
 An 8-cycle frame of phases repeats 8 times in a period of 64 cycles. The read
 port serves the check pass in phases 0 to 3 and the variable pass in phases 4
-to 7. The write port serves the check pass's write-back in four phases and
-the input staging in the other four. Each bank therefore does 64 reads and
-at most 64 writes in a period.
+to 7. The write port serves the check pass's write-back in phases 4 to 7 and
+the input staging in phases 0 to 3. Each bank therefore does at most 64 reads
+and 64 writes in a period.
 
 A storage word of an edge bank is complete once the check pass has read the
 storage word after it (the wrap word is completed by the last read). The
-variable pass reads each word of a type 12 cycles after the check read that
-completed it in that type's ``d = 2`` bank. The check write-back of a word
-must therefore land within 10 cycles of that read.
+write-back of a complete word, the variable read of the same word in the
+channel, ``d = 0`` and ``d = 1`` banks of its type, and the hand-over of its
+``d = 2`` message to the variable unit happen in one update cycle, 4 cycles
+after the completing read (9 and 10 cycles for the last two words of a
+pass). The ``d = 2`` message is not written back, because nothing reads it
+again. The variable pass of a type thus follows the check order of its
+``d = 2`` bank, and the last two words of a pass are updated at the start of
+the next period. The check pass starts at least 6 cycles after the first beat
+of a unit. The cycle-by-cycle schedule and its derivation are in the
+processor design notes.
 
 Hazards
 ~~~~~~~
@@ -222,15 +235,16 @@ Hazards
 These are kept by the schedule, asserted in the RTL and exercised by the
 bench:
 
-- the check write-back of a word lands within 10 cycles of the read that
-  completes it, and before the variable read of that word (write before read
-  on one word);
-- the wrap word is read first and written last, so the variable order of a
+- the write-back of a word lands within 10 cycles of the read that completes
+  it, and the variable read of a word never comes before both of its stored
+  messages are written (write before read on one word);
+- the wrap word is read first and updated last, so the variable order of a
   type trails its check order by one word and the last words of a pass are
-  read at the start of the next period;
+  updated at the start of the next period;
 - the input staging never overwrites a word before the variable pass has
   read its old value, and never lets the check pass read a word before the
-  handoff has written it.
+  handoff has written it;
+- no bank address is read and written in the same cycle.
 
 Top logic
 ---------

@@ -11,6 +11,7 @@ DELAYS = 3
 TYPE_A, TYPE_B = 0, 1
 CHAIN_LENGTH = 8
 FLUSH_UNITS = 24
+TERMINATION_UNITS = 2
 CONFIG_WORDS = 51
 
 DEFAULT_SHIFTS = np.array([
@@ -48,7 +49,7 @@ class Configuration:
     def check(self):
         if np.any(self.shifts < 0) or np.any(self.shifts >= UNIT_SIZE):
             raise ValueError("shift out of range 0 to 511")
-        if not 0 <= self.offset <= 7 or not 0 <= self.llr_scale <= 15 or not 1 <= self.frame_len <= 4095:
+        if not 0 <= self.offset <= 7 or not 0 <= self.llr_scale <= 15 or not TERMINATION_UNITS + 1 <= self.frame_len <= 4095:
             raise ValueError("OFFSET, LLR_SCALE or FRAME_LEN out of range")
 
 
@@ -200,6 +201,7 @@ class Frame:
         ch = entry_quantize(self.llr, self.config.llr_scale)
         if self.streamed is not None:
             ch[self.streamed:] = 0
+        ch[-TERMINATION_UNITS:, TYPE_A] = 7     # termination units carry known zeros
         return ch
 
 
@@ -308,7 +310,7 @@ def run_chain(stream, processors=CHAIN_LENGTH):
 @dataclass
 class FrameResult:
     bits: np.ndarray      # (L, 2, 512) hard decisions
-    payload: np.ndarray   # (L, 32) 16-bit words
+    payload: np.ndarray   # (L - 2, 32) 16-bit words
     unsat: int
 
 
@@ -336,7 +338,7 @@ def exit_frames(stream):
         if len(body) < config.frame_len:
             raise ValueError("frame not complete at the exit")
         bits = np.stack([hard_decision(u.ch, u.q) for u in body])
-        payload = np.stack([payload_words(b[TYPE_A]) for b in bits])
+        payload = np.stack([payload_words(b[TYPE_A]) for b in bits[:-TERMINATION_UNITS]])
         results.append(FrameResult(bits, payload, unsatisfied_checks(bits, config)))
         position += config.frame_len
     return results
@@ -356,6 +358,7 @@ def decode_frames(frames, pause_after=()):
 def random_frame(rng, config, ebn0_db, streamed=None):
     """FRAME_LEN units of random information bits, encoded and sent over the channel; returns the frame and its code bits."""
     information = rng.integers(0, 2, size=(config.frame_len, UNIT_SIZE), dtype=np.uint8)
+    information[-TERMINATION_UNITS:] = 0
     code = encode_frame(information, config)
     llr = quantize_llr(bpsk_awgn(code, ebn0_db, rng))
     return Frame(llr, config, streamed), code

@@ -9,12 +9,10 @@ import numpy as np
 import gen_cases
 import ldpc_model as model
 
-# NOISE TEST POINTS
-BODY_EBN0 = 6.0
-FRAME_EBN0 = 12.0
+# NOISE TEST POINT
+NOISE_EBN0 = 4.0
 NOISE_FRAMES = 40
 NOISE_FRAME_LEN = 64
-TAIL_UNITS = 2
 
 failures = []
 
@@ -71,10 +69,11 @@ def test_encoder():
     # noiseless frame
     config = model.Configuration(frame_len=16)
     information = rng.integers(0, 2, size=(16, model.UNIT_SIZE), dtype=np.uint8)
+    information[-model.TERMINATION_UNITS:] = 0
     code = model.encode_frame(information, config)
     frame = model.Frame(model.quantize_llr(1.0 - 2.0 * code), config)
     result = model.decode_frames([frame])[0]
-    payload = np.stack([model.payload_words(bits) for bits in information])
+    payload = np.stack([model.payload_words(bits) for bits in information[:-model.TERMINATION_UNITS]])
     check(np.array_equal(result.bits, code) and np.array_equal(result.payload, payload) and result.unsat == 0,
           "noiseless frame decodes to its codeword and payload")
 
@@ -174,19 +173,12 @@ def noise_run(ebn0, seed):
 
 
 def test_noise():
-    information = NOISE_FRAMES * NOISE_FRAME_LEN * model.UNIT_SIZE
-    raw, errors, unsat = noise_run(BODY_EBN0, 31)
-    body = int(errors[:-TAIL_UNITS].sum())
-    tail = int(errors[-TAIL_UNITS:].sum())
-    print(f"test_model: {BODY_EBN0} dB, {NOISE_FRAMES} frames of {NOISE_FRAME_LEN} units: "
-          f"raw BER {raw:.4f}, payload errors {body} in units 0 to {NOISE_FRAME_LEN - TAIL_UNITS - 1}, "
-          f"{tail} in the last {TAIL_UNITS} units, LAST_UNSAT total {sum(unsat)}")
-    check(raw > 0.01 and body == 0, f"{BODY_EBN0} dB: no payload error outside the last {TAIL_UNITS} units")
-
-    raw, errors, unsat = noise_run(FRAME_EBN0, 32)
-    print(f"test_model: {FRAME_EBN0} dB, {NOISE_FRAMES} frames of {NOISE_FRAME_LEN} units: "
-          f"raw BER {raw:.5f}, payload errors {int(errors.sum())} of {information}, LAST_UNSAT total {sum(unsat)}")
-    check(raw > 0 and errors.sum() == 0 and sum(unsat) == 0, f"{FRAME_EBN0} dB: every frame decodes without error")
+    payload_bits = NOISE_FRAMES * (NOISE_FRAME_LEN - model.TERMINATION_UNITS) * model.UNIT_SIZE
+    raw, errors, unsat = noise_run(NOISE_EBN0, 31)
+    payload_errors = int(errors[:-model.TERMINATION_UNITS].sum())
+    print(f"test_model: {NOISE_EBN0} dB, {NOISE_FRAMES} frames of {NOISE_FRAME_LEN} units: "
+          f"raw BER {raw:.4f}, payload errors {payload_errors} of {payload_bits}, LAST_UNSAT total {sum(unsat)}")
+    check(raw > 0.05 and payload_errors == 0, f"{NOISE_EBN0} dB: every payload bit is corrected")
 
 
 # FRAME INDEPENDENCE

@@ -1,0 +1,226 @@
+Constraint notes
+================
+
+Tenino-LDPC is timed at two levels. The partition ``ldpc_processor`` is
+closed on its own and placed eight times in the top ``ldpc_decoder``, which
+reads it through its Liberty views. Each level is signed off in two modes,
+``func`` and ``shift``, from the constraint files below. Times in the SDC
+files are in ps and capacitances in fF, as the ASAP7 libraries use them.
+
+=================================  ==============================================
+file                               use
+=================================  ==============================================
+``ldpc_decoder_func.sdc``          top, functional mode, also the top's flow
+``ldpc_decoder_shift.sdc``         top, scan shift
+``ldpc_processor.sdc``             partition, both modes, all eight instances
+=================================  ==============================================
+
+We keep one partition file because its port budget is a share of the clock
+period and must move in step in both modes. The file reads the mode from
+``SIGNOFF_MODE``, which signoff sets for each mode, and takes ``func`` when
+the variable is absent, as in the implementation flow. Any other value stops
+the read with an error.
+
+Clocks
+------
+
+==========  ==========  ==========  ===============================================
+clock       ``func``    ``shift``   source
+==========  ==========  ==========  ===============================================
+``clk``     889 ps      10 ns       port ``clk``, both levels
+``pclk``    10 ns       10 ns       port ``pclk``, top only, asynchronous to ``clk``
+==========  ==========  ==========  ===============================================
+
+Every clock has 25 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The register file ``fakeregfile_128x64``
+has only a typical view, so its cell delays are derated by 10% instead. The
+top holds no register file of its own and carries no such derate.
+
+The top reads the partition through ``ldpc_processor_SS.lib``,
+``ldpc_processor_TT.lib`` and ``ldpc_processor_FF.lib``, each written in a
+session with only its own corner loaded. With all three present the
+partition needs no extra derate at the top. Read through a single view, it
+would need 10% like the register file.
+
+Clock gates are ICG cells and belong to their master clock. No generated
+clock is declared.
+
+Modes
+-----
+
+``scan_en`` is held by case analysis, at 0 in ``func`` and at 1 in
+``shift``, so it never keeps one value in every mode. The reset inputs are
+never held.
+
+The implementation flow reads the ``func`` files. Case analysis on
+``scan_en`` does not remove the setup and hold checks at the scan inputs of
+the SDFH flip-flops, so the flow still repairs hold on the shift paths. On
+the placed partition, the ``SI`` pins we sampled (about 200) had timed hold
+paths in ``func``.
+
+The partition's timing views are written with ``SDC_NO_CLOCK_DRIVER=1``,
+which drops the driving cell on ``clk``. Note that ``write_timing_model``
+counts the clock driver into every arc, and the top would then read hold
+about 25 ps better than it is. Sign-off leaves the variable unset.
+
+Drivers and loads
+-----------------
+
+Every input, the clocks included, is driven by ``BUFx2_ASAP7_75t_R``, and
+every output is loaded with 5 fF. These are the specification's values at
+the top, and we apply the same at the partition.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so they follow the clock tree once it is built. Every
+``-min`` is 0.
+
+Top
+~~~
+
+=========================================  =========  =======  ========  ========
+ports                                      clock      kind     ``-max``  ``-min``
+=========================================  =========  =======  ========  ========
+``llr_*``, ``scan_in[7:0]``                ``clk``    input    400 ps    0
+``pay_*``, ``scan_out[7:0]``               ``clk``    output   355 ps    0
+``apb_*`` inputs, ``scan_in[8]``           ``pclk``   input    4.5 ns    0
+``apb_*`` outputs, ``scan_out[8]``         ``pclk``   output   4.5 ns    0
+``rst_n``, ``presetn``                     none       input    none      none
+``scan_en``                                none       input    none      none
+=========================================  =========  =======  ========  ========
+
+``rst_n`` and ``presetn`` are asynchronous and are bounded by an exception
+instead, and ``scan_en`` is held by case analysis.
+
+The LLR, payload and APB budgets are the specification's, which binds them
+in ``func`` only. We keep the same figures in ``shift``, which leaves that
+mode easier for setup and equal for hold.
+
+The specification gives the scan ports no budget. Chains 0 to 7 run through
+the processors and end on ``clk`` flip-flops, and chain 8 holds the ``pclk``
+flip-flops, so each scan port takes the budget of the functional ports of
+its own clock. Scan ports carry no function in ``func``, but we time them
+there too, so that none reads as asynchronous and none needs an exception.
+
+Partition
+~~~~~~~~~
+
+=================================================  =======  ===============  ========
+ports                                              kind     ``-max``         ``-min``
+=================================================  =======  ===============  ========
+``hin_*``, ``cfg_word``, ``rst_n``, ``scan_in``    input    0.60 T (533 ps)  0
+``hout_*``, ``scan_out``                           output   0.60 T (533 ps)  0
+``scan_en``                                        input    none             none
+=================================================  =======  ===============  ========
+
+All partition ports are on ``clk``. The share 0.60 is kept in the single
+variable ``port_share``, and the delay is that share of the mode's period,
+which gives 6 ns in ``shift``. The partition's sign-off configuration holds
+the SDC to at least 60% of the period on the same ports, so both must change
+together when the share is revised.
+
+The start value was derived from the hop between two neighbouring
+processors, which runs flop to flop in one cycle. Every ``hin_*`` and
+``cfg_word`` input is registered right at the pin, and every ``hout_*``
+output comes straight from a flip-flop. ``cfg_word`` and ``rst_n`` come from
+the column stations, and the scan chains run from one processor to the next
+beside the handoff pins, so all of them have the same shape.
+
+- Each partition keeps 0.40 T (356 ps) for its own side of the hop: clock
+  to output and the output buffer at the sender, or the input buffer and
+  setup at the receiver.
+- The top wire between neighbours gets about 0.20 T (178 ps).
+- Either partition therefore sees the other's 0.40 T plus the wire as
+  outside delay, which is 0.60 T (533 ps).
+
+Each partition also takes its 25 ps of setup uncertainty out of its own
+0.40 T, so its internal path may use 331 ps. Flat, the hop then leaves
+889 - 25 - 2 x 331 = 202 ps for the top wire and for the clock skew between
+the two instances.
+
+The share will be revised once, from the first flat timing of the top. The
+budget record below keeps the slack of each port group before and after
+that change.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment right above it in the SDC file.
+
+=====================================  =====  ==================================================
+exception                              level  reason
+=====================================  =====  ==================================================
+``set_case_analysis`` on ``scan_en``   both   selects the mode, 0 in ``func`` and 1 in ``shift``
+``set_max_delay 889`` from             top    ``rst_n`` and ``presetn`` are asynchronous and
+``rst_n``, ``presetn``                        reach only the reset synchronizers
+``set_false_path -hold`` from          top    each synchronizer releases in its own domain, so
+``rst_n``, ``presetn``                        removal is not checked
+``set_max_delay 889``, ``pclk`` to     top    the configuration registers, two toggles, the
+``clk`` and ``clk`` to ``pclk``               enable and the status snapshot cross here
+``set_false_path -hold``, ``pclk`` to  top    hold is not meaningful between unrelated clocks
+``clk`` and ``clk`` to ``pclk``
+=====================================  =====  ==================================================
+
+Each ``set_max_delay`` uses ``-ignore_clock_latency`` and a bound of one
+``func`` period of ``clk`` (889 ps), the faster clock. The bound stays at
+889 ps in ``shift`` because the wires do not change with the mode. It keeps
+every configuration bit ahead of the synchronized commit request that lets
+it be sampled, which comes at least one ``clk`` period later.
+
+We use no clock groups, no blanket false path and no multicycle path. The
+partition has no exception but its case analysis.
+
+Crossings
+---------
+
+The crossings are listed by scheme in the top's sign-off configuration. All
+of them are in ``ldpc_cdc``, ``ldpc_apb`` and the two reset synchronizers of
+``ldpc_decoder``.
+
+==========================================  ===============  ==============
+crossing                                    direction        scheme
+==========================================  ===============  ==============
+``rst_n``, ``presetn`` release              port to either   reset
+``CTRL.ENABLE`` level                       pclk to clk      synchroniser
+synchronized APB reset                      pclk to clk      synchroniser
+commit request, status acknowledge toggles  pclk to clk      synchroniser
+commit acknowledge, status request toggles  clk to pclk      synchroniser
+configuration registers                     pclk to clk      qualified
+status snapshot                             clk to pclk      qualified
+==========================================  ===============  ==============
+
+The configuration registers are held from the last write before a commit,
+and the ``clk`` side samples them only after the commit request has passed
+its synchronizer. The status snapshot is held in the ``clk`` domain from one
+toggle of the status request to the next, and the ``pclk`` side loads it
+only when the synchronized request differs from what it has seen.
+
+Budget record
+-------------
+
+Flat slack of each partition port group in ``func`` at the slow corner,
+before and after the revision of ``port_share``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - flat slack before (ps)
+     - after (ps)
+   * - ``hin_*``
+     -
+     -
+   * - ``hout_*``
+     -
+     -
+   * - ``cfg_word``
+     -
+     -
+   * - ``rst_n``
+     -
+     -
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     -
+     -

@@ -1,0 +1,110 @@
+include = "signoff/ldpc_decoder.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ldpc_decoder/1_synth.v"
+odb = "build/ldpc_decoder/6_final.odb"
+gds = "build/ldpc_decoder/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_decoder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_decoder_shift.sdc"]
+
+# PORT BUDGETS
+# The specification's budgets bind in func. Shift keeps the same figures.
+[[timing.port]]
+name = ["llr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["pay_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# The specification gives no scan budget. Each scan port takes the budget of
+# the functional ports of its chain's clock, so chain 8 on pclk has more.
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 0.355]
+
+# MACROS
+# An early run can point this at a folder without views (-D), so that the
+# partition stands as its RTL ports until all three corners are written.
+[vars]
+processor_views = "build/ldpc_processor"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/kit/lib/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "ldpc_processor"
+lef = "$processor_views/ldpc_processor.lef"
+gds = "build/ldpc_processor/6_final.gds"
+lib = { slow = "$processor_views/ldpc_processor_SS.lib", typical = "$processor_views/ldpc_processor_TT.lib", fast = "$processor_views/ldpc_processor_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops and the chains stitched after floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, released through two-flop reset synchronizers in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.enable_reg"]
+reason = "CTRL.ENABLE is a level that changes only on an APB write"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.rst_n_reg"]
+reason = "the synchronized APB reset is a level that clears the core's enable and its end of the configuration transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.commit_req_reg", "u_cdc.status_seen_reg"]
+reason = "commit request and status acknowledge toggles, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.commit_ack_reg", "u_cdc.status_toggle_reg"]
+reason = "commit acknowledge and status request toggles, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.frame_len[*]_reg", "u_apb.llr_scale[*]_reg", "u_apb.offset[*]_reg", "u_apb.g_shift[*].entry[*]_reg"]
+reason = "configuration registers are held from the last write before a commit and are sampled only after the commit request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_core[*]_reg"]
+reason = "the status snapshot is held between toggles of the status request and loaded on pclk only when the synchronized request changes"
+
+# Feed points are added once the flow has placed the bumps.
+[power]
+mode = "func"

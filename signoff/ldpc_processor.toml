@@ -1,0 +1,47 @@
+include = "signoff/ldpc_processor.limits.toml"
+design = "designs/ldpc_processor.json"
+
+[files]
+synth = "build/ldpc_processor/1_synth.v"
+odb = "build/ldpc_processor/6_final.odb"
+gds = "build/ldpc_processor/6_final.gds"
+
+# MODES
+# One constraint file serves both modes and reads SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_processor.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_processor.sdc"]
+
+# PORT BUDGETS
+# Each neighbour sees 0.60 T outside, as derived in the constraint notes
+# under Port budgets. Move these together with port_share in the SDC.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["hin_*", "cfg_word", "rst_n", "scan_in"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["hout_*", "scan_out"]
+output_pct = [0, 60]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/kit/lib/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops and stitched after floorplan; the RTL ties the scan outputs"

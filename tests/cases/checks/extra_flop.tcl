@@ -1,0 +1,1 @@
+odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_L] selftest_plain_reg

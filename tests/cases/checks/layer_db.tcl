@@ -1,0 +1,1 @@
+$block setMaxRoutingLayer 7

@@ -1,0 +1,5 @@
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set x [[[find_inst u_proc1] getBBox] xMin]
+set y [expr {[[[find_inst u_proc1] getBBox] yMax] + [$site getHeight]}]
+odb::dbRow_create $block selftest_spine_row $site $x $y R0 HORIZONTAL 100 [$site getWidth]

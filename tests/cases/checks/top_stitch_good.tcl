@@ -1,0 +1,2 @@
+source tests/cases/checks/stitch.tcl
+stitch_chains 9
