@@ -61,34 +61,32 @@ and worse with 8, and 10 keeps the typical value in the middle of the 4-bit
 range.
 
 The table below was produced by ``python3 noise_sweep.py`` in ``model/``.
-Each row is 40 frames of 64 units with the default configuration. The raw BER
-counts every code bit whose ``x`` is not on the correct side of 0, the body is
-units 0 to 61 and the tail is units 62 and 63.
+Each row is 40 frames of 64 units with the default configuration, whose last
+two units are termination units. The raw BER counts every code bit whose
+``x`` is not on the correct side of 0, and payload errors count the
+information bits of units 0 to 61.
 
-========  ========  ============  ============  ==========================
-Eb/N0     raw BER   body errors   tail errors   frames with LAST_UNSAT > 0
-========  ========  ============  ============  ==========================
-3 dB      7.9 %     148           1,241         40 of 40
-4 dB      5.7 %     11            494           40 of 40
-5 dB      3.8 %     1             216           40 of 40
-6 dB      2.35 %    0             102           40 of 40
-8 dB      0.64 %    0             18            18 of 40
-10 dB     0.092 %   0             1             1 of 40
-11 dB     0.023 %   0             0             0 of 40
-12 dB     0.004 %   0             0             0 of 40
-========  ========  ============  ============  ==========================
+========  ========  ==============  ==========================
+Eb/N0     raw BER   payload errors  frames with LAST_UNSAT > 0
+========  ========  ==============  ==========================
+3.0 dB    7.90 %    21              37 of 40
+3.5 dB    6.75 %    0               27 of 40
+4.0 dB    5.69 %    0               13 of 40
+4.5 dB    4.70 %    0               5 of 40
+5.0 dB    3.81 %    0               2 of 40
+6.0 dB    2.35 %    0               1 of 40
+========  ========  ==============  ==========================
 
-Nearly all residual errors are in the last two units of a frame. The frame
-is not terminated, so a variable of unit ``L-1`` sees only row ``L-1`` and a
-variable of unit ``L-2`` only rows ``L-2`` and ``L-1``. The body of the frame
-is clean from about 6 dB, while a whole frame needs about 11 dB. This is a
-property of the code as specified, not of the model.
+The frames with ``LAST_UNSAT`` above 0 and no payload error keep a wrong
+parity bit in their last units, whose parity bits have only one or two
+checks. Before the termination units were added to the frame format, the
+information bits of the last unit also had a single check, and the same run
+left payload errors in the last two units up to about 10 dB.
 
 The cases use three noise levels:
 
-- 10 dB for ``workload``, where every frame decodes.
-- 5 dB for the cases that test control and configuration. The body nearly
-  always decodes there, and a few tail errors remain.
+- 6 dB for ``workload``, where every frame decodes with ``LAST_UNSAT`` 0.
+- 5 dB for the cases that test control and configuration.
 - 2.5 dB (raw BER about 9 %) for ``noisy`` and for the processor cases, so
   that the values cover both signs and every magnitude.
 
@@ -113,8 +111,8 @@ cfg.hex      4       51 lines per configuration in broadcast address order
                      ``FRAME_LEN``), configuration 0 first
 llr.hex      24      one beat per line (``llr_data[95:0]``), every frame in
                      stream order without gaps
-pay.hex      4       expected payload words, 32 per unit, ``FRAME_LEN`` units
-                     per frame, every frame in order
+pay.hex      4       expected payload words, 32 per unit, ``FRAME_LEN - 2``
+                     units per frame, every frame in order
 unsat.hex    6       expected ``LAST_UNSAT``, one line per frame
 meta.hex     8       number of frames ``F``, then ``L``, ``S`` and ``C`` for
                      every frame
@@ -150,7 +148,7 @@ A "default configuration" in a case is the reset shift table with ``OFFSET``
 ==================  =====  =====  ======  ====  ============================================
 case                F      L      Eb/N0   seed  configuration and notes
 ==================  =====  =====  ======  ====  ============================================
-workload            3      40     10 dB   1     default, LAST_UNSAT 0 for every frame
+workload            3      40     6 dB    1     default, LAST_UNSAT 0 for every frame
 shifts              2      12     5 dB    2     shift test table
 adversarial         2      16     5 dB    3     adversarial table
 commit              3      40/24  5 dB    7     frame 0 default, frames 1 and 2 configuration 1
@@ -250,8 +248,7 @@ encoder, three tables                                         systematic, LAST_U
 noiseless frame                                               decodes to its codeword
 window processor against a row-by-row iteration, 8 stages     equal
 5 frames in one stream against one at a time                  equal, with and without pauses
-6 dB, 40 frames of 64 units                                   raw BER 2.35 %, 0 errors in units 0 to 61
-12 dB, 40 frames of 64 units                                  0 errors, LAST_UNSAT 0
+4 dB, 40 frames of 64 units                                   raw BER 5.69 %, 0 payload errors
 replay of every committed case from its own files             equal
 committed cases against a fresh generation                    equal
 ============================================================  =========================================
