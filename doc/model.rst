@@ -157,7 +157,7 @@ disable             2      16     5 dB    6     default, frame 0 cut after 6 uni
 presetn             2      16/64  5 dB    9     frame 0 default and cut after 6 units,
                                                 frame 1 with the register reset values
 gaps                3      8      5 dB    8     default
-noisy               1      16     2.5 dB  10    default, LAST_UNSAT 210
+noisy               1      16     2.5 dB  10    default, LAST_UNSAT 73
 ==================  =====  =====  ======  ====  ============================================
 
 - Configuration 1 of ``commit`` is a table drawn with seed 7 and kept only if
