@@ -12,5 +12,5 @@ model:
 cases:
 	rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(MODEL_BUILD)/cases
-	rm -rf tests/cases
-	cp -r $(MODEL_BUILD)/cases tests/cases
+	for case in $(MODEL_BUILD)/cases/*; do rm -rf tests/cases/$$(basename $$case); done
+	cp -r $(MODEL_BUILD)/cases/. tests/cases/
