@@ -21,3 +21,37 @@ include flow/backend.mk
 include tests/proc/proc.mk
 include tests/top/top.mk
 include scripts/checks.mk
+
+# SIGN-OFF RUNS
+# Every run gets its own output folder, since a run empties it first.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES ?= 6
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: bench function early ci ci-function ci-layout
+
+bench:
+	signoff run signoff/ldpc_decoder.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_decoder
+	signoff run signoff/ldpc_processor.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_processor
+
+# The top's bench exercises every processor copy, so mutants and coverage run on
+# the top level, whose RTL holds the processor's modules too.
+function:
+	signoff run signoff/ldpc_decoder.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/function_decoder
+	signoff run signoff/ldpc_processor.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_processor
+
+# The top is judged on its synthesized netlist with the partition as its RTL ports,
+# since CI does not place the top.
+early: place-proc synth-top
+	signoff run signoff/ldpc_processor.toml --early $(PROC)/3_place.odb --out $(SIGNOFF_OUT)/early_processor
+	signoff run signoff/ldpc_decoder.toml --early $(TOP)/1_synth.v -D processor_views=$(BUILD)/no_views \
+	  --out $(SIGNOFF_OUT)/early_decoder
+
+# CONTINUOUS INTEGRATION
+ci-function: model proc-test top-test fourstate function
+
+ci-layout: ci-flow floorplan-check early
+
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout

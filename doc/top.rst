@@ -57,6 +57,15 @@ beat order (A word 0, B word 0, A word 1, ...), with ``hin_ctrl = {sof,
 word, type, valid}`` and ``q0 = q1 = q2 = ch``. It is free when it is idle
 or sending beat 63, so units follow each other without a gap.
 
+The last two units of a frame (units ``FRAME_LEN - 2`` and ``FRAME_LEN - 1``)
+are termination units. Their type A beats are accepted, counted and buffered
+as usual, but the sender puts +7 in every lane of those beats (even
+``send_count``) in place of the buffered word. The type B beats go out as
+received. A flag ``term_unit`` marks the unit being filled as a termination
+unit. It is set as the unit index advances, beside the last-unit flag, and
+travels to the sender as ``pending_term`` and ``send_term``, so the sending
+path sees one registered select and no compare with the frame length.
+
 A single buffer is enough because the sender reads slot ``k`` no later than
 the cycle in which beat ``k`` of the next unit is written: the sender starts
 a pending unit at the latest in the cycle in which the first beat of the
@@ -103,7 +112,10 @@ When ``READY`` is 0 while a frame is open at the input, the partial unit is
 dropped and the entry pads the frame: it queues erasure units from the first
 incomplete unit to unit ``FRAME_LEN - 1``, with ``sof`` on unit 0 if the cut
 came inside unit 0. A complete unit that was still pending goes out first.
-The padded frame ends like any other frame, with ``X Z Z`` and the flush.
+Erasure units that fall on the termination units get +7 on their type A
+beats like any other termination unit, so a padded frame still ends in two
+known-zero units. The padded frame ends like any other frame, with ``X Z Z``
+and the flush.
 
 Dropped and overrun beats
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,16 +172,27 @@ reset. The group count stays aligned because every unit has 64 groups and a
 processor hands on only whole units received since its reset, which is
 released after the exit's.
 
+A registered flag ``unit_payload`` marks units 0 to ``FRAME_LEN - 3``. It is
+set at the frame start and cleared when the index advances from
+``FRAME_LEN - 3``, which keeps a 12-bit compare off the payload write
+enables.
+
 Payload
 ~~~~~~~
 
-Type A decisions are written by word index into one of two 32-word banks,
-chosen by a bank pointer that toggles at each frame unit. In the cycle after
-a unit's last group the unit is read out in index order, one word every
-other cycle, with ``pay_sof`` on word 0 of unit 0. The next unit for the
-same bank starts at least 64 cycles after the read-out starts, when its
-last word (read 62 cycles in) is out. Output registers sit at the pins and
-drive 0 while ``pay_valid`` is 0.
+Type A decisions of the payload units are written by word index into one of
+two 32-word banks, chosen by a bank pointer that toggles at each payload
+unit. In the cycle after a unit's last group the unit is read out in index
+order, one word every other cycle, with ``pay_sof`` on word 0 of unit 0. The
+next unit for the same bank starts at least 64 cycles after the read-out
+starts, when its last word (read 62 cycles in) is out. Output registers sit
+at the pins and drive 0 while ``pay_valid`` is 0.
+
+The two termination units are decided and counted in the syndromes like
+every other frame unit, but they are not written and give no payload.
+``FRAMES`` therefore counts a frame about one unit time or more after its
+last payload word, since the last payload word is read out while the first
+termination unit arrives.
 
 Unsatisfied checks
 ~~~~~~~~~~~~~~~~~~
@@ -213,8 +236,8 @@ the reset values in the first access phase after release.
 An error is raised for an unmapped or unaligned address, a write to a
 read-only register, a ``CTRL`` write while ``CORE_RESET``, a write to
 ``COMMIT``, ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` or ``SHIFT`` while
-``CORE_RESET`` or ``BUSY``, and a ``FRAME_LEN`` write whose field is 0. A
-read of ``COMMIT`` returns 0 without error.
+``CORE_RESET`` or ``BUSY``, and a ``FRAME_LEN`` write whose field is below
+3. A read of ``COMMIT`` returns 0 without error.
 
 Commit request and BUSY
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,8 +329,8 @@ every frame that started before it the old ones.
 
 ``inflight`` is 5 bits. A frame start stays in flight for about 26 unit
 times (one unit in the entry, three periods in each processor), and frame
-starts are at least four unit times apart (``L`` = 1 plus ``X Z Z``), so at
-most 8 are in flight.
+starts are at least six unit times apart (``L`` = 3 plus ``X Z Z``), so at
+most 5 are in flight.
 
 Resets
 ------
@@ -363,7 +386,7 @@ payload buffer                 2 x 32 x 16 bits   one unit read out while the ne
 syndrome rows                  3 x 512 bits       rows ``t`` to ``t + 2`` are open at once
 exit shift table               2 x 48 x 9 bits    staged and working copies
 ``LAST_UNSAT``, frame total    21 bits            512 x 4095 = 2,096,640 < 2^21
-``inflight``                   5 bits             at most 8 frame starts in flight
+``inflight``                   5 bits             at most 5 frame starts in flight
 =============================  =================  ==========================================
 
 Cell count from the quick Yosys mapping onto the SS RVT libraries
@@ -373,14 +396,14 @@ gates left out:
 ====================  ======  ==========  ========================
 unit                  cells   flip-flops  specification's estimate
 ====================  ======  ==========  ========================
-entry                 8,919   4,496       5,500
-exit                  14,207  4,467       4,500
-APB and crossings     2,631   672         1,500
+entry                 8,991   4,499       5,500
+exit                  14,234  4,468       4,500
+APB and crossings     2,656   672         1,500
 stations and glue      100     100         1,500 (other)
-total                 25,857  9,735       10,000 to 13,000
+total                 25,981  9,739       10,000 to 13,000
 ====================  ======  ==========  ========================
 
-The exit splits into ``ldpc_unsat`` 9,459, ``ldpc_exit`` 2,908 and
+The exit splits into ``ldpc_unsat`` 9,451, ``ldpc_exit`` 2,943 and
 ``ldpc_payload`` 1,840. The specification's estimates leave out most of the
 logic per stored bit: the 64-way read of the unit buffer (about 2,100
 cells), the update of each syndrome bit (two cells per bit, 3,072), the
@@ -395,11 +418,18 @@ Timing
 ``make -f tests/top/top.mk top-timing`` maps the top flat onto the SS RVT
 libraries with the flow's ICG mapping, buffers the high-fanout nets with
 OpenROAD and reports setup with zero wire load, 25 ps uncertainty and the
-specification's port budgets. The worst ``clk`` path has +49 ps, from the
-slot select into the first popcount stage of ``ldpc_unsat``, followed by
-the entry's scale multiply at +60 ps. Placement and wires are not included,
-so these margins are only a first check, and they move by a few tens of
-picoseconds between Yosys runs on small RTL changes.
+specification's port budgets. The worst ``clk`` path has +54 ps, from
+``p4_first`` through the 21-bit frame total adder of ``ldpc_unsat``,
+followed by the entry's scale multiply at +69 ps. Placement and wires are
+not included, so these margins are only a first check, and they move by a
+few tens of picoseconds between Yosys runs on small RTL changes.
+
+The termination logic is not on these paths. A separate OpenROAD report on
+the same netlist, to the endpoints that the termination units touch, gives
++88 ps at the entry's handoff register ``hin_word`` (the 64-way slot read
+with the +7 select behind it), +157 ps at ``term_unit``, +284 ps at the
+exit's ``unit_payload`` and +481 ps at the payload buffer's clock gate
+enables.
 
 Decisions on open points
 ------------------------
@@ -426,6 +456,15 @@ Decisions on open points
   changes no frame.
 - **Flush after prep.** The prep's ``X`` restarts the count of 24, so an
   enabled entry with no stream sends ``X`` and 23 ``Z`` units.
+- **Frames shorter than 3 units** cannot reach any copy, because the
+  ``FRAME_LEN`` register refuses them and resets to 64. The entry therefore
+  starts every frame with its last-unit and termination flags clear, and the
+  exit starts every frame with ``unit_payload`` set. A length of 1 or 2 is
+  not handled.
+- **Cut inside a termination unit.** The partial unit is dropped like any
+  other, and the erasure unit that replaces it still gets +7 on its type A
+  beats, as the interface specification asks for the termination units of
+  every frame.
 
 Verification
 ------------
@@ -433,34 +472,38 @@ Verification
 ``make -f tests/top/top.mk top-test`` builds three Verilator benches and
 fails unless each prints ``PASS`` with no ``ERROR`` line within its
 time-out. ``top-lint`` runs ``verilator --lint-only -Wall`` with the waivers
-in ``tests/top/lint.vlt``. The benches take about 30 s together.
+in ``tests/top/lint.vlt``. The benches take about 40 s together, builds
+included.
 
 ==============  ===============================================================================
 bench           covers
 ==============  ===============================================================================
 ``tb_entry``    beat order and back-to-back beats of every unit; ``sof`` on all beats of unit 0;
-                scaled data of every frame unit; ``X`` after each frame and ``Z Z`` before each;
-                exactly 24 units after a frame in a long pause; frames at the minimum pause and
-                at full rate; gaps inside frames; a staged configuration used only by the next
-                frame; ``READY`` right after ``X Z Z``; cuts in unit 0 and unit 2 with erasure
-                padding; enable returning during padding; ``DROPPED``; a broken pause counted
-                in ``OVERRUNS`` and ``OVERRUN``
+                scaled data of every frame unit; +7 on the A beats of the two termination units,
+                of data and of erasure units, for lengths 3 to 6; ``X`` after each frame and
+                ``Z Z`` before each; exactly 24 units after a frame in a long pause; frames at the
+                minimum pause and at full rate; gaps inside frames; a staged configuration used
+                only by the next frame; ``READY`` right after ``X Z Z``; cuts in unit 0, unit 2
+                and each termination unit with erasure padding; enable returning during padding;
+                ``DROPPED``; a broken pause counted in ``OVERRUNS`` and ``OVERRUN``
 ``tb_exit``     payload order, spacing and ``pay_sof`` for units sent in random word order,
-                back to back and with gaps; inserted units ignored before and between frames;
-                ``LAST_UNSAT`` and ``FRAMES`` against a reference syndrome count, for codewords
-                (0 expected) and random decisions, with the reset table, a table of shifts 0, 1,
-                15, 16, 37, 240, 245, 496, 511 and random tables; a broadcast during a frame
-                that changes only the next frame; a reset that drops a frame and restores the
-                reset table and ``FRAME_LEN``
+                back to back and with gaps; no payload from the termination units, whose A
+                decisions are random in the non-codeword frames; inserted units ignored before
+                and between frames; ``LAST_UNSAT`` and ``FRAMES`` against a reference syndrome
+                count over all rows, for codewords (0 expected) and random decisions, with the
+                reset table, a table of shifts 0, 1, 15, 16, 37, 240, 245, 496, 511 and random
+                tables; a broadcast during a frame that changes only the next frame; a reset
+                that drops a frame and restores the reset table and ``FRAME_LEN``
 ``tb_decoder``  ``ldpc_decoder`` with processors that hand groups on unchanged: ``apb_pready``
                 release edge; reset values of every register; every writable register with
-                unlisted bits; every ``apb_pslverr`` case; ``apb_prdata`` 0 outside read access
-                phases; ``BUSY``; all 51 broadcast words against a register model, and their
-                arrival at column 3; no broadcast start with a frame start in flight; a commit
-                waiting for a frame start to reach the exit; a frame starting during a
-                broadcast; payload through the chain; cut by ``CTRL``; ``rst_n`` alone,
-                ``presetn`` alone and both, with the automatic commits; ``DROPPED`` age under
-                200 ns; scan chain connection
+                unlisted bits; every ``apb_pslverr`` case, with ``FRAME_LEN`` written as 0, 1, 2,
+                0x1000 and 0xfffff002; ``apb_prdata`` 0 outside read access phases; ``BUSY``;
+                all 51 broadcast words against a register model, and their arrival at column 3;
+                no broadcast start with a frame start in flight; a commit waiting for a frame
+                start to reach the exit; a frame starting during a broadcast; payload through
+                the chain; cut by ``CTRL``; no overrun; ``rst_n`` alone, ``presetn`` alone and
+                both, with the automatic commits; ``DROPPED`` age under 200 ns; scan chain
+                connection
 ==============  ===============================================================================
 
 Not covered here: the real processors (the chain bench is the top-level

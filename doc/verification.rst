@@ -34,32 +34,36 @@ Case files
 
 Each array entry carries a flag bit above the data that ``$readmemh`` clears.
 A missing file, a short file or a file with extra lines therefore stops the
-run with ``BENCH FAIL``. The bench also checks that each frame's length equals
-the ``FRAME_LEN`` of its configuration, and that the beat, word and frame
-counts agree with ``meta.hex``.
+run with ``BENCH FAIL``. The bench also checks that each frame's length is at
+least 3 and equals the ``FRAME_LEN`` of its configuration, and that the beat,
+word and frame counts agree with ``meta.hex``. A frame of ``L`` units has
+``(L - 2) * 32`` words in ``pay.hex``, because its last two units are
+termination units.
 
 Monitors
 ~~~~~~~~
 
 These run in every test:
 
-- Payload. Every word is compared with ``pay.hex`` in frame order. ``pay_sof``
-  must be 1 exactly with word 0 of unit 0. Within a unit the words must be
-  exactly 2 cycles apart. ``pay_valid`` must never be high in two
-  consecutive cycles, and ``pay_data`` and ``pay_sof`` must be 0 while it is
-  low. ``pay_valid`` must be 0 from the 16th cycle of a core reset on. No
-  ``pay_*`` bit may be unknown once the core has been in reset for 32 cycles.
-  A word with no frame due is an error.
+- Payload. Every word is compared with ``pay.hex`` in frame order, and a
+  frame ends after ``L - 2`` units of words. ``pay_sof`` must be 1 exactly
+  with word 0 of unit 0. Within a unit the words must be exactly 2 cycles
+  apart. ``pay_valid`` must never be high in two consecutive cycles, and
+  ``pay_data`` and ``pay_sof`` must be 0 while it is low. ``pay_valid`` must
+  be 0 from the 16th cycle of a core reset on. No ``pay_*`` bit may be
+  unknown once the core has been in reset for 32 cycles. A word with no
+  frame due is an error.
 - APB. In every access phase ``apb_pready`` must be 1 once the ``pclk``
   logic is out of reset (no wait states) and 0 while it is in reset. The
   ``pclk`` logic counts as in reset from ``presetn`` low up to the second
   rising edge of ``pclk`` after ``presetn`` rises. ``apb_prdata`` must be 0
   outside the access phase of a read. ``apb_pready``, ``apb_pslverr`` and the
   read data must be known.
-- Frame counters. 300 ns after the last payload word of each frame, the
-  bench reads ``FRAMES`` (frames completed since the last core reset) and
-  ``LAST_UNSAT`` (from ``unsat.hex``). The copies are at most 200 ns old, and
-  a frame is complete at the exit no later than its last payload word.
+- Frame counters. From the last payload word of each frame on, the bench
+  reads ``FRAMES`` (frames completed since the last core reset) until it
+  counts the frame, and then reads ``LAST_UNSAT`` (from ``unsat.hex``).
+  Meanwhile only the previous count is accepted, and the frame must be
+  counted within 10 us of its last payload word.
 
 A global watchdog ends a run at 150 us of simulated time, and every wait on
 a status bit or on frames has its own time-out. Each error prints a line
@@ -87,10 +91,11 @@ that the run covers.
      - interface rules
      - review findings
    * - ``workload``
-     - Three frames of 40 units at full rate. Measures the payload rate from
-       the first word of unit 4 to the first word of unit 36 of frame 0, and
-       prints ``FIGURE lanes 16`` and ``FIGURE payload_bits_per_cycle``. Its
-       activity is used for power.
+     - Three frames of 40 units (38 payload units) at full rate. Measures
+       the payload rate from the first word of payload unit 4 to the first
+       word of payload unit 36 of frame 0, and prints ``FIGURE lanes 16``
+       and ``FIGURE payload_bits_per_cycle``. Its activity is used for
+       power.
      - LLR stream, payload stream, enable and ready
      - R3, R4, S3
    * - ``shifts``
@@ -163,19 +168,21 @@ that the run covers.
    * - ``apb``
      - Reset value of every register. ``apb_pslverr`` for reads and writes
        of 14 unmapped and 8 unaligned addresses, for writes to the five
-       read-only registers, and for ``FRAME_LEN`` written with 0 and with
-       0x1000, after which every register must still hold its reset value.
-       Both values of every bit of every read-write field, with ones written
-       to the unused bits. ``COMMIT`` reads 0. Five beats while not ready
-       must be counted in ``DROPPED``. A commit while a frame start is in the
-       chain must hold ``BUSY`` and refuse writes to ``COMMIT``,
-       ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` and ``SHIFT``, while a
-       ``CTRL`` write of 0 must act at once. An overrun is made by one beat
-       that arrives while a whole unit waits behind the inserted units.
-       ``OVERRUNS`` must then read 1 and ``OVERRUN`` must stay set until a
-       core reset. During a core reset alone, configuration and ``CTRL``
-       writes must fail. Last, both resets together with a read waiting
-       through them, after which every register must read its reset value.
+       read-only registers, and for ``FRAME_LEN`` written with 0, 1, 2,
+       0x1000 and 0x1002, after which every register must still hold its
+       reset value. Both values of every bit of every read-write field, with
+       ones written to the unused bits. ``COMMIT`` reads 0. Five beats while
+       not ready must be counted in ``DROPPED``. With ``FRAME_LEN`` at 3, a
+       commit made after the first unit of a frame must hold ``BUSY`` and
+       refuse writes to ``COMMIT``, ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET``
+       and ``SHIFT``, while a ``CTRL`` write of 0 must act at once and cut
+       the frame. An overrun is made by one beat that arrives while unit 0
+       of a 3-unit frame waits behind the inserted units of the frame before
+       it. The frame resumes 192 cycles later. ``OVERRUNS`` must then read 1
+       and ``OVERRUN`` must stay set until a core reset. During a core reset
+       alone, configuration and ``CTRL`` writes must fail. Last, both resets
+       together with a read waiting through them, after which every register
+       must read its reset value.
      - APB, registers, commit, resets, conflicts
      - R6, S3
 
@@ -194,13 +201,15 @@ Decisions on the specification
 The specifications leave a few points open. The bench settles them as a user
 of the block would expect:
 
-- A ``FRAME_LEN`` write whose field ``[11:0]`` is 0 (for example 0x1000)
-  counts as a write of 0 and must end with ``apb_pslverr``, because the
-  register cannot hold 0.
+- A ``FRAME_LEN`` write is judged by its field ``[11:0]`` alone, so 0x1000
+  and 0x1002 count as writes of 0 and 2 and must end with ``apb_pslverr``.
 - ``BUSY`` during a core reset is not specified. The bench accepts 0 or 1.
   An early version of the RTL read 1, and the present one reads 0.
-- A frame counts as completed at the exit no later than its last payload
-  word, so ``FRAMES`` and ``LAST_UNSAT`` are read 300 ns after that word.
+- A frame is completed at the exit only once its termination units have
+  passed, which is at least about a unit time after its last payload word
+  and later when the stream pauses inside them. The bench therefore polls
+  ``FRAMES`` from that word on, and allows 10 us. ``LAST_UNSAT`` is read
+  right after ``FRAMES`` shows the frame, since a copy holds both.
 - A commit made at unit 32 of a 40-unit frame must end before the frame's
   last beat. No frame start is in the chain then, and no frame can start at
   the entry for another 8 units.
@@ -209,23 +218,26 @@ of the block would expect:
   setup phase of the APB transfer. That beat may be ignored or counted, so
   ``DROPPED`` may be one above the count of later beats.
 - The overrun case assumes that the entry starts to send a complete unit
-  within 20 cycles and sends the three inserted units in 192 cycles. The
-  payload of the two frames around the overrun is not compared, and neither
-  are their counters, because the interface specification says they are not
-  decoded correctly.
+  within 20 cycles and sends the three inserted units in 192 cycles, so the
+  waiting unit has gone when the frame resumes 192 cycles after the overrun
+  beat. The payload and ``LAST_UNSAT`` of the two frames around the overrun
+  are not compared, because the interface specification says they are not
+  decoded correctly. ``FRAMES`` must still count both.
 
 Four-state run
 --------------
 
 ``make fourstate`` builds ``tests/fourstate/fourstate_tb.sv`` with Icarus
-Verilog 13 (``-g2012``) and the behavioural SRAM model. All inputs are
-driven from time 0 and both resets are held for 100 ns. The bench then
-writes ``FRAME_LEN``, commits, sets ``ENABLE``, sends 160 cycles of random
-beats and makes a few reads, 840 ns in all. It fails if ``pay_valid``,
-``pay_sof``, ``pay_data``, ``apb_pready`` or ``apb_pslverr`` is X or Z at any
-sample from the fourth ``pclk`` edge after reset, or ``apb_prdata`` is in the
-access phase of a read. It also fails if an assertion message appears after
-the reset release.
+Verilog 13 (``-g2012``) and the behavioural SRAM model. All inputs are driven
+from time 0 and both resets are held for 100 ns. The bench then writes
+``FRAME_LEN``, commits, sets ``ENABLE``, sends 160 cycles of random beats and
+makes a few reads, 840 ns in all. It writes a length of 2, which the register
+now refuses, so the run keeps the length of 64. That changes nothing that the
+run checks, because no frame reaches the exit in 840 ns. It fails if
+``pay_valid``, ``pay_sof``, ``pay_data``, ``apb_pready`` or ``apb_pslverr`` is
+X or Z at any sample from the fourth ``pclk`` edge after reset, or
+``apb_prdata`` is in the access phase of a read. It also fails if an assertion
+message appears after the reset release.
 
 Icarus 13 cannot elaborate the processor RTL, so the target takes the
 processor from a Yosys (``read_slang``) conversion of the processor's RTL
@@ -249,10 +261,10 @@ the original. The run reported ``FOURSTATE FAIL ... pay_valid unknown`` from
 Results
 -------
 
-These results are from the RTL as it stood when this note was written,
-with the case files in ``tests/cases``. ``make bench-rtl`` builds the bench
-with Verilator 5.046 (``-j 4``) and runs every test at 0.889 ns. Every run
-passes.
+These results are from the RTL with termination units, with the case files
+in ``tests/cases`` in which ``pay.hex`` holds ``(L - 2) * 32`` words per
+frame. ``make bench-rtl`` builds the bench with Verilator 5.046 (``-j 4``)
+and runs every test at 0.889 ns. Every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -266,70 +278,70 @@ passes.
      - frames
    * - ``workload``
      - pass
-     - 10.2
-     - 0.68
-     - 3840
+     - 9.9
+     - 1.06
+     - 3648
      - 3
    * - ``shifts``
      - pass
-     - 5.5
-     - 0.32
-     - 768
+     - 5.2
+     - 0.39
+     - 640
      - 2
    * - ``adversarial``
      - pass
-     - 5.7
-     - 0.38
-     - 1024
+     - 5.4
+     - 0.39
+     - 896
      - 2
    * - ``commit``
      - pass
-     - 8.4
-     - 0.64
-     - 2816
+     - 8.1
+     - 0.69
+     - 2624
      - 3
    * - ``reset``
      - pass
-     - 9.6
-     - 0.61
-     - 1024
+     - 9.0
+     - 0.77
+     - 896
      - 2 of 3
    * - ``presetn``
      - pass
-     - 9.8
-     - 0.67
-     - 2560
+     - 9.2
+     - 0.92
+     - 2432
      - 2
    * - ``disable``
      - pass
-     - 7.1
-     - 0.43
-     - 1024
+     - 6.6
+     - 0.60
+     - 896
      - 2
    * - ``gaps``
      - pass
-     - 10.0
-     - 0.54
-     - 768
+     - 9.7
+     - 0.80
+     - 576
      - 3
    * - ``noisy``
      - pass
-     - 3.9
-     - 0.24
-     - 512
+     - 3.6
+     - 0.34
+     - 448
      - 1
    * - ``apb``
      - pass
-     - 17.4
-     - 0.97
-     - 64
+     - 17.2
+     - 1.03
+     - 32
      - 3
 
-The ten runs take 5.5 s together on this machine. The sign-off tool's
+The ten runs take 7.0 s together on this machine. The sign-off tool's
 bench check (``signoff run signoff/ldpc_decoder.toml --only
 lock,design,bench``) passes all 14 of its items, confirms both clock
-periods, and records 6.5 s of simulation. It reads these figures from the
-``workload`` run:
+periods, and records 7.3 s of simulation. It reads these figures from
+the ``workload`` run:
 
 ======================================  =====
 figure                                  value
@@ -339,22 +351,23 @@ figure                                  value
 ======================================  =====
 
 The rate is 16,384 payload bits over the 2,048 cycles between the first
-words of units 4 and 36 of frame 0, which is one unit every 64 cycles.
+words of payload units 4 and 36 of frame 0, which is one unit every 64
+cycles.
 
 The ``gaps`` run also passes with seeds 2, 3, 7, 12345 and 99999. The
-sign-off coverage check reaches 100% of the lines (927 of 927) and 99.5% of
-the branches (365 of 367). The two branches left are the ``else`` arms at
+sign-off coverage check reaches 100% of the lines (942 of 942) and 99.5% of
+the branches (367 of 369). The two branches left are the ``else`` arms at
 ``ldpc_proc_config.sv`` line 56 and ``ldpc_processor.sv`` line 399.
 
-The sign-off mutant check cannot read the present RTL (see below). We ran
-it on a copy of the project under ``build/tb`` in which only the
-``import`` of the configuration package was moved into the module headers
-of ``ldpc_apb`` and ``ldpc_cdc``. It caught 28 of 30 mutants over all
-modules and 20 of 20 in control logic. Three further mutants were proved
-equivalent and replaced. The survivors are a compare stuck at 0 in one check lane of ``u_proc5``, which
-only a rare magnitude pattern reaches, and an inverted data bit of one
-syndrome word in ``ldpc_unsat``. Each group writes that word an even number
-of times, so the inversion cancels.
+The sign-off mutant check was not run on this RTL. On the RTL before the
+termination units, run on a copy in which the ``import`` of the
+configuration package had been moved into the module headers of
+``ldpc_apb`` and ``ldpc_cdc``, it caught 28 of 30 mutants over all modules
+and 20 of 20 in control logic. Three further mutants were proved
+equivalent and replaced. The survivors were a compare stuck at 0 in one
+check lane of ``u_proc5``, which only a rare magnitude pattern reaches, and
+an inverted data bit of one syndrome word in ``ldpc_unsat``. Each group
+writes that word an even number of times, so the inversion cancels.
 
 The four-state run passes: no control output is unknown from the fourth
 ``pclk`` edge after reset to the end at 840 ns.
@@ -392,10 +405,10 @@ Failures found
    * - Yosys (``read_slang``) cannot read the RTL, so the sign-off mutant
        check does not run.
      - RTL portability
-     - ``ldpc_apb.sv`` line 31 and ``ldpc_cdc.sv`` line 16 use ``SHIFTS``
-       in the port list but import ``ldpc_config_pkg`` in the module body,
-       after the ports. Verilator accepts it, slang does not. The import
-       belongs in the module header.
+     - ``ldpc_apb.sv`` and ``ldpc_cdc.sv`` used ``SHIFTS`` in the port list
+       but imported ``ldpc_config_pkg`` in the module body, after the ports.
+       Verilator accepts it, slang does not. The import is now in the module
+       headers, and ``read_slang`` reads the design's files.
    * - The processor's design file does not list ``ldpc_config_pkg.sv``,
        which ``ldpc_proc_config.sv`` imports.
      - design file
@@ -408,8 +421,9 @@ Bench validation
 ----------------
 
 To check that the bench catches what it claims, we planted one fault at a
-time in copies of the RTL under ``build/tb`` and ran the runs named below.
-Each of them failed with the message shown.
+time in copies of the RTL under ``build`` and ran the runs named below.
+Each of them failed with the message shown, which is the first message of
+the first run named.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +436,12 @@ Each of them failed with the message shown.
      - ``presetn``, ``apb``
      - ``apb_pready is 1 in an access phase while the pclk logic is in
        reset``
-   * - no ``apb_pslverr`` for ``FRAME_LEN`` = 0
+   * - no ``apb_pslverr`` for a ``FRAME_LEN`` below 3
      - ``apb``
      - ``write of 00000000 to FRAME_LEN ended with pslverr 0``
+   * - ``apb_pslverr`` for a ``FRAME_LEN`` of 0 only
+     - ``apb``
+     - ``write of 00000001 to FRAME_LEN ended with pslverr 0``
    * - configuration writes accepted while ``BUSY``
      - ``commit``, ``apb``
      - ``write of 00000001 to OFFSET ended with pslverr 0``
@@ -433,25 +450,42 @@ Each of them failed with the message shown.
      - ``apb_prdata is 0000018a outside the access phase of a read``
    * - ``DROPPED`` never counts
      - ``disable``, ``reset``, ``apb``
-     - ``DROPPED reads 00000000, expected 00000007``
+     - ``DROPPED reads 00000000, expected 00000007 after 7 beats while not
+       ready``
    * - ``OVERRUNS`` never counts
      - ``apb``
-     - ``OVERRUNS reads 00000000, expected 00000001``
+     - ``OVERRUNS reads 00000000, expected 00000001 after one beat behind a
+       waiting unit``
    * - ``pay_sof`` at word 0 of every unit
      - ``workload``
      - ``pay_sof is 1 at word 0 of unit 1 of frame 0``
    * - ``FRAMES`` never counts
      - ``workload``
      - ``FRAMES reads 00000000, expected 00000001 after frame 0``
+   * - ``FRAMES`` counts by 2
+     - ``workload``
+     - ``FRAMES reads 00000002, expected 00000001 after frame 0``
    * - ``LAST_UNSAT`` one too high
      - ``workload``, ``noisy``
-     - ``LAST_UNSAT reads 000000d3, expected 000000d2``
+     - ``LAST_UNSAT reads 00000001, expected 00000000 after frame 0``
+   * - termination units sent with their channel values (no +7)
+     - ``workload``, ``noisy``, ``presetn``
+     - ``LAST_UNSAT reads 00000001, expected 00000000 after frame 0``, and
+       in ``noisy`` ``frame 0 unit 7 word 13: pay_data 8e3f, expected
+       8e3d``
+   * - payload from the termination units
+     - ``workload``, ``gaps``
+     - ``pay_sof is 0 at word 0 of unit 0 of frame 1``
 
 A short ``pay.hex``, a missing ``llr.hex`` and a missing case directory each
-stop the run at time 0 with ``BENCH FAIL ... cannot be used``. The bench
-runner ``tb/run_bench.sh`` fails ``make bench-rtl`` whenever a run's last
-line is not ``BENCH PASS``, as it did for the ``presetn`` failure above.
-Both make targets stop with an error when ``design.json`` cannot be read.
+stop the run at time 0 with ``BENCH FAIL ... cannot be used``. So does a
+``pay.hex`` with a word count of the earlier format (``L * 32`` words per
+frame, ``tests/cases/workload/pay.hex has 3840 data lines, the case needs
+3648``) and a frame of 2 units in ``meta.hex`` (``frame 0 has 2 units,
+FRAME_LEN is at least 3``). The bench runner ``tb/run_bench.sh`` fails
+``make bench-rtl`` whenever a run's last line is not ``BENCH PASS``, as it
+did for the ``presetn`` failure above. Both make targets stop with an error
+when ``design.json`` cannot be read.
 
 Not covered
 -----------
@@ -461,14 +495,20 @@ Not covered
 - Wrap of the 16-bit counters, ``FRAME_LEN`` above 64 or at 4095, and
   ``LLR_SCALE`` 0 and 15 or ``OFFSET`` 0 and 7 with channel data. Those
   values are written and read back, but no frame is decoded with them.
-- More than one overrun beat, and the payload and counters of the frames
-  around an overrun.
+- Frames of 3 to 7 units with channel data. The shortest frames of the
+  cases have 8 units, and the ``apb`` run decodes 3-unit frames of zero
+  LLRs only.
+- A cut inside a termination unit. The cut frames of the cases are cut in
+  unit 6 of 16. The entry's unit test covers such cuts.
+- More than one overrun beat, and the payload and ``LAST_UNSAT`` of the
+  frames around an overrun.
 - A commit that waits across several short frames in continuous traffic.
   The ``commit`` run holds one across frames 1 and 2 only.
 - ``presetn`` while the core is in reset, and ``rst_n`` during a commit
   broadcast.
-- The 200 ns age limit of the ``STATUS`` copies. The bench only waits
-  longer than it.
+- The 200 ns age limit of the ``STATUS`` copies. The bench polls
+  ``FRAMES`` and allows 10 us from a frame's last payload word, so a late
+  copy within that time passes.
 - APB transfers that break the protocol (``apb_penable`` without a setup
   phase, or signals that change during the access phase).
 - ``LANES`` = 8. The bench cannot override parameters.

@@ -33,6 +33,7 @@ module ldpc_tb;
   // SIZES AND TIMES
   localparam int BEATS_PER_UNIT = 64;
   localparam int WORDS_PER_UNIT = 32;
+  localparam int TERMINATION    = 2;         // units at a frame's end that carry no payload
   localparam int CONFIG_WORDS   = 51;
   localparam int MIN_PAUSE      = 192;
   localparam int MAX_BEATS      = 16384;
@@ -46,7 +47,7 @@ module ldpc_tb;
   localparam realtime PCLK_PERIOD    = 10.0;
   localparam realtime PCLK_OFFSET    = 3.3;
   localparam realtime COPY_AGE       = 250.0;  // the counter copies on pclk are at most 200 ns old
-  localparam realtime COUNTER_DELAY  = 300.0;  // from a frame's last payload word to the FRAMES read
+  localparam realtime COUNTER_WAIT   = 10000.0; // from a frame's last payload word until FRAMES must count it
   localparam realtime RESET_LENGTH   = 100.0;
   localparam realtime WATCHDOG       = 150000.0;
 
@@ -221,10 +222,12 @@ module ldpc_tb;
                          + (frame_streamed[f] < frame_length[f] ? BEATS_PER_UNIT / 2 : 0);
       frame_unsat[f]     = int'(unsat_memory[f][23:0]);
       total_beats += frame_beats[f];
-      total_words += frame_length[f] * WORDS_PER_UNIT;
+      total_words += (frame_length[f] - TERMINATION) * WORDS_PER_UNIT;
       if (frame_config[f] >= MAX_CONFIGS) fail($sformatf("frame %0d names configuration %0d", f, frame_config[f]));
       else if (frame_config[f] + 1 > config_count) config_count = frame_config[f] + 1;
-      if (frame_streamed[f] > frame_length[f] || frame_length[f] < 1)
+      if (frame_length[f] < TERMINATION + 1)
+        fail($sformatf("frame %0d has %0d units, FRAME_LEN is at least %0d", f, frame_length[f], TERMINATION + 1));
+      if (frame_streamed[f] > frame_length[f])
         fail($sformatf("frame %0d: %0d units streamed of %0d", f, frame_streamed[f], frame_length[f]));
     end
 
@@ -476,7 +479,6 @@ module ldpc_tb;
   // PAYLOAD MONITOR
   int      expected_frame    [MAX_FRAMES];   // frame descriptor of each frame due at the payload port
   logic    expected_checked  [MAX_FRAMES];   // payload and LAST_UNSAT compared
-  logic    expected_counters [MAX_FRAMES];   // FRAMES and LAST_UNSAT read after the frame
   realtime frame_done_time   [MAX_FRAMES];
   int      frame_done_number [MAX_FRAMES];
   int      expected_count = 0;
@@ -495,10 +497,9 @@ module ldpc_tb;
   longint  rate_start = -1;
   longint  rate_end = -1;
 
-  function automatic void expect_frame(int f, logic checked = 1, logic counters = 1);
-    expected_frame[expected_count]    = f;
-    expected_checked[expected_count]  = checked;
-    expected_counters[expected_count] = counters;
+  function automatic void expect_frame(int f, logic checked = 1);
+    expected_frame[expected_count]   = f;
+    expected_checked[expected_count] = checked;
     expected_count++;
   endfunction
 
@@ -544,7 +545,7 @@ module ldpc_tb;
           if (out_word == WORDS_PER_UNIT) begin
             out_word = 0;
             out_unit++;
-            if (out_unit == frame_length[f]) begin
+            if (out_unit == frame_length[f] - TERMINATION) begin
               out_unit = 0;
               core_frames++;
               frame_done_time[out_frame] = $realtime;
@@ -560,24 +561,34 @@ module ldpc_tb;
   end
 
   // FRAME COUNTERS
+  // A frame is complete at the exit only after its two termination units,
+  // about one unit time or more after its last payload word, depending on
+  // the stream. FRAMES is therefore read until it counts the frame, and may
+  // show the previous count meanwhile.
   int counters_checked = 0;
   int counter_reads = 0;
 
   initial begin
     int f;
+    logic [31:0] counted;
+    logic [31:0] expected;
     forever begin
       wait (counters_checked < out_frame);
-      if ($realtime < frame_done_time[counters_checked] + COUNTER_DELAY)
-        #(frame_done_time[counters_checked] + COUNTER_DELAY - $realtime);
-      if (expected_counters[counters_checked]) begin
-        f = expected_frame[counters_checked];
-        apb_expect(FRAMES, frame_done_number[counters_checked] & 32'hFFFF,
-                   $sformatf(" after frame %0d", f));
+      f = expected_frame[counters_checked];
+      expected = frame_done_number[counters_checked] & 32'hFFFF;
+      forever begin
+        apb_read(FRAMES, counted);
         counter_reads++;
-        if (expected_checked[counters_checked]) begin
-          apb_expect(LAST_UNSAT, frame_unsat[f], $sformatf(" after frame %0d", f));
-          counter_reads++;
+        if (counted === expected) break;
+        if (counted !== ((expected - 1) & 32'hFFFF)
+            || $realtime > frame_done_time[counters_checked] + COUNTER_WAIT) begin
+          fail($sformatf("FRAMES reads %h, expected %h after frame %0d", counted, expected, f));
+          break;
         end
+      end
+      if (expected_checked[counters_checked]) begin
+        apb_expect(LAST_UNSAT, frame_unsat[f], $sformatf(" after frame %0d", f));
+        counter_reads++;
       end
       counters_checked++;
     end
@@ -642,9 +653,9 @@ module ldpc_tb;
         if (frame_unsat[f] == 0) fail($sformatf("noisy case frame %0d expects no unsatisfied check", f));
     if (name == "workload") begin
       measure_rate = 1;
-      if (frame_length[0] < RATE_FIRST + RATE_UNITS + 1)
-        fail($sformatf("workload frame 0 has %0d units, the throughput window needs %0d",
-                       frame_length[0], RATE_FIRST + RATE_UNITS + 1));
+      if (frame_length[0] - TERMINATION < RATE_FIRST + RATE_UNITS + 1)
+        fail($sformatf("workload frame 0 has %0d payload units, the throughput window needs %0d",
+                       frame_length[0] - TERMINATION, RATE_FIRST + RATE_UNITS + 1));
     end
 
     for (int f = 0; f < frame_count; f++) begin
@@ -956,7 +967,10 @@ module ldpc_tb;
     end
     foreach (read_only[i]) apb_write(read_only[i], 32'hFFFF_FFFF, 1);
     apb_write(FRAME_LEN, 32'h0, 1);
+    apb_write(FRAME_LEN, 32'h1, 1);
+    apb_write(FRAME_LEN, 32'h2, 1);
     apb_write(FRAME_LEN, 32'h0000_1000, 1);
+    apb_write(FRAME_LEN, 32'h0000_1002, 1);
     check_defaults(" after refused writes");
 
     // read-write fields, both values of every bit
@@ -983,15 +997,16 @@ module ldpc_tb;
     #(COPY_AGE);
     apb_expect(DROPPED, 5, " after 5 beats while not ready");
 
-    // a commit waits while a frame start is in the chain
-    register_value[50] = 2;
-    apb_write(FRAME_LEN, 2);
+    // a commit waits while a frame start is in the chain; the frame of the
+    // shortest length is cut after its first unit
+    register_value[50] = 3;
+    apb_write(FRAME_LEN, 3);
     register_value[49] = 4;
     apb_write(LLR_SCALE, 4);
     commit();
     enable();
     expect_frame(0);
-    frame_length[0] = 2;
+    frame_length[0] = 3;
     frame_word_base[0] = 0;
     frame_unsat[0] = 0;
     stream(MAX_BEATS - BEATS_PER_UNIT, BEATS_PER_UNIT);
@@ -999,7 +1014,7 @@ module ldpc_tb;
     apb_write(COMMIT, 32'h1);
     apb_expect(STATUS, BUSY | READY, " with a frame start in the chain");
     apb_write(COMMIT, 32'h1, 1);
-    apb_write(FRAME_LEN, 32'h3, 1);
+    apb_write(FRAME_LEN, 32'h5, 1);
     apb_write(LLR_SCALE, 32'h7, 1);
     apb_write(OFFSET, register_value[48] ^ 32'h7, 1);
     apb_write(SHIFT, register_value[0] ^ 32'h1FF, 1);
@@ -1013,21 +1028,21 @@ module ldpc_tb;
     wait_frames(1, 20000.0);
     wait_status(BUSY, 0, 5000.0, "commit after frame 0");
 
-    // overrun: a full unit waits behind the inserted units and one more beat arrives
-    register_value[50] = 1;
-    apb_write(FRAME_LEN, 1);
-    commit();
+    // overrun: unit 0 of the next frame waits behind the inserted units and
+    // one more beat arrives; the frame resumes once that unit has been sent
     enable();
     for (int f = 1; f < 3; f++) begin
-      frame_length[f] = 1;
+      frame_length[f] = 3;
       frame_word_base[f] = 0;
-      expect_frame(f, 0, 0);
+      expect_frame(f, 0);
     end
-    stream(MAX_BEATS - BEATS_PER_UNIT, BEATS_PER_UNIT);
+    stream(MAX_BEATS - 3 * BEATS_PER_UNIT, 3 * BEATS_PER_UNIT);
     idle(20);
-    stream(MAX_BEATS - BEATS_PER_UNIT, BEATS_PER_UNIT);
+    stream(MAX_BEATS - 3 * BEATS_PER_UNIT, BEATS_PER_UNIT);
     idle(22);
     beat(96'h0);
+    idle(MIN_PAUSE);
+    stream(MAX_BEATS - 2 * BEATS_PER_UNIT, 2 * BEATS_PER_UNIT);
     idle(1);
     #(COPY_AGE);
     apb_expect(OVERRUNS, 1, " after one beat behind a waiting unit");
@@ -1090,10 +1105,9 @@ module ldpc_tb;
     for (int i = 0; i < MAX_FRAMES; i++) begin
       expected_frame[i] = 0;
       expected_checked[i] = 0;
-      expected_counters[i] = 0;
       frame_done_time[i] = 0.0;
       frame_done_number[i] = 0;
-      frame_length[i] = 1;
+      frame_length[i] = TERMINATION + 1;
       frame_word_base[i] = 0;
       frame_unsat[i] = 0;
     end

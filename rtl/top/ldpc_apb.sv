@@ -80,7 +80,7 @@ module ldpc_apb
                       || (apb_pwrite && (read_only
                                          || (sel_ctrl && core_reset)
                                          || (config_reg && (core_reset || busy))
-                                         || (sel_frame_len && (apb_pwdata[11:0] == 12'd0))));
+                                         || (sel_frame_len && (apb_pwdata[11:0] < 12'd3))));
 
   // READ DATA
   logic [31:0] read_data;

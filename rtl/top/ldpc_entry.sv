@@ -71,11 +71,13 @@ module ldpc_entry
   logic        in_frame;       // a frame has started and its last beat has not arrived
   logic [11:0] in_unit;        // unit being filled, or next erasure unit while padding
   logic        final_unit;     // in_unit is the frame's last unit
+  logic        term_unit;      // in_unit is one of the frame's two termination units
   logic [5:0]  beat_count;
   logic        padding;
   logic        pending;        // complete unit waiting for the sender
   logic        pending_sof;
   logic        pending_last;
+  logic        pending_term;
   logic        pending_erasure;
 
   logic        send_active;
@@ -83,6 +85,7 @@ module ldpc_entry
   logic [5:0]  send_count;
   logic [1:0]  send_kind;
   logic        send_sof;
+  logic        send_term;
   logic [4:0]  tail;           // units sent since the last frame unit or the prep start
 
   logic        prep_armed;
@@ -156,11 +159,13 @@ module ldpc_entry
       in_frame        <= 1'b0;
       in_unit         <= 12'd0;
       final_unit      <= 1'b0;
+      term_unit       <= 1'b0;
       beat_count      <= 6'd0;
       padding         <= 1'b0;
       pending         <= 1'b0;
       pending_sof     <= 1'b0;
       pending_last    <= 1'b0;
+      pending_term    <= 1'b0;
       pending_erasure <= 1'b0;
     end else begin
       if (take_pending) begin
@@ -171,22 +176,26 @@ module ldpc_entry
         beat_count <= beat_count + 6'd1;
       end
 
+      // FRAME_LEN is at least 3, so unit 0 is never a termination unit
       if (frame_start) begin
         in_frame   <= 1'b1;
         in_unit    <= 12'd0;
-        final_unit <= work_last == 12'd0;
+        final_unit <= 1'b0;
+        term_unit  <= 1'b0;
       end
 
       if (unit_done) begin
         pending         <= 1'b1;
         pending_sof     <= in_unit == 12'd0;
         pending_last    <= final_unit;
+        pending_term    <= term_unit;
         pending_erasure <= 1'b0;
         if (final_unit) begin
           in_frame <= 1'b0;
         end else begin
           in_unit    <= in_unit + 12'd1;
           final_unit <= in_unit + 12'd1 == work_last;
+          term_unit  <= term_unit || (in_unit + 12'd2 == work_last);
         end
       end
 
@@ -201,9 +210,11 @@ module ldpc_entry
         pending         <= 1'b1;
         pending_sof     <= in_unit == 12'd0;
         pending_last    <= final_unit;
+        pending_term    <= term_unit;
         pending_erasure <= 1'b1;
         in_unit         <= in_unit + 12'd1;
         final_unit      <= in_unit + 12'd1 == work_last;
+        term_unit       <= term_unit || (in_unit + 12'd2 == work_last);
         if (final_unit) begin
           padding <= 1'b0;
         end
@@ -240,10 +251,12 @@ module ldpc_entry
       send_count  <= 6'd0;
       send_kind   <= KIND_ZERO;
       send_sof    <= 1'b0;
+      send_term   <= 1'b0;
       tail        <= TAIL_FLUSH;
     end else if (send_free) begin
       send_count <= 6'd0;
       send_sof   <= 1'b0;
+      send_term  <= 1'b0;
       send_free  <= 1'b0;
       if (tail_due) begin
         send_active <= 1'b1;
@@ -253,6 +266,7 @@ module ldpc_entry
         send_active <= 1'b1;
         send_kind   <= pending_erasure ? KIND_ERASURE : KIND_FRAME;
         send_sof    <= pending_sof;
+        send_term   <= pending_term;
         if (pending_last) begin
           tail <= 5'd0;
         end
@@ -342,6 +356,10 @@ module ldpc_entry
       KIND_ZERO:  send_word = ZERO_WORD;
       default:    send_word = 64'd0;
     endcase
+    // type A beats of a termination unit, also when it is an erasure unit
+    if (send_term && !send_count[0]) begin
+      send_word = ZERO_WORD;
+    end
   end
 
   always_ff @(posedge clk) begin

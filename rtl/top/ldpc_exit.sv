@@ -111,6 +111,7 @@ module ldpc_exit
   logic [11:0] unit_index;
   logic [1:0]  unit_slot;      // unit_index mod 3
   logic        unit_final;
+  logic        unit_payload;   // unit_index is at most FRAME_LEN - 3
 
   assign first_group = x0_valid && (group_count == 6'd0);
   assign frame_start = first_group && x0_ctrl[7];
@@ -119,22 +120,27 @@ module ldpc_exit
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      group_count <= 6'd0;
-      unit_active <= 1'b0;
-      unit_index  <= 12'd0;
-      unit_slot   <= 2'd0;
+      group_count  <= 6'd0;
+      unit_active  <= 1'b0;
+      unit_index   <= 12'd0;
+      unit_slot    <= 2'd0;
+      unit_payload <= 1'b0;
     end else begin
       if (x0_valid) begin
         group_count <= group_count + 6'd1;
       end
+
+      // FRAME_LEN is at least 3, so unit 0 always carries payload
       if (frame_start) begin
-        unit_active <= 1'b1;
-        unit_index  <= 12'd0;
-        unit_slot   <= 2'd0;
+        unit_active  <= 1'b1;
+        unit_index   <= 12'd0;
+        unit_slot    <= 2'd0;
+        unit_payload <= 1'b1;
       end else if (first_group) begin
         if (unit_active && !unit_final) begin
-          unit_index <= unit_index + 12'd1;
-          unit_slot  <= (unit_slot == 2'd2) ? 2'd0 : unit_slot + 2'd1;
+          unit_index   <= unit_index + 12'd1;
+          unit_slot    <= (unit_slot == 2'd2) ? 2'd0 : unit_slot + 2'd1;
+          unit_payload <= unit_payload && (unit_index + 12'd2 != work_last);
         end else begin
           unit_active <= 1'b0;
         end
@@ -166,19 +172,23 @@ module ldpc_exit
 
   // FRAME GROUPS
   // The unit state still describes the group in x1 here, because it changes
-  // only at the first group of the next unit, one cycle behind.
+  // only at the first group of the next unit, one cycle behind. Every frame
+  // unit counts towards the checks, but the two termination units carry no
+  // payload.
   logic frame_group;
+  logic payload_group;
 
-  assign frame_group = x1_valid && unit_active;
+  assign frame_group   = x1_valid && unit_active;
+  assign payload_group = frame_group && unit_payload;
 
   ldpc_payload u_payload (
     .clk       (clk),
     .reset_n   (reset_n),
     .scan_en   (scan_en),
-    .write     (frame_group && !x1_type),
+    .write     (payload_group && !x1_type),
     .word      (x1_word),
     .bits      (x1_bits),
-    .unit_done (frame_group && x1_last),
+    .unit_done (payload_group && x1_last),
     .unit_sof  (unit_index == 12'd0),
     .pay_valid (pay_valid),
     .pay_sof   (pay_sof),

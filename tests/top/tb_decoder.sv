@@ -238,12 +238,13 @@ module tb_decoder;
   endfunction
 
   // Sends a frame; with cut_beats >= 0 only that many beats are sent and the
-  // rest of the frame is expected as erasure units.
+  // rest of the frame is expected as erasure units. The last two units give
+  // no payload.
   task automatic send_frame(input int length, input int scale, input int cut_beats = -1,
                             input int beat_gap = 0);
     int beats;
     beats = (cut_beats < 0) ? 64 * length : cut_beats;
-    for (int unit = 0; unit < length; unit++) begin
+    for (int unit = 0; unit < length - 2; unit++) begin
       for (int word = 0; word < 32; word++) begin
         payload_sof.push_back(unit == 0 && word == 0);
       end
@@ -252,7 +253,7 @@ module tb_decoder;
       logic [95:0] data;
       int bits;
       for (int part = 0; part < 3; part++) data[32*part +: 32] = $urandom;
-      if (beat % 2 == 0) begin
+      if (beat % 2 == 0 && beat < 64 * (length - 2)) begin
         bits = 0;
         if (beat < 64 * (beats / 64)) begin
           for (int lane = 0; lane < 16; lane++) begin
@@ -281,6 +282,8 @@ module tb_decoder;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // A frame's payload can be out by the time of its last beat, so the pause
+  // before the next frame is kept here.
   task automatic drain();
     time start = $time;
     while (payload_expected.size() != 0 && $time - start < 50_000) @(posedge clk);
@@ -289,6 +292,7 @@ module tb_decoder;
       payload_expected.delete();
       payload_sof.delete();
     end
+    pause(200);
   endtask
 
   // TEST SEQUENCE
@@ -350,7 +354,7 @@ module tb_decoder;
       expect_reg(SHIFT + 12'(4 * index), 32'(model_shift[index]));
     end
 
-    // error cases: unmapped, unaligned, read-only, zero length
+    // error cases: unmapped, unaligned, read-only, lengths below 3
     read_reg(12'h00c, data, 1'b1);
     read_reg(12'h01c, data, 1'b1);
     read_reg(12'h030, data, 1'b1);
@@ -368,6 +372,9 @@ module tb_decoder;
     write_reg(DROPPED, 32'h1, 1'b1);
     write_reg(OVERRUNS, 32'h1, 1'b1);
     write_reg(FRAME_LEN, 32'h0000_1000, 1'b1);
+    write_reg(FRAME_LEN, 32'h0000_0001, 1'b1);
+    write_reg(FRAME_LEN, 32'h0000_0002, 1'b1);
+    write_reg(FRAME_LEN, 32'hffff_f002, 1'b1);
     expect_reg(FRAME_LEN, 3);
     expect_reg(STATUS, 0);
 
@@ -398,8 +405,8 @@ module tb_decoder;
     // a commit issued just after a frame start waits until the start has
     // reached the exit; the frame keeps its values and the next frame takes
     // the new ones. Meanwhile BUSY refuses configuration writes but not CTRL.
-    write_reg(FRAME_LEN, 32'd2);
-    model_frame_len = 2;
+    write_reg(FRAME_LEN, 32'd4);
+    model_frame_len = 4;
     write_reg(LLR_SCALE, 32'd0);
     model_scale = 0;
     fork
@@ -423,32 +430,32 @@ module tb_decoder;
     expect_reg(OFFSET, 2);
     expect_broadcast("commit during a frame");
     pause(200);
-    send_frame(2, 0);
+    send_frame(4, 0);
     drain();
 
     // a frame whose first beat arrives during the broadcast uses the new
     // values at the entry and at the exit
-    write_reg(FRAME_LEN, 32'd1);
-    model_frame_len = 1;
+    write_reg(FRAME_LEN, 32'd3);
+    model_frame_len = 3;
     write_reg(LLR_SCALE, 32'd3);
     model_scale = 3;
     write_reg(COMMIT, 32'h0);
     while (!(dut.cfg_word[23] && dut.cfg_word[22:16] == 7'd5)) @(posedge clk);
-    send_frame(1, 3);
+    send_frame(3, 3);
     expect_broadcast("commit with a frame starting during the broadcast");
     drain();
     pause(200);
 
     // clearing ENABLE in unit 1 completes the frame with erasure units
-    write_reg(FRAME_LEN, 32'd2);
-    model_frame_len = 2;
+    write_reg(FRAME_LEN, 32'd4);
+    model_frame_len = 4;
     write_reg(LLR_SCALE, 32'd7);
     model_scale = 7;
     write_reg(COMMIT, 32'h0);
     expect_broadcast("commit before the cut");
     pause(200);
     fork
-      send_frame(2, 7, 100);
+      send_frame(4, 7, 100);
       begin
         pause(80);
         write_reg(CTRL, 32'h0);
@@ -460,6 +467,7 @@ module tb_decoder;
     read_reg(FRAMES, data);
     frames_before = int'(data);
     if (frames_before != 6) fail($sformatf("FRAMES %0d, expected 6", frames_before));
+    expect_reg(OVERRUNS, 0);
 
     // rst_n alone: CORE_RESET, ENABLE cleared, writes refused, status reads 0,
     // then the automatic commit of the registers as they stand
@@ -485,10 +493,10 @@ module tb_decoder;
     // clears, the counters stay, and the defaults are committed
     write_reg(CTRL, 32'h1);
     wait_status(2, 1'b1, 2000);
-    send_frame(2, 7);
+    send_frame(4, 7);
     drain();
     pause(300);
-    send_frame(2, 7, 3);
+    send_frame(4, 7, 3);
     presetn = 1'b0;
     #30 presetn = 1'b1;
     model_defaults();

@@ -126,6 +126,9 @@ module tb_entry;
         for (int beat = 0; beat < 64; beat++) begin
           logic [63:0] want;
           want = (current_unit < current.complete_units) ? current.beat[64*current_unit + beat] : '0;
+          if (current_unit >= current.length - 2 && beat % 2 == 0) begin
+            want = {16{4'h7}};
+          end
           if (unit_beat[beat] !== want) begin
             fail($sformatf("frame %0d unit %0d beat %0d: %h, expected %h", frames_seen,
                            current_unit, beat, unit_beat[beat], want));
@@ -303,12 +306,12 @@ module tb_entry;
     enable <= 1'b1;
     wait_ready(300);
     send_frame(6, 4, 0);
-    stage(4, 1);
+    stage(4, 3);
     idle(192);
-    send_frame(1, 4, 0);
-    stage(4, 2);
+    send_frame(3, 4, 0);
+    stage(4, 4);
     idle(192);
-    send_frame(2, 4, 3);
+    send_frame(4, 4, 3);
     drain();
     if (tail != 24) begin
       fail($sformatf("flush ended after %0d units", tail));
@@ -324,11 +327,11 @@ module tb_entry;
           send_frame(4, scale, 2);
           begin
             idle(100);
-            stage(11, 2);
+            stage(11, 3);
           end
         join
       end else begin
-        send_frame((frame < 3) ? 4 : 2, scale, 2);
+        send_frame((frame < 3) ? 4 : 3, scale, 2);
       end
       idle(192 + $urandom_range(900, 0));
     end
@@ -345,6 +348,18 @@ module tb_entry;
     idle(64 * 8);
     enable <= 1'b1;
     wait_ready(400);
+    send_frame(5, 11, 0);
+    drain();
+
+    // cuts inside the first and the second termination unit
+    send_frame(5, 11, 0, 64 * 3 + 40);
+    idle(30);
+    enable <= 1'b1;
+    wait_ready(1000);
+    send_frame(5, 11, 1, 64 * 4 + 9);
+    idle(30);
+    enable <= 1'b1;
+    wait_ready(1000);
     send_frame(5, 11, 0);
     drain();
 
@@ -375,7 +390,7 @@ module tb_entry;
       fail("broken pause not counted as overrun");
     end
 
-    if (frames_seen < 15) begin
+    if (frames_seen < 18) begin
       fail($sformatf("only %0d frames seen", frames_seen));
     end
     $display("tb_entry: %0d units, %0d frames, dropped %0d, overruns %0d", units_seen, frames_seen,

@@ -96,11 +96,11 @@ module tb_exit;
     return total;
   endfunction
 
-  // Fills unit t of a codeword: random A bits, and B bits that satisfy
-  // every check of row t.
+  // Fills unit t of a codeword: random A bits (0 in the two termination
+  // units), and B bits that satisfy every check of row t.
   task automatic encode_unit(Frame frame, int unit);
     for (int index = 0; index < 512; index++) begin
-      frame.hard[(2 * unit) * 512 + index] = 1'($urandom);
+      frame.hard[(2 * unit) * 512 + index] = (unit < frame.length - 2) ? 1'($urandom) : 1'b0;
     end
     for (int check = 0; check < 512; check++) begin
       bit parity = 1'b0;
@@ -163,26 +163,32 @@ module tb_exit;
     while ($time - first < 64) @(posedge clk);
   endtask
 
-  task automatic send_frame(int length, bit codeword, bit gaps, int inserted);
+  // With units below length only the first units of the frame are sent.
+  task automatic send_frame(int length, bit codeword, bit gaps, int inserted, int units = -1);
     Frame frame;
     frame = new();
     frame.length = length;
     frame.shift_table = table_now;
+    if (units < 0) begin
+      units = length;
+    end
     for (int unit = 0; unit < length; unit++) begin
       for (int index = 0; index < 1024; index++) frame.hard.push_back(1'($urandom));
       if (codeword) begin
         encode_unit(frame, unit);
       end
-      for (int word = 0; word < 32; word++) begin
-        int bits = 0;
-        for (int lane = 0; lane < 16; lane++) bits |= int'(hard_of(frame, unit, 0, 16 * word + lane)) << lane;
-        payload_expected.push_back(bits);
-        payload_sof.push_back(unit == 0 && word == 0);
+      if (unit < units && unit < length - 2) begin
+        for (int word = 0; word < 32; word++) begin
+          int bits = 0;
+          for (int lane = 0; lane < 16; lane++) bits |= int'(hard_of(frame, unit, 0, 16 * word + lane)) << lane;
+          payload_expected.push_back(bits);
+          payload_sof.push_back(unit == 0 && word == 0);
+        end
       end
     end
     frame.unsat = count_unsat(frame);
     sent.push_back(frame);
-    for (int unit = 0; unit < length; unit++) begin
+    for (int unit = 0; unit < units; unit++) begin
       send_unit(frame, unit, unit == 0, gaps);
     end
     for (int unit = 0; unit < inserted; unit++) begin
@@ -255,7 +261,7 @@ module tb_exit;
     @(midframe_broadcast);
     idle(64 * 4);
     for (int index = 0; index < 48; index++) table_now[index] = $urandom_range(511, 0);
-    broadcast(table_now, 1);
+    broadcast(table_now, 3);
   end
 
   initial begin
@@ -292,8 +298,8 @@ module tb_exit;
     // a broadcast while a frame is in progress at the exit changes only the next frame
     -> midframe_broadcast;
     send_frame(10, 1'b1, 1'b0, 3);
-    send_frame(1, 1'b1, 1'b0, 3);
-    send_frame(1, 1'b0, 1'b0, 3);
+    send_frame(3, 1'b1, 1'b0, 3);
+    send_frame(3, 1'b0, 1'b0, 3);
     frame_len_now = 9;
     broadcast(table_now, 9);
     send_frame(9, 1'b1, 1'b1, 5);
@@ -306,7 +312,7 @@ module tb_exit;
 
     // reset clears the counters and drops a frame in flight; the units
     // that follow it without a frame start are ignored
-    send_frame(3, 1'b0, 1'b0, 0);
+    send_frame(9, 1'b0, 1'b0, 0, 3);
     idle(100);
     monitor_on = 1'b0;
     rst_n <= 1'b0;
