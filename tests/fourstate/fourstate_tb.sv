@@ -111,7 +111,7 @@ module fourstate_tb;
     checking = 1;
 
     apb(0, 12'h004, 0, value);
-    apb(1, 12'h010, 2, value);
+    apb(1, 12'h010, 3, value);
     apb(1, 12'h008, 1, value);
     apb(0, 12'h004, 0, value);
     apb(1, 12'h000, 1, value);
