@@ -92,6 +92,15 @@ frame's last unit, so that the frame leaves the chain (each processor holds
 three units). A flush unit starts only while no beat of the next unit is
 buffered, which keeps the pause rule sufficient.
 
+The entry may send more than two zero units ahead of a frame, since it
+sends flush units while it waits for the first beat of the next frame. Those
+make row -1 an active check of zero units, which would change what the two
+``Z`` units send to rows 0 and 1. To keep the result independent of their
+number, the variable update of the two units right before a frame's first
+unit ignores the check messages of rows before the frame's row 0 (see One
+decoding iteration). With exactly ``X Z Z`` ahead of a frame those rows are
+silent anyway.
+
 Termination overhead is five unit times per frame (two termination units and
 three inserted units), so the payload rate over a long run is
 ``9 * (L - 2) / (L + 3)`` Gb/s. The throughput figure of the bench is measured
@@ -153,6 +162,11 @@ arrives, the processor:
 3. updates the variables of unit ``u - 2``, whose three check messages are
    now complete, and hands ``{ch, q0, q1, q2}`` of unit ``u - 2`` to the next
    processor.
+
+In step 3, if unit ``u`` is the first unit of a frame, the messages of rows
+``u - 2`` and ``u - 1`` to unit ``u - 2`` are taken as 0, and if unit
+``u - 1`` is the first unit of a frame, the message of row ``u - 2`` to unit
+``u - 2`` is taken as 0 (see Frames and termination).
 
 Every stored value is read by exactly one check update and one variable
 update, so the result does not depend on the order of operations inside a
