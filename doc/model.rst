@@ -87,8 +87,10 @@ The cases use three noise levels:
 
 - 6 dB for ``workload``, where every frame decodes with ``LAST_UNSAT`` 0.
 - 5 dB for the cases that test control and configuration.
-- 2.5 dB (raw BER about 9 %) for ``noisy`` and for the processor cases, so
+- 2.5 dB (raw BER about 9 %) for the processor cases, so
   that the values cover both signs and every magnitude.
+- 1.5 dB for ``noisy``, where decoding fails and the output depends on every
+  message, so that a fault deep in one processor reaches the payload.
 
 Test cases
 ----------
@@ -157,7 +159,7 @@ disable             2      16     5 dB    6     default, frame 0 cut after 6 uni
 presetn             2      16/64  5 dB    9     frame 0 default and cut after 6 units,
                                                 frame 1 with the register reset values
 gaps                3      8      5 dB    8     default
-noisy               1      16     2.5 dB  10    default, LAST_UNSAT 73
+noisy               2      24     1.5 dB  10    default, LAST_UNSAT 1,115 and 1,035
 ==================  =====  =====  ======  ====  ============================================
 
 - Configuration 1 of ``commit`` is a table drawn with seed 7 and kept only if
