@@ -209,6 +209,36 @@ table and ``OFFSET`` 1. The row phase of a unit is 0 for a frame's first unit
 and the previous unit's phase plus 1 otherwise. After reset the first unit
 gets phase 0.
 
+Rows before a frame
+-------------------
+
+The entry can send more than two zero units ahead of a frame, because it
+sends flush units while it waits for the frame's first beat. Row -1 of the
+frame is then a check over three zero units, and its +6 messages would change
+what units -2 and -1 send to rows 0 and 1. The variable pass therefore drops
+the messages of rows before a frame's row 0, as the Tenino-LDPC
+specification (section One decoding iteration) requires. In the pass of row
+``u`` it updates unit ``u - 2`` as follows:
+
+=====================  ==================
+frame starts at unit   messages taken as 0
+=====================  ==================
+``u``                  ``r0`` and ``r1``
+``u - 1``              ``r0``
+=====================  ==================
+
+Each pass copies the frame-start flags of units ``u`` and ``u - 1`` into its
+context at its start. The update cycle takes the two clear bits from the
+context it serves, and they reach the variable unit one cycle later, with the
+bank read data. The last two words of a pass are updated in the next period
+and so still use the flags of their own pass. The clear acts at the D inputs
+of ``r0_q`` and ``r1_q``, on the path from the bank read data, so the adders
+and the output staging see no extra gate. The ``r2`` message always comes
+from row ``u``, which belongs to the frame.
+
+With exactly ``X Z Z`` ahead of a frame both rows are silent and the dropped
+messages are 0 anyway, so the results of all earlier cases are unchanged.
+
 Hazards and assertions
 ----------------------
 
@@ -252,28 +282,38 @@ and staging muxes cost about three cells a bit.
 ===============================  =======  =====  ==============
 unit                             cells    flops  plan estimate
 ===============================  =======  =====  ==============
-control and address generators   2,887    381    1,500
+control and address generators   3,147    389    1,500
 forward realigners (6)           8,850    1,128  2,700
-check unit                       7,707    672    4,000
+check unit                       7,671    672    4,000
 inverse realigners (6)           8,160    744    2,900
-variable unit                    7,676    640    3,800
-input staging (2)                6,990    2,700
+variable unit                    8,216    640    3,800
+input staging (2)                8,103    2,700
 output staging and ``hout``      3,652    1,316
-configuration copies             4,027    870
-pin registers, bank ports        1,614    282
-**total**                        51,563   8,733  24,000
+configuration copies             4,019    870
+pin registers, bank ports        1,606    282
+**total**                        53,432   8,741  24,000
 ===============================  =======  =====  ==============
+
+The same script on the RTL before the clear of ``r0`` and ``r1`` gave
+52,223 cells and 8,733 flops, with 7,665 cells in the variable unit and 3,034
+cells and 381 flops in the control. The clear therefore costs about 660
+cells (550 in the variable unit) and 8 flops. Note that single modules move
+by several hundred cells between runs: the input staging, whose RTL did not
+change, came out 593 cells larger than in the run before the clear.
 
 Staging and hop registers are 4,298 flops against the plan's 3,600. The
 specification's planned size for the partition is 48,000 cells, and the
 synthesized netlist may hold 1.5 times that.
 
 A static timing run on that netlist (OpenSTA, SS, ideal clocks, no wires,
-``hin_*`` and ``hout_*`` at 0.60 T outside) met 889 ps with at least 165 ps
-of slack. The worst path is the min-sum offset net with a fanout of 81,
-unbuffered before placement. The staging's write address to a bank has
-230 ps and the handoff ports 248 ps. Placement, clock tree and wires were not
-run.
+25 ps of uncertainty, ``hin_*`` and ``hout_*`` at 0.60 T outside) met 889 ps
+with at least 160 ps of slack. The worst path is the min-sum offset net with
+a fanout of 65, unbuffered before placement, and had 165 ps on the netlist
+without the clear. The staging's write address to a bank has 217 ps and the
+handoff ports 248 ps. The bank read data reach ``r0_q`` at 237 ps (218 ps
+without the clear), and the path from the variable unit's input registers
+through the adders to ``hout`` arrives at 423 ps in both netlists.
+Placement, clock tree and wires were not run.
 
 Unit test
 ---------
@@ -301,13 +341,18 @@ setting                        meaning
                                case's table again before the second frame
 =============================  ====================================================
 
-``make -f tests/proc/proc.mk proc-test`` runs 14 settings over the four
+``make -f tests/proc/proc.mk proc-test`` runs 17 settings over the five
 cases, which all passed, in under a second after a build of about 10
 seconds. ``proc-bound`` runs the staging search and ``proc-lint`` the lint
 with its two waivers. The runs reach five entries in a staging and delays of
-6 to 11 cycles. A wider sweep of 960 runs (every case, order and gap setting,
-seeds 1 to 10, with and without the reset and the broadcast) also passed
-outside the make target.
+6 to 11 cycles. A wider sweep of 1,200 runs (every case, order and gap
+setting, seeds 1 to 10, with and without a reset after 10 units and the
+broadcast) also passed outside the make target.
+
+The case ``proc_zeros`` puts four zero units ahead of its first frame and
+three ahead of its second, at 1.5 dB, as processor 3 sees them. Its three
+settings failed on a build of the processor without the clear of ``r0`` and
+``r1``, each at output unit 3, the first unit whose messages are dropped.
 
 A run fails on a mismatch, on a missing or short case file and on a
 time-out, and each of these was seen failing once on a hand-made bad case or

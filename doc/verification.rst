@@ -357,7 +357,7 @@ cycles.
 The ``gaps`` run also passes with seeds 2, 3, 7, 12345 and 99999. The
 sign-off coverage check reaches 100% of the lines (942 of 942) and 99.5% of
 the branches (367 of 369). The two branches left are the ``else`` arms at
-``ldpc_proc_config.sv`` line 56 and ``ldpc_processor.sv`` line 399.
+``ldpc_proc_config.sv`` line 56 and ``ldpc_processor.sv`` line 405.
 
 The sign-off mutant check was not run on this RTL. On the RTL before the
 termination units, run on a copy in which the ``import`` of the

@@ -16,6 +16,7 @@ EBN0_NOISY = 2.5
 EBN0_FAILING = 1.5
 
 PROC_STREAM_UNITS = 33   # X Z Z, frame, X Z Z, frame, X Z Z
+PROC_ZEROS_AHEAD = (4, 3)   # zero units ahead of the two frames of proc_zeros
 PROC_FRAME_LEN = 12
 PROC_MID_INDEX = 3
 
@@ -169,11 +170,20 @@ def presetn_case():
 
 # PROCESSOR CASES
 
-def proc_case(seed, config, processor):
-    """Input and output of one processor for the stream X Z Z, frame, X Z Z, frame, X Z Z."""
+def proc_case(seed, config, processor, ebn0=EBN0_NOISY, zeros_ahead=(2, 2)):
+    """Input and output of one processor for the stream X Z Z, frame, X Z Z, frame, X Z Z, with
+    zeros_ahead zero units in front of the two frames (the entry sends more while it waits for a frame)."""
     rng = np.random.default_rng(seed)
-    frames = [model.random_frame(rng, config, EBN0_NOISY)[0] for _ in range(2)]
-    stream = model.entry_stream(frames)[:PROC_STREAM_UNITS + model.DELAYS * processor]
+    frames = [model.random_frame(rng, config, ebn0)[0] for _ in range(2)]
+    stream = model.entry_stream(frames)
+
+    # extra zero units, inserted from the back so that the frame starts stay in place
+    starts = [position for position, unit in enumerate(stream) if unit.sof]
+    for start, zeros in reversed(list(zip(starts, zeros_ahead))):
+        stream[start:start] = [model.zero_unit() for _ in range(zeros - 2)]
+    length = PROC_STREAM_UNITS + sum(zeros_ahead) - 4
+
+    stream = stream[:length + model.DELAYS * processor]
     _, inputs = model.run_chain(stream, processor + 1)
     received = inputs[processor]
     handed = model.run_processor(received)
@@ -199,6 +209,7 @@ CASES = {
     "proc_mid": lambda: proc_case(101, proc_config(), PROC_MID_INDEX),
     "proc_shift": lambda: proc_case(102, proc_config(shift_test_table()), PROC_MID_INDEX),
     "proc_adversarial": lambda: proc_case(103, proc_config(adversarial_table()), PROC_MID_INDEX),
+    "proc_zeros": lambda: proc_case(104, proc_config(), PROC_MID_INDEX, EBN0_FAILING, PROC_ZEROS_AHEAD),
     "workload": lambda: simple_case(1, default_config(40), 3, EBN0_CLEAN, expect="clean"),
     "shifts": lambda: simple_case(2, model.Configuration(shift_test_table(), frame_len=12), 2, EBN0_MODERATE),
     "adversarial": lambda: simple_case(3, model.Configuration(adversarial_table(), frame_len=16), 2, EBN0_MODERATE),

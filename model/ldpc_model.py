@@ -229,9 +229,14 @@ class StoredUnit:
 
 
 class Processor:
-    """One decoding iteration on a window of four units."""
+    """One decoding iteration on a window of four units.
 
-    def __init__(self):
+    With ignore_rows_before_frame=False the variable update keeps the messages of rows before a
+    frame's row 0. Only the model's test uses that, to show that the rule matters.
+    """
+
+    def __init__(self, ignore_rows_before_frame=True):
+        self.ignore_rows_before_frame = ignore_rows_before_frame
         self.window = {}
         self.received = 0
         self.config = Configuration()   # working copy after reset
@@ -280,14 +285,23 @@ class Processor:
 
     def update_variables(self, index):
         stored = self.window.pop(index)
-        r = np.swapaxes(stored.edge, 0, 1)
+        r = np.swapaxes(stored.edge, 0, 1).copy()
+
+        # The two units before a frame's first unit take the messages of rows before its row 0 as 0. More than
+        # two zero units can precede a frame, and they make those rows active.
+        if self.ignore_rows_before_frame:
+            if self.window[index + 2].unit.sof:
+                r[0] = r[1] = 0
+            if self.window[index + 1].unit.sof:
+                r[0] = 0
+
         q = variable_node(stored.ch, r)
         unit = stored.unit
         return Unit(stored.ch, q, unit.sof, unit.config)
 
 
-def run_processor(stream):
-    processor = Processor()
+def run_processor(stream, ignore_rows_before_frame=True):
+    processor = Processor(ignore_rows_before_frame)
     out = []
     for unit in stream:
         handed = processor.period(unit)
@@ -296,12 +310,12 @@ def run_processor(stream):
     return out
 
 
-def run_chain(stream, processors=CHAIN_LENGTH):
+def run_chain(stream, processors=CHAIN_LENGTH, ignore_rows_before_frame=True):
     """Output of the last of a chain of processors; also returns every processor's input."""
     inputs = []
     for _ in range(processors):
         inputs.append(stream)
-        stream = run_processor(stream)
+        stream = run_processor(stream, ignore_rows_before_frame)
     return stream, inputs
 
 

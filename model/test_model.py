@@ -13,6 +13,7 @@ import ldpc_model as model
 NOISE_EBN0 = 4.0
 NOISE_FRAMES = 40
 NOISE_FRAME_LEN = 64
+ZEROS_EBN0 = 1.5
 
 failures = []
 
@@ -133,6 +134,12 @@ def direct_iteration(stream):
             for d in range(model.DELAYS):
                 if row - d >= 0:
                     r[row - d, v, d, positions[v, d]] = messages[v, d]
+
+    # rows before a frame's row 0 do not reach the two units ahead of it
+    for start in (n for n in range(count) if stream[n].sof):
+        for u, rows in ((start - 2, (0, 1)), (start - 1, (0,))):
+            if u >= 0:
+                r[u, :, rows] = 0
     return [model.variable_node(stream[u].ch, np.swapaxes(r[u], 0, 1)) for u in range(count - 3)]
 
 
@@ -142,6 +149,11 @@ def test_processor():
                model.Configuration(gen_cases.shift_test_table(), offset=2, frame_len=9)]
     frames = [model.random_frame(rng, config, 3.0)[0] for config in configs]
     stream = model.entry_stream(frames)
+
+    # three more zero units ahead of the second frame make its rows -1 and -2 active
+    second = [n for n, unit in enumerate(stream) if unit.sof][1]
+    stream[second:second] = [model.zero_unit() for _ in range(3)]
+
     matched = True
     for _ in range(model.CHAIN_LENGTH):
         handed = model.run_processor(stream)
@@ -199,6 +211,35 @@ def test_independence():
         same = all(np.array_equal(a.bits, b.bits) and a.unsat == b.unsat for a, b in zip(alone, together))
         check(same, f"five frames in one stream ({name}) decode as they do one at a time")
     check(any(result.unsat for result in alone), "the independence test frames carry residual errors")
+
+
+# ZERO UNITS AHEAD OF A FRAME
+
+def decode_after_zeros(frame, zeros, ignore_rows_before_frame):
+    stream = [model.closing_unit()] + [model.zero_unit() for _ in range(zeros)]
+    stream += model.entry_stream([frame])[3:]
+    out, _ = model.run_chain(stream, ignore_rows_before_frame=ignore_rows_before_frame)
+    return model.exit_frames(out)[0]
+
+
+def test_zero_units():
+    rng = np.random.default_rng(51)
+    frame = model.random_frame(rng, model.Configuration(frame_len=24), ZEROS_EBN0)[0]
+    reference = model.decode_frames([frame])[0]
+
+    two = decode_after_zeros(frame, 2, True)
+    five = decode_after_zeros(frame, 5, True)
+    same = all(np.array_equal(result.bits, reference.bits) and result.unsat == reference.unsat
+               for result in (two, five))
+    check(same and reference.unsat > 0,
+          f"{ZEROS_EBN0} dB: a frame with residual errors decodes the same after X Z Z and after X Z Z Z Z Z")
+
+    # the same test must fail when the rows before row 0 still count
+    two = decode_after_zeros(frame, 2, False)
+    five = decode_after_zeros(frame, 5, False)
+    errors = int(np.sum(two.bits != five.bits))
+    check(errors > 0, f"{ZEROS_EBN0} dB: without the rule on rows before row 0 the two decodings differ "
+                      f"in {errors} bits")
 
 
 # CASE FILES
@@ -302,6 +343,7 @@ def main():
     test_encoder()
     test_processor()
     test_independence()
+    test_zero_units()
     test_noise()
     test_case_files(args.cases)
 

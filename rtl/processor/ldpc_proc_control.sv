@@ -49,6 +49,8 @@ module ldpc_proc_control (
   output logic [1:0]  var_slot,
   output logic        var_unit_valid,
   output logic        var_unit_sof,
+  output logic        var_ignore_r0,
+  output logic        var_ignore_r1,
   output logic        pop,
   output logic [2:0]  pop_slot,
 
@@ -66,6 +68,7 @@ module ldpc_proc_control (
     logic [2:0]           offset;
     logic [2:0]           unit_valid;
     logic                 unit_sof;
+    logic [1:0]           row_sof;    // frame starts at units u and u - 1
   } pass_context_t;
 
   pass_context_t context_q [2];
@@ -215,6 +218,8 @@ module ldpc_proc_control (
     next_context.unit_valid[1] = slot_valid_q[row_slot - 2'd1];
     next_context.unit_valid[2] = slot_valid_q[row_slot - 2'd2];
     next_context.unit_sof = slot_sof_q[row_slot - 2'd2];
+    next_context.row_sof[0] = slot_sof_q[row_slot];
+    next_context.row_sof[1] = slot_sof_q[row_slot - 2'd1];
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_context
@@ -360,6 +365,8 @@ module ldpc_proc_control (
   logic [1:0] var_stage_slot;
   logic [1:0] update_slot;
   logic       update_unit_sof;
+  logic       update_ignore_r0;
+  logic       update_ignore_r1;
   logic [1:0][4:0] update_word;
 
   assign inv_first = message_valid && message_index == 5'd0;
@@ -400,6 +407,11 @@ module ldpc_proc_control (
       update_context <= next_context_select;
       update_unit_valid <= context_q[next_context_select].unit_valid[2];
       update_unit_sof <= context_q[next_context_select].unit_sof;
+      // Rows before a frame's row 0 do not reach the two units ahead of it,
+      // since more than two zero units can make them active. Unit u - 2
+      // drops r0 if unit u or u - 1 starts a frame, and r1 if unit u does.
+      update_ignore_r0 <= |context_q[next_context_select].row_sof;
+      update_ignore_r1 <= context_q[next_context_select].row_sof[0];
       update_slot <= 2'(next_index + 5'd1);
       for (int v = 0; v < 2; v++) begin
         var_address[v] <= {context_q[next_context_select].slot[2],
@@ -419,6 +431,8 @@ module ldpc_proc_control (
   always_ff @(posedge clk) begin
     var_stage_valid <= update_unit_valid;
     var_stage_sof <= update_unit_sof;
+    var_ignore_r0 <= update_ignore_r0;
+    var_ignore_r1 <= update_ignore_r1;
     var_stage_word <= update_word;
     var_stage_slot <= update_slot;
     var_slot <= var_stage_slot;

@@ -116,6 +116,8 @@ module ldpc_processor #(
   logic [1:0] var_slot;
   logic       var_unit_valid;
   logic       var_unit_sof;
+  logic       var_ignore_r0;
+  logic       var_ignore_r1;
   logic       pop;
   logic [2:0] pop_slot;
   logic [2:0] check_unit_valid;
@@ -161,6 +163,8 @@ module ldpc_processor #(
     .var_slot         (var_slot),
     .var_unit_valid   (var_unit_valid),
     .var_unit_sof     (var_unit_sof),
+    .var_ignore_r0    (var_ignore_r0),
+    .var_ignore_r1    (var_ignore_r1),
     .pop              (pop),
     .pop_slot         (pop_slot),
     .check_unit_valid (check_unit_valid),
@@ -349,6 +353,8 @@ module ldpc_processor #(
     .read_r0      (read_r0),
     .read_r1      (read_r1),
     .forwarded_r2 (forwarded_r2),
+    .ignore_r0    (var_ignore_r0),
+    .ignore_r1    (var_ignore_r1),
     .group        (group)
   );
 

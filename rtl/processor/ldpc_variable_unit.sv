@@ -6,6 +6,8 @@ module ldpc_variable_unit (
   input  logic [1:0][63:0]  read_r0,
   input  logic [1:0][63:0]  read_r1,
   input  logic [1:0][63:0]  forwarded_r2,
+  input  logic         ignore_r0,
+  input  logic         ignore_r1,
   output logic [1:0][255:0] group
 );
 
@@ -21,10 +23,12 @@ module ldpc_variable_unit (
     r2_held <= forwarded_r2;
   end
 
+  // The messages of rows before a frame are cleared on the way in from the
+  // banks, which keeps the adders' path as it was.
   always_ff @(posedge load_clk) begin
     ch_q <= read_ch;
-    r0_q <= read_r0;
-    r1_q <= read_r1;
+    r0_q <= ignore_r0 ? '0 : read_r0;
+    r1_q <= ignore_r1 ? '0 : read_r1;
     r2_q <= r2_held;
   end
 

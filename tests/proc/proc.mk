@@ -17,7 +17,8 @@ PROC_TEST_RUNS := \
   proc_shift:chain:none:1:0:0 proc_shift:chain:slip:2:0:0 proc_shift:entry:random:3:0:1 \
   proc_adversarial:chain:none:1:0:0 proc_adversarial:chain:slip:2:9:1 \
   proc_adversarial:chain:random:3:0:0 proc_adversarial:entry:slip:4:0:0 \
-  proc_adversarial:entry:none:5:20:0
+  proc_adversarial:entry:none:5:20:0 \
+  proc_zeros:chain:none:1:0:0 proc_zeros:chain:slip:2:0:1 proc_zeros:entry:random:3:7:0
 
 .PHONY: proc-test proc-lint proc-bound proc-all
 
