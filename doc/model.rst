@@ -197,8 +197,9 @@ class      phase 0 to 7
 (B, 2)     245 in every phase
 =========  ===================================================
 
-The processor cases all use the stream ``X Z Z``, a frame of 12 units,
-``X Z Z``, a frame of 12 units, ``X Z Z`` (33 units in, 30 out).
+The processor cases use the stream ``X Z Z``, a frame of 12 units,
+``X Z Z``, a frame of 12 units, ``X Z Z`` (33 units in, 30 out), except
+``proc_zeros``.
 
 - ``proc_first`` is the input of processor 0, seed 101.
 - ``proc_mid`` is the input of processor 3 for the same frames. The model
@@ -207,6 +208,11 @@ The processor cases all use the stream ``X Z Z``, a frame of 12 units,
 - ``proc_shift`` (seed 102, shift test table) and ``proc_adversarial``
   (seed 103, adversarial table) are also inputs of processor 3, so that
   ``q0``, ``q1`` and ``q2`` differ from ``ch`` and from each other.
+- ``proc_zeros`` (seed 104, 1.5 dB) is the input of processor 3 for the
+  stream ``X Z Z Z Z``, a frame of 12 units, ``X Z Z Z``, a frame of 12
+  units, ``X Z Z`` (36 units in, 33 out). Its extra zero units make rows
+  before each frame active, which the variable update of the two units ahead
+  of a frame must ignore.
 
 Decisions
 ---------
@@ -228,8 +234,12 @@ A few points were open when the cases were defined. We settled them as follows.
 - The expected files of ``reset`` hold frame 1 decoded in full. The bench
   loses that frame to the reset and compares frames 0 and 2 only.
 - After a pause the model sends ``X`` and 23 flush units, and then ``X Z Z``
-  ahead of the next frame. Whether the hardware repeats the closing unit
-  there changes no frame.
+  ahead of the next frame. The hardware may send a different number of zero
+  units there, which changes no frame, because the variable update of the
+  two units ahead of a frame ignores the rows before it (Tenino-LDPC
+  specification, One decoding iteration). ``test_zero_units`` shows a frame
+  decoded after ``X Z Z`` and after ``X Z Z Z Z Z`` to be equal, and unequal
+  in 14 bits without that rule.
 
 Own test
 --------
