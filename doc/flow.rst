@@ -5,8 +5,7 @@ Tenino-LDPC is built at two levels. The partition ``ldpc_processor`` is
 synthesized, floorplanned and placed on its own, and its abstract and timing
 view stand for it eight times in the top ``ldpc_decoder``. Both levels go
 through the same small Tcl library, driven by make, on the ASAP7 kit at the SS
-corner (0.63 V, 100 C). This note covers synthesis to global placement. Clock
-tree, routing and the later stages are not built yet.
+corner (0.63 V, 100 C). This note covers synthesis to global placement.
 
 Stages
 ------
@@ -17,16 +16,16 @@ changes: beside each result lies a stamp holding a hash of the input files and
 settings, and the stamp is rewritten only when that hash moves. Every tool runs
 under a time-out, and its log keeps both output streams.
 
-==============================  ===========  ==================================  =======================
-stage                           tool         result                              target
-==============================  ===========  ==================================  =======================
-kit copies                      make         ``build/kit/lib/*.lib``             (on demand)
-synthesis                       Yosys        ``1_synth.v``                       ``synth-proc``
-floorplan                       OpenROAD     ``2_floorplan.odb``                 ``floorplan-proc``
-global placement                OpenROAD     ``3_place.odb``, ``3_place.def``    ``place-proc``
-processor views                 OpenROAD     ``ldpc_processor.lef``, ``_SS.lib`` (for the top)
-layout picture                  KLayout      ``runs/<block>_place.png``          ``flow-images``
-==============================  ===========  ==================================  =======================
+==================  ==========  ===================================================  ====================
+stage               tool        result                                               target
+==================  ==========  ===================================================  ====================
+kit copies          make        ``build/kit/lib/*.lib``                              (on demand)
+synthesis           Yosys       ``1_synth.v``                                        ``synth-proc``
+floorplan           OpenROAD    ``2_floorplan.odb``                                  ``floorplan-proc``
+global placement    OpenROAD    ``3_place.odb``, ``3_place.def``                     ``place-proc``
+processor views     OpenROAD    ``ldpc_processor.lef``, ``ldpc_processor_SS.lib``    (for the top)
+layout picture      KLayout     ``runs/<block>_place.png``                           ``flow-images``
+==================  ==========  ===================================================  ====================
 
 The top's targets end in ``-top``. ``make ci-flow`` runs synthesis, floorplan
 and placement of the processor, then the flow's self-test (see Checks). The
@@ -84,9 +83,9 @@ odb script, because ``scan_replace`` crashes on this kit. ``SDFH`` keeps the
 inverts. ``SE`` joins ``scan_en``. Until the chains are stitched, each ``SI``
 is tied to the flop's own ``QN``, which loads ``QN`` about as much as the
 stitched chain will. The swap runs before the outline is sized, so the outline
-counts the larger scan flops. Chain stitching by location belongs after global
-placement and is not built yet. The top's reset synchronizers (``DFFASRHQN``)
-have no scan twin and stay as they are.
+counts the larger scan flops. The chains are stitched by location in a later
+stage. The top's reset synchronizers (``DFFASRHQN``) have no scan twin and
+stay as they are.
 
 Processor floorplan
 -------------------
@@ -105,7 +104,8 @@ width is rounded up to a multiple of 0.864 um, so that half the die width is a
 whole number of M5 tracks and the core a whole number of sites. The core keeps
 1.08 um (four rows) to the die on every side.
 
-On the RTL of this note (52,223 cells, 8,733 flops after synthesis):
+On the RTL as committed at ``a6ab0f0`` (52,223 cells, 8,733 flops after
+synthesis):
 
 ==================================  ==============
 item                                value
@@ -130,7 +130,7 @@ bank of a pair is mirrored (MY) and the east bank is in R0, so both show their
 M4 pins to a channel of 11.88 um between them. The channel holds the capture,
 hold and write-mux cells of both banks, and its rows get an endcap tap at
 each end. The outer pairs are flush with the west and east core edges, and the
-middle pairs share the rest evenly (35.6 um between pairs on this outline).
+middle pairs share the rest evenly (27.7 um between pairs on this outline).
 
 The pairs follow the data flow, west to east:
 
@@ -191,11 +191,28 @@ item                                value
 partition                           199.584 x 100.710 um (placed processor)
 spine height                        10.8 um
 column gap                          10.8 um
-top-logic column                    sized for 55% of the top's cells, TOP_COLUMN
-core                                TOP_CORE
-die                                 TOP_DIE
-utilization                         TOP_UTIL
+core height                         2 x 100.710 + 10.8 = 212.220 um
+top cells after scan swap           6,783 um2
+top-logic column                    58.536 um (the cells at 55% of its area)
+core                                900.504 x 212.220 um
+die                                 902.664 x 214.380 um
+utilization with partitions         87.8%
 ==================================  ==============================================
+
+The partitions stand at these origins (um):
+
+=============  ========  =================  =============  ========  =================
+lower row      orient    origin             upper row      orient    origin
+=============  ========  =================  =============  ========  =================
+``u_proc0``    R0        70.416, 1.080      ``u_proc7``    R180      70.440, 112.590
+``u_proc1``    R0        280.800, 1.080     ``u_proc6``    R180      280.824, 112.590
+``u_proc2``    R0        491.184, 1.080     ``u_proc5``    R180      491.208, 112.590
+``u_proc3``    R0        701.568, 1.080     ``u_proc4``    R180      701.592, 112.590
+=============  ========  =================  =============  ========  =================
+
+Spine and gaps are 10.8 um, below the specification's 12 um, which leaves
+the top's own rows in each gap wide enough for the column stations and
+their endcaps.
 
 Partition origins fall on a 0.432 um grid (sites and M5 tracks). A processor
 is a whole number of M5 tracks wide, so its pins cannot sit on tracks in both
@@ -236,15 +253,40 @@ The placement stage runs the same steps at both levels:
    every port its own buffer (``BUFx4``).
 2. Timing-driven and routability-driven global placement at a target density
    of 0.60.
-3. ``repair_design`` for slew, capacitance, fanout and long wires.
-4. One bounded round of ``repair_timing`` (20% of the failing endpoints, five
-   passes, no last gasp), which keeps the CI run short.
-5. Detailed placement and mirroring, then the checks and the timing report.
+3. The buffer tree of ``scan_en`` (see below), then ``repair_design`` for
+   slew, capacitance, fanout and long wires.
+4. One bounded round of ``repair_timing``, no last gasp: in the processor
+   20% of the failing endpoints and five passes, which keeps the CI run
+   short, at the top all of them and 20 passes.
+5. Every cell that repair left outside the rows (over a macro or a partition,
+   or in the spine) is moved to the nearest row, then detailed placement.
+6. ``repair_design`` once more for the nets that legalization lengthened, the
+   same move into rows and detailed placement, then mirroring, the checks and
+   the timing report.
 
-Timing uses the block's own SDC with ``scan_en`` held at 0, ideal clocks,
-placement parasitics and clock wires estimated on M5. The report
-(``reports/place_timing.txt``) gives WNS, TNS, the Vt mix, the 30 worst
-endpoints and the five worst paths in full.
+Step 5 matters at the top. Repair puts a buffer where its net needs one,
+often over a partition, and the legalizer's own search then sent it hundreds
+of microns away: a ``BUFx16f`` of the configuration broadcast landed 420 um
+from its net and added 1.6 ns to the path.
+
+The SDC holds ``scan_en`` at 0, as in ``func``, so its net is a constant that
+repair never buffers: unbuffered, the processor's 8,733 ``SE`` pins showed
+slews of 86 ns against the library's 320 ps. Left free, the net has no
+arrival and repair skips it as well. The flow therefore builds its own tree
+after global placement. The loads are cut in halves across their longer side
+until each group has at most 24, and each group gets a ``BUFx4`` at its
+centre. The levels above use ``BUFx12f`` with a fanout of 8, up to one
+buffer at the port.
+
+Clocks are ideal, wires are estimated from placement and clock wires on M5.
+At the top, signal wires are estimated on M6 and M7, because the nets that
+matter there run along the spine on M6 or over the partitions on M7, and
+long-wire repair is left out (``-max_wire_length 1000``), since no top net is
+longer than the partition pitch and no repeater can stand between the gaps.
+
+The report (``reports/place_timing.txt``) gives WNS, TNS, the number of slew,
+capacitance and fanout violators, the Vt mix, the 30 worst endpoints of each
+path group, the five worst paths in full and the hold summary.
 
 Checks
 ------
@@ -256,9 +298,10 @@ check                 fails when
 ====================  ========================================================
 sdc                   the SDC cannot be read, or reading it prints any STA
                       warning or error, such as a name that matches nothing
-constrained           ``check_setup`` reports anything: an unconstrained
-                      endpoint, a missing port delay, an unclocked register,
-                      a loop or a generated-clock fault
+constrained           ``check_setup`` lists any item (an unconstrained
+                      endpoint, an unclocked register, a loop, a
+                      generated-clock fault), or a port that reaches a
+                      register has no constrained path
 macros                a macro is not fixed, has another orientation than
                       allowed (R0, MY in the processor, R0, R180 at the top),
                       lies outside the core, is off the manufacturing grid or
@@ -268,11 +311,27 @@ supplies              a supply pin of any instance is unconnected or on a net
                       on VDD or VSS
 ====================  ========================================================
 
-``make flow-selftest`` loads the placed processor, shows the four checks pass,
-then damages it once for each: it reads ``tests/cases/flow_checks/
-unmatched_name.sdc``, drops the output delay of one port, moves one bank onto
-its neighbour and disconnects the VDD pin of one cell. Each check must fail on
+The port test is needed because ``check_setup`` does not list a port that
+lost its delay: such a port is no endpoint at all. A block can waive named
+items in its setup. The processor waives none. The top waives ``scan_in``
+and ``scan_out`` of chains 0 to 7, which have no arcs in the processor's view
+until the chains are stitched, since the processor leaves ``scan_in`` unused
+and ties ``scan_out`` low.
+
+``make flow-selftest`` loads the placed processor, shows that the checks pass
+on it, then damages it once for each fault below. Each check must fail on
 its fault, or the self-test fails. ``ci-flow`` runs it after placement.
+
+==============  ============================================================
+check           fault
+==============  ============================================================
+sdc             reads ``tests/cases/flow_checks/unmatched_name.sdc``, a
+                false path from a port that does not exist
+constrained     drops the output delay of ``hout_data[0]``
+constrained     disconnects the clock pin of one scan flop
+macros          moves ``g_bank[1]`` onto ``g_bank[0]``
+supplies        disconnects the VDD pin of one standard cell
+==============  ============================================================
 
 Not built yet
 -------------
@@ -281,6 +340,6 @@ Not built yet
 - Timing at the TT and FF corners. Placement repairs SS only.
 - The processor views come from the placed database with ideal clocks. Their
   clock-to-output will change once the tree exists.
-- The SDC's ``SDC_FREE_SCAN_ENABLE`` is not set, so the flow times func with
-  ``scan_en`` at 0. The shift paths get hold repair only once the clock tree
-  stage leaves the enable free.
+- The flow times ``func`` only, with ``scan_en`` at 0. The shift paths get
+  their hold repair once a later stage reads the SDC with
+  ``SDC_FREE_SCAN_ENABLE=1``.

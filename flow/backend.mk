@@ -11,7 +11,7 @@ PROC_SETUP := flow/ldpc_processor/setup.tcl flow/ldpc_processor/clock.tcl
 
 scan-proc: $(PROC)/4_1_scan.odb
 cts-proc: $(PROC)/4_cts.odb
-route-proc: $(PROC)/5_route.odb
+route-proc: $(PROC)/5_2_route.odb
 final-proc: $(PROC)/6_final.gds
 views-proc: $(VIEWS)/ldpc_processor.lef $(VIEWS)/ldpc_processor_SS.lib $(VIEWS)/ldpc_processor_TT.lib \
             $(VIEWS)/ldpc_processor_FF.lib
@@ -43,19 +43,27 @@ $(PROC)/4_cts.odb: $(PROC)/4_cts.stamp
 	@head -n 12 $(PROC)/reports/cts_timing.txt
 
 # ROUTING
-$(PROC)/5_route.stamp: FORCE $(PROC)/4_cts.odb
+$(PROC)/5_1_grt.stamp: FORCE $(PROC)/4_cts.odb
 	$(call stamp,$(PROC)/4_cts.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/route.tcl $(PROC_SETUP),$(PROC_SDC))
 
-$(PROC)/5_route.odb: $(PROC)/5_route.stamp
+$(PROC)/5_1_grt.odb: $(PROC)/5_1_grt.stamp
+	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) SDC=$(PROC_SDC) \
+	  openroad -exit -no_init -no_splash flow/lib/route.tcl,$(PROC)/grt.log)
+	@head -n 14 $(PROC)/reports/grt_timing.txt
+
+$(PROC)/5_2_route.stamp: FORCE $(PROC)/5_1_grt.odb
+	$(call stamp,$(PROC)/5_1_grt.odb $(BACKEND_LIB) flow/lib/detail.tcl $(PROC_SETUP))
+
+$(PROC)/5_2_route.odb: $(PROC)/5_2_route.stamp
 	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
-	  SDC=$(PROC_SDC) openroad -exit -no_init -no_splash flow/lib/route.tcl,$(PROC)/route.log)
-	@head -n 12 $(PROC)/reports/route_timing.txt
+	  openroad -exit -no_init -no_splash flow/lib/detail.tcl,$(PROC)/route.log)
+	@cat $(PROC)/reports/route_violations.txt
 
 # FILL, FINAL DATABASE AND SIGN-OFF REPORTS
-$(PROC)/6_final.stamp: FORCE $(PROC)/5_route.odb
-	$(call stamp,$(PROC)/5_route.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/finish.tcl $(PROC_SETUP),$(PROC_SDC))
+$(PROC)/6_final.stamp: FORCE $(PROC)/5_2_route.odb
+	$(call stamp,$(PROC)/5_2_route.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/finish.tcl $(PROC_SETUP),$(PROC_SDC))
 
-$(PROC)/6_final.odb $(PROC)/6_final.def &: $(PROC)/6_final.stamp
+$(PROC)/6_final.odb $(PROC)/6_final.def $(PROC)/6_final.spef &: $(PROC)/6_final.stamp
 	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) SDC=$(PROC_SDC) \
 	  openroad -exit -no_init -no_splash flow/lib/finish.tcl,$(PROC)/finish.log)
 	@cat $(PROC)/reports/final_summary.txt

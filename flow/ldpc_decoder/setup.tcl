@@ -1,0 +1,50 @@
+set design ldpc_decoder
+set period_ps 889
+set hard_blocks {ldpc_processor}
+set macro_libs {build/ldpc_processor/ldpc_processor_SS.lib}
+set macro_lefs {build/ldpc_processor/ldpc_processor.lef}
+set macro_orients {R0 R180}
+
+# FLOORPLAN
+set column_utilization 0.55
+set spine_height 10.8
+set column_gap 10.8
+
+# PLACEMENT
+set place_density 0.60
+# Repeaters cannot stand over the partitions, and one placed there for a long
+# net is legalized hundreds of microns away. No top net is longer than the
+# partition pitch, so long-wire repair is left out.
+set repair_design_args {-max_wire_length 1000}
+set repair_setup 1
+set repair_tns_percent 100
+set repair_passes 20
+
+# ROUTING
+# Signals use M7 alone over the partitions, which their views enforce. The spine
+# carries the hops between neighbours, so its tracks are given nearly whole.
+proc routing_settings {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  # the long nets run on M6 along the spine and on M7 over the partitions
+  set_wire_rc -signal -layers {M6 M7}
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double([$block getDbUnitsPerMicron])}
+    }]
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 0.1
+    }
+  }
+}
+
+# CHECKS
+# Until their chains are stitched the partitions leave scan_in unused and tie
+# scan_out low, so their views have no arcs there, and the top's ports of
+# chains 0 to 7 have no constrained path yet.
+set constraint_waivers {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend constraint_waivers scan_in\[$chain\] scan_out\[$chain\]
+}

@@ -1,0 +1,2 @@
+# SCAN
+swap_scan_flops scan_en
