@@ -33,7 +33,7 @@ thread count is the make variable ``THREADS`` (default 4). ``PROC_RTL``,
 ``TOP_RTL``, ``PROC_SDC`` and ``TOP_SDC`` can be set on the command line to run
 the flow on other sources.
 
-The library ``flow/lib`` holds the kit settings, the shared procedures and one
+The library ``flow/lib`` holds the kit settings, the common procedures and one
 script per stage. Each block has four files of its own under
 ``flow/<block>/``: ``setup.tcl`` (names, targets and routing settings),
 ``floorplan.tcl``, ``clock.tcl`` (clock wire model, later the tree settings)
@@ -333,13 +333,16 @@ macros          moves ``g_bank[1]`` onto ``g_bank[0]``
 supplies        disconnects the VDD pin of one standard cell
 ==============  ============================================================
 
-Not built yet
--------------
+Limits of the placed results
+----------------------------
 
-- Scan chain stitching, clock tree, hold repair, routing and everything after.
-- Timing at the TT and FF corners. Placement repairs SS only.
+- The chains are not stitched and no clock tree exists, so hold and skew are
+  ideal and the top's scan ports of chains 0 to 7 are waived.
+- Only SS is timed, and placement repairs SS only.
 - The processor views come from the placed database with ideal clocks. Their
   clock-to-output will change once the tree exists.
 - The flow times ``func`` only, with ``scan_en`` at 0. The shift paths get
   their hold repair once a later stage reads the SDC with
   ``SDC_FREE_SCAN_ENABLE=1``.
+- Nothing is routed, so the spine's capacity and the M6 and M7 wire estimate
+  at the top are not confirmed.

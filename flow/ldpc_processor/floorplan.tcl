@@ -92,20 +92,20 @@ set middle {}
 for {set bit 0} {$bit < 12} {incr bit} { lappend middle cfg_word\[$bit\] }
 lappend middle rst_n clk scan_en
 for {set bit 12} {$bit < 24} {incr bit} { lappend middle cfg_word\[$bit\] }
-set lead [expr {([llength $middle] / 2 + 2) * $step}]
+set first_track [expr {([llength $middle] / 2 + 2) * $step}]
 set slot 0
 foreach pin [handoff_pins hin] out_pin [handoff_pins hout] {
-  place_north $pin [expr {$lead + $slot * $step}]
-  place_north $out_pin [expr {$half_tracks + $lead + $slot * $step}]
+  place_north $pin [expr {$first_track + $slot * $step}]
+  place_north $out_pin [expr {$half_tracks + $first_track + $slot * $step}]
   incr slot
 }
 incr slot
 for {set bit 0} {$bit < 8} {incr bit} {
-  place_north scan_in\[$bit\] [expr {$lead + $slot * $step}]
-  place_north scan_out\[$bit\] [expr {$half_tracks + $lead + $slot * $step}]
+  place_north scan_in\[$bit\] [expr {$first_track + $slot * $step}]
+  place_north scan_out\[$bit\] [expr {$half_tracks + $first_track + $slot * $step}]
   incr slot
 }
-if {$lead + $slot * $step >= $half_tracks - ([llength $middle] / 2 + 1) * $step} {
+if {$first_track + $slot * $step >= $half_tracks - ([llength $middle] / 2 + 1) * $step} {
   error "floorplan: north edge too short for the pins"
 }
 set index [expr {$half_tracks - ([llength $middle] / 2) * $step}]

@@ -1,7 +1,10 @@
+import os
+
 import klayout.db as db
 import klayout.lay as lay
 
-lefs = [line.strip() for line in open(def_file.replace(".def", ".lefs")) if line.strip()]
+# LEF paths would count from the DEF's folder, so they are made absolute here
+lefs = [os.path.abspath(line.strip()) for line in open(def_file.replace(".def", ".lefs")) if line.strip()]
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
