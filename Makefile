@@ -18,9 +18,11 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/backend_top.mk
 include tests/proc/proc.mk
 include tests/top/top.mk
 include scripts/checks.mk
+include scripts/signoff_scripts.mk
 
 # SIGN-OFF RUNS
 # Every run gets its own output folder, since a run empties it first.
