@@ -1,0 +1,77 @@
+# Tenino-LDPC
+
+Tenino-LDPC is the LDPC convolutional decoder of an E-band backhaul modem. It
+decodes a rate-1/2, (3,6) code lifted by 512 with a constraint length of
+three units, at 9 Gb/s of payload. Eight identical iteration processors
+(`ldpc_processor`, each with eight 128x64 register-file macros) form a
+pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
+the exit with hard decisions and unsatisfied-check count, and an APB register
+file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
+
+![Placed top level, run flow_place](runs/ldpc_decoder_place.png)
+
+The design is **not signed off**. Both levels are synthesized at full size
+and placed on the designed floorplan. The processor's clock tree and routing
+are in progress, and the top's back end is not built yet. Every open item is
+listed with its figure in `signoff/pending`.
+
+## Targets and results
+
+| target (the specification's) | measured | run | commit |
+|---|---|---|---|
+| core clock 889 ps at SS | placed WNS +5.8 ps (processor), +43.7 ps (top), ideal clocks | flow_place | a6ab0f0 |
+| hold at FF, 8 ps uncertainty | not measured: no clock tree yet | | |
+| payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
+| lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
+| partition utilization 50% | 49.9% (processor, 199.6 x 100.7 um) | flow_place | a6ab0f0 |
+| top channels at most 12 um | spine 10.8 um, column gaps 10.8 um | flow_place | a6ab0f0 |
+| SLVT at most 35% of cells | 0% at both levels | flow_place | a6ab0f0 |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | early runs | be784c5 |
+| static IR drop 3% per rail | not run | | |
+| cells: processor 24,000, top 10,000 | 52,223 and 43,446 after synthesis | flow_place | a6ab0f0 |
+| coverage 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off coverage | 249ed43 |
+| mutants caught: 85% and 70% | 28 of 30, 20 of 20 | sign-off mutants | 450d9fa |
+
+The cell counts are about twice the plan's estimates. The reasons are given
+by unit in the processor and top design notes. The top's synthesized netlist
+is above the 1.5 times 20,000 that the size check allows, which is listed as
+open.
+
+## Test
+
+The test command, which CI runs:
+
+```
+make ci
+```
+
+It runs the reference model's own test, the unit tests of both levels, the
+four-state simulation, `signoff run` with lock, design, bench, coverage and
+mutants, synthesis, floorplan and placement of `ldpc_processor` with the
+flow's self-test and the floorplan check, and `signoff run --early` on both
+levels. It takes about 30 minutes on 8 cores.
+
+Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
+`make place-proc`, `make place-top`, `make backend-proc`, `make utilization`,
+`make floorplan-check`.
+
+## Required tools
+
+- `signoff`, the machine's sign-off command, which judges every check of the
+  sign-off configurations in `signoff/`. Only its SIGNOFF PASS signs off.
+- OpenROAD and OpenSTA, Yosys with its built-in slang reader, Verilator 5,
+  Icarus Verilog 13, KLayout, GNU make.
+- Python 3 with numpy.
+- The ASAP7 kit as installed with OpenROAD-flow-scripts (`$FLOW_HOME`). Nothing
+  of the kit is kept in this repository.
+
+## Documents
+
+- Tenino-LDPC specification (`doc/plan.rst`)
+- Tenino-LDPC interface specification (`doc/interface.rst`)
+- Design review record (`doc/design_review.rst`)
+- Processor design notes, Top design notes
+- Tenino-LDPC reference model, Verification plan and results
+- Constraint notes, Implementation flow notes, Project checks notes
+- Integration notes
+- Run records and the run table under `runs/`
