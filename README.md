@@ -29,8 +29,8 @@ listed with its figure in `signoff/pending`.
 | LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | early runs | be784c5 |
 | static IR drop 3% per rail | not run | | |
 | cells: processor 24,000, top 10,000 | 52,223 and 43,446 after synthesis | flow_place | a6ab0f0 |
-| coverage 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off coverage | 249ed43 |
-| mutants caught: 85% and 70% | 28 of 30, 20 of 20 | sign-off mutants | 450d9fa |
+| coverage 90% of lines and branches | 100% of lines, 99.5% of branches | CI run of make ci | 8ea757d |
+| mutants caught: 85% and 70% | 29 of 30, 20 of 20 | CI run of make ci | 8ea757d |
 
 The cell counts are about twice the plan's estimates. The reasons are given
 by unit in the processor and top design notes. The top's synthesized netlist
@@ -49,7 +49,7 @@ It runs the reference model's own test, the unit tests of both levels, the
 four-state simulation, `signoff run` with lock, design, bench, coverage and
 mutants, synthesis, floorplan and placement of `ldpc_processor` with the
 flow's self-test and the floorplan check, and `signoff run --early` on both
-levels. It takes about 30 minutes on 8 cores.
+levels. A run from a clean checkout took 15 minutes on this 15-core machine.
 
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
 `make place-proc`, `make place-top`, `make backend-proc`, `make utilization`,
