@@ -65,3 +65,7 @@ Records
 
 - Placement run of both levels (flow_place): the scan enable left unbuffered,
   repair buffers legalized far from their nets at the top, and the fixes.
+- Noise sweep without and with termination units (model_termination): the
+  frame format gained two termination units.
+- Bench run at 1.5 dB (bench_noisy): zero units ahead of a frame changed its
+  decoding, and the processor now ignores rows before a frame.
