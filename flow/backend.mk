@@ -7,7 +7,7 @@ VIEWS := $(BUILD)/views
 BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/report.tcl
 PROC_SETUP := flow/ldpc_processor/setup.tcl flow/ldpc_processor/clock.tcl
 
-.PHONY: scan-proc cts-proc route-proc final-proc views-proc backend-proc
+.PHONY: scan-proc cts-proc route-proc final-proc views-proc backend-proc backend-selftest
 
 scan-proc: $(PROC)/4_1_scan.odb
 cts-proc: $(PROC)/4_cts.odb
@@ -57,7 +57,7 @@ $(PROC)/5_2_route.stamp: FORCE $(PROC)/5_1_grt.odb
 $(PROC)/5_2_route.odb: $(PROC)/5_2_route.stamp
 	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
 	  openroad -exit -no_init -no_splash flow/lib/detail.tcl,$(PROC)/route.log)
-	@cat $(PROC)/reports/route_violations.txt
+	@grep "^CHECK routing" $(PROC)/route.log
 
 # FILL, FINAL DATABASE AND SIGN-OFF REPORTS
 $(PROC)/6_final.stamp: FORCE $(PROC)/5_2_route.odb
@@ -88,3 +88,15 @@ $(VIEWS)/ldpc_processor_%.lib: $(PROC)/6_final.odb flow/lib/views.tcl $(BACKEND_
 
 runs/ldpc_processor_route.png: $(PROC)/6_final.odb flow/lib/image.py
 	$(call run_tool,klayout -zz -r flow/lib/image.py -rd def_file=$(PROC)/6_final.def -rd out=$@,$(PROC)/route_image.log)
+
+# BACK-END SELF-TEST
+# The scan and routing checks are shown to fail on damaged inputs, and the GDS
+# script on a register file that is not allowed to stay empty.
+backend-selftest: $(PROC)/4_1_scan.odb
+	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) \
+	  openroad -exit -no_init -no_splash flow/lib/backend_selftest.tcl,$(PROC)/backend_selftest.log)
+	@if klayout -zz -r flow/lib/gds.py -rd def_file=$(PROC)/3_place.def -rd design=ldpc_processor \
+	  -rd allow_empty=none -rd out=$(PROC)/selftest.gds > $(PROC)/gds_selftest.log 2>&1; then \
+	  echo "SELFTEST gds: passed a register file with no layout"; exit 1; \
+	else echo "SELFTEST gds: fails as expected: $$(grep -m1 ERROR $(PROC)/gds_selftest.log)"; fi
+	@grep "^SELFTEST" $(PROC)/backend_selftest.log

@@ -1,1 +1,120 @@
+# BACK END OF THE TOP
+# Scan, clock trunk and trees, routing, GDS and bump feed points of
+# ldpc_decoder, each stage reading the previous database. Stamps work as in
+# the implementation flow.
 
+ROUTE_TIMEOUT ?= 10800
+
+# The processor's routed views once every corner is written, else the placed
+# views of the implementation flow as a stand-in. The top's GDS takes the
+# processor's own stream once it exists, else the partitions stay abstracts.
+routed_views := $(addprefix $(VIEWS)/ldpc_processor,.lef _SS.lib _TT.lib _FF.lib)
+TOP_PROC_VIEWS ?= $(if $(filter-out $(wildcard $(routed_views)),$(routed_views)),$(PROC),$(VIEWS))
+TOP_VIEW_FILES = $(if $(filter $(VIEWS),$(TOP_PROC_VIEWS)),$(routed_views), \
+                   $(PROC)/ldpc_processor.lef $(PROC)/ldpc_processor_SS.lib)
+PROC_CHAINS ?= $(PROC)/scan_chains.txt
+TOP_PROC_GDS ?= $(wildcard $(PROC)/6_final.gds)
+TOP_GDS := $(if $(TOP_PROC_GDS),$(TOP)/6_final.gds,$(TOP)/6_final_abstract.gds)
+TOP_BUMPS := flow/ldpc_decoder/bumps.toml
+
+TOP_BACKEND_LIB := $(BACKEND_LIB) flow/lib/partitions.tcl
+TOP_SETUP := flow/ldpc_decoder/setup.tcl flow/ldpc_decoder/clock.tcl
+TOP_ENV = BLOCK=ldpc_decoder OUT=$(TOP) THREADS=$(THREADS) SDC=$(TOP_SDC) PROC_VIEWS=$(TOP_PROC_VIEWS)
+top_stage = openroad -exit -no_init -no_splash flow/lib/$(1)
+
+.PHONY: scan-top cts-top grt-top route-top final-top gds-top bumps-top backend-top backend-top-selftest
+
+scan-top: $(TOP)/4_1_scan.odb
+cts-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP_GDS)
+bumps-top: $(TOP_BUMPS)
+backend-top: gds-top bumps-top runs/ldpc_decoder_route.png runs/ldpc_decoder_grt_congestion.png
+
+# SCAN
+$(TOP)/4_1_scan.stamp: FORCE $(TOP)/3_place.odb $(TOP_VIEW_FILES) $(PROC_CHAINS)
+	$(call stamp,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/stitch_top.tcl $(TOP_SETUP) \
+	  $(TOP_VIEW_FILES) $(PROC_CHAINS),$(TOP_SDC) $(TOP_PROC_VIEWS))
+
+$(TOP)/4_1_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/4_1_scan.stamp
+	$(call run_tool,env $(TOP_ENV) PROC_CHAINS=$(PROC_CHAINS) $(call top_stage,stitch_top.tcl),$(TOP)/scan.log)
+	@cat $(TOP)/reports/scan_chains.txt
+
+# CLOCK TRUNK AND TREES
+$(TOP)/4_cts.stamp: FORCE $(TOP)/4_1_scan.odb $(KIT_CORNER_FILES)
+	$(call stamp,$(TOP)/4_1_scan.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/cts_top.tcl $(TOP_SETUP) \
+	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
+	$(call run_tool,env $(TOP_ENV) $(call top_stage,cts_top.tcl),$(TOP)/cts.log)
+	@head -n 24 $(TOP)/reports/cts_clocks.txt
+
+# ROUTING
+$(TOP)/5_1_grt.stamp: FORCE $(TOP)/4_cts.odb
+	$(call stamp,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/route_top.tcl $(TOP_SETUP) \
+	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
+
+$(TOP)/5_1_grt.odb $(TOP)/grt_congestion.txt &: $(TOP)/5_1_grt.stamp
+	$(call run_tool,env $(TOP_ENV) $(call top_stage,route_top.tcl),$(TOP)/grt.log)
+	@cat $(TOP)/reports/grt_congestion.txt
+	@head -n 5 $(TOP)/reports/grt_timing.txt
+
+# The processor's detailed-route stage serves the top unchanged.
+$(TOP)/5_2_route.stamp: FORCE $(TOP)/5_1_grt.odb
+	$(call stamp,$(TOP)/5_1_grt.odb $(BACKEND_LIB) flow/lib/detail.tcl $(TOP_SETUP))
+
+$(TOP)/5_2_route.odb: FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
+	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(call top_stage,detail.tcl),$(TOP)/route.log)
+	@grep "^CHECK routing" $(TOP)/route.log
+
+# FILL, FINAL DATABASE AND REPORTS
+$(TOP)/6_final.stamp: FORCE $(TOP)/5_2_route.odb
+	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/finish_top.tcl $(TOP_SETUP) \
+	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
+	$(call run_tool,env $(TOP_ENV) $(call top_stage,finish_top.tcl),$(TOP)/finish.log)
+	@cat $(TOP)/reports/final_summary.txt
+
+# GDS
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/gds_top.py $(TOP_PROC_GDS)
+	$(call run_tool,klayout -zz -r flow/lib/gds_top.py -rd def_file=$(TOP)/6_final.def \
+	  -rd design=ldpc_decoder -rd block_gds=$(TOP_PROC_GDS) -rd out=$@,$(TOP)/gds.log)
+
+$(TOP)/6_final_abstract.gds: $(TOP)/6_final.def flow/lib/gds_top.py
+	$(call run_tool,klayout -zz -r flow/lib/gds_top.py -rd def_file=$(TOP)/6_final.def \
+	  -rd design=ldpc_decoder -rd out=$@,$(TOP)/gds.log)
+
+# BUMP FEED POINTS
+# Generated into the repository for the sign-off configuration to include.
+$(TOP_BUMPS): $(TOP)/6_final.odb flow/lib/bumps_top.tcl
+	$(call run_tool,env BLOCK=ldpc_decoder OUT=$(TOP) THREADS=$(THREADS) ODB=$(TOP)/6_final.odb BUMPS=$@ \
+	  $(call top_stage,bumps_top.tcl),$(TOP)/bumps.log)
+	@cat $(TOP)/reports/bumps.txt
+
+# PICTURES
+runs/ldpc_decoder_route.png: $(TOP)/6_final.odb flow/lib/image.py
+	$(call run_tool,klayout -zz -r flow/lib/image.py -rd def_file=$(TOP)/6_final.def -rd out=$@,$(TOP)/route_image.log)
+
+runs/ldpc_decoder_grt_congestion.png: $(TOP)/grt_congestion.txt flow/lib/congestion_image.py
+	$(call run_tool,klayout -zz -r flow/lib/congestion_image.py -rd data_file=$< -rd out=$@,$(TOP)/congestion_image.log)
+
+# SELF-TEST
+# Each check of the top's back end is shown to fail on a damaged input.
+backend-top-selftest: $(TOP)/5_1_grt.odb $(TOP)/6_final.odb
+	$(call run_tool,env $(TOP_ENV) PROC_CHAINS=$(PROC_CHAINS) $(call top_stage,backend_top_selftest.tcl),$(TOP)/selftest.log)
+	@grep "^SELFTEST" $(TOP)/selftest.log
+	@mkdir -p $(TOP)/selftest
+	@printf 'gcell 0 0 10 10 1 2 0.5\n' > $(TOP)/selftest/no_dbu.txt
+	@if klayout -zz -r flow/lib/congestion_image.py -rd data_file=$(TOP)/selftest/no_dbu.txt \
+	  -rd out=$(TOP)/selftest/no_dbu.png > $(TOP)/selftest/image.log 2>&1; then \
+	  echo "SELFTEST congestion image: passed a file without its units"; exit 1; fi
+	@echo "SELFTEST congestion image: fails as expected: $$(grep -m1 -o 'congestion image: [^\"]*' $(TOP)/selftest/image.log)"
+	@if klayout -zz -r flow/lib/gds_top.py -rd def_file=$(TOP)/6_final.def -rd design=ldpc_decoder \
+	  -rd block_gds=$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	  -rd out=$(TOP)/selftest/wrong_block.gds > $(TOP)/selftest/gds.log 2>&1; then \
+	  echo "SELFTEST gds: merged a stream without the partition"; exit 1; fi
+	@echo "SELFTEST gds: fails as expected: $$(grep -m1 -o 'gds: [^\"]*' $(TOP)/selftest/gds.log)"

@@ -1,1 +1,109 @@
+# SIGN-OFF SCRIPTS
+# Scan shift, flat timing and clock skew across both levels. The targets read
+# the layouts that exist and build none of them.
+SCRIPTS_OUT := $(BUILD)/scripts
+SCRIPTS_TIMEOUT ?= 3600
+SCRIPTS_SIGNOFF ?= $(BUILD)/signoff
 
+.PHONY: scan-shift-proc scan-shift-top flat-timing flat-timing-func flat-timing-shift clock-check scripts-selftest
+
+# SCAN SHIFT
+# The final database of a level, or else its latest stitched one.
+latest_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 4_1_scan.odb)) \
+              $(1)/6_final.odb)
+SCAN_PROC_DB ?= $(call latest_db,$(PROC))
+SCAN_TOP_DB ?= $(call latest_db,$(TOP))
+SCAN_RUN = THREADS=$(THREADS) SCAN_TIMEOUT=$(SCRIPTS_TIMEOUT) KIT_LIB=$(KIT)/lib scripts/scan_shift/run.sh
+
+scan-shift-proc: $(KIT_FILES)
+	SCAN_OUT=$(SCRIPTS_OUT)/scan_proc SCAN_TOP=ldpc_processor SCAN_DB=$(SCAN_PROC_DB) \
+	  SCAN_CHAINS=$(PROC)/scan_chains.txt $(SCAN_RUN)
+
+scan-shift-top: $(KIT_FILES)
+	SCAN_OUT=$(SCRIPTS_OUT)/scan_top SCAN_TOP=ldpc_decoder SCAN_DB=$(SCAN_TOP_DB) \
+	  SCAN_CHAINS=$(TOP)/scan_chains.txt SCAN_BLOCK=ldpc_processor SCAN_BLOCK_DB=$(SCAN_PROC_DB) \
+	  SCAN_BLOCK_CHAINS=$(PROC)/scan_chains.txt $(SCAN_RUN)
+
+# FLAT TIMING AND CLOCKS
+# Netlists and parasitics come from the sign-off runs of both levels, or with
+# FLAT_SOURCE=flow from the flow's final stage, which writes one SPEF for
+# both corners.
+FLAT_SOURCE ?= signoff
+ifeq ($(FLAT_SOURCE),flow)
+FLAT_NETLISTS ?= $(TOP)/6_final.v $(PROC)/6_final.v
+FLAT_SPEF ?= $(TOP)/6_final.spef
+FLAT_BLOCK_SPEF ?= $(PROC)/6_final.spef
+else
+FLAT_NETLISTS ?= $(SCRIPTS_SIGNOFF)/ldpc_decoder/layout/final.v $(SCRIPTS_SIGNOFF)/ldpc_processor/layout/final.v
+FLAT_SPEF ?= $(SCRIPTS_SIGNOFF)/ldpc_decoder/parasitics/CORNER.spef
+FLAT_BLOCK_SPEF ?= $(SCRIPTS_SIGNOFF)/ldpc_processor/parasitics/CORNER.spef
+endif
+FLAT_TOP ?= ldpc_decoder
+FLAT_CORNERS ?= SS FF
+FLAT_SDC_func ?= constraints/ldpc_decoder_func.sdc
+FLAT_SDC_shift ?= constraints/ldpc_decoder_shift.sdc
+FLAT_ENV = FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF=$(FLAT_SPEF) \
+  FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_CORNERS="$(FLAT_CORNERS)" $(FLAT_EXTRA)
+FLAT_STA = timeout $(SCRIPTS_TIMEOUT) sta -no_splash -exit
+
+# Each mode is a session of its own, one after the other, since a flat top
+# takes about 10 GB. The shift mode runs even when func fails.
+flat-timing:
+	@$(MAKE) --no-print-directory flat-timing-func; func=$$?; \
+	  $(MAKE) --no-print-directory flat-timing-shift && exit $$func
+
+flat-timing-func flat-timing-shift: flat-timing-%: $(KIT_FILES)
+	@mkdir -p $(SCRIPTS_OUT)/flat_timing
+	set -o pipefail; env $(FLAT_ENV) FLAT_OUT=$(SCRIPTS_OUT)/flat_timing FLAT_MODE=$* FLAT_SDC=$(FLAT_SDC_$*) \
+	  $(FLAT_STA) scripts/flat_timing.tcl 2>&1 | tee $(SCRIPTS_OUT)/flat_timing/flat_timing_$*.log | grep -v "^Warning"
+
+clock-check: $(KIT_FILES)
+	@mkdir -p $(SCRIPTS_OUT)/clock_check
+	set -o pipefail; env $(FLAT_ENV) CLOCK_OUT=$(SCRIPTS_OUT)/clock_check FLAT_SDC=$(FLAT_SDC_func) \
+	  $(FLAT_STA) scripts/clock_check.tcl 2>&1 | tee $(SCRIPTS_OUT)/clock_check/clock_check.log | grep -v "^Warning"
+
+# SELF-TEST
+# Each case of tests/cases/scripts must end with its status and print its
+# line, which the clean run of the same script must not print. Scan cases
+# run on the processor's database, timing cases on the processor alone with
+# the flow's final netlist and SPEF, since the top is not routed yet.
+SELFTEST_OUT := $(SCRIPTS_OUT)/selftest
+SELFTEST_NETLIST ?= $(PROC)/6_final.v
+SELFTEST_SPEF ?= $(PROC)/6_final.spef
+SELFTEST_SCAN = SCAN_TOP=ldpc_processor SCAN_DB=$(SCAN_PROC_DB) SCAN_CHAINS=$(PROC)/scan_chains.txt \
+  THREADS=$(THREADS) KIT_LIB=$(KIT)/lib
+SELFTEST_FLAT = FLAT_TOP=ldpc_processor FLAT_NETLISTS=$(SELFTEST_NETLIST) FLAT_SPEF=$(SELFTEST_SPEF) \
+  FLAT_SDC=$(PROC_SDC) FLAT_MODE=func FLAT_CORNERS="$(FLAT_CORNERS)" \
+  FLAT_PORT_GROUPS="hin_* {hin_*} hout_* {hout_*} cfg_word {cfg_word*} rst_n {rst_n} scan_* {scan_in* scan_out*}"
+
+scripts-selftest: $(KIT_FILES)
+	@rm -rf $(SELFTEST_OUT); mkdir -p $(SELFTEST_OUT); failed=0; count=0; \
+	while read -r name script wanted settings expected; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); log=$(SELFTEST_OUT)/$$name.log; limit=$(SCRIPTS_TIMEOUT); \
+	  extra=(); if [ "$$settings" != - ]; then IFS=, read -r -a extra <<< "$$settings"; fi; \
+	  for setting in "$${extra[@]}"; do case "$$setting" in SCRIPTS_TIMEOUT=*) limit=$${setting#*=} ;; esac; done; \
+	  case $$script in \
+	    scan_shift) env $(SELFTEST_SCAN) SCAN_OUT=$(SELFTEST_OUT)/$$name SCAN_TIMEOUT=$$limit "$${extra[@]}" \
+	                  scripts/scan_shift/run.sh > $$log 2>&1 ;; \
+	    flat_timing) env $(SELFTEST_FLAT) FLAT_OUT=$(SELFTEST_OUT)/$$name "$${extra[@]}" \
+	                  timeout $$limit sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 ;; \
+	    clock_check) env $(SELFTEST_FLAT) CLOCK_OUT=$(SELFTEST_OUT)/$$name "$${extra[@]}" \
+	                  timeout $$limit sta -no_splash -exit scripts/clock_check.tcl > $$log 2>&1 ;; \
+	    *) echo "SELFTEST $$name: unknown script $$script"; failed=$$((failed + 1)); continue ;; \
+	  esac; \
+	  status=$$?; clean=$(SELFTEST_OUT)/$${script%%_*}_clean.log; \
+	  line=""; [ "$$expected" = - ] || line=$$(grep -E -m 1 -- "$$expected" $$log); \
+	  if [ "$$status" != "$$wanted" ]; then \
+	    echo "SELFTEST $$name: FAILED, status $$status instead of $$wanted (see $$log)"; failed=$$((failed + 1)); \
+	  elif [ "$$expected" != - ] && [ -z "$$line" ]; then \
+	    echo "SELFTEST $$name: FAILED, no line matches '$$expected' (see $$log)"; failed=$$((failed + 1)); \
+	  elif [ "$$wanted" != 0 ] && [ "$$expected" != - ] && grep -E -q -- "$$expected" $$clean 2> /dev/null; then \
+	    echo "SELFTEST $$name: FAILED, the clean run prints the same line"; failed=$$((failed + 1)); \
+	  else \
+	    echo "SELFTEST $$name: status $$status as expected$${line:+: $$line}"; \
+	  fi; \
+	done < tests/cases/scripts/cases.txt; \
+	if [ $$count -eq 0 ]; then echo "SELFTEST: no case found"; exit 1; fi; \
+	if [ $$failed -gt 0 ]; then echo "SELFTEST: $$failed of $$count cases FAILED"; exit 1; fi; \
+	echo "SELFTEST: all $$count cases ended as expected"

@@ -1,2 +1,24 @@
 # Clock wires are estimated on M5, whose resistance is a third of the platform's default.
 set_wire_rc -clock -layer M5
+
+# SCAN
+# Synchronizer stages stay plain flops and off the chains.
+set ::scan_excluded {*_sync/meta_reg *_sync/q_reg}
+
+# TRUNK
+# Partition pins hang on an H-tree along the spine, one BUFx16f in a gap per
+# branch. The top logic and the gap stations are fed from the trunk through
+# delay lines of BUFx2, sized to put them one partition insertion behind the
+# partition pins.
+set ::trunk_buffer BUFx16f_ASAP7_75t_L
+set ::station_buffer BUFx8_ASAP7_75t_L
+set ::delay_buffer BUFx2_ASAP7_75t_L
+
+# TREE
+set ::clock_buffers {BUFx12_ASAP7_75t_L}
+set ::clock_root_buffer BUFx12_ASAP7_75t_L
+set ::clock_gate_cell ICGx5_ASAP7_75t_L
+set ::clock_gate_tile 20
+set ::clock_gate_sinks 16
+
+set ::hold_margin 5

@@ -88,6 +88,13 @@ foreach gate $gates {
   }
 }
 puts "clock gates: [llength $gates] gates, $clones clones added"
+
+# The clones' SE pins load the scan enable nets of their originals. Those nets
+# are repaired with the case analysis lifted, as in the scan stage. The
+# constraints are read again once the tree is built.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+timed repair_design
 timed detailed_placement
 
 # TREE

@@ -23,7 +23,9 @@ global_connect
 check_placement
 check_macros $macro_orients
 check_supplies
-report_wire_length -summary -detailed_route > $out/reports/route_wire_length.txt
+set handle [open $out/reports/route_wire_length.txt w]
+puts $handle [capture {report_wire_length -summary -detailed_route}]
+close $handle
 
 write_db $out/5_2_route.odb
 finish_stage route

@@ -9,6 +9,8 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set block [ord::get_db_block]
 
+report_utilization $out/reports/final_area.txt
+
 # FILL
 # Plain filler only: decap cells placed after routing can break spacing to
 # the wires.
@@ -43,8 +45,9 @@ foreach corner {SS FF} {
 
 # REPORTS
 report_stage_timing $out/reports/final_timing.txt "Routed timing, SS and FF, extracted parasitics"
-report_utilization $out/reports/final_area.txt
-report_wire_length -summary -detailed_route > $out/reports/final_wire_length.txt
+set handle [open $out/reports/final_wire_length.txt w]
+puts $handle [capture {report_wire_length -summary -detailed_route}]
+close $handle
 
 set handle [open $out/reports/final_summary.txt w]
 puts $handle "# Routed processor, extracted parasitics"

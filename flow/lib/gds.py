@@ -4,7 +4,8 @@ import re
 import klayout.db as db
 
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-allow_empty = re.compile(r"fakeregfile_.*")
+# The register file has no layout in the kit and stays an empty abstract.
+empty_cells = re.compile(globals().get("allow_empty", r"fakeregfile_.*"))
 
 # The DEF is read with the platform's layer map and the LEFs the flow used. LEFs
 # beside the DEF are not read, since the folder also holds the block's abstract.
@@ -31,11 +32,10 @@ final.dbu = layout.dbu
 top = final.create_cell(design)
 top.copy_tree(layout.cell(design))
 
-# The register file has no layout in the kit and stays an empty abstract.
 errors = 0
 for cell in final.each_cell():
     if cell.is_empty() and cell.cell_index() != top.cell_index():
-        if allow_empty.match(cell.name):
+        if empty_cells.fullmatch(cell.name):
             print(f"gds: {cell.name} stays empty (no layout in the kit)")
         else:
             print(f"gds: ERROR {cell.name} has no layout")

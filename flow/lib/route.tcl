@@ -18,7 +18,12 @@ report_stage_timing $out/reports/grt_before_repair.txt "Timing at global route b
 
 # REPAIR AT GLOBAL ROUTE
 # Every repair is followed by legalization and an incremental route of the
-# nets that moved.
+# nets that moved. Extracted parasitics of the routed block read setup and
+# hold about 6 ps worse and slews 2% higher than the global routes, so all
+# three are repaired with a margin here.
+set setup_margin 15
+set slew_margin 10
+set hold_repair_margin [expr {$hold_margin + 6}]
 proc reroute {script} {
   global_route -start_incremental
   uplevel 1 $script
@@ -26,9 +31,14 @@ proc reroute {script} {
   global_route -end_incremental -congestion_report_file $::out/reports/congestion_repair.rpt
   estimate_parasitics -global_routing
 }
-reroute {timed repair_design}
-reroute {timed repair_timing -setup -repair_tns 100 -max_passes 10 -sequence "unbuffer,sizeup,swap,vt_swap,buffer"}
-reroute {timed repair_timing -hold -hold_margin $hold_margin}
+# The scan enable nets are repaired with the case analysis lifted, as in the
+# earlier stages, and it is then set again to the value of func.
+unset_case_analysis [get_ports scan_en]
+reroute {timed repair_design -slew_margin $slew_margin -cap_margin $slew_margin}
+set_case_analysis 0 [get_ports scan_en]
+reroute {timed repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 \
+  -sequence "unbuffer,sizeup,swap,vt_swap,buffer"}
+reroute {timed repair_timing -hold -hold_margin $hold_repair_margin}
 check_placement
 report_stage_timing $out/reports/grt_timing.txt "Timing at global route, SS and FF, global-route parasitics"
 
@@ -36,7 +46,9 @@ report_stage_timing $out/reports/grt_timing.txt "Timing at global route, SS and 
 global_connect
 check_constrained
 check_supplies
-report_wire_length -summary -global_route > $out/reports/grt_wire_length.txt
+set handle [open $out/reports/grt_wire_length.txt w]
+puts $handle [capture {report_wire_length -summary -global_route}]
+close $handle
 
 write_db $out/5_1_grt.odb
 finish_stage grt

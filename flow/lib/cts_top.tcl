@@ -1,0 +1,462 @@
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+source flow/lib/partitions.tcl
+
+read_top_views {SS FF}
+read_db $out/4_1_scan.odb
+check_partition_lef
+read_constraints $::env(SDC)
+set_parasitics
+routing_settings
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set pclk_net [[$block findBTerm pclk] getNet]
+
+proc new_buffer {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc drive {inst name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# FLOORPLAN GEOMETRY
+set lower {}
+set upper {}
+foreach inst [partitions] {
+  if {[$inst getOrient] eq "R0"} {
+    lappend lower $inst
+  } else {
+    lappend upper $inst
+  }
+}
+if {[llength $lower] != 4 || [llength $upper] != 4} {
+  error "cts: expected two rows of four partitions"
+}
+set lower [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lower]
+set column_edge [[[lindex $lower 0] getBBox] xMin]
+set gap_width [expr {round($column_gap * $dbu)}]
+set gap_x {}
+foreach inst $lower {
+  lappend gap_x [expr {[[$inst getBBox] xMin] - $gap_width / 2}]
+}
+set trunk_y [[[lindex $upper 0] getBBox] yMin]
+
+proc nearest_gap {x} {
+  set distances {}
+  foreach centre $::gap_x {
+    lappend distances [expr {abs($x - $centre)}]
+  }
+  return [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+}
+
+proc partition_column {inst} {
+  set x [[$inst getBBox] xMin]
+  set column 0
+  foreach other $::lower {
+    if {abs([[$other getBBox] xMin] - $x) < 1000} {
+      return $column
+    }
+    incr column
+  }
+  error "cts: [$inst getName] stands in no column"
+}
+
+# CLOCK GATE CLONES
+# As in the processor, every clock gate is cloned for each 20 um tile that
+# holds its flops, at most 16 flops a clone, and each clone stands at the
+# centre of its flops and drives them unbuffered.
+set tile [expr {round($clock_gate_tile * $dbu)}]
+set gate_master [$db findMaster $clock_gate_cell]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set tiles [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      if {$x > $column_edge} {
+        error "cts: [$gate getName] gates a flop beyond the column"
+      }
+      dict lappend tiles [expr {$x / $tile}],[expr {$y / $tile}] [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  foreach key [lsort [dict keys $tiles]] {
+    set sinks [lsort -integer -index 1 [dict get $tiles $key]]
+    set parts [expr {([llength $sinks] + $clock_gate_sinks - 1) / $clock_gate_sinks}]
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend groups [lrange $sinks [expr {$part * [llength $sinks] / $parts}] \
+        [expr {($part + 1) * [llength $sinks] / $parts - 1}]]
+    }
+  }
+  $gate swapMaster $gate_master
+  set index 0
+  foreach sinks $groups {
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block $gate_master [$gate getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_$index]
+      [$clone findITerm GCLK] connect $net
+      foreach sink $sinks {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr clones
+    }
+    set x [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]
+    set y [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]]
+    $clone setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: [llength $gates] gates, $clones clones added"
+
+# The clones' enable and scan enable nets are repaired with the case analysis
+# lifted. The constraints are read again once the tree is built.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+timed repair_design {*}$repair_design_args
+move_cells_into_rows
+timed detailed_placement
+
+# SINKS
+# The partition pins leave the clock net for the trunk. Sinks in the gaps east
+# of the column (the stations) get a line of their own in their gap, the rest
+# form the top logic's tree.
+set partition_pins {}
+set gap_sinks [dict create]
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins $iterm
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x y
+  if {$x <= $column_edge} {
+    lappend top_sinks $iterm
+    continue
+  }
+  set gap [nearest_gap $x]
+  if {abs($x - [lindex $gap_x $gap]) > $gap_width} {
+    error "cts: clock sink [[$iterm getInst] getName] lies outside the column and the gaps"
+  }
+  dict lappend gap_sinks $gap $iterm
+}
+foreach iterm [concat $partition_pins $top_sinks [concat {*}[dict values $gap_sinks]]] {
+  $iterm disconnect
+}
+
+# TRUNK
+# An H-tree from the centre gap: one branch to the gap between columns 0 and 1,
+# one to the gap between columns 2 and 3, and from each of those the four
+# partition pins of its two columns, 105 um either way. The root line runs
+# from the port through the gaps of columns 0 and 1 to the centre.
+set port_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set root [new_buffer $trunk_buffer clk_trunk_root [$core xMin] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+[$root findITerm A] connect $clock_net
+set root_net [drive $root clk_trunk_root_net]
+set trunk_nets [list $root_net]
+set previous $root_net
+foreach name {clk_trunk_gap0 clk_trunk_gap1 clk_trunk_centre} gap {0 1 2} {
+  set inst [new_buffer $trunk_buffer $name [lindex $gap_x $gap] $trunk_y]
+  [$inst findITerm A] connect $previous
+  set previous [drive $inst ${name}_net]
+  lappend trunk_nets $previous
+}
+set centre_net $previous
+foreach name {clk_trunk_west clk_trunk_east} gap {1 3} columns {{0 1} {2 3}} {
+  set inst [new_buffer $trunk_buffer $name [lindex $gap_x $gap] [expr {$trunk_y + round(0.27 * $dbu)}]]
+  [$inst findITerm A] connect $centre_net
+  set net [drive $inst ${name}_net]
+  lappend trunk_nets $net
+  foreach iterm $partition_pins {
+    if {[partition_column [$iterm getInst]] in $columns} {
+      $iterm connect $net
+    }
+  }
+}
+foreach iterm $partition_pins {
+  if {[$iterm getNet] eq "NULL"} {
+    error "cts: [[$iterm getInst] getName]/clk is on no trunk branch"
+  }
+}
+
+# TOP LOGIC AND STATIONS
+# The top logic and the stations tap the trunk near where the partitions do,
+# so that most of the trunk is common to both ends of a crossing, and a line
+# of delay buffers matches the partitions' own insertion. The top logic's line
+# starts with a return buffer in gap 1 and one in gap 0 and runs on in the
+# column. Its tap in gap 1 is chosen once the tree is built.
+set column_x [expr {[$core xMin] + ($column_edge - $gap_width - [$core xMin]) / 2}]
+set column_y 0
+foreach iterm $top_sinks {
+  lassign [$iterm getAvgXY] ok x y
+  incr column_y $y
+}
+set column_y [expr {$column_y / max(1, [llength $top_sinks])}]
+set previous [$block findNet clk_trunk_west_net]
+foreach name {clk_top_return_gap1 clk_top_return_gap0} gap {1 0} {
+  set inst [new_buffer $trunk_buffer $name [lindex $gap_x $gap] [expr {$trunk_y + round(0.54 * $dbu)}]]
+  [$inst findITerm A] connect $previous
+  set previous [drive $inst ${name}_net]
+  lappend trunk_nets $previous
+}
+set top_driver [new_buffer $delay_buffer clk_top_delay_0 $column_x $column_y]
+[$top_driver findITerm A] connect $previous
+set top_net [drive $top_driver clk_top]
+foreach iterm $top_sinks {
+  $iterm connect $top_net
+}
+
+set gap_taps [dict create 1 clk_trunk_west_net 2 clk_trunk_centre_net 3 clk_trunk_east_net]
+set station_drivers [dict create]
+dict for {gap sinks} $gap_sinks {
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set inst [new_buffer $station_buffer clk_station_$gap [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  [$inst findITerm A] connect [$block findNet [dict get $gap_taps $gap]]
+  set net [drive $inst clk_station_${gap}_net]
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  dict set station_drivers $gap $inst
+}
+# The trunk's wires are long and carry the partitions' pin slew, so they get
+# double width and spacing.
+create_ndr -name clk_trunk -width {*2} -spacing {*2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clk_trunk -net [$net getName]
+}
+puts "clock sinks: [llength $partition_pins] partition pins, [llength $top_sinks] in the column, [llength [concat {*}[dict values $gap_sinks]]] in [dict size $gap_sinks] gaps"
+
+# TREES
+# The builder gets only the top logic's net and pclk, so the trunk and the
+# station lines stay as built.
+estimate_parasitics -placement
+timed clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -clk_nets [list [$top_net getName] [$pclk_net getName]]
+move_cells_into_rows
+timed detailed_placement
+
+# BALANCE
+# The top logic and the stations are put one partition insertion behind the
+# partition pins at SS, one delay buffer at a time in front of their drivers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set insertion [partition_insertion SS]
+
+# The path iterator reads what the timer has, so timing is brought up to date first.
+proc ss_mean {pins} {
+  worst_slack -max
+  return [lindex [dict get [clock_arrivals $pins] SS] 1]
+}
+
+proc lengthen {name head count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set tap [[$head findITerm A] getNet]
+    lassign [$head getLocation] x y
+    set inst [new_buffer $::delay_buffer ${name}_delay_[incr ::delay_count] $x $y]
+    [$inst findITerm A] connect $tap
+    set net [drive $inst [$inst getName]_net]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $net
+    set head $inst
+  }
+  estimate_parasitics -placement
+  return $head
+}
+
+# The first buffer of a line leaves it again: its load takes over its input.
+proc shorten {head} {
+  set output [[$head findITerm Y] getNet]
+  set tap [[$head findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set next [$iterm getInst]
+    }
+  }
+  odb::dbInst_destroy $head
+  [$next findITerm A] disconnect
+  odb::dbNet_destroy $output
+  [$next findITerm A] connect $tap
+  incr ::delay_count -1
+  estimate_parasitics -placement
+  return $next
+}
+
+# Buffers are added until the group's mean arrival is within half a buffer of
+# the target, and taken out again if the last step overshot.
+proc balance {name head pins target} {
+  set ::delay_count 0
+  set now [ss_mean $pins]
+  set step 0.0
+  while {$now < $target - $step / 2} {
+    if {$::delay_count >= 128} {
+      error "cts: $name stays at [format %.1f $now] ps after 128 delay buffers, target [format %.1f $target] ps"
+    }
+    set count [expr {$step > 0 ? max(1, int(round(($target - $now) / $step))) : 1}]
+    set before $now
+    set head [lengthen $name $head $count]
+    set now [ss_mean $pins]
+    set step [expr {max(1.0, ($now - $before) / $count)}]
+  }
+  while {$::delay_count > 0 && $now > $target + $step / 2} {
+    set head [shorten $head]
+    set now [ss_mean $pins]
+  }
+  puts [format "balance %s: %.1f ps against a target of %.1f ps, %d delay buffers" $name $now $target $::delay_count]
+  return [list $name $now $::delay_count]
+}
+
+set partition_arrival [ss_mean [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/clk}]]
+set target [expr {$partition_arrival + $insertion}]
+puts [format "partition pins at %.1f ps, insertion %.1f ps, target %.1f ps" $partition_arrival $insertion $target]
+
+# Register clock pins under a clock buffer, through buffers and clock gates.
+proc pins_below {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$load findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+          lappend next [[$load findITerm GCLK] getNet]
+        } elseif {[[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [get_pins [$load getName]/CLK]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+set column_pins {}
+set station_pins [dict create]
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  if {$x <= $column_edge} {
+    lappend column_pins $pin
+  } else {
+    dict lappend station_pins [nearest_gap $x] $pin
+  }
+}
+
+# The builder makes one tree for the clock gates and one for the other
+# registers under the top logic's net, and the gated flops then come a gate
+# delay late. Each branch gets delay buffers up to the latest one.
+set branches {}
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    lappend branches [list $inst [pins_below $inst]]
+  }
+}
+set latest 0.0
+foreach branch $branches {
+  set latest [expr {max($latest, [ss_mean [lindex $branch 1]])}]
+}
+set balanced {}
+foreach branch $branches {
+  lassign $branch inst pins
+  lappend balanced [balance [$inst getName] $inst $pins $latest]
+}
+
+# The top logic's return line takes the latest trunk net in gap 1 that is
+# early enough for the target.
+set return_buffer [$block findInst clk_top_return_gap1]
+foreach tap {clk_trunk_west_net clk_trunk_centre_net clk_trunk_gap1_net} {
+  [$return_buffer findITerm A] disconnect
+  [$return_buffer findITerm A] connect [$block findNet $tap]
+  estimate_parasitics -placement
+  set now [ss_mean $column_pins]
+  puts [format "top logic from %s: %.1f ps" $tap $now]
+  if {$now <= $target} {
+    break
+  }
+}
+lappend balanced [balance top $top_driver $column_pins $target]
+dict for {gap driver} $station_drivers {
+  lappend balanced [balance station_$gap $driver [dict get $station_pins $gap] $target]
+}
+move_cells_into_rows
+timed detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets move to the registers' mean arrival once the tree is built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing $out/reports/cts_before_repair.txt "Timing after the clock tree before repair, SS and FF"
+
+# REPAIR
+timed repair_design {*}$repair_design_args
+timed repair_timing -setup -repair_tns 100 -max_passes 10 -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
+timed repair_timing -hold -hold_margin $hold_margin
+move_cells_into_rows
+timed detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+
+# CHECKS AND REPORTS
+global_connect
+check_constrained
+check_macros $macro_orients
+check_supplies
+report_stage_timing $out/reports/cts_timing.txt "Timing after the clock tree, SS and FF, placement parasitics"
+report_clock_figures $out/reports/cts_clocks.txt "Clocks after the tree, placement parasitics"
+set handle [open $out/reports/cts_clocks.txt a]
+foreach entry $balanced {
+  puts $handle [format "delay line %-12s %3d buffers, %.1f ps at SS before repair" {*}[lrange $entry 0 0] [lindex $entry 2] [lindex $entry 1]]
+}
+close $handle
+
+write_db $out/4_cts.odb
+finish_stage cts

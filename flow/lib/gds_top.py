@@ -1,0 +1,93 @@
+import os
+import re
+
+import klayout.db as db
+
+kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+allow_empty = re.compile(r"fakeregfile_.*")
+block = "ldpc_processor"
+block_gds = globals().get("block_gds", "")
+
+# The DEF is read with the platform's layer map and the LEFs the flow used.
+tech = db.Technology()
+tech.load(os.path.join(kit, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.lef_files = [line.strip() for line in open(def_file.replace(".def", ".lefs")) if line.strip()]
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(def_file, options)
+for name in (design, block):
+    if not layout.has_cell(name):
+        raise RuntimeError(f"gds: {def_file} has no cell {name}")
+
+# Standard cells are emptied and filled again from the kit's GDS. Vias keep the
+# DEF's shapes. Without the partition's GDS its cell keeps the LEF abstract.
+top_index = layout.cell(design).cell_index()
+block_index = layout.cell(block).cell_index()
+for cell in layout.each_cell():
+    keep = cell.name.startswith("VIA_") or cell.cell_index() == top_index
+    if not block_gds and cell.cell_index() == block_index:
+        keep = True
+    if not keep:
+        cell.clear()
+for tag in ("L", "SL", "R"):
+    layout.read(os.path.join(kit, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds"))
+
+# PARTITION
+# The partition's stream is read on its own first, so that each cell it shares
+# with the top can be compared, then merged so that the top's copy of every
+# shared cell is kept and only the partition's own cells are added. The empty
+# partition cell is renamed out of the way and its instances moved over.
+errors = 0
+if block_gds:
+    source = db.Layout()
+    source.read(block_gds)
+    if not source.has_cell(block):
+        raise RuntimeError(f"gds: {block_gds} has no cell {block}")
+    for cell in source.each_cell():
+        if cell.name == block or not layout.has_cell(cell.name):
+            continue
+        ours = layout.cell(cell.name)
+        if ours.bbox() != cell.bbox() and not (ours.is_empty() or cell.is_empty()):
+            print(f"gds: ERROR {cell.name} differs between the top and {block_gds}")
+            errors += 1
+    layout.cell(block).name = block + "_abstract"
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(block_gds, merge)
+    placeholder = layout.cell(block + "_abstract")
+    real = layout.cell(block)
+    for parent in list(placeholder.each_parent_cell()):
+        for inst in list(layout.cell(parent).each_inst()):
+            if inst.cell_index == placeholder.cell_index():
+                inst.cell_index = real.cell_index()
+    layout.delete_cell(placeholder.cell_index())
+    if real.is_empty():
+        raise RuntimeError(f"gds: {block} is still empty after reading {block_gds}")
+
+final = db.Layout()
+final.dbu = layout.dbu
+top = final.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+# The register file has no layout in the kit and stays an empty abstract.
+for cell in final.each_cell():
+    if cell.is_empty() and cell.cell_index() != top.cell_index():
+        if allow_empty.match(cell.name):
+            print(f"gds: {cell.name} stays empty (no layout in the kit)")
+        else:
+            print(f"gds: ERROR {cell.name} has no layout")
+            errors += 1
+    if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
+        print(f"gds: ERROR orphan cell {cell.name}")
+        errors += 1
+placed = sum(1 for inst in top.each_inst() if final.cell(inst.cell_index).name == block)
+if placed != 8:
+    print(f"gds: ERROR {placed} instances of {block}, expected 8")
+    errors += 1
+if errors:
+    raise RuntimeError(f"gds: {errors} errors, nothing written")
+
+final.write(out)
+kind = f"merged with {block_gds}" if block_gds else "with the partition as its LEF abstract"
+print(f"gds: {out} written, {sum(1 for _ in final.each_cell())} cells, {kind}")

@@ -1,0 +1,2 @@
+# Loads only, no clock: every register is left unclocked.
+set_load 5 [all_outputs]
