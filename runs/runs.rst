@@ -59,6 +59,26 @@ fixes.
      - not routed
      - not routed
      - 902.7 x 214.4 um
+   * - backend_proc, first pass
+     - ac3044c (scripts), processor RTL before 9a96f45
+     - ldpc_processor
+     - routed, GDS
+     - -5.5
+     - -25.5
+     - -0.0 (FF)
+     - 0
+     - 0 router
+     - 199.6 x 100.7 um, 52.9%
+   * - backend_proc
+     - ac3044c (scripts), processor RTL before 9a96f45
+     - ldpc_processor
+     - routed, GDS, views
+     - +16.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 router
+     - 199.6 x 100.7 um, 53.5%
 
 Records
 -------
@@ -69,3 +89,9 @@ Records
   frame format gained two termination units.
 - Bench run at 1.5 dB (bench_noisy): zero units ahead of a frame changed its
   decoding, and the processor now ignores rows before a frame.
+- Processor back end (backend_proc): two passes from the placed processor of
+  the RTL before the frame-start rule (synthesized at a6ab0f0's processor
+  RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route
+  1,784 s (8 threads), finish 247 s. Eight chains of 1,091 and 1,092 flops.
+  Timing with the flow's own extraction at SS and FF. The sign-off run of
+  this database had not finished when this table was written.

@@ -11,19 +11,24 @@ file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 ![Placed top level, run flow_place](runs/ldpc_decoder_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. The processor's clock tree and routing
-are in progress, and the top's back end is not built yet. Every open item is
-listed with its figure in `signoff/pending`.
+and placed on the designed floorplan. The processor is routed to GDS with its
+scan chains, clock tree and timing views, from the processor RTL as it stood
+before the frame-start rule of the specification was added, so its final
+netlist does not match the current RTL yet. The top's clock tree and routing
+are not finished. Every open item is listed with its figure in
+`signoff/pending`.
+
+![Routed processor, run backend_proc](runs/ldpc_processor_route.png)
 
 ## Targets and results
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core clock 889 ps at SS | placed WNS +5.8 ps (processor), +43.7 ps (top), ideal clocks | flow_place | a6ab0f0 |
-| hold at FF, 8 ps uncertainty | not measured: no clock tree yet | | |
+| core clock 889 ps at SS | processor routed +16.5 ps (flow's extraction); top placed +43.7 ps, ideal clocks | backend_proc, flow_place | ac3044c, a6ab0f0 |
+| hold at FF, 8 ps uncertainty | processor routed +6.1 ps; top not measured | backend_proc | ac3044c |
 | payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
-| partition utilization 50% | 49.9% (processor, 199.6 x 100.7 um) | flow_place | a6ab0f0 |
+| partition utilization 50% | 49.95% placed (processor, 200.4 x 101.3 um die), 53.5% after the clock tree and repair | CI run, backend_proc | 8ea757d, ac3044c |
 | top channels at most 12 um | spine 10.8 um, column gaps 10.8 um | flow_place | a6ab0f0 |
 | SLVT at most 35% of cells | 0% at both levels | flow_place | a6ab0f0 |
 | LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | early runs | be784c5 |
