@@ -124,18 +124,23 @@ run_checked {
   # Each hop is timed from the launching to the capturing register. The skew
   # of a pair is the capture pin's arrival less the launch pin's, each taken
   # midway between early and late.
+  proc register_clock_pin {pin} {
+    return [lindex [get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock==1"] 0]
+  }
+
   proc hop_pairs {through} {
     set paths [find_timing_paths -through $through -path_delay max -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint]
     set pairs {}
     foreach path $paths {
-      set launch [get_property $path startpoint]
+      set start [get_property $path startpoint]
       set end [get_property $path endpoint]
-      if {[$launch is_top_level_port] || [$end is_top_level_port]} {
+      if {[$start is_top_level_port] || [$end is_top_level_port]} {
         continue
       }
-      set capture [lindex [get_pins -quiet -of_objects [$end instance] -filter "is_register_clock==1"] 0]
-      if {$capture eq ""} {
+      set launch [register_clock_pin $start]
+      set capture [register_clock_pin $end]
+      if {$launch eq "" || $capture eq ""} {
         continue
       }
       lappend pairs [list [get_full_name $launch] [get_full_name $capture]]

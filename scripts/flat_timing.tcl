@@ -119,6 +119,17 @@ proc read_flat_design {corners} {
   set netlists [setting FLAT_NETLISTS]
   set top_spef [setting FLAT_SPEF]
 
+  # Every input is looked for first, so that a missing one stops the run at once.
+  foreach netlist $netlists {
+    readable $netlist netlist
+  }
+  foreach corner $corners {
+    spef_path $top_spef $corner
+    if {[info exists ::env(FLAT_BLOCK_SPEF)] && $::env(FLAT_BLOCK_SPEF) ne ""} {
+      spef_path $::env(FLAT_BLOCK_SPEF) $corner
+    }
+  }
+
   # LIBRARIES AND NETLISTS
   suppress_msg 1212
   set libraries [dict create]
@@ -380,7 +391,7 @@ run_checked {
   set negative {}
   dict for {key value} $worst_by_group {
     if {$value < 0} {
-      lappend negative "[lindex $key 0] [lindex $header [expr {[lindex $key 1] + 2}]] $value ps"
+      lappend negative "[lindex $key 0] [lindex $header [expr {[lindex $key 1] + 2}]] [format %.1f $value] ps"
     }
   }
   if {[llength $negative] > 0} {

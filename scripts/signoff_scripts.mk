@@ -85,11 +85,11 @@ scripts-selftest: $(KIT_FILES)
 	  for setting in "$${extra[@]}"; do case "$$setting" in SCRIPTS_TIMEOUT=*) limit=$${setting#*=} ;; esac; done; \
 	  case $$script in \
 	    scan_shift) env $(SELFTEST_SCAN) SCAN_OUT=$(SELFTEST_OUT)/$$name SCAN_TIMEOUT=$$limit "$${extra[@]}" \
-	                  scripts/scan_shift/run.sh > $$log 2>&1 ;; \
+	                  scripts/scan_shift/run.sh < /dev/null > $$log 2>&1 ;; \
 	    flat_timing) env $(SELFTEST_FLAT) FLAT_OUT=$(SELFTEST_OUT)/$$name "$${extra[@]}" \
-	                  timeout $$limit sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 ;; \
+	                  timeout $$limit sta -no_splash -exit scripts/flat_timing.tcl < /dev/null > $$log 2>&1 ;; \
 	    clock_check) env $(SELFTEST_FLAT) CLOCK_OUT=$(SELFTEST_OUT)/$$name "$${extra[@]}" \
-	                  timeout $$limit sta -no_splash -exit scripts/clock_check.tcl > $$log 2>&1 ;; \
+	                  timeout $$limit sta -no_splash -exit scripts/clock_check.tcl < /dev/null > $$log 2>&1 ;; \
 	    *) echo "SELFTEST $$name: unknown script $$script"; failed=$$((failed + 1)); continue ;; \
 	  esac; \
 	  status=$$?; clean=$(SELFTEST_OUT)/$${script%%_*}_clean.log; \

@@ -21,4 +21,12 @@ set ::clock_gate_cell ICGx5_ASAP7_75t_L
 set ::clock_gate_tile 20
 set ::clock_gate_sinks 16
 
+# SCAN REORDER
+set ::scan_window 20
+
 set ::hold_margin 5
+
+# ROUTING
+# The spine keeps nine tenths of its tracks, the column's rows three quarters.
+set ::spine_adjustment 0.1
+set ::column_adjustment 0.25

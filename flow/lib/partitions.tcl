@@ -381,7 +381,43 @@ proc top_register_pins {clock} {
   return $pins
 }
 
+# Registers that a data port reaches or that drive one, by clock: the
+# sign-off clock check holds them close to their clock's mean arrival.
+proc port_registers {} {
+  set domain [dict create]
+  foreach clock {clk pclk} {
+    foreach pin [top_register_pins $clock] {
+      dict set domain $pin $clock
+    }
+  }
+  set found [dict create]
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {rst_n presetn scan_en}} {
+      lappend ports [list $port [get_fanout -from $port -endpoints_only -only_cells -flat]]
+    }
+  }
+  foreach port [all_outputs] {
+    lappend ports [list $port [get_fanin -to $port -startpoints_only -only_cells -flat]]
+  }
+  foreach entry $ports {
+    foreach cell [lindex $entry 1] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+        if {[dict exists $domain $pin]} {
+          dict lappend found [dict get $domain $pin] $pin
+        }
+      }
+    }
+  }
+  return [dict map {clock pins} $found {lsort -unique $pins}]
+}
+
 proc report_clock_figures {file title} {
+  worst_slack -max
   set handle [open $file w]
   puts $handle "# $title"
   puts $handle [format "%-24s %-3s %7s %7s %7s %7s" "registers (ps)" "" early mean late skew]
@@ -416,6 +452,22 @@ proc report_clock_figures {file title} {
     if {[dict exists $register_mean clk,$corner]} {
       puts $handle [format "top minus partitions %-3s %7.1f ps" $corner \
         [expr {[dict get $register_mean clk,$corner] - $mean - [partition_insertion $corner]}]]
+    }
+  }
+  puts $handle ""
+  puts $handle [format "%-24s %-3s %7s %7s" "port registers (ps)" "" count offset]
+  dict for {clock pins} [port_registers] {
+    set offsets [dict create]
+    foreach pin $pins {
+      dict for {corner times} [clock_arrivals [list $pin]] {
+        set offset [expr {[lindex $times 1] - [dict get $register_mean $clock,$corner]}]
+        if {![dict exists $offsets $corner] || abs($offset) > abs([dict get $offsets $corner])} {
+          dict set offsets $corner $offset
+        }
+      }
+    }
+    dict for {corner offset} $offsets {
+      puts $handle [format "%-24s %-3s %7d %7.1f" $clock $corner [llength $pins] $offset]
     }
   }
   close $handle
@@ -595,4 +647,35 @@ proc check_feed_points {points straps} {
     }
   }
   puts "CHECK bumps: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points, each on its own rail's M9 straps"
+}
+
+# ROUTING SETTINGS
+# Layers and wire estimates as in the block's setup. The router derates every
+# layer by the spine's adjustment, and the column's rows by the block's usual
+# amount through a region that stops one micron short of the partitions. A
+# region that reaches a partition's edge meets gcells without tracks there,
+# and the router's reduction then wraps round to a huge capacity (GRT-0113,
+# GRT-0114), so the global route is checked for that message.
+proc top_routing_settings {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_wire_rc -signal -layers {M6 M7}
+  set_global_routing_layer_adjustment M2-M7 $::spine_adjustment
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set edge [tcl::mathfunc::min {*}[lmap inst [partitions] {[$inst getBBox] xMin}]]
+  set die [$block getDieArea]
+  set column [list 0 0 [expr {($edge - $dbu) / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set extra [expr {1.0 - (1.0 - $::column_adjustment) / (1.0 - $::spine_adjustment)}]
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_region_adjustment $column -layer $layer -adjustment $extra
+  }
+}
+
+proc checked_global_route {args} {
+  set text [capture [list global_route {*}$args]]
+  set wrapped [regexp -all -line {^\[WARNING GRT-011[34]\]} $text]
+  if {$wrapped > 0} {
+    error "CHECK adjustment: the router's capacity wrapped round in $wrapped places (GRT-0113, GRT-0114)"
+  }
+  puts "CHECK adjustment: no capacity wrapped round"
 }

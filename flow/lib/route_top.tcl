@@ -9,13 +9,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_parasitics
-routing_settings
+top_routing_settings
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 timed pin_access
-timed global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose
+timed checked_global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose
 write_congestion $out/grt_congestion.txt $out/reports/grt_congestion.txt
 estimate_parasitics -global_routing
 report_stage_timing $out/reports/grt_before_repair.txt "Timing at global route before repair, SS and FF"
@@ -28,7 +28,7 @@ proc reroute {script} {
   uplevel 1 $script
   move_cells_into_rows
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::out/reports/congestion_repair.rpt
+  checked_global_route -end_incremental -congestion_report_file $::out/reports/congestion_repair.rpt
   estimate_parasitics -global_routing
 }
 reroute {timed repair_design {*}$repair_design_args}

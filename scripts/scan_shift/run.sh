@@ -97,11 +97,12 @@ timeout "$limit" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wn
   > "$out/verilator.log" 2>&1 || fail "verilator failed (see $out/verilator.log)"
 timeout "$limit" "$out/obj/Vscan_tb" > "$out/simulation.log" 2>&1
 simulation=$?
+[ -r "$out/simulation.log" ] || fail "the simulation wrote no log $out/simulation.log"
 grep "^SHIFT" "$out/simulation.log"
 [ "$simulation" -eq 0 ] || fail "the simulation stopped with status $simulation (see $out/simulation.log)"
 
 # RESULT
-shift_line=$(grep -E "^SHIFT (PASS|FAIL)" "$out/simulation.log")
+shift_line=$(grep -E "^SHIFT (PASS|FAIL)" "$out/simulation.log" || true)
 [ -n "$shift_line" ] || fail "no SHIFT result in $out/simulation.log"
 {
   cat "$out/trace.log"
