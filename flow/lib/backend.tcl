@@ -43,7 +43,7 @@ proc macro_clock_pins {} {
 
 # Rising clock arrival at the pins for each corner loaded: {corner {early
 # mean late}}. The corner is read from the path tags, as the sign-off SDC
-# helper does, since get_property gives the worst over all corners.
+# procedures do, since get_property gives the worst over all corners.
 proc clock_arrivals {pins} {
   set times [dict create]
   foreach pin $pins {
