@@ -72,11 +72,13 @@ Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
 
 ## Documents
 
-- Tenino-LDPC specification (`doc/plan.rst`)
-- Tenino-LDPC interface specification (`doc/interface.rst`)
-- Design review record (`doc/design_review.rst`)
+The documents are under `doc/`, and the run records under `runs/`:
+
+- Tenino-LDPC specification
+- Tenino-LDPC interface specification
+- Design review record
 - Processor design notes, Top design notes
 - Tenino-LDPC reference model, Verification plan and results
 - Constraint notes, Implementation flow notes, Project checks notes
 - Integration notes
-- Run records and the run table under `runs/`
+- Run table and run records
