@@ -8,18 +8,13 @@ interface specification, and the constraint notes give the budgets.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels under ``build/handoff/``:
-
-=============  ======================================================
-view           content
-=============  ======================================================
-GDS            ``ldpc_decoder.gds``, with the partitions merged in
-LEF            abstract of ``ldpc_decoder`` with its pins and power pins
-Liberty        timing views at SS, TT and FF
-netlist        final Verilog netlists of both levels
-SPEF           extracted parasitics of both levels at each corner
-SDC            the top's ``func`` and ``shift`` constraints
-=============  ======================================================
+The hand-off is each level's GDS and netlist, the partition constraint set
+and the budget record, with LEF, Liberty, SPEF and SDC views. So far the
+flow writes them for the partition only: ``make backend-proc`` leaves the
+GDS, the final netlist and SPEF under ``build/ldpc_processor/`` and the LEF
+abstract and the Liberty views at SS, TT and FF under ``build/views/``. The
+views of ``ldpc_decoder`` and a single target that gathers both levels are
+not built yet.
 
 The SRAM macro ``fakeregfile_128x64`` has only a typical timing view, which
 the constraints derate by 10%. Its timing, power and IR figures are
