@@ -225,3 +225,281 @@ Not covered
 - Bank order within the pairs, pin spacing and the lengths of the chains are
   reported by the flow or not at all. They are not targets of the
   specification.
+
+Sign-off scripts
+----------------
+
+Sign-off traces no scan chain, times the top only through the processor's
+Liberty views and counts clock skew at each level alone. Three scripts of
+ours cover that gap: a scan-shift simulation of each level's gate netlist,
+flat timing of the top with the processor's netlist in all eight instances,
+and a clock check across both levels. They follow the status convention
+above (0 pass, 1 ``FAIL``, 2 ``ERROR``). Every tool run has a time-out
+(``SCRIPTS_TIMEOUT``, 3600 s by default), and a run that reaches it ends
+with status 124. Results go to ``build/scripts``.
+
+=====================  ======================================================================
+target                 what it does
+=====================  ======================================================================
+``scan-shift-proc``    scan shift of the newest stitched database of the processor
+``scan-shift-top``     scan shift of the newest stitched database of the top, with the
+                       processor's netlist in every instance
+``flat-timing``        flat timing in ``func``, then in ``shift`` (``flat-timing-func`` and
+                       ``flat-timing-shift`` run one mode)
+``clock-check``        clock arrivals of ``clk`` and ``pclk`` and the skew on every hop
+``scripts-selftest``   every case of ``tests/cases/scripts``
+=====================  ======================================================================
+
+The targets read the layouts that exist and build none of them. The scan
+targets take the newest of ``6_final.odb``, ``5_2_route.odb``,
+``5_1_grt.odb``, ``4_cts.odb`` and ``4_1_scan.odb``, since a stage that is
+being redone leaves the later ones older than the chain file.
+``SCAN_PROC_DB``, ``SCAN_TOP_DB``, ``SCAN_PROC_CHAINS`` and
+``SCAN_TOP_CHAINS`` name other files.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift/run.sh`` writes the level's netlist from its database
+in OpenROAD (``write_verilog`` without supply pins, taps and fill removed)
+and simulates it in Verilator:
+
+- Cell functions come from the kit's SS Liberty through ``read_liberty`` in
+  Yosys. That leaves out the clock gates, so ``chains.py`` writes a latch
+  model for each ICG in use, transparent while ``CLK`` is low and open when
+  ``ENA`` or ``SE`` is 1, as the Liberty state table gives it. The banks use
+  ``models/fakeregfile_128x64.v``.
+- ``chains.py`` traces each chain from ``scan_in[k]`` through buffers and
+  inverters to the next ``SI`` pin, on from that flop's ``QN``, through the
+  processor instances at the top, until it reaches ``scan_out[k]``. The
+  traced flops must be those of the chain file, in its order, and each
+  processor segment those of the processor's chain file.
+- The expected length of a chain is the one its chain file gives. The
+  parity is the number of ``SDFH`` stages and inverters on the traced path,
+  modulo 2, and must equal the chain file's ``inverted`` flag.
+- The testbench holds ``scan_en`` at 1 and runs ``clk`` and ``pclk`` at
+  100 MHz, ``pclk`` a quarter period behind. ``scan_in`` changes at the
+  falling edge. Each chain gets its own xorshift sequence, and after its
+  length the next 128 bits of ``scan_out`` must equal the sequence,
+  inverted when the parity is odd. A chain whose flops the trace finds on
+  ``pclk`` is shifted and sampled on ``pclk``.
+
+A trace that differs from its chain file fails the run, but the shift is
+still simulated, with the chain file's length and the parity of the flops
+alone, so that a broken chain shows in the simulation as well. At the top
+the processor is compiled once as a Verilator hierarchical block.
+
+==================================  ====================================================  ========
+database                            result                                                run time
+==================================  ====================================================  ========
+processor ``6_final.odb``           ``PASS``: 8 chains, 8733 flops, lengths 1091          3 min
+                                    (parity 1) and 1092 (parity 0)
+top ``4_1_scan.odb``                ``PASS``: 9 chains, 79,560 flops. Chains 0 to 7 of    7 min
+                                    9871 to 9880 flops (eight processor segments and
+                                    1143 or 1144 top flops), chain 8 of 549 ``pclk``
+                                    flops
+==================================  ====================================================  ========
+
+The top ran with the processor's ``6_final.odb`` in its instances, on a
+copy of the top's database and chain file taken while its clock tree was
+being built. The run time was measured on a loaded machine.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` runs in ``sta``, one session a mode with both
+corners. It reads both levels' final netlists, links the top, and reads
+each corner's SPEF, the top's for the top and the processor's into each
+instance with ``-path``. It then reads the top's SDC of the mode with
+``SIGNOFF_MODE`` set, as sign-off does, and propagates the clocks. The
+processor's own SDC is not read flat.
+
+- The libraries are those that sign-off reads: the kit's AO, INVBUF, OA,
+  SIMPLE and SEQ files of each Vt at SS and FF, without the second
+  ``SIMPLE_RVT_FF`` file. The SEQ files are read from copies in which the
+  clock gates' ``CLK`` to ``GCLK`` arc has no ``when`` condition, as in
+  sign-off's own copies, because OpenSTA passes no rising edge through a
+  gate whose ``SE`` is held at 1 and ``shift`` would leave every gated
+  register untimed.
+- The register file's typical view serves both corners with the 10 %
+  derate of the partition's SDC, applied by the script.
+- Every loaded net must be annotated at every corner. Drivers without load
+  (dummy loads of the clock tree, unused inputs) have no wire and are only
+  counted.
+- The worst setup and hold slack is found for the paths through each
+  instance's pins of each group, and for the paths from or to the top's
+  ports of each group.
+
+=================  ==============================================================
+group              pins
+=================  ==============================================================
+``hin_*``          ``hin_data``, ``hin_ctrl`` of each ``u_procN``
+``hout_*``         ``hout_data``, ``hout_ctrl`` of each ``u_procN``
+``cfg_word``       ``cfg_word`` of each ``u_procN``
+``rst_n``          ``rst_n`` of each ``u_procN``
+``scan_*``         ``scan_in``, ``scan_out`` of each ``u_procN``
+``llr_*``          top inputs ``llr_*``
+``pay_*``          top outputs ``pay_*``
+``apb_*``          top inputs and outputs ``apb_*``
+=================  ==============================================================
+
+The table is written to ``build/scripts/flat_timing/flat_timing_MODE.txt``,
+one row per group and instance, then the worst over the instances and the
+whole design. Its ``func`` figures at SS fill the "before" column of the
+budget record in the constraint notes. The run fails on a negative worst
+slack and on a group without a timed path.
+
+The inputs are given by variables, so that other layouts can be timed:
+
+=====================  ================================================================
+variable               meaning
+=====================  ================================================================
+``FLAT_SOURCE``        ``signoff`` (default): ``layout/final.v`` and
+                       ``parasitics/CORNER.spef`` of the sign-off runs in
+                       ``SIGNOFF_TOP_OUT`` and ``SIGNOFF_PROC_OUT``
+                       (``build/signoff/ldpc_decoder`` and ``build/signoff/ldpc_processor``).
+                       ``flow``: the flow's ``6_final.v`` and ``6_final.spef``
+``FLAT_NETLISTS``      netlists, the top's first
+``FLAT_SPEF``          the top's SPEF, ``CORNER`` in the path becomes ``SS`` or ``FF``
+``FLAT_BLOCK_SPEF``    the processor's SPEF, likewise
+``FLAT_TOP``           top module, ``ldpc_decoder``
+``FLAT_INSTANCES``     processor instances, all of them by default
+``FLAT_CORNERS``       ``SS FF``
+``FLAT_PIN_GROUPS``    group names and pin patterns on each instance
+``FLAT_PORT_GROUPS``   group names and port patterns on the top
+=====================  ================================================================
+
+The top is not routed yet, so the script has run on the processor alone,
+with the processor's SDC and its port groups taken as top ports. The
+sign-off run's netlist and SPEF and the flow's ``6_final.v`` and
+``6_final.spef`` gave the same figures:
+
+==========  =========  =========  =========  =========  ===========  ==========  ===========  ==========
+group       ``func``   ``func``   ``func``   ``func``   ``shift``    ``shift``   ``shift``    ``shift``
+            setup SS   hold SS    setup FF   hold FF    setup SS     hold SS     setup FF     hold FF
+==========  =========  =========  =========  =========  ===========  ==========  ===========  ==========
+``hin_*``   29.4       18.7       135.8      8.8        3673.8       18.7        3780.2       8.8
+``hout_*``  74.7       81.7       204.3      37.1       3719.1       81.7        3848.7       37.1
+cfg_word    134.8      36.7       228.6      14.4       3779.2       36.7        3873.0       14.4
+``rst_n``   112.6      79.5       221.5      32.8       3757.0       79.5        3865.9       32.8
+``scan_*``  97.0       21.3       201.7      9.1        3741.4       21.3        3846.1       9.1
+all paths   16.5       18.7       135.8      6.1        3673.8       18.7        3780.2       6.1
+==========  =========  =========  =========  =========  ===========  ==========  ===========  ==========
+
+Slack in ps. Sign-off's own reports of the same layout give 16.5, 19.3,
+135.7 and 6.1 ps in ``func`` and 3674.3 and 3780.1 ps of setup in
+``shift``, so the figures agree to within 0.6 ps. These are the
+processor's slacks against its own port budgets, not flat figures.
+
+The reading of eight instances has run on a stand-in only: the top's placed
+netlist with placement-estimated parasitics, and the processor's final
+netlist and SPEF in every instance. Every loaded net was annotated, and a
+session took about 16 minutes a mode (reading 2 min, the SDC 4 min, the
+first timing 2.5 min, about 2.3 s a group and corner) and 10.5 GB. Its
+slacks mean nothing, since that top has no clock tree, and are not
+recorded.
+
+Clock check
+~~~~~~~~~~~
+
+``scripts/clock_check.tcl`` reads the design as flat timing does, with the
+``func`` SDC, and takes the rising arrival of the clock at every register
+clock pin and at both clock pins of every bank, early and late at each
+corner. It reports the least, the mean and the greatest arrival and their
+spread, by clock, instance and kind of sink, and over the whole design.
+
+For each hop between instances (entry to ``u_proc0``, ``u_procK`` to
+``u_procK+1``, ``u_proc7`` to the exit) it takes, for every capturing
+register, the launching register of its worst path through the hop's pins,
+and reports the skew of each pair, the capture arrival less the launch
+arrival, each taken midway between early and late. The check fails when a
+clock pin sees no propagated clock. Skew itself is reported, not judged,
+because the hop's budget is judged by flat timing.
+
+On the routed processor alone, ``clk`` reaches its 8733 flops from 223.0 to
+305.1 ps at SS (mean 262.6) and from 126.9 to 184.3 ps at FF, and its 16
+bank clock pins from 228.5 to 327.0 ps at SS. The least flop arrival and
+the greatest bank arrival equal those of the flow's
+``report_clock_latency``. On the stand-in top of the flat timing, the check
+found 264 register pairs on each of the nine hops and a clock at all
+79,706 clock pins. Its skews are those of a top without a clock tree and
+are not recorded.
+
+Decisions
+~~~~~~~~~
+
+- A level's chain file may list its own flops only, or whole chains with
+  the flops inside an instance named by its instance path. The top's stitch
+  writes whole chains. Either way each processor segment is also held to
+  the processor's chain file.
+- ``scan_*`` holds ``scan_in`` and ``scan_out``. ``scan_en`` is held by case
+  analysis and carries no path. ``rst_n`` is a group of its own, since the
+  budget record has a row for it.
+- Every group of the table has a timed path in both modes, so a group
+  without one is a fault.
+- Each corner's parasitics are read under one name. In this ``sta`` a plain
+  ``read_spef`` replaces what the corner held, so only the last file would
+  count. The corners are then defined as scenes on those names.
+- The path divider stays at ``/`` while a SPEF is read. Sign-off changes it
+  to the file's divider because it reads the layout from a database, but
+  with the netlists read from Verilog that loses every net whose name holds
+  a ``/``.
+- All three Vt flavours are read, while sign-off reads those in use. A
+  library of an unused flavour changes no delay.
+
+Self-test
+~~~~~~~~~
+
+Each case of ``tests/cases/scripts/cases.txt`` runs one script with one
+setting changed and must end with its status and print its line, which the
+clean run of the same script must not print. The scan cases damage a copy
+of the processor's database in the session that writes the netlist. The
+timing cases run on the processor alone with the flow's final netlist and
+SPEF.
+
+============================================  ======  ==============================================================
+case                                          status  rejected with
+============================================  ======  ==============================================================
+``SI`` of flop 500 of chain 3 tied low        1       ``SHIFT chain 3: ... 128 bits compared, 44 wrong``, and the
+                                                      trace stops after 500 flops
+flops 300 of chains 2 and 5 trade ``SI``      1       ``SHIFT chain 2: ... 128 bits compared, 61 wrong``, and the
+                                                      trace ends at ``scan_out[5]``
+chain file with a wrong length                2       ``ERROR scan chains: ... chain 0 lists 2 flops, its header
+                                                      says 3``
+chain file missing                            2       ``ERROR scan shift: cannot read the chain file``
+database missing                              2       ``ERROR scan shift: cannot read the database``
+SPEF missing                                  2       ``ERROR flat timing: cannot read SPEF``
+SPEF cut short                                2       ``ERROR flat timing: read_spef ... syntax error``
+SPEF with the clock net only                  2       ``ERROR flat timing: 58954 drivers have no parasitics``
+SDC naming a missing port                     2       ``ERROR flat timing: read_sdc ... port 'core_clk' not found``
+netlist with an unknown cell                  2       ``ERROR flat timing: link_design ... NOSUCHCELL_ASAP7_75t_R
+                                                      not found``
+500 ps of setup uncertainty                   1       ``FAIL flat timing: func, negative slack: hin_* setup SS
+                                                      -445.6 ps``
+time-out of 10 s                              124     none, the run is stopped
+SPEF missing, clock check                     2       ``ERROR clock check: cannot read SPEF``
+SDC without a clock                           1       ``FAIL clock check: 8749 clock pins see no propagated clock``
+============================================  ======  ==============================================================
+
+The clean runs of the three scripts on the same inputs pass. Besides the
+table, two faults were seen on the stand-in top by hand: a missing
+processor SPEF (``ERROR flat timing: cannot read SPEF``), and a processor
+SPEF extracted from an older netlist than the one read, which
+``read_spef`` rejected with 2630 messages (``ERROR clock check: read_spef
+... not connected to net u_proc0/_0005_``).
+
+Not covered
+~~~~~~~~~~~
+
+- The top is not routed, so neither flat timing nor the clock check has run
+  on its layout, and the "before" column of the budget record is still
+  empty. Both scripts have run on the processor alone and, for their
+  reading of eight instances, on the stand-in top only.
+- The hop skew has no limit of its own. Flat timing judges the hops.
+- The scan shift checks the chains in shift only. Capture, the reset
+  synchronizers' test behaviour and the clock gates in functional mode are
+  not simulated.
+- A broken chain was shown failing on the processor only. At the top the
+  shift has run on a good stitch.
+- The top's scan shift took 7 minutes on a loaded machine, most of it in
+  Verilator's build of the top.

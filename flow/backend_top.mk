@@ -19,7 +19,8 @@ TOP_BUMPS := flow/ldpc_decoder/bumps.toml
 
 TOP_BACKEND_LIB := $(BACKEND_LIB) flow/lib/partitions.tcl
 TOP_SETUP := flow/ldpc_decoder/setup.tcl flow/ldpc_decoder/clock.tcl
-TOP_ENV = BLOCK=ldpc_decoder OUT=$(TOP) THREADS=$(THREADS) SDC=$(TOP_SDC) PROC_VIEWS=$(TOP_PROC_VIEWS)
+TOP_ENV = BLOCK=ldpc_decoder OUT=$(TOP) THREADS=$(THREADS) SDC=$(TOP_SDC) PROC_VIEWS=$(TOP_PROC_VIEWS) \
+          PROC_CHAINS=$(PROC_CHAINS)
 top_stage = openroad -exit -no_init -no_splash flow/lib/$(1)
 
 .PHONY: scan-top cts-top grt-top route-top final-top gds-top bumps-top backend-top backend-top-selftest
@@ -39,13 +40,13 @@ $(TOP)/4_1_scan.stamp: FORCE $(TOP)/3_place.odb $(TOP_VIEW_FILES) $(PROC_CHAINS)
 	  $(TOP_VIEW_FILES) $(PROC_CHAINS),$(TOP_SDC) $(TOP_PROC_VIEWS))
 
 $(TOP)/4_1_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/4_1_scan.stamp
-	$(call run_tool,env $(TOP_ENV) PROC_CHAINS=$(PROC_CHAINS) $(call top_stage,stitch_top.tcl),$(TOP)/scan.log)
+	$(call run_tool,env $(TOP_ENV) $(call top_stage,stitch_top.tcl),$(TOP)/scan.log)
 	@cat $(TOP)/reports/scan_chains.txt
 
 # CLOCK TRUNK AND TREES
 $(TOP)/4_cts.stamp: FORCE $(TOP)/4_1_scan.odb $(KIT_CORNER_FILES)
 	$(call stamp,$(TOP)/4_1_scan.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/cts_top.tcl $(TOP_SETUP) \
-	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
+	  $(TOP_VIEW_FILES) $(PROC_CHAINS),$(TOP_SDC) $(TOP_PROC_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call run_tool,env $(TOP_ENV) $(call top_stage,cts_top.tcl),$(TOP)/cts.log)
@@ -105,7 +106,7 @@ runs/ldpc_decoder_grt_congestion.png: $(TOP)/grt_congestion.txt flow/lib/congest
 # SELF-TEST
 # Each check of the top's back end is shown to fail on a damaged input.
 backend-top-selftest: $(TOP)/5_1_grt.odb $(TOP)/6_final.odb
-	$(call run_tool,env $(TOP_ENV) PROC_CHAINS=$(PROC_CHAINS) $(call top_stage,backend_top_selftest.tcl),$(TOP)/selftest.log)
+	$(call run_tool,env $(TOP_ENV) $(call top_stage,backend_top_selftest.tcl),$(TOP)/selftest.log)
 	@grep "^SELFTEST" $(TOP)/selftest.log
 	@mkdir -p $(TOP)/selftest
 	@printf 'gcell 0 0 10 10 1 2 0.5\n' > $(TOP)/selftest/no_dbu.txt

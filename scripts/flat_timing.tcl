@@ -94,23 +94,15 @@ proc spef_path {pattern corner} {
 
 # Each corner's parasitics are read under one name, which then accumulates
 # the top's and every instance's file. A plain read_spef replaces whatever
-# the corner held before, so only the last file would count.
+# the corner held before, so only the last file would count. The path divider
+# stays at /, since the SPEF reader maps the file's own divider to it and
+# escapes a / that the file uses inside a name, as the netlists do.
 proc read_parasitics {file name path} {
-  set handle [open $file]
-  set divider /
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match "*D_NET*" $line]} {
-      break
-    }
-  }
-  close $handle
-  sta::set_path_divider $divider
   set arguments [list -name $name]
   if {$path ne ""} {
     lappend arguments -path $path
   }
   quiet "read_spef $file" {read_spef {*}$arguments $file}
-  sta::set_path_divider /
 }
 
 proc read_flat_design {corners} {
@@ -162,6 +154,7 @@ proc read_flat_design {corners} {
   }
 
   # PARASITICS AND SCENES
+  set unloaded {}
   foreach corner $corners {
     set name parasitics_$corner
     read_parasitics [spef_path $top_spef $corner] $name ""
@@ -169,10 +162,10 @@ proc read_flat_design {corners} {
       read_parasitics [spef_path $block_spef $corner] $name $instance
     }
     quiet "define_scene $corner" {define_scene $corner -liberty [dict get $libraries $corner] -spef $name} Error
-    set ::flat_unloaded($corner) [check_annotation $name]
+    lappend unloaded "[check_annotation $name] at $corner"
   }
   puts "$::flat_top linked from [llength $netlists] netlists with [llength $::flat_instances] block instances,\
-    every loaded net annotated at [join $corners {, }]"
+    every loaded net annotated, drivers without load: [join $unloaded {, }]"
 }
 
 # Every loaded net must be annotated, the nets inside the blocks too. A
@@ -239,7 +232,6 @@ proc read_mode_constraints {mode sdc} {
 if {[info exists ::flat_library_only]} {
   return
 }
-
 
 set out [setting FLAT_OUT]
 set mode [setting FLAT_MODE func]

@@ -8,35 +8,40 @@ SCRIPTS_SIGNOFF ?= $(BUILD)/signoff
 .PHONY: scan-shift-proc scan-shift-top flat-timing flat-timing-func flat-timing-shift clock-check scripts-selftest
 
 # SCAN SHIFT
-# The final database of a level, or else its latest stitched one.
-latest_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 4_1_scan.odb)) \
-              $(1)/6_final.odb)
+# The newest of a level's stitched databases. A stage that is being redone
+# leaves the later stages older than the chain file.
+stitched_dbs = $(wildcard $(addprefix $(1)/,6_final.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 4_1_scan.odb))
+latest_db = $(if $(call stitched_dbs,$(1)),$(firstword $(shell ls -t $(call stitched_dbs,$(1)))),$(1)/6_final.odb)
 SCAN_PROC_DB ?= $(call latest_db,$(PROC))
 SCAN_TOP_DB ?= $(call latest_db,$(TOP))
+SCAN_PROC_CHAINS ?= $(PROC)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
 SCAN_RUN = THREADS=$(THREADS) SCAN_TIMEOUT=$(SCRIPTS_TIMEOUT) KIT_LIB=$(KIT)/lib scripts/scan_shift/run.sh
 
 scan-shift-proc: $(KIT_FILES)
 	SCAN_OUT=$(SCRIPTS_OUT)/scan_proc SCAN_TOP=ldpc_processor SCAN_DB=$(SCAN_PROC_DB) \
-	  SCAN_CHAINS=$(PROC)/scan_chains.txt $(SCAN_RUN)
+	  SCAN_CHAINS=$(SCAN_PROC_CHAINS) $(SCAN_RUN)
 
 scan-shift-top: $(KIT_FILES)
 	SCAN_OUT=$(SCRIPTS_OUT)/scan_top SCAN_TOP=ldpc_decoder SCAN_DB=$(SCAN_TOP_DB) \
-	  SCAN_CHAINS=$(TOP)/scan_chains.txt SCAN_BLOCK=ldpc_processor SCAN_BLOCK_DB=$(SCAN_PROC_DB) \
-	  SCAN_BLOCK_CHAINS=$(PROC)/scan_chains.txt $(SCAN_RUN)
+	  SCAN_CHAINS=$(SCAN_TOP_CHAINS) SCAN_BLOCK=ldpc_processor SCAN_BLOCK_DB=$(SCAN_PROC_DB) \
+	  SCAN_BLOCK_CHAINS=$(SCAN_PROC_CHAINS) $(SCAN_RUN)
 
 # FLAT TIMING AND CLOCKS
 # Netlists and parasitics come from the sign-off runs of both levels, or with
 # FLAT_SOURCE=flow from the flow's final stage, which writes one SPEF for
 # both corners.
 FLAT_SOURCE ?= signoff
+SIGNOFF_TOP_OUT ?= $(SCRIPTS_SIGNOFF)/ldpc_decoder
+SIGNOFF_PROC_OUT ?= $(SCRIPTS_SIGNOFF)/ldpc_processor
 ifeq ($(FLAT_SOURCE),flow)
 FLAT_NETLISTS ?= $(TOP)/6_final.v $(PROC)/6_final.v
 FLAT_SPEF ?= $(TOP)/6_final.spef
 FLAT_BLOCK_SPEF ?= $(PROC)/6_final.spef
 else
-FLAT_NETLISTS ?= $(SCRIPTS_SIGNOFF)/ldpc_decoder/layout/final.v $(SCRIPTS_SIGNOFF)/ldpc_processor/layout/final.v
-FLAT_SPEF ?= $(SCRIPTS_SIGNOFF)/ldpc_decoder/parasitics/CORNER.spef
-FLAT_BLOCK_SPEF ?= $(SCRIPTS_SIGNOFF)/ldpc_processor/parasitics/CORNER.spef
+FLAT_NETLISTS ?= $(SIGNOFF_TOP_OUT)/layout/final.v $(SIGNOFF_PROC_OUT)/layout/final.v
+FLAT_SPEF ?= $(SIGNOFF_TOP_OUT)/parasitics/CORNER.spef
+FLAT_BLOCK_SPEF ?= $(SIGNOFF_PROC_OUT)/parasitics/CORNER.spef
 endif
 FLAT_TOP ?= ldpc_decoder
 FLAT_CORNERS ?= SS FF
@@ -70,7 +75,7 @@ clock-check: $(KIT_FILES)
 SELFTEST_OUT := $(SCRIPTS_OUT)/selftest
 SELFTEST_NETLIST ?= $(PROC)/6_final.v
 SELFTEST_SPEF ?= $(PROC)/6_final.spef
-SELFTEST_SCAN = SCAN_TOP=ldpc_processor SCAN_DB=$(SCAN_PROC_DB) SCAN_CHAINS=$(PROC)/scan_chains.txt \
+SELFTEST_SCAN = SCAN_TOP=ldpc_processor SCAN_DB=$(SCAN_PROC_DB) SCAN_CHAINS=$(SCAN_PROC_CHAINS) \
   THREADS=$(THREADS) KIT_LIB=$(KIT)/lib
 SELFTEST_FLAT = FLAT_TOP=ldpc_processor FLAT_NETLISTS=$(SELFTEST_NETLIST) FLAT_SPEF=$(SELFTEST_SPEF) \
   FLAT_SDC=$(PROC_SDC) FLAT_MODE=func FLAT_CORNERS="$(FLAT_CORNERS)" \

@@ -157,6 +157,7 @@ proc median_arrival {pins} {
 
 set dbu [$block getDbUnitsPerMicron]
 set bank_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set bank_buffer_offset 1.5
 set banks {}
 foreach iterm $bank_pins {
   dict lappend banks [$iterm getInst] $iterm
@@ -180,8 +181,11 @@ dict for {bank pins} $banks {
   foreach iterm $pins {
     $iterm connect $net
   }
+  # The buffer stands in the full rows just north of its bank. In the channel
+  # beside the pins its current dropped the supply there by 1.06%, against
+  # the 0.6% allowed.
   lassign [$pin getAvgXY] ok x y
-  $buffer setLocation $x $y
+  $buffer setLocation $x [expr {[[$bank getBBox] yMax] + round($bank_buffer_offset * $dbu)}]
   $buffer setPlacementStatus PLACED
 
   set tap [[$best findITerm A] getNet]

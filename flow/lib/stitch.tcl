@@ -101,20 +101,27 @@ foreach ordered $chains {
 remove_dangling_buffers $stale
 
 # SCAN ENABLE
-# The enable reaches every flop and clock gate straight from its port, since
-# the port buffers skip inputs under case analysis. It is buffered here with
-# the case analysis lifted, so that repair_design builds its tree.
+# The enable is held by case analysis, so repair_design leaves it alone. It is
+# repaired here with the case analysis lifted. Should the port still drive the
+# SE pins itself, it first gets a buffer beside its pin.
 set enable_net [[$block findBTerm scan_en] getNet]
-set enable_loads [llength [$enable_net getITerms]]
-set enable [odb::dbInst_create $block $buffer scan_enable]
-set enable_out [odb::dbNet_create $block scan_enable_net]
+set direct {}
 foreach iterm [$enable_net getITerms] {
-  $iterm disconnect
-  $iterm connect $enable_out
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+    lappend direct $iterm
+  }
 }
-[$enable findITerm A] connect $enable_net
-[$enable findITerm Y] connect $enable_out
-place_near_pin $enable scan_en
+if {[llength $direct] > 0} {
+  set enable [odb::dbInst_create $block $buffer scan_enable]
+  set enable_out [odb::dbNet_create $block scan_enable_net]
+  foreach iterm [$enable_net getITerms] {
+    $iterm disconnect
+    $iterm connect $enable_out
+  }
+  [$enable findITerm A] connect $enable_net
+  [$enable findITerm Y] connect $enable_out
+  place_near_pin $enable scan_en
+}
 unset_case_analysis [get_ports scan_en]
 
 # REPAIR AND LEGALIZE
@@ -128,9 +135,6 @@ estimate_parasitics -placement
 # CHAIN FILE
 # A bit reaches scan_out inverted when the chain's inversions are odd.
 write_scan_chains $out/scan_chains.txt $out/reports/scan_chains.txt
-set handle [open $out/reports/scan_chains.txt a]
-puts $handle "scan enable loads $enable_loads"
-close $handle
 
 global_connect
 check_supplies

@@ -606,6 +606,11 @@ def main():
         if scope:
             instances.setdefault(module, []).append(scope)
 
+    # A level's chain file lists either its own flops only, or whole chains
+    # with the flops inside block instances named by their instance path.
+    whole = own is not None and any(name.split("/")[0] in design.scopes and name.split("/")[0]
+                                    for chain in own.values() for name in chain["flops"])
+
     print(f"{'chain':<6} {'traced':>6} {'expected':>8} {'parity':>6} {'clock':<6} segments")
     for chain in range(count):
         flops, inversions, clocks, problem = trace(design, chain, clock_cache)
@@ -620,38 +625,48 @@ def main():
                 segments.append((scope, [name]))
 
         # TRACE AGAINST THE CHAIN FILES
+        comparisons = []
+        if whole:
+            traced = [f"{scope}/{plain(name)}" if scope else plain(name) for scope, name in flops]
+            comparisons.append((args.top, traced, own))
         for scope, names in segments:
             module = design.scopes[scope]
+            if scope == "" and whole:
+                continue
             table = own if scope == "" else blocks.get(module)
             if table is None:
                 if scope:
                     failures.append(f"chain {chain}: no chain file for {module} ({scope})")
                 continue
+            comparisons.append((scope or args.top, [plain(name) for name in names], table))
+        for where, traced, table in comparisons:
             listed = table.get(chain, {"flops": []})["flops"]
-            traced = [plain(name) for name in names]
             if traced != listed:
                 first = next((index for index, pair in enumerate(zip(traced, listed)) if pair[0] != pair[1]),
                              min(len(traced), len(listed)))
-                failures.append(f"chain {chain}: {scope or args.top} differs from its chain file at flop {first} "
+                failures.append(f"chain {chain}: {where} differs from its chain file at flop {first} "
                                 f"({len(traced)} traced, {len(listed)} listed)")
 
         # EXPECTED LENGTH
-        # The level's own flops as its chain file lists them, and every block
-        # instance with its block's chain of the same index.
+        # The level's chain as its chain file lists it, and with a file of
+        # the level's own flops, every block instance with its block's chain
+        # of the same index.
         if own is not None:
             length = own[chain]["length"] if chain in own else 0
             if chain not in own:
                 failures.append(f"chain {chain}: not in the chain file {args.chains}")
         else:
             length = sum(len(names) for scope, names in segments if scope == "")
-        for module, table in blocks.items():
-            if chain in table:
-                length += table[chain]["length"] * len(instances.get(module, []))
+        if not whole:
+            for module, table in blocks.items():
+                if chain in table:
+                    length += table[chain]["length"] * len(instances.get(module, []))
         if problem:
             inversions = length
         elif len(flops) != length:
             failures.append(f"chain {chain}: {len(flops)} flops traced, the chain files give {length}")
-        if own is not None and not blocks and not problem and chain in own and own[chain]["inverted"] != inversions % 2:
+        if own is not None and (whole or not blocks) and not problem and chain in own \
+                and own[chain]["inverted"] != inversions % 2:
             failures.append(f"chain {chain}: traced parity {inversions % 2}, the chain file says {own[chain]['inverted']}")
         if len(clocks) > 1:
             failures.append(f"chain {chain} mixes the clocks {', '.join(sorted(clocks))}")

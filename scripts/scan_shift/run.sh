@@ -18,6 +18,7 @@ fail() {
 for tool in openroad yosys verilator python3; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
+[ -r "${SCAN_CHAINS:-}" ] || fail "cannot read the chain file '${SCAN_CHAINS:-}' (are the chains stitched?)"
 mkdir -p "$out" || fail "cannot create $out"
 rm -f "$out"/*.log "$out"/netlist*.v "$out"/result.txt
 
@@ -49,7 +50,6 @@ if [ -n "${SCAN_BLOCK:-}" ]; then
   netlists+=("$out/netlist_block.v")
   block_args=(--block "$SCAN_BLOCK=$SCAN_BLOCK_CHAINS")
 fi
-[ -r "${SCAN_CHAINS:-}" ] || fail "cannot read the chain file '${SCAN_CHAINS:-}' (are the chains stitched?)"
 
 # CELL MODELS
 # Functions come from the kit's Liberty. The clock gates, which read_liberty
@@ -72,13 +72,12 @@ macro_model=models/fakeregfile_128x64.v
 [ -r "$macro_model" ] || fail "cannot read $macro_model"
 
 # TRACE
-chain_args=(--chains "$SCAN_CHAINS")
 netlist_args=()
 for netlist in "${netlists[@]}"; do
   netlist_args+=(--netlist "$netlist")
 done
 timeout "$limit" python3 "$here/chains.py" "${netlist_args[@]}" --cells "$out/cells.v" --cells "$macro_model" \
-  --top "$top" "${chain_args[@]}" "${block_args[@]}" --out "$out" 2>&1 | tee "$out/trace.log"
+  --top "$top" --chains "$SCAN_CHAINS" "${block_args[@]}" --out "$out" 2>&1 | tee "$out/trace.log"
 trace=${PIPESTATUS[0]}
 [ "$trace" -le 1 ] || fail "the chains could not be traced (see $out/trace.log)"
 
