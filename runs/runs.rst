@@ -93,5 +93,13 @@ Records
   the RTL before the frame-start rule (synthesized at a6ab0f0's processor
   RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route
   1,784 s (8 threads), finish 247 s. Eight chains of 1,091 and 1,092 flops.
-  Timing with the flow's own extraction at SS and FF. The sign-off run of
-  this database had not finished when this table was written.
+  Timing with the flow's own extraction at SS and FF.
+- Processor sign-off (signoff_proc): the whole ``signoff run`` on that routed
+  database. Passed: lock, design, bench, coverage, mutants, size, equiv,
+  crossings, placement, macros, grid, routing, antenna, power, drc, lvs,
+  corners, parasitics, slack (setup +16.5 ps at SS, hold +6.1 ps at FF),
+  clocks (skew 44 ps, latency 263 ps), electrical, sdc, constrained and
+  exceptions. Failed: gatesim and rtl, because the database predates the
+  frame-start rule; ir, 1.06% against the partition's 0.6%; structure, on
+  seven unread broadcast bits, since listed with their reason. Power
+  37.4 mW, of which 17.5 mW in the eight macros.

@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched after floorplan; the RTL ties the scan outputs"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_word[9]", "cfg_word[10]", "cfg_word[11]", "cfg_word[12]", "cfg_word[13]", "cfg_word[14]", "cfg_word[15]"]
+reason = "the broadcast's upper data bits carry LLR_SCALE and FRAME_LEN for the entry and exit; a processor uses the shift and offset bits only"

@@ -24,15 +24,17 @@ are not finished. Every open item is listed with its figure in
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core clock 889 ps at SS | processor routed +16.5 ps (flow's extraction); top placed +43.7 ps, ideal clocks | backend_proc, flow_place | ac3044c, a6ab0f0 |
-| hold at FF, 8 ps uncertainty | processor routed +6.1 ps; top not measured | backend_proc | ac3044c |
+| core clock 889 ps at SS | processor +16.5 ps (sign-off, every mode and corner); top placed +43.7 ps, ideal clocks | signoff_proc, flow_place | ac3044c, a6ab0f0 |
+| hold at FF, 8 ps uncertainty | processor +6.1 ps (sign-off); top not measured | signoff_proc | ac3044c |
 | payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
 | partition utilization 50% | 49.95% placed (processor, 200.4 x 101.3 um die), 53.5% after the clock tree and repair | CI run, backend_proc | 8ea757d, ac3044c |
 | top channels at most 12 um | spine 10.8 um, column gaps 10.8 um | flow_place | a6ab0f0 |
 | SLVT at most 35% of cells | 0% at both levels | flow_place | a6ab0f0 |
 | LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | early runs | be784c5 |
-| static IR drop 3% per rail | not run | | |
+| static IR drop 3% per rail (0.6% in the partition) | processor 1.06% on VDD, 1.00% on VSS: over its 0.6% share; top not run | signoff_proc | ac3044c |
+| 2 mW per SRAM macro | processor macro power 17.5 mW of 37.4 mW in all | signoff_proc | ac3044c |
+| DRC and LVS | processor: 0 DRC, LVS clean | signoff_proc | ac3044c |
 | cells: processor 24,000, top 10,000 | 52,223 and 43,446 after synthesis | flow_place | a6ab0f0 |
 | coverage 90% of lines and branches | 100% of lines, 99.5% of branches | CI run of make ci | 8ea757d |
 | mutants caught: 85% and 70% | 29 of 30, 20 of 20 | CI run of make ci | 8ea757d |
