@@ -276,7 +276,8 @@ and simulates it in Verilator:
   processor segment those of the processor's chain file.
 - The expected length of a chain is the one its chain file gives. The
   parity is the number of ``SDFH`` stages and inverters on the traced path,
-  modulo 2, and must equal the chain file's ``inverted`` flag.
+  modulo 2, and must equal the chain file's ``inverted`` flag where the
+  file covers the whole chain.
 - The testbench holds ``scan_en`` at 1 and runs ``clk`` and ``pclk`` at
   100 MHz, ``pclk`` a quarter period behind. ``scan_in`` changes at the
   falling edge. Each chain gets its own xorshift sequence, and after its
@@ -294,15 +295,20 @@ database                            result                                      
 ==================================  ====================================================  ========
 processor ``6_final.odb``           ``PASS``: 8 chains, 8733 flops, lengths 1091          3 min
                                     (parity 1) and 1092 (parity 0)
+processor ``4_cts.odb``, rerun      ``PASS``, the same lengths (the self-test's clean     3 min
+                                    run, on the processor's next flow run)
 top ``4_1_scan.odb``                ``PASS``: 9 chains, 79,560 flops. Chains 0 to 7 of    7 min
                                     9871 to 9880 flops (eight processor segments and
                                     1143 or 1144 top flops), chain 8 of 549 ``pclk``
                                     flops
+top ``4_cts.odb``                   ``PASS``, the same chains, with the processor's       5 min
+                                    ``4_cts.odb`` in the instances
 ==================================  ====================================================  ========
 
-The top ran with the processor's ``6_final.odb`` in its instances, on a
-copy of the top's database and chain file taken while its clock tree was
-being built. The run time was measured on a loaded machine.
+The top runs used copies of the top's and the processor's databases and
+chain files, taken between flow stages. The first top run had the
+processor's ``6_final.odb`` in its instances. Run times were measured on a
+loaded machine.
 
 Flat timing
 ~~~~~~~~~~~
@@ -370,34 +376,55 @@ variable               meaning
 =====================  ================================================================
 
 The top is not routed yet, so the script has run on the processor alone,
-with the processor's SDC and its port groups taken as top ports. The
-sign-off run's netlist and SPEF and the flow's ``6_final.v`` and
-``6_final.spef`` gave the same figures:
+with the processor's SDC and its port groups taken as top ports. The flow's
+``6_final.v`` and ``6_final.spef`` gave the figures below, and the sign-off
+run's netlist and SPEF of the same layout gave the same ones in ``func``
+(``shift`` was not run on them):
 
-==========  =========  =========  =========  =========  ===========  ==========  ===========  ==========
-group       ``func``   ``func``   ``func``   ``func``   ``shift``    ``shift``   ``shift``    ``shift``
-            setup SS   hold SS    setup FF   hold FF    setup SS     hold SS     setup FF     hold FF
-==========  =========  =========  =========  =========  ===========  ==========  ===========  ==========
-``hin_*``   29.4       18.7       135.8      8.8        3673.8       18.7        3780.2       8.8
-``hout_*``  74.7       81.7       204.3      37.1       3719.1       81.7        3848.7       37.1
-cfg_word    134.8      36.7       228.6      14.4       3779.2       36.7        3873.0       14.4
-``rst_n``   112.6      79.5       221.5      32.8       3757.0       79.5        3865.9       32.8
-``scan_*``  97.0       21.3       201.7      9.1        3741.4       21.3        3846.1       9.1
-all paths   16.5       18.7       135.8      6.1        3673.8       18.7        3780.2       6.1
-==========  =========  =========  =========  =========  ===========  ==========  ===========  ==========
+============  =========  =========  =========  =========  =========  =========  =========  =========
+group         ``func``   ``func``   ``func``   ``func``   ``shift``  ``shift``  ``shift``  ``shift``
+              setup SS   hold SS    setup FF   hold FF    setup SS   hold SS    setup FF   hold FF
+============  =========  =========  =========  =========  =========  =========  =========  =========
+``hin_*``     29.4       18.7       135.8      8.8        3673.8     18.7       3780.2     8.8
+``hout_*``    74.7       81.7       204.3      37.1       3719.1     81.7       3848.7     37.1
+``cfg_word``  134.8      36.7       228.6      14.4       3779.2     36.7       3873.0     14.4
+``rst_n``     112.6      79.5       221.5      32.8       3757.0     79.5       3865.9     32.8
+``scan_*``    97.0       21.3       201.7      9.1        3741.4     21.3       3846.1     9.1
+all paths     16.5       18.7       135.8      6.1        3673.8     18.7       3780.2     6.1
+============  =========  =========  =========  =========  =========  =========  =========  =========
 
 Slack in ps. Sign-off's own reports of the same layout give 16.5, 19.3,
 135.7 and 6.1 ps in ``func`` and 3674.3 and 3780.1 ps of setup in
 ``shift``, so the figures agree to within 0.6 ps. These are the
 processor's slacks against its own port budgets, not flat figures.
 
-The reading of eight instances has run on a stand-in only: the top's placed
-netlist with placement-estimated parasitics, and the processor's final
-netlist and SPEF in every instance. Every loaded net was annotated, and a
-session took about 16 minutes a mode (reading 2 min, the SDC 4 min, the
-first timing 2.5 min, about 2.3 s a group and corner) and 10.5 GB. Its
-slacks mean nothing, since that top has no clock tree, and are not
-recorded.
+The reading of eight instances has run on stand-ins only, the top's
+netlists after placement and after the clock tree with parasitics
+estimated from placement, and the processor's final netlist and SPEF in
+every instance. Every loaded net was annotated, and a session took about
+15 minutes a mode (reading 2 min, the SDC 4 min, the first timing 2.5 min,
+about 2.3 s a group and corner) and 10.5 GB. The run after the clock tree
+(``func`` only) gives a first look at the hops, not the figures of the
+budget record:
+
+============  =========  =========  =========  =========
+group         setup SS   hold SS    setup FF   hold FF
+============  =========  =========  =========  =========
+``hin_*``     322.8      68.0       491.5      -7.6
+``hout_*``    322.8      63.7       491.5      51.3
+``cfg_word``  263.1      131.9      451.1      41.6
+``rst_n``     360.7      228.5      571.8      116.1
+``scan_*``    50.6       108.6      210.7      70.1
+``llr_*``     143.0      80.3       270.7      51.1
+``pay_*``     331.4      76.8       452.4      8.0
+``apb_*``     4785.0     26.7       5101.2     6.4
+============  =========  =========  =========  =========
+
+Worst over the eight instances, slack in ps. The only miss is hold at FF
+on the ``hin_*`` pins of ``u_proc0``, where the entry's registers are
+clocked 42 to 61 ps before the processor's (see Clock check). The whole
+design missed setup at SS by 98.2 ps on a path outside the port groups, in
+a top whose wires were not yet routed or repaired.
 
 Clock check
 ~~~~~~~~~~~
@@ -420,10 +447,29 @@ On the routed processor alone, ``clk`` reaches its 8733 flops from 223.0 to
 305.1 ps at SS (mean 262.6) and from 126.9 to 184.3 ps at FF, and its 16
 bank clock pins from 228.5 to 327.0 ps at SS. The least flop arrival and
 the greatest bank arrival equal those of the flow's
-``report_clock_latency``. On the stand-in top of the flat timing, the check
-found 264 register pairs on each of the nine hops and a clock at all
-79,706 clock pins. Its skews are those of a top without a clock tree and
-are not recorded.
+``report_clock_latency``.
+
+On the stand-in top after its clock tree (parasitics of the top estimated
+from placement, the processor's extracted), every one of the 79,706 clock
+pins is clocked and each hop has 264 register pairs:
+
+==========================  ===================  ===================
+sinks or hop                SS                   FF
+==========================  ===================  ===================
+top flops                   521.9 to 652.0       328.1 to 410.7
+processor flops             559.2 to 688.8       375.5 to 468.8
+banks                       564.6 to 710.6       380.3 to 475.4
+``pclk`` flops              269.8 to 344.7       148.1 to 201.1
+entry to ``u_proc0``        +23.4 to +47.8       +42.0 to +60.5
+processor to processor      -14.3 to +16.5       -9.4 to +12.0
+``u_proc7`` to exit         -53.4 to -20.1       -61.9 to -39.8
+==========================  ===================  ===================
+
+Arrival range of the sinks and skew range of the hops in ps, capture less
+launch. The processors' trees match one another to within 3 ps of mean
+arrival, and the top's flops are clocked about 37 ps (SS) and 52 ps (FF)
+before the processors' on average. That gap is what the entry and exit
+hops show. These figures are not recorded as sign-off figures.
 
 Decisions
 ~~~~~~~~~
@@ -431,7 +477,9 @@ Decisions
 - A level's chain file may list its own flops only, or whole chains with
   the flops inside an instance named by its instance path. The top's stitch
   writes whole chains. Either way each processor segment is also held to
-  the processor's chain file.
+  the processor's chain file. With a file of the level's own flops, the
+  expected length adds the processor's chain of the same index for each
+  instance.
 - ``scan_*`` holds ``scan_in`` and ``scan_out``. ``scan_en`` is held by case
   analysis and carries no path. ``rst_n`` is a group of its own, since the
   budget record has a row for it.
@@ -462,7 +510,7 @@ case                                          status  rejected with
 ============================================  ======  ==============================================================
 ``SI`` of flop 500 of chain 3 tied low        1       ``SHIFT chain 3: ... 128 bits compared, 44 wrong``, and the
                                                       trace stops after 500 flops
-flops 300 of chains 2 and 5 trade ``SI``      1       ``SHIFT chain 2: ... 128 bits compared, 61 wrong``, and the
+flops 300 of chains 2 and 5 trade ``SI``      1       ``SHIFT chain 2: ... 128 bits compared, 62 wrong``, and the
                                                       trace ends at ``scan_out[5]``
 chain file with a wrong length                2       ``ERROR scan chains: ... chain 0 lists 2 flops, its header
                                                       says 3``
@@ -494,12 +542,13 @@ Not covered
 - The top is not routed, so neither flat timing nor the clock check has run
   on its layout, and the "before" column of the budget record is still
   empty. Both scripts have run on the processor alone and, for their
-  reading of eight instances, on the stand-in top only.
+  reading of eight instances, on the stand-in tops only. Flat timing in
+  ``shift`` has not run on a top at all.
 - The hop skew has no limit of its own. Flat timing judges the hops.
 - The scan shift checks the chains in shift only. Capture, the reset
   synchronizers' test behaviour and the clock gates in functional mode are
   not simulated.
 - A broken chain was shown failing on the processor only. At the top the
   shift has run on a good stitch.
-- The top's scan shift took 7 minutes on a loaded machine, most of it in
-  Verilator's build of the top.
+- The top's scan shift took 5 to 7 minutes on a loaded machine, most of it
+  in Verilator's build of the top.

@@ -27,6 +27,8 @@ set ::scan_window 20
 set ::hold_margin 5
 
 # ROUTING
-# The spine keeps nine tenths of its tracks, the column's rows three quarters.
-set ::spine_adjustment 0.1
+# The spine keeps all its tracks, since the hops of both rows and the station
+# chain cross gaps 1 and 3 on about 580 nets against 627 tracks. The column's
+# rows keep three quarters, as in the processor.
+set ::spine_adjustment 0.0
 set ::column_adjustment 0.25

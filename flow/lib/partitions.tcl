@@ -522,8 +522,8 @@ proc write_congestion {file summary} {
       set capacity 0
       set worst 0.0
       foreach layer $layers {
-        set cap [$grid getCapacity $layer $i $j]
-        set use [$grid getUsage $layer $i $j]
+        set cap [expr {round([$grid getCapacity $layer $i $j])}]
+        set use [expr {round([$grid getUsage $layer $i $j])}]
         incr usage $use
         incr capacity $cap
         dict incr totals [$layer getName],usage $use
@@ -652,10 +652,11 @@ proc check_feed_points {points straps} {
 # ROUTING SETTINGS
 # Layers and wire estimates as in the block's setup. The router derates every
 # layer by the spine's adjustment, and the column's rows by the block's usual
-# amount through a region that stops one micron short of the partitions. A
-# region that reaches a partition's edge meets gcells without tracks there,
-# and the router's reduction then wraps round to a huge capacity (GRT-0113,
-# GRT-0114), so the global route is checked for that message.
+# amount through a region that stops one micron short of the partitions and of
+# the die edge and leaves out M7. In a gcell without tracks (a partition's
+# edge, the die edge, under an M7 strap) a region's reduction wraps round to a
+# huge capacity (GRT-0113, GRT-0114), so the global route is checked for that
+# message.
 proc top_routing_settings {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_wire_rc -signal -layers {M6 M7}
@@ -664,9 +665,9 @@ proc top_routing_settings {} {
   set dbu [$block getDbUnitsPerMicron]
   set edge [tcl::mathfunc::min {*}[lmap inst [partitions] {[$inst getBBox] xMin}]]
   set die [$block getDieArea]
-  set column [list 0 0 [expr {($edge - $dbu) / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set column [list 1.0 1.0 [expr {($edge - $dbu) / double($dbu)}] [expr {([$die yMax] - $dbu) / double($dbu)}]]
   set extra [expr {1.0 - (1.0 - $::column_adjustment) / (1.0 - $::spine_adjustment)}]
-  foreach layer {M2 M3 M4 M5 M6 M7} {
+  foreach layer {M2 M3 M4 M5 M6} {
     set_global_routing_region_adjustment $column -layer $layer -adjustment $extra
   }
 }
