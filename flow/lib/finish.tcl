@@ -59,6 +59,8 @@ foreach corner {SS FF} {
 }
 puts $handle [format "setup TNS    %.1f ps" [total_negative_slack -max]]
 puts $handle [format "hold TNS     %.1f ps" [total_negative_slack -min]]
+set checks [capture {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+puts $handle "slew, capacitance and fanout violations  [regexp -all -line {VIOLATED} $checks]"
 set source [open $out/reports/route_drc.rpt]
 puts $handle "router violations  [regexp -all -line {^violation type} [read $source]]"
 close $source

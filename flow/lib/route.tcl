@@ -19,10 +19,12 @@ report_stage_timing $out/reports/grt_before_repair.txt "Timing at global route b
 # REPAIR AT GLOBAL ROUTE
 # Every repair is followed by legalization and an incremental route of the
 # nets that moved. Extracted parasitics of the routed block read setup and
-# hold about 6 ps worse and slews 2% higher than the global routes, so all
-# three are repaired with a margin here.
+# hold about 6 ps worse than the global routes, and one net of 46 loads that
+# passed here read 330 ps of slew at SS and 358 ps at FF against 320, so all
+# are repaired with a margin here.
 set setup_margin 15
-set slew_margin 10
+set slew_margin 25
+set cap_margin 10
 set hold_repair_margin [expr {$hold_margin + 6}]
 proc reroute {script} {
   global_route -start_incremental
@@ -34,7 +36,7 @@ proc reroute {script} {
 # The scan enable nets are repaired with the case analysis lifted, as in the
 # earlier stages, and it is then set again to the value of func.
 unset_case_analysis [get_ports scan_en]
-reroute {timed repair_design -slew_margin $slew_margin -cap_margin $slew_margin}
+reroute {timed repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 set_case_analysis 0 [get_ports scan_en]
 reroute {timed repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 \
   -sequence "unbuffer,sizeup,swap,vt_swap,buffer"}
