@@ -30,7 +30,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 6
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench function early ci ci-function ci-layout
+.PHONY: bench function early ci ci-function ci-layout signoff signoff-runs signoff-scripts
 
 bench:
 	signoff run signoff/ldpc_decoder.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_decoder
@@ -57,3 +57,24 @@ ci-layout: ci-flow floorplan-check early
 
 ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+# FULL SIGN-OFF
+# Both levels are rebuilt to GDS first. Every run and script below goes on
+# when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_RUNS_OUT := $(SIGNOFF_OUT)
+FINAL_CHECKS = PROC_CHECK_DB=$(PROC)/6_final.odb TOP_CHECK_DB=$(TOP)/6_final.odb \
+  TOP_FIGURES_DB=$(TOP)/6_final.odb CHECK_TOP=1
+
+signoff: backend-proc backend-top
+	@$(MAKE) --no-print-directory signoff-runs; runs=$$?; \
+	  $(MAKE) --no-print-directory -k signoff-scripts; scripts=$$?; \
+	  test $$runs -eq 0 -a $$scripts -eq 0
+
+signoff-runs:
+	@failed=0; \
+	for level in ldpc_processor ldpc_decoder; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS_OUT)/$$level || failed=1; \
+	done; exit $$failed
+
+signoff-scripts: scan-shift-proc scan-shift-top flat-timing clock-check
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) floorplan-check utilization
