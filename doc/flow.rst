@@ -52,8 +52,13 @@ hierarchical netlist. The settings follow what the kit needs at this size:
   swap a cell to SLVT. RVT has the same area as LVT in this kit, so it cannot
   help area and is used only for the clock gate cell.
 - No full-adder map. ``synth`` runs without its own ABC pass, and ABC then maps
-  the whole netlist once with the ORFS area script (which maps for delay) at a
-  target of 889 ps. The Kogge-Stone carry map of ORFS is used for adders.
+  the whole netlist once at a target of 889 ps. The Kogge-Stone carry map of
+  ORFS is used for adders.
+- The processor is mapped with the ORFS area script (which maps for delay).
+  The top sets ``abc_script`` empty in its setup and is mapped with ABC's own
+  script, whose mapper recovers area. With the area script the top kept an
+  inverter behind most flop outputs and came to 39,908 cells, buffers and ties
+  aside, against 27,494 with ABC's own script and a bound of 30,000.
 - ``DFFHQx4`` and ``DFFLQx4`` are in the don't-use list with the platform's
   ``*xp*`` cells, ``SDF*`` and ``ICG*``, so flops map to ``DFFHQN``, which has
   a scan twin.
@@ -226,7 +231,9 @@ below M7 crosses it. Its global-route adjustment is 0.1 on M2 to M7, against
 
 The broadcast and reset stations of column c (``u_cfg_station<c>``,
 ``u_rst_station<c>``) are packed into the rows of the gap west of the column,
-just below the lower row's top edge, and fixed before placement.
+just below the lower row's top edge, and fixed before placement. Their
+inverters drive the hop to the next gap and are raised to ``INVx3`` first, since
+repair would otherwise upsize them in place over their abutting neighbours.
 
 Stream, scan, clock and reset ports are on the west edge (M4), within the
 lower row's height: LLR ports lowest, then ``scan_in``, clocks and resets,

@@ -145,6 +145,11 @@ for {set column 0} {$column < 4} {incr column} {
   set row_index 0
   set x -1
   foreach inst $members {
+    # The inverters drive the hop to the next gap. They are sized for it here,
+    # because repair would upsize them in place over their abutting neighbours.
+    if {[regexp {^INVx([0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size suffix] && $size < 3} {
+      $inst swapMaster [[ord::get_db] findMaster INVx3_$suffix]
+    }
     set width [[$inst getMaster] getWidth]
     lassign [lindex $rows $row_index] y row
     if {$x < 0 || $x + $width > [[$row getBBox] xMax] - 2 * $site_width} {

@@ -5,6 +5,12 @@ set macro_libs {build/ldpc_processor/ldpc_processor_SS.lib}
 set macro_lefs {build/ldpc_processor/ldpc_processor.lef}
 set macro_orients {R0 R180}
 
+# SYNTHESIS
+# ABC's own script, whose mapper recovers area, maps the top logic. The ORFS
+# area script maps for delay and leaves an inverter behind most flop outputs,
+# which left the top about 10,000 cells above the size check's bound.
+set abc_script ""
+
 # FLOORPLAN
 set column_utilization 0.55
 set spine_height 10.8

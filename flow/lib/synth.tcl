@@ -72,8 +72,15 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
 close $constraints
-set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_area.script -D $period_ps \
-  -constr $out/abc.constr {*}$dont_use_args]
+# A block's setup can name another ABC script, or an empty one for ABC's own.
+if {![info exists abc_script]} {
+  set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
+}
+set abc_args {}
+if {$abc_script ne ""} {
+  lappend abc_args -script $abc_script
+}
+lappend abc_args -D $period_ps -constr $out/abc.constr {*}$dont_use_args
 foreach lib $map_libs {
   lappend abc_args -liberty $lib
 }
