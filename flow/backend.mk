@@ -7,11 +7,12 @@ VIEWS := $(BUILD)/views
 BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/report.tcl
 PROC_SETUP := flow/ldpc_processor/setup.tcl flow/ldpc_processor/clock.tcl
 
-.PHONY: scan-proc cts-proc route-proc final-proc views-proc backend-proc backend-selftest
+.PHONY: scan-proc cts-proc route-proc eco-proc final-proc views-proc backend-proc backend-selftest
 
 scan-proc: $(PROC)/4_1_scan.odb
 cts-proc: $(PROC)/4_cts.odb
 route-proc: $(PROC)/5_2_route.odb
+eco-proc: $(PROC)/5_3_eco.odb
 final-proc: $(PROC)/6_final.gds
 views-proc: $(VIEWS)/ldpc_processor.lef $(VIEWS)/ldpc_processor_SS.lib $(VIEWS)/ldpc_processor_TT.lib \
             $(VIEWS)/ldpc_processor_FF.lib
@@ -54,14 +55,27 @@ $(PROC)/5_1_grt.odb: $(PROC)/5_1_grt.stamp
 $(PROC)/5_2_route.stamp: FORCE $(PROC)/5_1_grt.odb
 	$(call stamp,$(PROC)/5_1_grt.odb $(BACKEND_LIB) flow/lib/detail.tcl $(PROC_SETUP))
 
+$(PROC)/5_2_route.odb: private FLOW_TIMEOUT = 7200
 $(PROC)/5_2_route.odb: $(PROC)/5_2_route.stamp
 	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
 	  openroad -exit -no_init -no_splash flow/lib/detail.tcl,$(PROC)/route.log)
 	@grep "^CHECK routing" $(PROC)/route.log
 
+# ECO ON THE ROUTED BLOCK
+# Slew and hold are repaired once more on the block's own extraction, and
+# the nets that the repair touched are routed again.
+$(PROC)/5_3_eco.stamp: FORCE $(PROC)/5_2_route.odb
+	$(call stamp,$(PROC)/5_2_route.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/eco.tcl $(PROC_SETUP),$(PROC_SDC))
+
+$(PROC)/5_3_eco.odb: private FLOW_TIMEOUT = 7200
+$(PROC)/5_3_eco.odb: $(PROC)/5_3_eco.stamp
+	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  SDC=$(PROC_SDC) openroad -exit -no_init -no_splash flow/lib/eco.tcl,$(PROC)/eco.log)
+	@grep "^ECO\|^CHECK routing" $(PROC)/eco.log
+
 # FILL, FINAL DATABASE AND SIGN-OFF REPORTS
-$(PROC)/6_final.stamp: FORCE $(PROC)/5_2_route.odb
-	$(call stamp,$(PROC)/5_2_route.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/finish.tcl $(PROC_SETUP),$(PROC_SDC))
+$(PROC)/6_final.stamp: FORCE $(PROC)/5_3_eco.odb
+	$(call stamp,$(PROC)/5_3_eco.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/finish.tcl $(PROC_SETUP),$(PROC_SDC))
 
 $(PROC)/6_final.odb $(PROC)/6_final.def $(PROC)/6_final.spef &: $(PROC)/6_final.stamp
 	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) SDC=$(PROC_SDC) \

@@ -45,10 +45,11 @@ name = ["scan_out"]
 output_ns = [0.0, 0.355]
 
 # MACROS
-# An early run can point this at a folder without views (-D), so that the
-# partition stands as its RTL ports until all three corners are written.
+# The routed processor's views, one corner a session. An early run points
+# this at a folder without views (-D), so that the partition stands as its
+# RTL ports.
 [vars]
-processor_views = "build/ldpc_processor"
+processor_views = "build/views"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/backend.tcl
 
 read_corner_views {SS FF}
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -61,7 +61,7 @@ puts $handle [format "setup TNS    %.1f ps" [total_negative_slack -max]]
 puts $handle [format "hold TNS     %.1f ps" [total_negative_slack -min]]
 set checks [capture {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
 puts $handle "slew, capacitance and fanout violations  [regexp -all -line {VIOLATED} $checks]"
-set source [open $out/reports/route_drc.rpt]
+set source [open $out/reports/eco_drc.rpt]
 puts $handle "router violations  [regexp -all -line {^violation type} [read $source]]"
 close $source
 foreach file {final_area.txt final_wire_length.txt} {
