@@ -62,8 +62,9 @@ ci:
 # Both levels are rebuilt to GDS first. Every run and script below goes on
 # when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_RUNS_OUT := $(SIGNOFF_OUT)
-FINAL_CHECKS = PROC_CHECK_DB=$(PROC)/6_final.odb TOP_CHECK_DB=$(TOP)/6_final.odb \
-  TOP_FIGURES_DB=$(TOP)/6_final.odb CHECK_TOP=1
+# The processor's utilization target holds at placement, so its placed
+# database is checked, and the routed one for its SLVT share.
+FINAL_CHECKS = TOP_CHECK_DB=$(TOP)/6_final.odb TOP_FIGURES_DB=$(TOP)/6_final.odb CHECK_TOP=1
 
 signoff: backend-proc backend-top
 	@$(MAKE) --no-print-directory signoff-runs; runs=$$?; \
@@ -77,4 +78,4 @@ signoff-runs:
 	done; exit $$failed
 
 signoff-scripts: scan-shift-proc scan-shift-top flat-timing clock-check
-	$(MAKE) --no-print-directory $(FINAL_CHECKS) floorplan-check utilization
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) floorplan-check utilization utilization-proc-final

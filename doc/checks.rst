@@ -24,19 +24,21 @@ by default), so a hung tool fails as well.
 Targets
 -------
 
-=========================  ==================================================================
-target                     what it does
-=========================  ==================================================================
-``floorplan-check``        all checks on ``build/ldpc_processor/3_place.odb``, which is
-                           brought up to date first, and on
-                           ``build/ldpc_decoder/3_place.odb`` once it exists (or always
-                           with ``CHECK_TOP=1``)
-``utilization``            area, SLVT and channel report of both levels, written to
-                           ``build/checks/<design>_utilization.txt``
-``checks-selftest``        every bad input of ``tests/cases/checks`` on both levels
-``checks-selftest-proc``   the processor's bad inputs only, which need only the placed
-                           processor
-=========================  ==================================================================
+============================  ==================================================================
+target                        what it does
+============================  ==================================================================
+``floorplan-check``           all checks on ``build/ldpc_processor/3_place.odb``, which is
+                              brought up to date first, and on
+                              ``build/ldpc_decoder/3_place.odb`` once it exists (or always
+                              with ``CHECK_TOP=1``)
+``utilization``               area, SLVT and channel report of both levels, written to
+                              ``build/checks/<design>_utilization.txt``
+``utilization-proc-final``    the routed processor's area and SLVT share, with its utilization
+                              reported but not judged, since the target holds at placement
+``checks-selftest``           every bad input of ``tests/cases/checks`` on both levels
+``checks-selftest-proc``      the processor's bad inputs only, which need only the placed
+                              processor
+============================  ==================================================================
 
 The top is read but never built by these targets, since its layout is still
 under way. Until the top is placed, its figures and its self-test come from

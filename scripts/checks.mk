@@ -14,6 +14,7 @@ TOP_FIGURES_DB ?= $(firstword $(wildcard $(BUILD)/ldpc_decoder/3_place.odb $(BUI
                     $(BUILD)/ldpc_decoder/3_place.odb)
 
 .PHONY: floorplan-check floorplan-check-proc floorplan-check-top utilization utilization-proc utilization-top \
+        utilization-proc-final \
         checks-selftest checks-selftest-proc checks-selftest-top
 
 floorplan-check: floorplan-check-proc $(if $(filter 1,$(CHECK_TOP)),floorplan-check-top)
@@ -31,6 +32,12 @@ utilization: utilization-proc utilization-top
 utilization-proc: $(PROC_CHECK_DB)
 	@mkdir -p $(CHECKS)
 	DB=$(PROC_CHECK_DB) REPORT=$(CHECKS)/ldpc_processor_utilization.txt $(CHECK_RUN) scripts/utilization.tcl
+
+# The routed processor, for its SLVT share after repair.
+utilization-proc-final:
+	@mkdir -p $(CHECKS)
+	DB=$(PROC)/6_final.odb UTILIZATION_JUDGED=0 REPORT=$(CHECKS)/ldpc_processor_final_utilization.txt \
+	  $(CHECK_RUN) scripts/utilization.tcl
 
 utilization-top:
 	@mkdir -p $(CHECKS)

@@ -64,7 +64,13 @@ run_guarded {
   } else {
     pass slvt [format "%.2f %% of logic cells" [expr {100 * $slvt_share}]]
   }
-  if {$is_partition} {
+  # The utilization target holds at placement. A routed partition is read for
+  # its SLVT share alone (UTILIZATION_JUDGED=0), since repair and the clock
+  # tree add cells after placement.
+  set judged [expr {![info exists ::env(UTILIZATION_JUDGED)] || $::env(UTILIZATION_JUDGED)}]
+  if {$is_partition && !$judged} {
+    puts [format "NOTE utilization: %.2f %% not judged on this database" [expr {100 * $utilization}]]
+  } elseif {$is_partition} {
     if {abs($utilization - $target_utilization) > $utilization_tolerance} {
       fail utilization [format "%.2f %%, outside %.0f %% +/- %.0f points" [expr {100 * $utilization}] \
         [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
