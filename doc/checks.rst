@@ -195,7 +195,7 @@ no database given                     ``ERROR no database given``
 database not an odb file              ``ERROR check stopped: database file is not an OpenDB Database``
 ``u_proc5`` in R0                     ``FAIL partitions: u_proc5 has orientation R0, not R180``
 ``u_proc1`` and ``u_proc2`` swapped   ``FAIL partitions: u_proc1 is not west of u_proc2``
-upper row 2 um higher                 ``FAIL channels: spine is 12.800 um high, above 12.0 um``
+upper row 2 um higher                 ``FAIL channels: spine is 13.880 um high, above 12.0 um``
 ``u_proc3`` 2 um east                 ``FAIL channels: gap between u_proc2 and u_proc3 is 12.800 um``
 a cell in the spine                   ``FAIL spine: 1 cells in the spine``
 a row in the spine                    ``FAIL spine: 1 rows reach into the spine``

@@ -353,3 +353,311 @@ Limits of the placed results
   ``SDC_FREE_SCAN_ENABLE=1``.
 - Nothing is routed, so the spine's capacity and the M6 and M7 wire estimate
   at the top are not confirmed.
+
+Top back end
+------------
+
+The top's back end takes the placed ``ldpc_decoder`` through scan, clock,
+routing, fill and GDS, and derives the bump feed points that sign-off's IR
+analysis needs. It follows the processor's back end stage by stage, shares
+its procedures and its detailed-route stage, and keeps what only the top
+needs in ``flow/lib/partitions.tcl`` and, for the spine, in
+``flow/lib/spine_top.tcl``. The settings are in
+``flow/ldpc_decoder/clock.tcl``.
+
+==================  ========================  ==========================================  ===============
+stage               script                    result                                      target
+==================  ========================  ==========================================  ===============
+scan                ``stitch_top.tcl``        ``4_1_scan.odb``, ``scan_chains.txt``       ``scan-top``
+clock               ``cts_top.tcl``           ``4_cts.odb``                               ``cts-top``
+global route        ``route_top.tcl``         ``5_1_grt.odb``, ``grt_congestion.txt``     ``grt-top``
+detailed route      ``detail.tcl``            ``5_2_route.odb``                           ``route-top``
+fill and reports    ``finish_top.tcl``        ``6_final.odb``, ``.def``, ``.spef``        ``final-top``
+GDS                 ``gds_top.py``            ``6_final.gds``                             ``gds-top``
+bump feed points    ``bumps_top.tcl``         ``flow/ldpc_decoder/bumps.toml``            ``bumps-top``
+pictures            ``image.py``,             ``runs/ldpc_decoder_route.png``,            ``backend-top``
+                    ``congestion_image.py``   ``runs/ldpc_decoder_grt_congestion.png``
+==================  ========================  ==========================================  ===============
+
+``make backend-top`` builds all of them and ``make backend-top-selftest``
+shows each check failing on a damaged input. The stamps work as in the
+implementation flow.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The stages read the processor's routed views from ``build/views`` once its
+LEF and all three Liberty corners are there, and otherwise the placed views
+of the implementation flow. The placed view is a stand-in only: it has a slow
+corner alone, which then serves the fast corner too, and it was written with
+ideal clocks, so its clock pin carries the whole unbuffered clock net
+(606 fF) and no insertion delay. ``TOP_PROC_VIEWS`` overrides the choice,
+for example with a copy of the views that stays fixed while the processor
+is rebuilt, and ``PROC_CHAINS`` does the same for its chain file.
+
+The database keeps the abstract the top was floorplanned with. Every stage
+therefore checks that the LEF it reads has the same outline and signal pins,
+since the routed processor's abstract is written afresh.
+
+The processor's own insertion is read from the clock tree arcs of its view
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``), midway
+between the two. The placed view has none.
+
+Scan
+~~~~
+
+The chains are stitched by location after placement:
+
+=====  ==========================================================  =======
+chain  path                                                        clock
+=====  ==========================================================  =======
+0-7    ``scan_in[c]``, ``u_proc0`` to ``u_proc7`` on their own     ``clk``
+       chain ``c``, the top's ``clk`` flip-flops, ``scan_out[c]``
+8      ``scan_in[8]``, every ``pclk`` flip-flop, ``scan_out[8]``   ``pclk``
+=====  ==========================================================  =======
+
+- The 12 stages of the ``ldpc_sync`` instances go back to plain ``DFFHQN``
+  flip-flops, so that no chain can hold them. The reset synchronizers have
+  no scan twin anyway.
+- The column's ``clk`` flip-flops are cut into eight horizontal bands of
+  equal count, and each band is walked from east to west in columns of
+  2.16 um, since every chain enters near ``u_proc7``'s scan pins and leaves
+  at the west edge.
+- The column stations in gaps 1 to 3 stand 200 to 630 um from the column.
+  They go on chain 7, which visits them eastwards and comes back through one
+  ``BUFx4`` in each gap, and chain 7 takes that many fewer column flops.
+- Chain 8 had no port buffers and a tie cell on ``scan_out[8]``. The tie cell
+  goes and both ports get a ``BUFx4``.
+- After the clock tree each band is ordered again, as in the processor:
+  within windows of 20 um it runs from the latest clock leaf to the earliest,
+  and the flop next to a scan port is the one of its window nearest the mean
+  arrival. This took the hold misses on ``SI`` pins from about 880 to about
+  30 before repair.
+
+No lockup latch is needed. Every hop between partitions runs between clock
+pins that the trunk reaches within 2 ps of each other after the tree (14 ps
+on CUGR's routes), and the top's
+flip-flops are balanced to the partitions' own flip-flops (see Clock), so
+the chain's crossings see no more skew than a hop inside a block.
+
+``scan_chains.txt`` has the processor's format: a header line for each chain
+(ports, length and whether a bit arrives inverted), then its flip-flops from
+``scan_in`` to ``scan_out``. The partitions' flip-flops are listed under their
+instance (``u_proc3/...``) from the processor's own chain file, so every
+chain is complete from port to port.
+
+Clock
+~~~~~
+
+``clk`` reaches the partitions through a trunk of ``BUFx16f`` built by the
+flow, and the top's own registers through delay lines that put them one
+partition insertion behind the partition pins.
+
+The trunk is an H-tree along the spine. The root buffer stands at the port,
+and the root line runs through the gaps of columns 0 and 1 to the centre gap
+(gap 2). From there one branch goes to gap 1 and one to gap 3, each 210 um
+long, and the buffer in each of those gaps drives the four partition pins of
+its two columns, 105 um east and west. Every stage after the root is in a
+gap row next to the spine. The trunk's wires keep the default width and
+spacing: at double width they left rectangle-only markers on M4 and M5 at
+their vias that the detailed router did not clear.
+
+The top logic and the stations in gaps 1 to 3 tap the trunk near where the
+partitions do, so that most of the trunk is common to both ends of every
+crossing and its variation cancels. The top logic's line starts with a
+return buffer in gap 1 and one in gap 0 and continues in the column, and its
+tap in gap 1 is the latest trunk net that is still early enough. The
+stations hang on the branch net in their gap. Delay buffers (``BUFx2``) are
+added in front of each group until its mean arrival at SS is within half a
+buffer of
+
+    partition pin arrival + partition insertion
+
+so that a hop from the entry into ``u_proc0``, from ``u_proc7`` into the
+exit, or from a station into its partitions sees about as much skew as a
+hop between partitions. Only SS is balanced. The lines are mostly cells and
+the trunk has long wires, so the fast corner comes out 15 to 35 ps apart,
+with the top logic early.
+
+Inside the column the flow first clones every clock gate as the processor
+does (one ``ICGx5`` for each 20 um tile of its flops, at most 16 flops a
+clone), and ``clock_tree_synthesis`` then builds the column's tree below the
+top logic's line and the tree of ``pclk``, and nothing else. It builds one
+tree for the clock gates and one for the other registers, so the earlier of
+the two gets delay buffers up to the other's mean arrival.
+
+Once the trees stand, ``::clock_tree_built`` is set, the SDC is read again so
+that the port budgets count from the registers' mean arrival, and setup and
+hold are repaired before detailed placement, as ``signoff help closing``
+asks.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and reach the cells' pins on M1, clocks on M4 to
+M7. Over the partitions only M7 is free, since their abstract blocks M1 to
+M6, and M8 and M9 carry the supply mesh.
+
+The spine is where the top is tight. Gap 1 is crossed by the hops
+``u_proc0`` to ``u_proc1`` and ``u_proc6`` to ``u_proc7``, each 264 handoff
+nets and 8 scan nets, and by the station chain, the trunk and the scan
+enable, about 580 nets. Gap 3 carries as many. Since the upper row is turned
+round, both hops of a gap run side by side over the 45 um around it. The
+spine is therefore 11.88 um high, the most whole rows (44) within the
+specification's channel limit of 12 um, and holds these tracks:
+
+=========  ============  ==========
+layer      pitch (um)    tracks
+=========  ============  ==========
+M2         0.039         307
+M4         0.048         248
+M6         0.064         186
+total                    741
+=========  ============  ==========
+
+The spine keeps all its tracks (an adjustment of 0, within the
+floorplan's limit of 0.1). The column's rows are derated by 0.25 as in the
+processor, through a region that stops 1 um short of the partitions and of
+the die edge and leaves out M7: in a gcell without tracks (at a partition's
+edge, at the die edge or under an M7 strap) the router's reduction wraps
+round to a capacity of 65,000 tracks, with only a warning (GRT-0113,
+GRT-0114), so the stage fails on that warning.
+
+Neither global router puts a hop on M2. FastRoute left M2 empty in the
+spine and overflowed M6 by 190,000 tracks, also with M4 and M6 derated in
+the spine. CUGR used M4 and M6 alone, also with half of both blocked, and M4
+and M6 hold 434 tracks, fewer than the nets. The top is therefore routed
+with CUGR, whose hops run straight, and the horizontal guides in the spine's
+gcell rows are then dealt out again over M2, M4 and M6
+(``spread_spine_guides``):
+
+- A guide on M2 needs a via stack through M3 and M4 at each end, which a
+  full M4 blocks. M2 therefore takes only what M4 and M6 cannot carry in each
+  gcell column, and from the guides whose ends lie where the spine is least
+  crowded.
+- Guides that reach out of the spine into the column or a gap stay on M4 or
+  M6, since M2 there carries the rails and the cells' pins.
+- The guides that reach out go first, then the longest. Each keeps its row
+  and layer if a track is free over its whole length, and otherwise takes
+  the nearest row with a free track on its layers. A guide that moves gets a
+  one-gcell via stack at each end, over both rows and through M5 where it
+  changes row.
+
+The stage then checks that the guides in the spine need no more tracks than
+it has. A guide on M2 that ends under a full M4 does not route clean: dealt
+out without regard to that, the spine alone still had about 29,000 markers
+in the detailed router's second pass, against 1,700 after it with these
+rules (on the earlier 10.8 um spine).
+
+CUGR sends a few nets round the crowded spine: station nets into the
+partitions' ``cfg_word`` pins ran 2.5 times their bounding box and missed
+setup by 435 ps. Before the spine's guides are spread, every net of two to
+four pins with a bounding box over 50 um and guides more than 1.6 times as
+long is therefore routed again by FastRoute alone, which sees no other net
+and takes it straight, and the spreading then finds it tracks.
+
+Timing is repaired after the clock tree only, on placement parasitics. The
+global-route stage reports it on CUGR's routes, before the detoured nets are
+routed again, since that second route replaces the router's own routes with
+those of the few nets. CUGR supports no incremental route (the resizer
+stops with GRT-0703) and no second full route in a session before its
+guides are cleared, and the resizer cannot build a tree from some of its
+routes (RSZ-0074).
+
+The congestion picture shows each gcell in the colour of its fullest layer,
+from blue (empty) over green and yellow to red (full) and magenta
+(overflow), with the partitions and the spine framed. In the spine it shows
+the guides as spread. Elsewhere it shows the grid as FastRoute leaves it
+after routing the detoured nets, which counts blocked tracks as used, so
+the partitions read full. CUGR's own map, with the spine as it routed it, is
+kept beside it (``grt_congestion_routed.txt``).
+
+Detailed routing is the processor's stage, unchanged. Its marker report is
+also written after every tenth pass (``reports/route_drc.rpt-10.rpt`` and
+so on), which places the markers of a run that does not end.
+
+Final database, GDS and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill, the final database, extraction and the reports follow the processor.
+The final report adds the clock figures: insertion and skew of both clocks
+at the top's registers, the arrival at every partition pin with and without
+the partition's insertion, the largest offset of a port register from
+its clock's mean arrival, and for each crossing into or out of a partition
+(the entry into ``u_proc0``, ``u_proc7`` into the exit, each station into its
+two partitions) the offset of the top's registers from the partition's own.
+The stage fails if a signal or clock wire lies above M7.
+
+The GDS is streamed from the final DEF with the kit's cells. The partition
+comes from ``build/ldpc_processor/6_final.gds``: that stream is first read
+on its own to compare every cell it shares with the top, then merged so that
+the top's copy of a shared cell is kept and the partition's own cells are
+added, and the eight instances are moved onto it. Until the processor's
+stream exists the partitions stay LEF abstracts, in a file named
+``6_final_abstract.gds``.
+
+The bump array is derived from the M9 straps, which are vertical, 1.6 um
+wide and repeat every 21.6 um with VSS 3.2 um east of VDD:
+
+- each rail has a bump every 40 um along its straps and one on every second
+  of its straps across them (43.2 um, the nearest the strap pitch allows to
+  40 um);
+- the rails alternate in both directions, so a VSS bump stands midway
+  between four VDD bumps;
+- the rows are centred on the straps' length, and every 16 um pad feeds
+  its rail at five points on the strap under it, 4 um apart.
+
+``flow/ldpc_decoder/bumps.toml`` holds the points as ``[power]`` sources, for
+the sign-off configuration to include. It is generated and committed.
+
+Checks of the top's back end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the implementation flow's checks, which every stage repeats, these
+stop a stage:
+
+==============  ==============================================================
+check           fails when
+==============  ==============================================================
+views           the partition's LEF has another outline or other signal pins
+                than the database, or a view cannot be read, or a routed view
+                has no clock tree arcs
+scan            a chain forks, stops or ends at another port, a flop is on no
+                chain or on two, a chain mixes clocks or passes the partitions
+                out of order, a synchronizer stage is on a chain, or the
+                processor's chain file is missing, unparsed or miscounted
+adjustment      the global router reports a wrapped capacity
+congestion      the database has no gcell grid or no spine
+spine           the guides in the spine need more tracks than it has
+layers          the final wire-length report has no layer, or a wire above M7
+bumps           a feed point reaches past its strap or lies off its own rail's
+                M9 straps or on the other rail's
+gds             the partition's stream lacks the partition or a shared cell
+                differs, a cell has no layout, or not eight partitions stand
+routing         the detailed router's report has a marker (shared)
+==============  ==============================================================
+
+``make backend-top-selftest`` damages the routed top for each fault below
+and fails unless the check does:
+
+======================  ======================================================
+check                   fault
+======================  ======================================================
+views                   a partition pin moved by 10 um in a copy of the LEF
+views                   a folder without views
+views                   views without ``max_clock_tree_path``
+scan                    the processor's chain file missing, with a stray line
+                        at the top, or with a header one count too long
+scan                    an ``SI`` pin disconnected, or tied to another chain
+scan                    a ``pclk`` flop clocked by ``clk``
+scan                    a chain flop named as a synchronizer stage
+spine                   40 copies of a long guide in one spine row on M6
+adjustment              a router log with a GRT-0114 warning
+layers                  a wire-length report with an M8 line, and one without
+                        layers
+bumps                   a strap shortened under its bumps, a point moved onto
+                        the other rail
+congestion              the spine's blockage removed
+congestion image        a data file without its units
+gds                     a kit cell library given as the partition's stream
+======================  ======================================================

@@ -10,8 +10,9 @@ ROUTE_TIMEOUT ?= 10800
 # processor's own stream once it exists, else the partitions stay abstracts.
 routed_views := $(addprefix $(VIEWS)/ldpc_processor,.lef _SS.lib _TT.lib _FF.lib)
 TOP_PROC_VIEWS ?= $(if $(filter-out $(wildcard $(routed_views)),$(routed_views)),$(PROC),$(VIEWS))
-TOP_VIEW_FILES = $(if $(filter $(VIEWS),$(TOP_PROC_VIEWS)),$(routed_views), \
-                   $(PROC)/ldpc_processor.lef $(PROC)/ldpc_processor_SS.lib)
+TOP_VIEW_FILES = $(if $(wildcard $(TOP_PROC_VIEWS)/ldpc_processor_FF.lib), \
+                   $(addprefix $(TOP_PROC_VIEWS)/ldpc_processor,.lef _SS.lib _TT.lib _FF.lib), \
+                   $(TOP_PROC_VIEWS)/ldpc_processor.lef $(TOP_PROC_VIEWS)/ldpc_processor_SS.lib)
 PROC_CHAINS ?= $(PROC)/scan_chains.txt
 TOP_PROC_GDS ?= $(wildcard $(PROC)/6_final.gds)
 TOP_GDS := $(if $(TOP_PROC_GDS),$(TOP)/6_final.gds,$(TOP)/6_final_abstract.gds)
@@ -54,7 +55,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 
 # ROUTING
 $(TOP)/5_1_grt.stamp: FORCE $(TOP)/4_cts.odb
-	$(call stamp,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/route_top.tcl $(TOP_SETUP) \
+	$(call stamp,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/route_top.tcl flow/lib/spine_top.tcl $(TOP_SETUP) \
 	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
 
 $(TOP)/5_1_grt.odb $(TOP)/grt_congestion.txt &: $(TOP)/5_1_grt.stamp
@@ -66,7 +67,7 @@ $(TOP)/5_1_grt.odb $(TOP)/grt_congestion.txt &: $(TOP)/5_1_grt.stamp
 $(TOP)/5_2_route.stamp: FORCE $(TOP)/5_1_grt.odb
 	$(call stamp,$(TOP)/5_1_grt.odb $(BACKEND_LIB) flow/lib/detail.tcl $(TOP_SETUP))
 
-$(TOP)/5_2_route.odb: FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
+$(TOP)/5_2_route.odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(call top_stage,detail.tcl),$(TOP)/route.log)
 	@grep "^CHECK routing" $(TOP)/route.log

@@ -1,4 +1,4 @@
-include = "signoff/ldpc_decoder.limits.toml"
+include = ["signoff/ldpc_decoder.limits.toml", "flow/ldpc_decoder/bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -106,6 +106,6 @@ scheme = "qualified"
 from = ["u_cdc.status_core[*]_reg"]
 reason = "the status snapshot is held between toggles of the status request and loaded on pclk only when the synchronized request changes"
 
-# Feed points are added once the flow has placed the bumps.
+# The feed points of the bump array come from the flow (bumps.toml).
 [power]
 mode = "func"

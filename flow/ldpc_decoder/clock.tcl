@@ -27,8 +27,8 @@ set ::scan_window 20
 set ::hold_margin 5
 
 # ROUTING
-# The spine keeps all its tracks, since the hops of both rows and the station
-# chain cross gaps 1 and 3 on about 580 nets against 627 tracks. The column's
-# rows keep three quarters, as in the processor.
+# The spine keeps all its tracks, since about 580 nets cross gaps 1 and 3
+# (the hops of both rows and the station chain). The column's rows keep three
+# quarters, as in the processor.
 set ::spine_adjustment 0.0
 set ::column_adjustment 0.25

@@ -117,6 +117,29 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # packed into the gap's rows from the top of the lower row down, so clear of
 # the spine. They are fixed before global placement.
 set lower_top [expr {round(($margin + $part_height) * $dbu)}]
+# Taps that the tap pass put into a gap row are stepped over.
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [$box xMin] [$box xMax]
+  }
+}
+
+proc past_taps {x width taps} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach {x0 x1} $taps {
+      if {$x < $x1 && $x + $width > $x0} {
+        set x $x1
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 for {set column 0} {$column < 4} {incr column} {
   set gap_x0 [expr {round(([lindex $column_x $column] - $column_gap) * $dbu)}]
   set gap_x1 [expr {round([lindex $column_x $column] * $dbu)}]
@@ -151,17 +174,21 @@ for {set column 0} {$column < 4} {incr column} {
       $inst swapMaster [[ord::get_db] findMaster INVx3_$suffix]
     }
     set width [[$inst getMaster] getWidth]
-    lassign [lindex $rows $row_index] y row
-    if {$x < 0 || $x + $width > [[$row getBBox] xMax] - 2 * $site_width} {
-      if {$x >= 0} {
-        incr row_index
-        lassign [lindex $rows $row_index] y row
-      }
+    while 1 {
       if {$row_index >= [llength $rows]} {
         error "floorplan: gap of column $column too small for its station"
       }
-      set row_x0 [[$row getBBox] xMin]
-      set x [expr {$row_x0 + (max($gap_x0 - $row_x0, 0) / $site_width + 2) * $site_width}]
+      lassign [lindex $rows $row_index] y row
+      if {$x < 0} {
+        set row_x0 [[$row getBBox] xMin]
+        set x [expr {$row_x0 + (max($gap_x0 - $row_x0, 0) / $site_width + 2) * $site_width}]
+      }
+      set x [past_taps $x $width [expr {[dict exists $taps $y] ? [dict get $taps $y] : {}}]]
+      if {$x + $width <= [[$row getBBox] xMax] - 2 * $site_width} {
+        break
+      }
+      incr row_index
+      set x -1
     }
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y

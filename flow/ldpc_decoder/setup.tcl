@@ -13,7 +13,9 @@ set abc_script ""
 
 # FLOORPLAN
 set column_utilization 0.55
-set spine_height 10.8
+# The hops of both rows fill the spine's tracks, so it takes the most whole
+# rows (44) that the specification's channel limit of 12 um allows.
+set spine_height 11.88
 set column_gap 10.8
 
 # PLACEMENT

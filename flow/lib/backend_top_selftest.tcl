@@ -1,9 +1,11 @@
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/partitions.tcl
+source flow/lib/spine_top.tcl
 
 read_top_views {SS}
 read_db $out/5_1_grt.odb
+set_parasitics
 set block [ord::get_db_block]
 set scratch $out/selftest
 file mkdir $scratch
@@ -34,6 +36,7 @@ proc read_file {path} {
 check_partition_lef
 write_top_chains $scratch/chains.txt $scratch/chains_report.txt $::env(PROC_CHAINS)
 write_congestion $scratch/congestion.txt $scratch/congestion_report.txt
+check_spine_guides
 set straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
 set points [bump_feed_points $straps]
 check_feed_points $points $straps
@@ -118,26 +121,54 @@ expect_failure scan_clocks {
 
 expect_failure scan_synchronizer {
   set saved $scan_excluded
-  lappend scan_excluded [$victim getName]
+  # the name is escaped, since the list holds glob patterns
+  lappend scan_excluded [string map [list \\ \\\\ \[ \\\[ \] \\\] * \\* ? \\?] [$victim getName]]
   write_top_chains $scratch/chains.txt $scratch/chains_report.txt $::env(PROC_CHAINS)
 }
 set scan_excluded $saved
 
 write_top_chains $scratch/chains.txt $scratch/chains_report.txt $::env(PROC_CHAINS)
 
-# CONGESTION
-# One gcell in the middle of the spine is given more wires than tracks.
-set grid [$block getGCellGrid]
-set spine [[lindex [$block getBlockages] 0] getBBox]
-set column [lsearch -sorted -integer -bisect [$grid getGridX] [expr {([$spine xMin] + [$spine xMax]) / 2}]]
-set row [lsearch -sorted -integer -bisect [$grid getGridY] [expr {([$spine yMin] + [$spine yMax]) / 2}]]
-set layer [[ord::get_db_tech] findLayer M4]
-set usage [$grid getUsage $layer $column $row]
-expect_failure congestion_spine {
-  $grid setUsage $layer $column $row [expr {[$grid getCapacity $layer $column $row] + 1}]
-  write_congestion $scratch/congestion.txt $scratch/congestion_report.txt
+# SPINE
+# Forty copies of a long guide in one row of the spine, on M6.
+expect_failure spine_guides {
+  lassign [lindex [lsort -integer -decreasing -index 3 [lmap entry [spine_guides] {
+    list {*}$entry [[[lindex $entry 0] getBox] dx]
+  }]] 0] guide
+  set box [$guide getBox]
+  set layer [[ord::get_db_tech] findLayer M6]
+  set copies {}
+  for {set index 0} {$index < 40} {incr index} {
+    lappend copies [odb::dbGuide_create [$guide getNet] $layer $layer \
+      [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0]
+  }
+  check_spine_guides
 }
-$grid setUsage $layer $column $row $usage
+foreach copy $copies {
+  odb::dbGuide_destroy $copy
+}
+check_spine_guides
+
+expect_failure adjustment {
+  check_router_log "\[WARNING GRT-0114\] Underflow in reduce: cap, reducedCap: 0, 65530\n"
+}
+
+# LAYERS
+set lengths "\[INFO GRT-0279\] Detailed route wire length by layer:\nLayer    Wire length  Percentage\n"
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  append lengths "$layer      1000.00um    16%\n"
+}
+write_file $scratch/wire_length.txt $lengths
+check_wire_layers $scratch/wire_length.txt
+expect_failure layers_m8 {
+  write_file $scratch/wire_length_m8.txt "${lengths}M8      12.00um     0%\n"
+  check_wire_layers $scratch/wire_length_m8.txt
+}
+
+expect_failure layers_empty {
+  write_file $scratch/wire_length_empty.txt "\[INFO GRT-0279\] Detailed route wire length by layer:\n"
+  check_wire_layers $scratch/wire_length_empty.txt
+}
 
 # BUMPS
 expect_failure bumps_short_strap {
@@ -154,6 +185,14 @@ expect_failure bumps_off_strap {
   lset point 0 [expr {[lindex $point 0] - round(3.2 * [$block getDbUnitsPerMicron])}]
   dict set moved VSS [lreplace [dict get $moved VSS] 0 0 $point]
   check_feed_points $moved $straps
+}
+
+# The spine's blockage goes last, since the other checks need it.
+expect_failure congestion_no_spine {
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  write_congestion $scratch/congestion.txt $scratch/congestion_report.txt
 }
 
 puts "SELFTEST all checks of the top's back end fail on their faults"

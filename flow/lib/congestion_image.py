@@ -50,6 +50,7 @@ props.dither_pattern = 1
 props.width = 2
 view.insert_layer(view.end_layers(), props)
 
+view.max_hier_levels = 1
 box = top.dbbox().enlarged(1.0, 1.0)
 width = 2400
 height = int(width * box.height() / box.width())

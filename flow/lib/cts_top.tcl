@@ -179,21 +179,17 @@ set port_box [[$block findBTerm clk] getBBox]
 set core [$block getCoreArea]
 set root [new_buffer $trunk_buffer clk_trunk_root [$core xMin] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 [$root findITerm A] connect $clock_net
-set root_net [drive $root clk_trunk_root_net]
-set trunk_nets [list $root_net]
-set previous $root_net
+set previous [drive $root clk_trunk_root_net]
 foreach name {clk_trunk_gap0 clk_trunk_gap1 clk_trunk_centre} gap {0 1 2} {
   set inst [new_buffer $trunk_buffer $name [lindex $gap_x $gap] $trunk_y]
   [$inst findITerm A] connect $previous
   set previous [drive $inst ${name}_net]
-  lappend trunk_nets $previous
 }
 set centre_net $previous
 foreach name {clk_trunk_west clk_trunk_east} gap {1 3} columns {{0 1} {2 3}} {
   set inst [new_buffer $trunk_buffer $name [lindex $gap_x $gap] [expr {$trunk_y + round(0.27 * $dbu)}]]
   [$inst findITerm A] connect $centre_net
   set net [drive $inst ${name}_net]
-  lappend trunk_nets $net
   foreach iterm $partition_pins {
     if {[partition_column [$iterm getInst]] in $columns} {
       $iterm connect $net
@@ -224,7 +220,6 @@ foreach name {clk_top_return_gap1 clk_top_return_gap0} gap {1 0} {
   set inst [new_buffer $trunk_buffer $name [lindex $gap_x $gap] [expr {$trunk_y + round(0.54 * $dbu)}]]
   [$inst findITerm A] connect $previous
   set previous [drive $inst ${name}_net]
-  lappend trunk_nets $previous
 }
 set top_driver [new_buffer $delay_buffer clk_top_delay_0 $column_x $column_y]
 [$top_driver findITerm A] connect $previous
@@ -251,12 +246,9 @@ dict for {gap sinks} $gap_sinks {
   }
   dict set station_drivers $gap $inst
 }
-# The trunk's wires are long and carry the partitions' pin slew, so they get
-# double width and spacing.
-create_ndr -name clk_trunk -width {*2} -spacing {*2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clk_trunk -net [$net getName]
-}
+# The trunk keeps the default width and spacing. At double width its wires
+# left rectangle-only markers on M4 and M5 at their vias, which the detailed
+# router did not clear.
 puts "clock sinks: [llength $partition_pins] partition pins, [llength $top_sinks] in the column, [llength [concat {*}[dict values $gap_sinks]]] in [dict size $gap_sinks] gaps"
 
 # TREES

@@ -48,6 +48,8 @@ report_clock_figures $out/reports/final_clocks.txt "Routed clocks, extracted par
 report_utilization $out/reports/final_area.txt
 report_wire_length -summary -detailed_route > $out/reports/final_wire_length.txt
 
+check_wire_layers $out/reports/final_wire_length.txt
+
 set handle [open $out/reports/final_summary.txt w]
 puts $handle "# Routed top, extracted parasitics, partition views from $proc_views"
 foreach corner {SS FF} {

@@ -470,6 +470,8 @@ proc report_clock_figures {file title} {
       puts $handle [format "%-24s %-3s %7d %7.1f" $clock $corner [llength $pins] $offset]
     }
   }
+  puts $handle ""
+  report_crossings $handle
   close $handle
   report_clock_skew -digits 1 >> $file
   set handle [open $file]
@@ -477,10 +479,68 @@ proc report_clock_figures {file title} {
   close $handle
 }
 
+# CROSSINGS
+# Top registers that launch into a partition or capture from it, against the
+# partition's own registers (pin arrival plus insertion). A positive offset
+# means the top's register is clocked later.
+proc crossing_registers {cells} {
+  set pins {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend pins {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  }
+  return $pins
+}
+
+proc report_crossings {handle} {
+  set crossings [list \
+    "entry -> u_proc0" u_proc0 [get_fanin -to [get_pins u_proc0/hin_*] -startpoints_only -only_cells -flat] \
+    "u_proc7 -> exit" u_proc7 [get_fanout -from [get_pins u_proc7/hout_*] -endpoints_only -only_cells -flat]]
+  foreach inst [partitions] {
+    set name [$inst getName]
+    lappend crossings "station -> $name" $name \
+      [get_fanin -to [get_pins [list $name/cfg_word* $name/rst_n]] -startpoints_only -only_cells -flat]
+  }
+  puts $handle [format "%-24s %-3s %7s %7s %7s %7s" "crossings (ps)" "" count top inside offset]
+  foreach {title partition cells} $crossings {
+    set pins [crossing_registers $cells]
+    if {[llength $pins] == 0} {
+      error "clock figures: no top register on the crossing $title"
+    }
+    set inside [clock_arrivals [list [get_pins $partition/clk]]]
+    dict for {corner times} [clock_arrivals $pins] {
+      set target [expr {[lindex [dict get $inside $corner] 1] + [partition_insertion $corner]}]
+      puts $handle [format "%-24s %-3s %7d %7.1f %7.1f %7.1f" $title $corner [llength $pins] \
+        [lindex $times 1] $target [expr {[lindex $times 1] - $target}]]
+    }
+  }
+}
+
+# WIRE LAYERS
+# Sign-off allows no signal or clock wire above M7.
+proc check_wire_layers {file} {
+  set handle [open $file]
+  set layers [regexp -all -inline -line {^(M[0-9]+|Pad)\s+[0-9.]+um} [read $handle]]
+  close $handle
+  if {[llength $layers] == 0} {
+    error "CHECK layers: no wire length by layer in $file"
+  }
+  foreach {line layer} $layers {
+    if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
+      error "CHECK layers: signal wires on $layer"
+    }
+  }
+  puts "CHECK layers: signal and clock wires on M7 and below"
+}
+
 # CONGESTION
-# Usage over capacity of every gcell and layer, as global routing left it.
-# The spine is checked on its own: no gcell whose centre lies in it may
-# overflow.
+# Usage over capacity of every gcell and layer, as global routing left it,
+# with the totals by layer and the spine's own overflow. FastRoute counts
+# blocked tracks as used, so a partition reads full in its figures, and CUGR
+# as absent, so it reads empty in CUGR's.
 proc write_congestion {file summary} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -554,15 +614,13 @@ proc write_congestion {file summary} {
       [expr {100.0 * [dict get $totals $name,usage] / max($capacity, 1)}] \
       [expr {[dict exists $totals $name,overflow] ? [dict get $totals $name,overflow] : 0}]]
   }
-  puts $handle [format "spine worst gcell usage %.0f%%, overflow %d" [expr {100 * $spine_worst}] $spine_overflow]
+  puts $handle [format "spine: fullest gcell at %.0f%% of its tracks, %d tracks of overflow as routed" \
+    [expr {100 * $spine_worst}] $spine_overflow]
   close $handle
   set handle [open $summary]
   puts [read $handle]
   close $handle
-  if {$spine_overflow > 0} {
-    error "CHECK congestion: $spine_overflow tracks of overflow in the spine"
-  }
-  puts "CHECK congestion: no overflow in the spine"
+  return $spine_overflow
 }
 
 # BUMPS
@@ -592,13 +650,16 @@ proc m9_straps {net_name} {
 # Every bump feeds its rail at five points on the strap under its 16 um pad.
 # Result: {net {{x y} ...}} in database units.
 proc bump_feed_points {straps} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pad [expr {round(16 * $dbu)}]
   set row_pitch [expr {round(20 * $dbu)}]
-  set rows [expr {([$die dy] - $pad) / $row_pitch + 1}]
-  set first_row [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $row_pitch) / 2}]
+  # the rows are centred on the straps' full length, and a strap that falls
+  # short of its bumps fails below
+  set all [concat {*}[dict values $straps]]
+  set low [tcl::mathfunc::min {*}[lmap strap $all {lindex $strap 1}]]
+  set high [tcl::mathfunc::max {*}[lmap strap $all {lindex $strap 3}]]
+  set rows [expr {($high - $low - $pad) / $row_pitch + 1}]
+  set first_row [expr {$low + ($high - $low - ($rows - 1) * $row_pitch) / 2}]
   set points [dict create VDD {} VSS {}]
   foreach net {VDD VSS} parity {0 1} {
     set index 0
@@ -672,11 +733,14 @@ proc top_routing_settings {} {
   }
 }
 
-proc checked_global_route {args} {
-  set text [capture [list global_route {*}$args]]
+proc check_router_log {text} {
   set wrapped [regexp -all -line {^\[WARNING GRT-011[34]\]} $text]
   if {$wrapped > 0} {
     error "CHECK adjustment: the router's capacity wrapped round in $wrapped places (GRT-0113, GRT-0114)"
   }
   puts "CHECK adjustment: no capacity wrapped round"
+}
+
+proc checked_global_route {args} {
+  check_router_log [capture [list global_route {*}$args]]
 }

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/partitions.tcl
+source flow/lib/spine_top.tcl
 
 read_top_views {SS FF}
 read_db $out/4_cts.odb
@@ -14,30 +15,28 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
+# CUGR routes the hops straight along the spine, where FastRoute detoured
+# them and still overflowed M6. The spine's overflow is settled by spreading
+# its guides afterwards. Timing is not repaired here, since CUGR has no
+# incremental route (GRT-0703) and the resizer cannot build a tree from some
+# of its routes (RSZ-0074).
 timed pin_access
-timed checked_global_route -congestion_iterations 30 -congestion_report_file $out/reports/congestion.rpt -verbose
-write_congestion $out/grt_congestion.txt $out/reports/grt_congestion.txt
+timed checked_global_route -use_cugr -allow_congestion -congestion_report_file $out/reports/congestion.rpt
 estimate_parasitics -global_routing
-report_stage_timing $out/reports/grt_before_repair.txt "Timing at global route before repair, SS and FF"
-
-# REPAIR AT GLOBAL ROUTE
-# Every repair is followed by legalization and an incremental route of the
-# nets that moved.
-proc reroute {script} {
-  global_route -start_incremental
-  uplevel 1 $script
-  move_cells_into_rows
-  detailed_placement
-  checked_global_route -end_incremental -congestion_report_file $::out/reports/congestion_repair.rpt
-  estimate_parasitics -global_routing
-}
-reroute {timed repair_design {*}$repair_design_args}
-reroute {timed repair_timing -setup -repair_tns 100 -max_passes 10 -sequence "unbuffer,sizeup,swap,vt_swap,buffer"}
-reroute {timed repair_timing -hold -hold_margin $hold_margin}
 check_placement
-write_congestion $out/grt_congestion.txt $out/reports/grt_congestion.txt
 report_stage_timing $out/reports/grt_timing.txt "Timing at global route, SS and FF, global-route parasitics"
 report_clock_figures $out/reports/grt_clocks.txt "Clocks at global route, global-route parasitics"
+
+# SPINE LAYERS
+# The congestion map is written once the spine's guides are spread, so that
+# it shows what detailed routing will follow. The second route replaces the
+# router's own routes with those of the detoured nets alone, so timing is
+# reported before it.
+write_congestion $out/grt_congestion_routed.txt $out/reports/grt_congestion_routed.txt
+reroute_detoured_nets
+spread_spine_guides
+check_spine_guides
+write_congestion $out/grt_congestion.txt $out/reports/grt_congestion.txt
 
 # CHECKS AND REPORTS
 global_connect

@@ -1,0 +1,289 @@
+Top back-end runs
+=================
+
+These runs took ``ldpc_decoder`` from placement towards a routed database on
+the processor rebuilt from the current RTL (200.448 x 101.250 um). The
+scripts are those of the top's back end as described in the implementation
+flow notes (Top back end). Timing is at SS against 889 ps unless a line
+says FF.
+
+Detailed routing of the spread guides, earlier floorplan
+--------------------------------------------------------
+
+The first question was whether the spine routes at all once its guides are
+dealt out over M2, M4 and M6. The global route of the earlier top (10.8 um
+spine, old processor) was spread by the first version of
+``spread_spine_guides`` and handed to the detailed router on 4 threads.
+
+- Whole top: 35,339 markers at 80% of the first pass after 30 min, at
+  16.7 GB. We stopped it there, since the processor's own detailed route was
+  about to start and the two would not have fitted in memory together.
+- Spine alone (the 2,455 nets with a guide in the spine, every other net and
+  cell removed): 39,510 markers after the first pass, still 28,640 at 40% of
+  the second. Most were on M4 to M7 and their vias::
+
+    Viol/Layer   M2   V2   M3   V3    M4   V4    M5   V5    M6    V6    M7
+    Short       119    4  831   39  2362  119  1889  270  3007  1520  1776
+    eolKeepOut  271    0  343    0  2905    0  3560    0  6196     0  4365
+
+The first version filled M4, then M2, then M6, row by row, longest guide
+first. All hops are 111 um long, so which of them landed on M2 was a matter
+of order. A hop on M2 needs a via stack through M3 and M4 at each end, and
+half the hops end within the 45 um around the gap where every M4 track is
+taken. The version also moved guides that reach out of the spine into the
+column, where the spine's capacity does not apply, and left 16 guides on a
+12-track M4 row at the spine's west end.
+
+The second version chooses M2 only for what M4 and M6 cannot carry in each
+gcell column, and from the guides whose ends lie where the spine is least
+crowded, and keeps guides that reach out of the spine on M4 and M6. On the
+same spine-only database the markers then fell steadily:
+
+=========  =======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ==
+pass       1        2      3    4    5    6    7    8    9    10   11   12   13
+=========  =======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ==
+markers    33,183   1,692  799  259  209  165  155  155  139  122  113  107  84
+=========  =======  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ==
+
+We stopped it after 13 passes (62 min). The markers left were mostly
+rectangle-only faults on M5 (51) and shorts on M6 (29), whose places we did
+not look at.
+
+Floorplan and placement on the new processor
+--------------------------------------------
+
+The processor's placed abstract was written once its placement had ended
+(14:42), and the top was synthesized, floorplanned and placed against it.
+The first placement (14:50) used the top netlist as it then was. The commit
+that moved top synthesis to ABC's own script (27,494 cells) came in at 15:35,
+so the top was synthesized and placed again.
+
+The spine went from 10.8 to 11.88 um, the most whole rows within the
+specification's 12 um. The spine-only trial above came down slowly and did
+not reach zero, and the spine had no margin: about 580 nets cross gaps 1
+and 3 against 671 tracks, and M2 can only be used where M4 has room for the
+via stacks. At 11.88 um the spine
+holds 741 tracks (307 on M2, 248 on M4, 186 on M6).
+
+With the taller spine, placement failed its final check::
+
+    [WARNING DPL-0005] Overlap check failed (2).
+     u_cfg_station0/cfg_out\[11\]_reg (SDFHx1_ASAP7_75t_L) overlaps TAP_TAPCELL_ROW_373_1_6460
+     u_cfg_station0/cfg_out\[7\]_reg (SDFHx1_ASAP7_75t_L) overlaps TAP_TAPCELL_ROW_371_1_6458
+
+The core height moves the column's width by a grid step, and with it the
+taps of the rows in gap 0 under the station, which the floorplan packs and
+fixes without looking at the taps. The packing now steps over every tap and
+endcap in its row.
+
+=====================================  ==============
+figure                                 value
+=====================================  ==============
+die                                    897.048 x 216.540 um
+cells after placement                  29,149
+setup WNS / TNS, ideal clocks          +65.3 ps / 0
+hold WNS, ideal clocks                 +19.8 ps
+synthesis, floorplan, placement        327 s
+=====================================  ==============
+
+Scan and clock tree
+-------------------
+
+Scan ran first on the processor's placed view as a stand-in (14:52), then
+again on the routed views. The routed views appeared at 15:39, and the
+processor was then changed twice more by ECOs, whose views were written at
+16:52 and 17:53. Our stages read a copy of the 15:39 views
+(``TOP_PROC_VIEWS``) and of the processor's chain file (``PROC_CHAINS``), so
+that their stamps did not move while the processor was rebuilt. The views of
+17:53 have the same LEF, and the processor's insertion is 0.2 ps lower at SS
+(219.6 against 219.8 ps) and 0.1 ps at FF.
+
+Scan (83 s) stitched nine chains: chains 0 to 7 with 1,143 or 1,144 top flops
+and 9,879 to 9,888 flops in all, chain 8 with the 549 ``pclk`` flops. No
+lockup latch, three return buffers, 12 synchronizer stages made plain.
+
+The clock stage took 535 s:
+
+===============================  ============  ==============
+figure                           SS            FF
+===============================  ============  ==============
+partition pins, trunk arrival    335-381       234-266
+partition pin spread             1.0           1.0
+partition insertion (view)       219.8         137.7
+``clk`` registers, mean          575.0         361.5
+``clk`` registers, skew          136.7         84.7
+``pclk`` registers, mean / skew  276.6 / 77.4  151.6 / 45.2
+top minus partitions             -2.5          -26.3
+entry -> ``u_proc0``             +0.1          -24.9
+``u_proc7`` -> exit              +6.8          -20.1
+stations -> partitions           -1.4 to +8.9  -32.9 to -16.8
+setup WNS / TNS                  +32.2 / 0
+hold WNS / TNS                                 +3.8 / 0
+===============================  ============  ==============
+
+All figures are in ps, with placement parasitics. The worst setup path is
+at SS and the worst hold path at FF. The delay lines took 4
+buffers (top logic), 11, 16 and 10 (stations 3, 2, 1).
+
+Global route
+------------
+
+CUGR left 46,384 tracks of overflow, 45,755 of it in the spine, on M4 and
+M6. After spreading, the spine had no overflow (fullest row and layer at
+100%), and CUGR's overflow outside it was 691 tracks on M4 and 264 on M6.
+
+Timing on CUGR's routes was far off::
+
+    setup_wns_ps  -435.3
+    setup_tns_ps  -2344.6
+    hold_wns_ps   0.4
+
+The worst paths run from the stations into the partitions' ``cfg_word``
+pins. CUGR routed ``column_cfg[43]`` over 570 um for a bounding box of
+224 um, and ``net18`` and ``net21`` over 752 um for 314. A ``BUFx3`` behind
+one of them took 953 ps.
+
+Repair at global route did not work with CUGR:
+
+- ``repair_design`` stopped on the first net whose route tree it could not
+  build (``[ERROR RSZ-0074] ... found route to 63 pins, expected 64``). Setting
+  each such net dont_touch and trying again met a new one every time (15 in
+  a row before we stopped it).
+- A second ``global_route`` in the session stops with GRT-0076. With
+  ``grt::clear_route_guides`` first it runs, but after ``repair_timing`` and
+  that new route WNS came out at -481 ps.
+- An incremental route around ``repair_timing`` stopped with GRT-0703.
+
+``repair_timing`` alone, on CUGR's routes, took WNS from -435 to +21 ps with
+5 buffers and 32 resized cells, so the paths can be closed once the nets are
+routed straight. The global-route stage now routes the detoured nets (two to
+four pins, guides more than 1.6 times their bounding box) again with
+FastRoute alone, before the spine's guides are spread. In a trial this took
+``net3388`` from 548 to 230 um and ``column_cfg[30]`` from 545 to 218 um.
+Timing is not repaired at global route any more.
+
+Clock figures on CUGR's routes, before the detoured nets were routed again
+(ps):
+
+================================  ==============  ==============
+figure                            SS              FF
+================================  ==============  ==============
+partition pins, early to late     390-441         284-321
+partition pin spread              14.4            14.0
+clock slew at the partition pins  148             148
+``clk`` registers, mean / skew    603.4 / 158.7   382.1 / 107.3
+entry -> ``u_proc0``              -29.1           -56.8
+``u_proc7`` -> exit               -22.9           -52.5
+stations -> partitions            -27.9 to +18.7  -55.0 to -12.2
+================================  ==============  ==============
+
+The trunk's long nets come out slower and apart on CUGR's routes (pin
+spread 1 ps after the tree, 14 ps here), and the top logic then sits up to
+57 ps early at FF against ``u_proc0``. This was not looked into further.
+
+Final global route (424 s, 8 threads): the ten detoured nets were routed
+again, for example::
+
+    detours: column_cfg\[43\]                   554.0 um, now   232.0 um
+    detours: net18                              752.4 um, now   318.6 um
+    spine layers: 3061 guides, 389 of them reaching out of the spine, 501 chosen for M2,
+      853 moved (243 to another row), 5774 stack guides added, 0 over every layer's tracks
+    CHECK spine: the guides fit the spine's tracks, fullest row and layer at 100%
+
+Detailed route
+--------------
+
+The detailed router ran on 8 threads from 17:13. The processor's second ECO
+(started 16:59) was still running then, which we had missed; the machine's
+load stayed under its 15 cores, and a watchdog would have stopped our run
+below 3 GB of free memory (it did not trigger). Markers after each pass:
+
+=======  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+pass     1       2      3      4    5    6    7    8    9    10   11   12   13   14   15
+=======  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+markers  18,887  3,347  2,199  375  225  179  128  117  113  108  107  103  92   83   83
+minutes  14.9    19.1   9.2    5.4  2.4  1.7  1.3  1.2  1.1  1.1  1.2  1.4  1.5  2.6  1.7
+=======  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The spine's M6 and M7 markers, which dominated the earlier trials, were
+gone by the fourth pass. After the tenth pass the markers were
+rectangle-only faults (63 on M5, 21 on M4, 3 on M2), spacing faults (10 on
+M3) and 6 shorts on M6::
+
+    Viol/Layer          M2     M3     M4     M5     M6
+    Metal Spacing        0     10      3      1      0
+    Rect Only            3      0     21     63      0
+    Short                0      0      0      0      6
+
+The report the router wrote after its eleventh pass
+(``reports/route_drc.rpt-10.rpt``) places them. All 87 rectangle-only
+faults lie on the eight nets of the clock trunk (``clk_trunk_*`` and
+``clk_top_return_*``), in boxes of about 24 by 48 nm::
+
+    violation type: Rect Only
+        srcs: net:clk_trunk_east_net
+        bbox = (795.3120, 102.3960) - (795.3360, 102.4440) on Layer M5
+
+=============================  =====  ============
+net                            count  layers
+=============================  =====  ============
+``clk_trunk_centre_net``       21     M5 18, M4 3
+``clk_top_return_gap0_net``    18     M5 12, M4 6
+``clk_trunk_east_net``         15     M5 12, M4 3
+``clk_trunk_west_net``         12     M5 6, M4 6
+``clk_trunk_root_net``         6      M4
+``clk_trunk_gap0_net``         6      M5
+``clk_top_return_gap1_net``    6      M5
+``clk_trunk_gap1_net``         3      M5
+=============================  =====  ============
+
+The other 20 markers lay on signal nets: six short markers on M6 between
+three pairs of nets (hops among them), and spacing faults on M3 among the
+``scan_en`` leaves and on M4 and M5 beside ``hin_data[466]``. By the 14th
+pass only the trunk's faults and 8 spacing faults on M3 were left.
+
+The trunk nets are the ones with the trunk's non-default rule
+(``clk_trunk``, double width and double spacing, set in the clock stage),
+and M4 and M5 allow rectangles only. To test this, the eight trunk nets
+alone were routed on the same global route, once with the rule and once
+without it, on 2 threads each:
+
+================  =====================================  ============
+trunk nets        markers after the first pass           time
+================  =====================================  ============
+with the rule     233 (198 rectangle-only, 159 on M5)    stopped
+without the rule  0                                      315 s
+================  =====================================  ============
+
+The clock stage therefore no longer sets the rule. That change has not been
+run through the flow: the clock tree, global route and detailed route of
+this floorplan were built with the rule.
+
+We stopped the router at 18:24, after 71 min and 15 passes, at 83 markers
+(15th pass, as the 14th): 75 rectangle-only faults on M4 and M5, where the
+eleventh pass had them on the trunk alone, and 8 spacing faults on M3. The router writes its database only when it ends, so
+this run left no routed database.
+
+Not done
+--------
+
+- No routed database: ``5_2_route.odb``, ``6_final.*``, the top's GDS with
+  the processor's stream and the route picture do not exist for this
+  floorplan, and there is no timing of the routed top at either corner.
+- The clock stage without the trunk's rule has not been run. The next run
+  has to redo the clock tree, the global route and the detailed route.
+- Timing after the detoured nets were routed again was not measured. The
+  global-route stage's own figures (-435 ps) are from before that route.
+- ``flow/ldpc_decoder/bumps.toml`` was written by ``bumps_top.tcl`` directly
+  from ``5_1_grt.odb``, since ``make bumps-top`` needs the final database.
+  The M9 straps come from the floorplan and do not change after it: 105
+  bumps and 525 feed points per rail.
+- ``make backend-top-selftest`` needs the final database. Its Tcl part was
+  run directly on ``5_1_grt.odb`` (64 s), where every check failed on its
+  fault, and the congestion-image check failed on its fault by hand. The GDS
+  check was not run.
+- The runs used a copy of the processor's views from 15:39, not the final
+  ones of 17:53 (same LEF, insertion 0.2 ps lower at SS).
+- The stamps of scan, clock and global route were taken before the last
+  edits to the shared top library (bump rows, the view list in the make
+  file), so ``make`` will rebuild the top from scan on.
