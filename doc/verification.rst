@@ -369,6 +369,21 @@ check lane of ``u_proc5``, which only a rare magnitude pattern reaches, and
 an inverted data bit of one syndrome word in ``ldpc_unsat``. Each group
 writes that word an even number of times, so the inversion cancels.
 
+The processor's own sign-off run (signoff_proc_frozen, at 10ddf63) draws
+its mutants from the processor's modules and tests them with the top-level
+bench. It caught 27 of 30 over all modules and 18 of 20 in control logic,
+above the 85% and 70% required. These survived, and have no better test
+yet. Why the bench misses each one has not been analysed.
+
+- ``ldpc_proc_config.sv`` line 67: bit 0 of the staged min-sum offset
+  inverted.
+- ``ldpc_proc_config.sv`` line 56: the staged write condition inverted.
+- ``ldpc_proc_config.sv`` line 74: bit 8 of a working shift entry stuck
+  at 0.
+- ``ldpc_proc_control.sv`` line 431: ``var_stage_valid`` stuck at 1.
+- ``ldpc_proc_control.sv`` line 406: ``next_update`` inverted in the logic
+  of ``update_ignore_r1``.
+
 The four-state run passes: no control output is unknown from the fourth
 ``pclk`` edge after reset to the end at 840 ns.
 

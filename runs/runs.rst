@@ -79,6 +79,36 @@ fixes.
      - 0
      - 0 router
      - 199.6 x 100.7 um, 53.5%
+   * - backend_proc_frozen
+     - 66f33d9
+     - ldpc_processor
+     - routed, GDS, views
+     - +8.9
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 router, 12 slew misses
+     - 200.4 x 101.3 um, 53.5%
+   * - backend_proc_frozen, ECO
+     - 10ddf63
+     - ldpc_processor
+     - ECO routed, GDS, views; SIGNOFF PASS
+     - +8.0
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 200.4 x 101.3 um, 53.6%
+   * - top_backend, first route
+     - d10eaca (scripts before the trunk rule was removed)
+     - ldpc_decoder
+     - detailed route stopped at 83 markers
+     - -435 (global route, before the detour fix)
+     - -2,345
+     - +0.4 (FF)
+     - 0 in the spine after spreading
+     - 83 router markers
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -89,6 +119,11 @@ Records
   frame format gained two termination units.
 - Bench run at 1.5 dB (bench_noisy): zero units ahead of a frame changed its
   decoding, and the processor now ignores rows before a frame.
+- Processor from the frozen RTL (backend_proc_frozen): the rebuild, the
+  ECO stage that split a long select net and repaired hold, and the whole
+  sign-off run that passed.
+- Top back end (top_backend): the spine's guides, the detoured station
+  nets, the clock trunk's rule that stopped detailed routing at 83 markers.
 - Processor back end (backend_proc): two passes from the placed processor of
   the RTL before the frame-start rule (synthesized at a6ab0f0's processor
   RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route

@@ -8,41 +8,60 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Placed top level, run flow_place](runs/ldpc_decoder_place.png)
+![Routed processor, run backend_proc_frozen](runs/ldpc_processor_route.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. The processor is routed to GDS with its
-scan chains, clock tree and timing views, from the processor RTL as it stood
-before the frame-start rule of the specification was added, so its final
-netlist does not match the current RTL yet. The top's clock tree and routing
-are not finished. Every open item is listed with its figure in
-`signoff/pending`.
+The design is **not signed off**. The processor `ldpc_processor` is routed
+to GDS from the frozen RTL and passes its whole sign-off run, every mode and
+corner (run signoff_proc_frozen). The top `ldpc_decoder` is placed on the
+designed floorplan with its scan chains and clock trunk, and its global
+routes fit the spine, but its detailed routing has not ended clean yet, so
+the top has no GDS and no whole sign-off run. Every open item is listed with
+its figure in `signoff/pending`.
 
-![Routed processor, run backend_proc](runs/ldpc_processor_route.png)
+## RTL freeze
+
+The RTL is frozen at 9a96f45, the last commit that changed `rtl/`. Any later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit. Synthesis settings are not RTL: the top moved to ABC's own
+script after the freeze, with the same RTL, because the size check failed
+(bd3923c).
+
+The outline at 50% utilization was measured on the placed processor of the
+frozen RTL (`make utilization`, run backend_proc_frozen, commit 66f33d9):
+standard cells, taps and ties 7,567.7 um2 and macros 2,247.2 um2 over a core
+of 19,648.4 um2 is 49.95%.
+
+| outline | width x height |
+|---|---|
+| processor core | 198.288 x 99.090 um |
+| processor die | 200.448 x 101.250 um |
+| top die, spine 11.88 um, column gaps 10.8 um | 897.048 x 216.540 um |
+
+The top's die follows from the processor's, the two channels and the top
+logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core clock 889 ps at SS | processor +16.5 ps (sign-off, every mode and corner); top placed +43.7 ps, ideal clocks | signoff_proc, flow_place | ac3044c, a6ab0f0 |
-| hold at FF, 8 ps uncertainty | processor +6.1 ps (sign-off); top not measured | signoff_proc | ac3044c |
+| core clock 889 ps at SS | processor +8.0 ps in every mode (sign-off); top +32.2 ps after the clock tree, placement parasitics | signoff_proc_frozen, top_backend | 10ddf63, d10eaca |
+| hold at FF, 8 ps uncertainty | processor +9.3 ps (sign-off); top +3.8 ps after the clock tree | signoff_proc_frozen, top_backend | 10ddf63, d10eaca |
 | payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
-| partition utilization 50% | 49.95% placed (processor, 200.4 x 101.3 um die), 53.5% after the clock tree and repair | CI run, backend_proc | 8ea757d, ac3044c |
-| top channels at most 12 um | spine 10.8 um, column gaps 10.8 um | flow_place | a6ab0f0 |
-| SLVT at most 35% of cells | 0% at both levels | flow_place | a6ab0f0 |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | early runs | be784c5 |
-| static IR drop 3% per rail (0.6% in the partition) | processor 1.06% on VDD, 1.00% on VSS: over its 0.6% share; top not run | signoff_proc | ac3044c |
-| 2 mW per SRAM macro | processor macro power 17.5 mW of 37.4 mW in all | signoff_proc | ac3044c |
-| DRC and LVS | processor: 0 DRC, LVS clean | signoff_proc | ac3044c |
-| cells: processor 24,000, top 10,000 | 52,223 and 43,446 after synthesis | flow_place | a6ab0f0 |
-| coverage 90% of lines and branches | 100% of lines, 99.5% of branches | CI run of make ci | 8ea757d |
-| mutants caught: 85% and 70% | 29 of 30, 20 of 20 | CI run of make ci | 8ea757d |
+| partition utilization 50% at RTL freeze | 49.95% placed, 53.6% routed | backend_proc_frozen | 66f33d9, 10ddf63 |
+| top channels at most 12 um | spine 11.88 um, column gaps 10.8 um | top_backend | d10eaca |
+| SLVT at most 35% of cells | processor 0.39% routed; top 0% placed | backend_proc_frozen, top_backend | 10ddf63, d10eaca |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | CI run of make ci | d10eaca |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.35% (VSS), 0.27% (VDD); top not run | signoff_proc_frozen | 10ddf63 |
+| 2 mW per SRAM macro | macro power 17.4 mW for 8 macros, 37.6 mW in all | signoff_proc_frozen | 10ddf63 |
+| DRC and LVS | processor: 0 DRC, LVS clean; top not run | signoff_proc_frozen | 10ddf63 |
+| cells: processor 24,000, top 10,000 | 53,432 and 27,494 after synthesis (size check passes at both levels, 1.5 times the locked 48,000 and 20,000) | signoff_proc_frozen, top synthesis | 10ddf63, bd3923c |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_frozen | 10ddf63 |
+| mutants caught: 85% and 70% | 27 of 30, 18 of 20 (processor run) | signoff_proc_frozen | 10ddf63 |
+| scan chains flush | processor: 8 chains of 1,092 and 1,093 flops shift their pattern through on the final netlist; top not run on a routed netlist | scan_shift_proc | 10ddf63 |
 
 The cell counts are about twice the plan's estimates. The reasons are given
-by unit in the processor and top design notes. The top's synthesized netlist
-is above the 1.5 times 20,000 that the size check allows, which is listed as
-open.
+by unit in the processor and top design notes.
 
 ## Test
 
@@ -58,9 +77,14 @@ mutants, synthesis, floorplan and placement of `ldpc_processor` with the
 flow's self-test and the floorplan check, and `signoff run --early` on both
 levels. A run from a clean checkout took 15 minutes on this 15-core machine.
 
+`make signoff` rebuilds both levels to GDS and runs `signoff run` on each,
+then the project's own scripts (scan shift at both levels, flat timing in
+both modes, the clock check, the floorplan check and utilization). It takes
+several hours and runs outside CI.
+
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
-`make place-proc`, `make place-top`, `make backend-proc`, `make utilization`,
-`make floorplan-check`.
+`make place-proc`, `make place-top`, `make backend-proc`, `make backend-top`,
+`make utilization`, `make floorplan-check`.
 
 ## Required tools
 
