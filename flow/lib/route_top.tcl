@@ -34,6 +34,9 @@ report_clock_figures $out/reports/grt_clocks.txt "Clocks at global route, global
 # reported before it.
 write_congestion $out/grt_congestion_routed.txt $out/reports/grt_congestion_routed.txt
 reroute_detoured_nets
+estimate_parasitics -global_routing
+report_stage_timing $out/reports/grt_timing_rerouted.txt "Timing at global route after the detoured and trunk nets were routed again"
+report_clock_figures $out/reports/grt_clocks_rerouted.txt "Clocks at global route after the trunk was routed again"
 spread_spine_guides
 check_spine_guides
 write_congestion $out/grt_congestion.txt $out/reports/grt_congestion.txt

@@ -331,8 +331,35 @@ proc detoured_nets {} {
   return $found
 }
 
+# The clock trunk and the delay lines are few-pin nets over hundreds of
+# microns too. CUGR took the trunk to the partitions from about 480 ps to
+# 930 ps at SS, with 235 ps of slew, so they are routed again with the
+# detoured nets.
+proc trunk_nets {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net getSigType] ne "CLOCK" || $pins < 2 || $pins > 8} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys] > 50 * $dbu} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 proc reroute_detoured_nets {} {
-  set nets [detoured_nets]
+  set nets [concat [detoured_nets] [trunk_nets]]
   if {[llength $nets] == 0} {
     puts "detours: none"
     return
