@@ -554,12 +554,16 @@ partitions' ``cfg_word`` pins ran 2.5 times their bounding box and missed
 setup by 435 ps. Before the spine's guides are spread, every net of two to
 four pins with a bounding box over 50 um and guides more than 1.6 times as
 long is therefore routed again by FastRoute alone, which sees no other net
-and takes it straight, and the spreading then finds it tracks.
+and takes it straight, and the spreading then finds it tracks. The clock
+trunk, the delay lines and every other clock net of at most eight pins over
+50 um are routed again the same way: on CUGR's routes the trunk reached the
+partitions at about 930 ps at SS instead of the 480 ps of the clock-tree
+estimate.
 
 Timing is repaired after the clock tree only, on placement parasitics. The
-global-route stage reports it on CUGR's routes, before the detoured nets are
-routed again, since that second route replaces the router's own routes with
-those of the few nets. CUGR supports no incremental route (the resizer
+global-route stage reports it twice: on CUGR's routes, and again once the
+detoured and clock nets are routed again. The second route replaces the
+router's own routes with those of the few nets. CUGR supports no incremental route (the resizer
 stops with GRT-0703) and no second full route in a session before its
 guides are cleared, and the resizer cannot build a tree from some of its
 routes (RSZ-0074).

@@ -287,3 +287,61 @@ Not done
 - The stamps of scan, clock and global route were taken before the last
   edits to the shared top library (bump rows, the view list in the make
   file), so ``make`` will rebuild the top from scan on.
+
+Clock trunk at global route
+---------------------------
+
+The next run took the double-width rule off the trunk and redid scan, the
+clock tree and global route on the final processor views (4_cts at 18:39).
+After the clock tree, with placement parasitics, the trunk reached the
+partitions at 450 to 511 ps at SS, and the top's registers were balanced to
+them (mean 708.6 ps against 700 ps inside the partitions). CUGR's routes
+then read::
+
+    setup_wns_ps  -679.6
+    hold_wns_ps   -340.9
+    u_proc0/clk              SS    832.0   935.9  1103.6   235.1
+
+CUGR had routed the trunk's centre net over 776 um for a span of about
+440 um, and without the wide rule every trunk wire has about twice the
+resistance. The trunk, the delay lines and the other long clock nets of at
+most eight pins are now routed again by FastRoute alone, with the detoured
+signal nets (fcf7a96). On the same clock-tree database, at 4 threads:
+
+==================================  ===============  ===============
+figure at global route              CUGR's routes    trunk rerouted
+==================================  ===============  ===============
+setup WNS (SS)                      -679.6 ps        +132.5 ps
+hold WNS (FF)                       -340.9 ps        -238.8 ps
+hold TNS (FF)                       -102,083 ps      -65,104 ps
+partition pin arrival (SS)          832 to 937 ps    644 to 729 ps
+partition pin slew                  235 ps           339 ps
+entry -> u_proc0 offset (SS)        -364 ps          -207 ps
+trunk centre net                    776 um           446 um
+==================================  ===============  ===============
+
+The top's registers now run about 207 ps ahead of the partitions' inside
+clock at SS, and the hops from the top logic into the partitions miss hold.
+The trunk's last stage drives four partition pins over 105 um each with
+339 ps of slew, which the clock-tree estimate on M5 did not foresee. The
+trunk needs lower-resistance wires that route clean, or a repeater on each
+long branch, and the delay lines must then be balanced again. That was not
+done in this session. The detailed route that had started on CUGR's clock
+routes was stopped, and the next route uses these global routes.
+
+Scan shift of the top
+---------------------
+
+The scan-shift simulation ran on the stitched top after the clock tree
+(4_cts.odb, the netlist whose chain file the stage writes), with the
+processor's final netlist in every instance::
+
+    PASS trace: 9 chains traced, 79628 flops, each chain as its chain file lists it
+    SHIFT chain 0: length 9879, parity 1, on clk, 128 bits compared, all right
+    SHIFT chain 8: length 549, parity 1, on pclk, 128 bits compared, all right
+    SHIFT PASS: 9 chains return their pattern after their length
+
+A first attempt read the scan stage's database instead (4_1_scan.odb), and
+the trace failed on every chain (``differs from its chain file at flop
+8736``), since the clock stage orders the top's flops again. The shift
+itself passed there too. The top's final netlist does not exist yet.
