@@ -15,7 +15,9 @@ to GDS from the frozen RTL and passes its whole sign-off run, every mode and
 corner (run signoff_proc_frozen). The top `ldpc_decoder` is placed on the
 designed floorplan with its scan chains and clock trunk, and its global
 routes fit the spine, but its detailed routing has not ended clean yet, so
-the top has no GDS and no whole sign-off run. Every open item is listed with
+the top has no GDS and no whole sign-off run. At global route the clock
+trunk reaches the partitions about 207 ps after the top's registers, and
+the hops into the partitions miss hold by up to 239 ps. Every open item is listed with
 its figure in `signoff/pending`.
 
 ## RTL freeze
@@ -44,21 +46,21 @@ logic's column (run top_backend, commit d10eaca).
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core clock 889 ps at SS | processor +8.0 ps in every mode (sign-off); top +32.2 ps after the clock tree, placement parasitics | signoff_proc_frozen, top_backend | 10ddf63, d10eaca |
-| hold at FF, 8 ps uncertainty | processor +9.3 ps (sign-off); top +3.8 ps after the clock tree | signoff_proc_frozen, top_backend | 10ddf63, d10eaca |
+| core clock 889 ps at SS | processor +8.0 ps in every mode (sign-off); top +132.5 ps at global route | signoff_proc_frozen, top_backend | 10ddf63, fcf7a96 |
+| hold at FF, 8 ps uncertainty | processor +9.3 ps (sign-off); top -238.8 ps at global route, since the clock trunk reaches the partitions 207 ps late | signoff_proc_frozen, top_backend | 10ddf63, fcf7a96 |
 | payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
 | partition utilization 50% at RTL freeze | 49.95% placed, 53.6% routed | backend_proc_frozen | 66f33d9, 10ddf63 |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um | top_backend | d10eaca |
 | SLVT at most 35% of cells | processor 0.39% routed; top 0% placed | backend_proc_frozen, top_backend | 10ddf63, d10eaca |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | CI run of make ci | d10eaca |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | CI run of make ci | 5836934 |
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.35% (VSS), 0.27% (VDD); top not run | signoff_proc_frozen | 10ddf63 |
 | 2 mW per SRAM macro | macro power 17.4 mW for 8 macros, 37.6 mW in all | signoff_proc_frozen | 10ddf63 |
 | DRC and LVS | processor: 0 DRC, LVS clean; top not run | signoff_proc_frozen | 10ddf63 |
 | cells: processor 24,000, top 10,000 | 53,432 and 27,494 after synthesis (size check passes at both levels, 1.5 times the locked 48,000 and 20,000) | signoff_proc_frozen, top synthesis | 10ddf63, bd3923c |
 | coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_frozen | 10ddf63 |
 | mutants caught: 85% and 70% | 27 of 30, 18 of 20 (processor run) | signoff_proc_frozen | 10ddf63 |
-| scan chains flush | processor: 8 chains of 1,092 and 1,093 flops shift their pattern through on the final netlist; top not run on a routed netlist | scan_shift_proc | 10ddf63 |
+| scan chains flush | processor: 8 chains of 1,092 and 1,093 flops shift their pattern through on the final netlist; top: 9 chains, 79,628 flops, on the netlist after its clock tree (no final netlist yet) | backend_proc_frozen, top_backend | 10ddf63, d10eaca |
 
 The cell counts are about twice the plan's estimates. The reasons are given
 by unit in the processor and top design notes.
