@@ -4,6 +4,7 @@
 # the implementation flow.
 
 ROUTE_TIMEOUT ?= 10800
+TOP_ROUTE_END_PASS ?= 30
 
 # The processor's routed views once every corner is written, else the placed
 # views of the implementation flow as a stand-in. The top's GDS takes the
@@ -63,13 +64,16 @@ $(TOP)/5_1_grt.odb $(TOP)/grt_congestion.txt &: $(TOP)/5_1_grt.stamp
 	@cat $(TOP)/reports/grt_congestion.txt
 	@head -n 5 $(TOP)/reports/grt_timing.txt
 
-# The processor's detailed-route stage serves the top unchanged.
+# The processor's detailed-route stage serves the top. The first top route
+# had come down to 83 markers by its 14th pass and moved no further, so the
+# top's route ends after 30 passes and leaves its database for repair.
 $(TOP)/5_2_route.stamp: FORCE $(TOP)/5_1_grt.odb
-	$(call stamp,$(TOP)/5_1_grt.odb $(BACKEND_LIB) flow/lib/detail.tcl $(TOP_SETUP))
+	$(call stamp,$(TOP)/5_1_grt.odb $(BACKEND_LIB) flow/lib/detail.tcl $(TOP_SETUP),$(TOP_ROUTE_END_PASS))
 
 $(TOP)/5_2_route.odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
-	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(call top_stage,detail.tcl),$(TOP)/route.log)
+	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) \
+	  $(call top_stage,detail.tcl),$(TOP)/route.log)
 	@grep "^CHECK routing" $(TOP)/route.log
 
 # FILL, FINAL DATABASE AND REPORTS

@@ -24,7 +24,10 @@ set ::clock_gate_sinks 16
 # SCAN REORDER
 set ::scan_window 20
 
-set ::hold_margin 5
+# Hold is repaired 20 ps past zero after the tree, since the global routes
+# moved the trunk and the top's tree by 20 to 60 ps against the estimate
+# that the tree was balanced on.
+set ::hold_margin 20
 
 # ROUTING
 # The spine keeps all its tracks, since about 580 nets cross gaps 1 and 3

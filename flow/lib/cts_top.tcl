@@ -186,14 +186,30 @@ foreach name {clk_trunk_gap0 clk_trunk_gap1 clk_trunk_centre} gap {0 1 2} {
   set previous [drive $inst ${name}_net]
 }
 set centre_net $previous
+
+# Each partition pin gets a buffer of its own at the branch's gap, on the
+# pin's side of the spine. With all four pins on one 105 um net, the routed
+# last stage had 339 ps of slew at the pins, since each pin carries the
+# partition's 50 um lead to its root buffer.
+set spine_gap [expr {$trunk_y - [[[lindex $lower 0] getBBox] yMax]}]
 foreach name {clk_trunk_west clk_trunk_east} gap {1 3} columns {{0 1} {2 3}} {
   set inst [new_buffer $trunk_buffer $name [lindex $gap_x $gap] [expr {$trunk_y + round(0.27 * $dbu)}]]
   [$inst findITerm A] connect $centre_net
   set net [drive $inst ${name}_net]
   foreach iterm $partition_pins {
-    if {[partition_column [$iterm getInst]] in $columns} {
-      $iterm connect $net
+    set partition [$iterm getInst]
+    if {[partition_column $partition] ni $columns} {
+      continue
     }
+    if {[$partition getOrient] eq "R0"} {
+      set y [expr {$trunk_y - $spine_gap - round(1.08 * $dbu)}]
+    } else {
+      set y [expr {$trunk_y + round(1.08 * $dbu)}]
+    }
+    set x [expr {[lindex $gap_x $gap] + ([partition_column $partition] % 2 == 0 ? -1 : 1) * round(1.5 * $dbu)}]
+    set leaf [new_buffer $trunk_buffer clk_leaf_[$partition getName] $x $y]
+    [$leaf findITerm A] connect $net
+    $iterm connect [drive $leaf clk_leaf_[$partition getName]_net]
   }
 }
 foreach iterm $partition_pins {

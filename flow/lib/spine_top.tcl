@@ -19,18 +19,24 @@ proc spine_rows {} {
 }
 
 # Horizontal guides in the spine's rows that reach into the spine:
-# {guide row inside}, where inside means wholly within the spine.
+# {guide row inside}, where inside means wholly within the spine. Clock
+# guides count from three rows either side, since the trunk's buffers and
+# the partitions' clock pins lie on the spine's edges, where FastRoute ran
+# the trunk along the edge rows on M2.
 proc spine_guides {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set spine [[lindex [$block getBlockages] 0] getBBox]
   set ys [$grid getGridY]
   set rows [spine_rows]
+  set first [expr {[lindex $rows 0] - 3}]
+  set last [expr {[lindex $rows end] + 3}]
   set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
       if {[$layer getDirection] ne "HORIZONTAL"} {
@@ -41,7 +47,7 @@ proc spine_guides {} {
         continue
       }
       set j [lsearch -sorted -integer -bisect $ys [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$j in $rows} {
+      if {$j in $rows || ($clock && $j >= $first && $j <= $last)} {
         set inside [expr {[$box xMin] >= [$spine xMin] && [$box xMax] <= [$spine xMax]}]
         lappend found [list $guide $j $inside]
       }
@@ -119,7 +125,8 @@ proc spread_spine_guides {} {
   # M4 blocks. M2 therefore takes only what M4 and M6 cannot carry, and from
   # the guides whose ends lie where the spine is least crowded. Guides that
   # reach out of the spine, into the column or a gap, stay off M2, since M2
-  # there carries the rails and the cells' pins.
+  # there carries the rails and the cells' pins. Clock nets stay off M2 too,
+  # since its resistance is more than twice that of M4.
   set ranked [lmap entry $ranked {
     lassign $entry guide j first last inside
     list {*}$entry [expr {max($demand($first), $demand($last))}] [expr {$last - $first}]
@@ -129,7 +136,7 @@ proc spread_spine_guides {} {
   set on_m2 [dict create]
   foreach entry $ranked {
     lassign $entry guide j first last inside
-    if {!$inside} {
+    if {!$inside || [[$guide getNet] getSigType] eq "CLOCK"} {
       continue
     }
     set relieves 0
@@ -152,20 +159,26 @@ proc spread_spine_guides {} {
   }
 
   # TRACKS
-  # Guides that reach out of the spine go first, then the longest. Each keeps
-  # its row and layer if a track is free over its whole length, else takes the
-  # nearest row with one on its layers.
+  # Clock guides go first, then guides that reach out of the spine, then the
+  # longest. Each keeps its row and layer if a track is free over its whole
+  # length, else takes the nearest row with one on its layers.
   set moved 0
   set shifted 0
   set stacks 0
   set left 0
   set ranked [lsort -integer -decreasing -index 6 $ranked]
-  foreach entry [lsort -integer -increasing -index 4 $ranked] {
+  set ranked [lsort -integer -increasing -index 4 $ranked]
+  set ranked [lsort -decreasing -command {apply {{a b} {
+    expr {([[[lindex $a 0] getNet] getSigType] eq "CLOCK") - ([[[lindex $b 0] getNet] getSigType] eq "CLOCK")}
+  }}} $ranked]
+  foreach entry $ranked {
     lassign $entry guide j first last inside
     set own [[$guide getLayer] getName]
     set options {}
     if {[dict exists $on_m2 $guide]} {
       set names {M2}
+    } elseif {[[$guide getNet] getSigType] eq "CLOCK"} {
+      set names {M6 M4}
     } else {
       set names {M4 M6}
       if {$own in $names} {
@@ -177,7 +190,7 @@ proc spread_spine_guides {} {
         lappend options [list $row $name]
       }
     }
-    if {$inside} {
+    if {$inside && [[$guide getNet] getSigType] ne "CLOCK"} {
       foreach row [lsort -command [list nearer $j] $rows] {
         foreach name {M4 M6 M2} {
           lappend options [list $row $name]
@@ -302,6 +315,24 @@ proc guide_length {net} {
   return $length
 }
 
+# Half the perimeter of the box round a net's pins.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc detoured_nets {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set found {}
@@ -310,20 +341,7 @@ proc detoured_nets {} {
     if {[$net getSigType] in {POWER GROUND CLOCK} || $pins < 2 || $pins > 4} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      lappend xs $x
-      lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-    set box_length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set box_length [pin_span $net]
     if {$box_length > 50 * $dbu && [guide_length $net] > 1.6 * $box_length} {
       lappend found $net
     }
@@ -340,24 +358,20 @@ proc trunk_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {[$net getSigType] ne "CLOCK" || $pins < 2 || $pins > 8} {
+    if {[$net getSigType] ne "CLOCK" || $pins < 2 || $pins > 8 || [llength [$net getITerms]] == 0} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-        - [tcl::mathfunc::min {*}$ys] > 50 * $dbu} {
+    if {[pin_span $net] > 50 * $dbu} {
       lappend found $net
     }
   }
   return $found
 }
 
+# FastRoute puts the trunk's centre net on M2 even with clock nets held to
+# M4 to M7, so spreading the spine's guides moves clock guides to M6 first. A
+# route of the trunk alone on M6 and M7 did not serve: the signal nets' route
+# that followed wrote back the trunk's earlier guides.
 proc reroute_detoured_nets {} {
   set nets [concat [detoured_nets] [trunk_nets]]
   if {[llength $nets] == 0} {
@@ -375,4 +389,3 @@ proc reroute_detoured_nets {} {
   }
   puts "detours: [llength $nets] nets routed again"
 }
-
