@@ -372,6 +372,7 @@ scan                ``stitch_top.tcl``        ``4_1_scan.odb``, ``scan_chains.tx
 clock               ``cts_top.tcl``           ``4_cts.odb``                               ``cts-top``
 global route        ``route_top.tcl``         ``5_1_grt.odb``, ``grt_congestion.txt``     ``grt-top``
 detailed route      ``detail.tcl``            ``5_2_route.odb``                           ``route-top``
+hold ECO            ``eco_top.tcl``           ``5_3_eco.odb``                             ``eco-top``
 fill and reports    ``finish_top.tcl``        ``6_final.odb``, ``.def``, ``.spef``        ``final-top``
 GDS                 ``gds_top.py``            ``6_final.gds``                             ``gds-top``
 bump feed points    ``bumps_top.tcl``         ``flow/ldpc_decoder/bumps.toml``            ``bumps-top``
@@ -456,11 +457,14 @@ partition insertion behind the partition pins.
 The trunk is an H-tree along the spine. The root buffer stands at the port,
 and the root line runs through the gaps of columns 0 and 1 to the centre gap
 (gap 2). From there one branch goes to gap 1 and one to gap 3, each 210 um
-long, and the buffer in each of those gaps drives the four partition pins of
-its two columns, 105 um east and west. Every stage after the root is in a
-gap row next to the spine. The trunk's wires keep the default width and
-spacing: at double width they left rectangle-only markers on M4 and M5 at
-their vias that the detailed router did not clear.
+long. The buffer in each of those gaps drives four leaf buffers beside it,
+one for each partition pin of its two columns, and each leaf buffer drives
+its pin 105 um east or west alone. Every stage after the root is in a gap
+row next to the spine. With the four pins on one net, the routed last stage
+had 339 ps of slew at the pins, since each pin carries 10.9 fF, the
+partition's 50 um lead to its own root buffer. The trunk's wires keep the
+default width and spacing: at double width they left rectangle-only markers
+on M4 and M5 at their vias that the detailed router did not clear.
 
 The top logic and the stations in gaps 1 to 3 tap the trunk near where the
 partitions do, so that most of the trunk is common to both ends of every
@@ -489,7 +493,9 @@ the two gets delay buffers up to the other's mean arrival.
 Once the trees stand, ``::clock_tree_built`` is set, the SDC is read again so
 that the port budgets count from the registers' mean arrival, and setup and
 hold are repaired before detailed placement, as ``signoff help closing``
-asks.
+asks. Hold is repaired 20 ps past zero, since the global routes moved the
+trunk and the top's tree by 20 to 60 ps against the estimate that the lines
+were balanced on.
 
 Routing
 ~~~~~~~
@@ -560,6 +566,23 @@ trunk, the delay lines and every other clock net of at most eight pins over
 partitions at about 930 ps at SS instead of the 480 ps of the clock-tree
 estimate.
 
+FastRoute runs the trunk along the gcell rows at the spine's edges, where
+its buffers and the partitions' pins lie, and there it put the centre
+branch on M2 although clock nets are held to M4 to M7. At the branch's far
+ends that gave 507 ps of slew. The spreading therefore also takes the
+horizontal clock guides from three rows either side of the spine, deals
+them out first, on M6 where it has a track and never on M2, and moves them
+into the spine's rows. The trunk's branches then lie on M6, whose
+resistance is 60% of M4's. A route of the trunk alone on M6 and M7 did not
+serve: the signal nets' route that followed in the same session wrote back
+the trunk's earlier guides.
+
+The timing that the stage reports after the second route is from before
+the spreading, so for the trunk it is the M2 route's. OpenROAD builds no
+connected route from guides that have been moved (EST-0026), so timing on
+the spread guides cannot be read, and the trunk's figures come from the
+routed database.
+
 Timing is repaired after the clock tree only, on placement parasitics. The
 global-route stage reports it twice: on CUGR's routes, and again once the
 detoured and clock nets are routed again. The second route replaces the
@@ -576,9 +599,23 @@ after routing the detoured nets, which counts blocked tracks as used, so
 the partitions read full. CUGR's own map, with the spine as it routed it, is
 kept beside it (``grt_congestion_routed.txt``).
 
-Detailed routing is the processor's stage, unchanged. Its marker report is
-also written after every tenth pass (``reports/route_drc.rpt-10.rpt`` and
-so on), which places the markers of a run that does not end.
+Detailed routing is the processor's stage. Its marker report is also
+written after every tenth pass (``reports/route_drc.rpt-10.rpt`` and so on),
+which places the markers of a run that does not end. The top's route ends
+after 30 passes (``TOP_ROUTE_END_PASS``), since the first one had stalled at
+83 markers from its 14th pass on, and the router writes a database only
+when it ends.
+
+Hold ECO
+~~~~~~~~
+
+The routed top is extracted, and hold is repaired 15 ps past zero at both
+corners (``eco_top.tcl``). Unlike the processor's ECO, the top keeps its
+wires, since a detailed route of the whole top takes over an hour. Every
+placed cell is locked during legalisation, so only the new buffers move,
+and only the nets that reach a new or changed cell, or whose pins changed,
+lose their wires before the incremental global route and the detailed
+route.
 
 Final database, GDS and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
