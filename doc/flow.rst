@@ -371,8 +371,7 @@ stage               script                    result                            
 scan                ``stitch_top.tcl``        ``4_1_scan.odb``, ``scan_chains.txt``       ``scan-top``
 clock               ``cts_top.tcl``           ``4_cts.odb``                               ``cts-top``
 global route        ``route_top.tcl``         ``5_1_grt.odb``, ``grt_congestion.txt``     ``grt-top``
-detailed route      ``detail.tcl``            ``5_2_route.odb``                           ``route-top``
-hold ECO            ``eco_top.tcl``           ``5_3_eco.odb``                             ``eco-top``
+detailed route      ``detail_top.tcl``        ``5_2_route.odb``                           ``route-top``
 fill and reports    ``finish_top.tcl``        ``6_final.odb``, ``.def``, ``.spef``        ``final-top``
 GDS                 ``gds_top.py``            ``6_final.gds``                             ``gds-top``
 bump feed points    ``bumps_top.tcl``         ``flow/ldpc_decoder/bumps.toml``            ``bumps-top``
@@ -604,18 +603,14 @@ written after every tenth pass (``reports/route_drc.rpt-10.rpt`` and so on),
 which places the markers of a run that does not end. The top's route ends
 after 30 passes (``TOP_ROUTE_END_PASS``), since the first one had stalled at
 83 markers from its 14th pass on, and the router writes a database only
-when it ends.
+when it ends. A route that ends with markers hands its database on
+(``detail_top.tcl``), and sign-off's routing and DRC checks judge them. Any
+other error still stops the stage, and the final stage repeats the
+placement and supply checks.
 
-Hold ECO
-~~~~~~~~
-
-The routed top is extracted, and hold is repaired 15 ps past zero at both
-corners (``eco_top.tcl``). Unlike the processor's ECO, the top keeps its
-wires, since a detailed route of the whole top takes over an hour. Every
-placed cell is locked during legalisation, so only the new buffers move,
-and only the nets that reach a new or changed cell, or whose pins changed,
-lose their wires before the incremental global route and the detailed
-route.
+The top's route peaked at 47 GB on 8 threads, from its 8th pass (the first
+on stubborn tiles) on, against 15 GB before. This machine has 48 GB, so the
+run needed a swap file.
 
 Final database, GDS and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
