@@ -98,7 +98,7 @@ $(TOP)/6_final_abstract.gds: $(TOP)/6_final.def flow/lib/gds_top.py
 # BUMP FEED POINTS
 # Generated into the repository for the sign-off configuration to include.
 $(TOP_BUMPS): $(TOP)/6_final.odb flow/lib/bumps_top.tcl
-	$(call run_tool,env BLOCK=ldpc_decoder OUT=$(TOP) THREADS=$(THREADS) ODB=$(TOP)/6_final.odb BUMPS=$@ \
+	$(call run_tool,env $(TOP_ENV) ODB=$(TOP)/6_final.odb BUMPS=$@ \
 	  $(call top_stage,bumps_top.tcl),$(TOP)/bumps.log)
 	@cat $(TOP)/reports/bumps.txt
 

@@ -264,8 +264,8 @@ We stopped the router at 18:24, after 71 min and 15 passes, at 83 markers
 eleventh pass had them on the trunk alone, and 8 spacing faults on M3. The router writes its database only when it ends, so
 this run left no routed database.
 
-Not done
---------
+Not done in the first pass
+--------------------------
 
 - No routed database: ``5_2_route.odb``, ``6_final.*``, the top's GDS with
   the processor's stream and the route picture do not exist for this
@@ -345,3 +345,141 @@ A first attempt read the scan stage's database instead (4_1_scan.odb), and
 the trace failed on every chain (``differs from its chain file at flop
 8736``), since the clock stage orders the top's flops again. The shift
 itself passed there too. The top's final netlist does not exist yet.
+
+Clock trunk, second pass
+------------------------
+
+The machine was replaced between the passes, so both levels were rebuilt
+from the committed scripts. The processor came out as before (+8.0 ps at SS,
++7.8 ps hold at FF, 189 ECO cells), and so did the top's placement (29,149
+cells, +65.3 ps with ideal clocks). The trunk was worked on with views
+written from the processor's clock-tree database, and then from its routed
+database before the ECO, since the top's stages need every corner's view.
+
+The earlier trunk hung four partition pins on each branch buffer. Each pin
+carries 10.9 fF, the partition's 50 um lead to its root buffer, and the
+branch's wires reach 105 um either way, which gave 339 ps of slew at the
+pins. Each partition pin now has a ``BUFx16f`` of its own in the branch's
+gap, on the pin's side of the spine, so the branch buffer drives four
+buffers beside it. With views of the processor's clock tree:
+
+====================================  ===============  ===============
+figure (SS)                           clock tree       global route
+====================================  ===============  ===============
+partition pins, early to late         455.8 to 518.7   595.3 to 676.0
+slew at the partition pins            75.4             118.3 to 126.1
+top minus partitions                  -0.8             -172.8
+hold WNS at FF                        +3.8             -178.0
+====================================  ===============  ===============
+
+The trunk still came out 140 ps late at global route. A path report through
+the trunk, on the global routes, found the centre branch's far ends at
+507 ps of slew::
+
+     Cap   Slew  Delay   Time   Description
+    85.6   43.4   75.3  841.3 v clk_trunk_centre/Y (BUFx16f_ASAP7_75t_L)
+          507.0  167.8 1009.1 v clk_trunk_west/A (BUFx16f_ASAP7_75t_L)
+
+With placement parasitics the same wire had 219 ps and 70.6 ps. Its guides
+lay on M2 (414 um of 435), in the gcell row along the upper partitions'
+edge, where the trunk's buffers and the partitions' pins are. FastRoute
+chose M2 there although clock nets were held to M4 to M7, and the spine's
+guide spreading did not see that row.
+
+A separate FastRoute call for the trunk alone on M6 and M7 did put it there
+(422 um of M6 in a trial), but in the stage it failed twice. With the trunk
+routed last, the router's grid kept only M6 and M7, so the spreading found
+no capacity on M2 and M4 (``CHECK spine: the guides in the spine need
+245441 tracks more than it has``). With the trunk routed first, the signal
+nets' route that followed wrote back the trunk's earlier guides (M2 again,
+hold -190.1 ps at FF).
+
+The stage now routes detoured and clock nets in one call, as before, and
+the spreading takes clock guides from three gcell rows either side of the
+spine too. They are dealt out first, on M6 if it has a track and never on
+M2. The trunk's gap nets then lay on M6 (204 um each). The spreading moves
+guides only, so the timing that the stage reports after the second route
+is from before it, and a timing run on the spread guides cannot be read
+either: OpenROAD builds no connected route from the moved guides
+(``EST-0026 Missing route to pin``). The routed figures below are the
+first on the new trunk.
+
+Route of the second pass
+------------------------
+
+The top was placed, stitched, clock-tree built and globally routed again on
+views written from the processor's routed database before its ECO, whose
+clock insertion is 0.2 ps off the final views' (219.8 against 219.6 ps at
+SS). After the tree, with placement parasitics, setup was +41.0 ps and hold
++18.6 ps (20 ps margin). The delay lines took 7 buffers (top logic) and 13,
+19 and 13 (stations 3, 2, 1).
+
+The detailed route took 51.6 min on 8 threads and ended after its 30 passes
+with 7 markers:
+
+=======  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ====  =====
+pass     1       2      3      4    5    6    7    8    9    12   17    30
+=======  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ====  =====
+markers  15,675  3,003  1,951  173  89   48   35   35   11   8    17    7
+=======  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ====  =====
+
+Five are spacing faults on M3 between ``scan_en`` leaves (``scan_en_l0_18``,
+``_337``, ``_361``, ``_418``) and VSS in the column, and two are shorts on M6
+of ``hin_data[1834]`` with VSS and with ``u_proc0``'s obstruction, 1 um inside
+the partition's west edge. From the 8th pass, the first on stubborn tiles,
+the router held 43 GB, against 15 GB before, with a peak of 47 GB on this
+48 GB machine. A swap file was added while it ran.
+
+The trunk now routes as it was built. On the routed and extracted top
+(flow's extraction, before fill):
+
+====================================  ==============  ==============
+figure (ps)                           SS              FF
+====================================  ==============  ==============
+partition pins, early to late         481.6 to 578.2  369.1 to 446.0
+partition pin spread                  40.1            36.1
+slew at the partition pins            78.5 to 106.1   same
+``clk`` registers, mean / skew        769.6 / 164.9   521.9 / 123.5
+top minus partitions                  +18.2           -25.2
+entry -> ``u_proc0``                  +9.7            -33.9
+stations -> partitions                -15.8 to +9.4   -58.7 to -20.7
+setup WNS / TNS                       -105.8 / -1,522
+hold WNS                                              +11.0
+====================================  ==============  ==============
+
+The partitions of the east branch (gap 3) are reached about 30 ps before
+those of the west branch. Hold is met everywhere. Setup misses at 35
+endpoints inside the entry (``u_entry/hin_word[*]_reg``), where the
+launching flop is clocked 110 ps after the capturing one by the column's
+own tree, and a ``BUFx2`` from placement (``u_entry/place3025``) drives 16
+loads through 145 ps of slew and takes 239 ps.
+
+ECO attempts on the routed top
+------------------------------
+
+A hold and setup ECO that keeps the routed wires was tried and did not
+land:
+
+- ``repair_timing`` on the extracted nets stopped at once:
+  ``[ERROR EST-0104] inconsistent parasitics state``. After
+  ``global_route -start_incremental`` it stopped on CUGR's guides
+  (``[ERROR RSZ-0074] ... found route to 1 pins, expected 4``), and with
+  only placement estimates for the changed nets it crashed in the global
+  router's callback (``grt::GlobalRouter::addDirtyNet``).
+- On FastRoute's routes of the whole top the timer read setup at -32.0 ps
+  and 589 hold misses at FF, where the extraction has none, so a repair
+  there would have added buffers that the routed top does not need.
+- Sizing alone on the extracted nets (the cell output with the largest
+  delay on the worst path takes the next stronger cell, and a size that
+  does not help is taken back) took setup from -105.8 to -59.8 ps with 5
+  cells, and then found no stage left to size. The ``BUFx2`` did not gain
+  from any size, since its delay lies in its wires.
+- With the wires of the 19 touched nets removed and every other net's wires
+  kept, the detailed router routed all nets again and took the kept wires
+  for obstacles: 646,360 markers at 30% of its first pass. It was stopped.
+
+The processor's ECO, which removes every signal wire and routes the block
+afresh from its guides, works, but for the top that is another route of
+about an hour at 47 GB, which this pass did not have time for. The top is
+therefore finished from the detailed route as it ended, with its 7 markers
+and the setup misses, and both stand in the pending list.

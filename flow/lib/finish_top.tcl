@@ -46,7 +46,9 @@ foreach corner {SS FF} {
 report_stage_timing $out/reports/final_timing.txt "Routed timing, SS and FF, extracted parasitics"
 report_clock_figures $out/reports/final_clocks.txt "Routed clocks, extracted parasitics"
 report_utilization $out/reports/final_area.txt
-report_wire_length -summary -detailed_route > $out/reports/final_wire_length.txt
+set handle [open $out/reports/final_wire_length.txt w]
+puts $handle [capture {report_wire_length -summary -detailed_route}]
+close $handle
 
 check_wire_layers $out/reports/final_wire_length.txt
 
@@ -54,7 +56,7 @@ set handle [open $out/reports/final_summary.txt w]
 puts $handle "# Routed top, extracted parasitics, partition views from $proc_views"
 foreach corner {SS FF} {
   foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
     puts $handle [format "%-6s %s slack  %.1f ps" [dict get {max setup min hold} $side] $corner [get_property $path slack]]
   }
 }
