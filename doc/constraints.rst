@@ -200,27 +200,54 @@ only when the synchronized request differs from what it has seen.
 Budget record
 -------------
 
-Flat slack of each partition port group in ``func`` at the slow corner,
-before and after the revision of ``port_share``.
+Flat slack of each port group, the worst over the eight instances, before
+and after the revision of ``port_share``. Setup is at SS, and hold is the
+worse of SS and FF, in ``func`` except where the group's row says ``shift``. The "before" figures
+come from the first flat run of both routed levels (``make flat-timing``,
+run top_backend, second pass), with the processor's sign-off netlist and
+extraction in every instance. The top's own routed timing still misses
+setup inside the entry by 105.8 ps in that run.
 
 .. list-table::
    :header-rows: 1
 
    * - port group
-     - flat slack before (ps)
+     - setup before (ps)
+     - hold before (ps)
      - after (ps)
    * - ``hin_*``
-     -
+     - +264.4
+     - +1.3
      -
    * - ``hout_*``
-     -
+     - +264.4
+     - +32.3
      -
    * - ``cfg_word``
-     -
+     - +252.0
+     - +29.9
      -
    * - ``rst_n``
+     - +330.2
+     - +81.8
      -
+   * - ``scan_*`` (``func``)
+     - -15.2 (``u_proc0``)
+     - +60.4
      -
-   * - ``scan_in``, ``scan_out`` (``shift``)
+   * - ``scan_*`` (``shift``)
+     - +9,095.8
+     - +60.4
      -
+   * - ``llr_*``
+     - +77.1
+     - +47.0
+     -
+   * - ``pay_*``
+     - +306.8
+     - +20.5
+     -
+   * - ``apb_*``
+     - +4,821.4
+     - +20.5
      -

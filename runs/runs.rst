@@ -109,6 +109,46 @@ fixes.
      - 0 in the spine after spreading
      - 83 router markers
      - 897.0 x 216.5 um
+   * - top_backend, trunk trials (views of the processor's clock tree)
+     - 348ec1a
+     - ldpc_decoder
+     - global route
+     - +104.6 to +110.9 (before spreading)
+     - 0
+     - -164.8 to -190.1 (FF, before spreading)
+     - 0 in the spine after spreading
+     - not routed
+     - 897.0 x 216.5 um
+   * - backend_proc_frozen, rebuilt on a new machine
+     - 348ec1a
+     - ldpc_processor
+     - ECO routed, GDS, views; SIGNOFF PASS
+     - +8.0
+     - 0
+     - +7.8 (FF, flow), +9.3 (FF, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 200.4 x 101.3 um, 53.6%
+   * - top_backend, second route
+     - e7f19a6
+     - ldpc_decoder
+     - routed with 7 router markers, GDS
+     - -105.8
+     - -1,522
+     - +11.0 (FF)
+     - 0 in the spine after spreading
+     - 7 router markers, 11 in sign-off's routing check
+     - 897.0 x 216.5 um
+   * - signoff_top_first
+     - e7f19a6
+     - ldpc_decoder
+     - whole sign-off run, SIGNOFF FAIL
+     - -105.8 (func, SS)
+     - -1,522
+     - met in every mode and corner
+     - 0
+     - see the record
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -123,7 +163,10 @@ Records
   ECO stage that split a long select net and repaired hold, and the whole
   sign-off run that passed.
 - Top back end (top_backend): the spine's guides, the detoured station
-  nets, the clock trunk's rule that stopped detailed routing at 83 markers.
+  nets, the clock trunk's rule that stopped detailed routing at 83 markers,
+  and in the second pass the trunk's leaf buffers and M6 guides, the route
+  that ended at 7 markers, the ECO attempts that did not land, and the
+  first whole sign-off run of the top (signoff_top_first).
 - Processor back end (backend_proc): two passes from the placed processor of
   the RTL before the frame-start rule (synthesized at a6ab0f0's processor
   RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route

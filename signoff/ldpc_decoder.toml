@@ -70,6 +70,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and the chains stitched after floorplan"
 
+# UNUSED APB BITS
+# Unlisted register bits read as 0 and ignore writes.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no readable field reaches above bit 20 (LAST_UNSAT is the widest), so these read data bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field reaches above bit 11 (FRAME_LEN is the widest), so these write data bits are ignored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

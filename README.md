@@ -8,17 +8,19 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed processor, run backend_proc_frozen](runs/ldpc_processor_route.png)
+![Routed top with its eight partitions, run top_backend (second pass)](runs/ldpc_decoder_route.png)
 
 The design is **not signed off**. The processor `ldpc_processor` is routed
 to GDS from the frozen RTL and passes its whole sign-off run, every mode and
-corner (run signoff_proc_frozen). The top `ldpc_decoder` is placed on the
-designed floorplan with its scan chains and clock trunk, and its global
-routes fit the spine, but its detailed routing has not ended clean yet, so
-the top has no GDS and no whole sign-off run. At global route the clock
-trunk reaches the partitions about 207 ps after the top's registers, and
-the hops into the partitions miss hold by up to 239 ps. Every open item is listed with
-its figure in `signoff/pending`.
+corner (run signoff_proc_frozen, repeated on this commit's rebuild). The top
+`ldpc_decoder` is routed to GDS with the processor's stream merged in, and
+its whole sign-off run has been made once. It passes the function, timing
+structure, hold, power and crossing checks, but misses setup inside the
+entry by 105.8 ps, slew at 545 pins, the 60 ps clock slew at two `pclk`
+pins, routing and LVS (11 router markers and 4 shorts), the macro view
+check, static IR drop (4.3% against 2.4%) and the gate-level bench, which
+stops at time 0 on a shadow assertion of the processor. Every open item is
+listed with its figure in `signoff/pending`.
 
 ## RTL freeze
 
@@ -46,21 +48,21 @@ logic's column (run top_backend, commit d10eaca).
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core clock 889 ps at SS | processor +8.0 ps in every mode (sign-off); top +132.5 ps at global route | signoff_proc_frozen, top_backend | 10ddf63, fcf7a96 |
-| hold at FF, 8 ps uncertainty | processor +9.3 ps (sign-off); top -238.8 ps at global route, since the clock trunk reaches the partitions 207 ps late | signoff_proc_frozen, top_backend | 10ddf63, fcf7a96 |
+| core clock 889 ps at SS | processor +8.0 ps in every mode (sign-off); top -105.8 ps in func inside the entry (sign-off and flat timing), shift met | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
+| hold at FF, 8 ps uncertainty | processor +9.3 ps (sign-off); top met in every mode and corner, +1.3 ps in flat timing of both levels | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
 | payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
 | partition utilization 50% at RTL freeze | 49.95% placed, 53.6% routed | backend_proc_frozen | 66f33d9, 10ddf63 |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um | top_backend | d10eaca |
-| SLVT at most 35% of cells | processor 0.39% routed; top 0% placed | backend_proc_frozen, top_backend | 10ddf63, d10eaca |
+| SLVT at most 35% of cells | processor 0.39% routed; top 0.2% routed | backend_proc_frozen, top_backend | 10ddf63, e7f19a6 |
 | LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | CI run of make ci | 5836934 |
-| static IR drop 3% per rail (0.6% in the partition) | processor 0.35% (VSS), 0.27% (VDD); top not run | signoff_proc_frozen | 10ddf63 |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.35% (VSS), 0.27% (VDD); top 4.26% (VDD), 4.10% (VSS) against its 2.4%, so 4.6% in sum | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
 | 2 mW per SRAM macro | macro power 17.4 mW for 8 macros, 37.6 mW in all | signoff_proc_frozen | 10ddf63 |
 | DRC and LVS | processor: 0 DRC, LVS clean; top not run | signoff_proc_frozen | 10ddf63 |
 | cells: processor 24,000, top 10,000 | 53,432 and 27,494 after synthesis (size check passes at both levels, 1.5 times the locked 48,000 and 20,000) | signoff_proc_frozen, top synthesis | 10ddf63, bd3923c |
 | coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_frozen | 10ddf63 |
 | mutants caught: 85% and 70% | 27 of 30, 18 of 20 (processor run) | signoff_proc_frozen | 10ddf63 |
-| scan chains flush | processor: 8 chains of 1,092 and 1,093 flops shift their pattern through on the final netlist; top: 9 chains, 79,628 flops, on the netlist after its clock tree (no final netlist yet) | backend_proc_frozen, top_backend | 10ddf63, d10eaca |
+| scan chains flush | processor: 8 chains of 1,092 and 1,093 flops; top: 9 chains, 79,628 flops; each shifts its pattern through on the final netlist | backend_proc_frozen, top_backend | 10ddf63, e7f19a6 |
 
 The cell counts are about twice the plan's estimates. The reasons are given
 by unit in the processor and top design notes.
