@@ -202,11 +202,11 @@ Budget record
 
 Flat slack of each port group, the worst over the eight instances, before
 and after the revision of ``port_share``. Setup is at SS, and hold is the
-worse of SS and FF, in ``func`` except where the group's row says ``shift``. The "before" figures
-come from the first flat run of both routed levels (``make flat-timing``,
-run top_backend, second pass), with the processor's sign-off netlist and
-extraction in every instance. The top's own routed timing still misses
-setup inside the entry by 105.8 ps in that run.
+worse of SS and FF, in ``func`` except where the group's row says ``shift``.
+The "before" figures come from the first flat run of both routed levels
+(``make flat-timing``, run top_backend, second pass), with the processor's
+sign-off netlist and extraction in every instance. The top's own routed
+timing still misses setup inside the entry by 105.8 ps in that run.
 
 .. list-table::
    :header-rows: 1

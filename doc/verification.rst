@@ -428,6 +428,15 @@ Failures found
        which ``ldpc_proc_config.sv`` imports.
      - design file
      - It builds only because the bench's file list names the package.
+   * - Every test of the top's gate-level runs stops at time 0 on the
+       processor's assertion "class (0,1) word 0 read before its handoff
+       write" in ``u_proc2``, on the synthesized and the final netlist.
+     - simulation start-up
+     - Open, a listed miss. The partitions run as RTL with their
+       assertions inside the top's netlist, whose reset stations have no
+       reset of their own. Their outputs and the partition's registered
+       reset start random, so the shadow checks can run before a reset has
+       arrived. The RTL runs and the processor's own gate-level runs pass.
 
 The bench has found no functional disagreement between the RTL and the
 specifications.
@@ -530,5 +539,6 @@ Not covered
 - The four-state run is 840 ns long and produces no payload, so
   ``pay_data`` is only checked while ``pay_valid`` is 0. Its processor is a
   conversion, not the RTL.
-- The gate-level, power and processor-level runs are the sign-off tool's
-  and were not run here.
+- The gate-level, power and processor-level runs are the sign-off tool's.
+  At the top they stop at time 0 (see Failures found), so the top's
+  netlists have no passing gate-level run yet.

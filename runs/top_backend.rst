@@ -483,3 +483,91 @@ afresh from its guides, works, but for the top that is another route of
 about an hour at 47 GB, which this pass did not have time for. The top is
 therefore finished from the detailed route as it ended, with its 7 markers
 and the setup misses, and both stand in the pending list.
+
+First sign-off of the top (signoff_top_first)
+---------------------------------------------
+
+The whole ``signoff run`` on the routed top took 32 min on 8 jobs, most of
+it in DRC (1,916 s). The partitions were judged by the processor's final
+views, one corner a session. It ended::
+
+    SIGNOFF FAIL ldpc_decoder (not signed off): 6 passed; failed: equiv, rtl,
+    crossings, placement, grid, antenna, power, corners, parasitics, sdc,
+    constrained, exceptions, levels, goals; open: gatesim, structure, macros,
+    routing, ir, drc, lvs, slack, clocks, electrical, record
+
+Every check in the failed list failed only on its own pending row, written
+before the top was routed, so it passed on the design. Structure failed on
+11 constant read-data bits and 20 unread write-data bits of the APB port,
+which the register map leaves unused. They are now listed with that reason,
+and a run of that check alone passes.
+
+==============  =============================================================
+check           result
+==============  =============================================================
+slack           setup -105.8 ps at SS in func, 31 endpoints inside the entry;
+                hold met in every mode and corner (+11.0 ps at FF)
+electrical      545 pins over the 320 ps slew limit at SS, worst 895 ps on a
+                ``scan_en`` buffer; station and entry inputs at 450 to 570 ps
+clocks          2 of 9,718 clock pins over 60 ps at TT, on the APB reset
+                synchronizer (105.7 ps); the partition pins are within it
+routing         11 markers: 5 spacing on M3 (``scan_en`` leaves and VSS),
+                2 shorts on M6 (``hin_data[1834]``), 1 short and 3
+                end-of-line faults on M4 (``net3729``, ``net7579``)
+lvs             4 shorts: the two above, and two pairs of top nets that reach
+                into ``u_proc0`` and ``u_proc1``, and ``u_proc5`` and
+                ``u_proc6``
+macros          12 differences in obstructions between the routed processor's
+                LEF and the placed abstract in the top's database
+drc             36,076 V6.S.1-2-3 faults in the grid's M6 to M7 via arrays,
+                16 M4.AUX.3 and 14 M4.S.1 near the north edge, 2 M6.AUX.3
+ir              4.26% on VDD and 4.10% on VSS, against the top's 2.4%
+gatesim         the bench stops at time 0 in every test, on the synthesized
+                and the final netlist (see below)
+power           316.9 mW, of which 8 x 37.57 mW in the partitions
+goals           0.5624 Gb/s a lane, 8.999 Gb/s of payload
+==============  =============================================================
+
+The partitions' obstructions explain the shorts inside them: the top's
+database keeps the abstract it was floorplanned with, and the stages check
+only its outline and pins against the routed LEF. The top was therefore
+routed against the placed processor's obstructions. The grid's via arrays
+between M6 and M7 need the wider cut pitch that the processor's grid
+already has.
+
+The gate-level bench stops on the processor's own shadow assertion::
+
+    [0] %Error: ldpc_processor.sv:448: Assertion failed in
+    ldpc_tb.dut.u_u_proc2.unnamedblk9.unnamedblk10: ldpc_processor: class
+    (0,1) word 0 read before its handoff write
+
+At the top the partitions are simulated from their RTL, assertions
+included, inside the top's netlist. The reset stations' flip-flops and the
+partition's registered reset have no reset of their own and start at random
+values, so the partition's shadow checks can run on random state at the
+first clock edge, before any reset has reached them. The RTL bench passes,
+and the processor's own gate-level run passes, since its netlist has no
+assertions. This was read from the log and the RTL and not tried out.
+
+The scan-shift simulation passed on the final netlist (9 chains, 79,628
+flip-flops, 128 bits through each), as did flat timing in shift. Flat
+timing in func, on both levels' sign-off netlists and extraction, gave the
+same -105.8 ps inside the entry and -15.2 ps on ``u_proc0``'s scan ports at
+SS, and hold +1.3 ps at worst (``hin_*`` at FF). Its table per port group
+is the "before" column of the budget record in the constraint notes.
+
+Still open after this pass
+--------------------------
+
+- No repair on the routed top. The sizing ECO took setup to -59.8 ps but
+  cannot land without a detailed route of the whole top, which needs about
+  an hour and 47 GB on 8 threads.
+- The top's database must take the routed processor's abstract before
+  routing, and the grid's M6 to M7 connections a cut pitch.
+- The global-route stage writes no wire-length report: its
+  ``report_wire_length ... > file`` prints to the log only (fixed in the
+  final stage, not yet in the global-route stage, whose stamp would move).
+- ``flow/lib/finish.tcl`` of the processor reports the worst path of the
+  first path group, not of all groups, as the top's did before it was
+  fixed. The processor's figures match its sign-off, since its worst path
+  lies in the first group.

@@ -14,13 +14,15 @@ The design is **not signed off**. The processor `ldpc_processor` is routed
 to GDS from the frozen RTL and passes its whole sign-off run, every mode and
 corner (run signoff_proc_frozen, repeated on this commit's rebuild). The top
 `ldpc_decoder` is routed to GDS with the processor's stream merged in, and
-its whole sign-off run has been made once. It passes the function, timing
-structure, hold, power and crossing checks, but misses setup inside the
-entry by 105.8 ps, slew at 545 pins, the 60 ps clock slew at two `pclk`
-pins, routing and LVS (11 router markers and 4 shorts), the macro view
-check, static IR drop (4.3% against 2.4%) and the gate-level bench, which
-stops at time 0 on a shadow assertion of the processor. Every open item is
-listed with its figure in `signoff/pending`.
+its first whole sign-off run (signoff_top_first) passes the bench,
+coverage, mutants, equivalence, crossings, structure, placement, grid,
+power, SDC and hold checks. It misses setup inside the entry by 105.8 ps,
+the slew limit at 545 pins, the 60 ps clock slew at two `pclk` pins,
+routing, DRC and LVS (11 routing markers, 36,076 via spacing faults in the
+grid, 4 shorts), the macro view check, static IR drop (4.3% against 2.4%)
+and the gate-level bench, which stops at time 0 on a shadow assertion of
+the processor. Every open item is listed with its figure in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -57,8 +59,8 @@ logic's column (run top_backend, commit d10eaca).
 | SLVT at most 35% of cells | processor 0.39% routed; top 0.2% routed | backend_proc_frozen, top_backend | 10ddf63, e7f19a6 |
 | LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | CI run of make ci | 5836934 |
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.35% (VSS), 0.27% (VDD); top 4.26% (VDD), 4.10% (VSS) against its 2.4%, so 4.6% in sum | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
-| 2 mW per SRAM macro | macro power 17.4 mW for 8 macros, 37.6 mW in all | signoff_proc_frozen | 10ddf63 |
-| DRC and LVS | processor: 0 DRC, LVS clean; top not run | signoff_proc_frozen | 10ddf63 |
+| 2 mW per SRAM macro | macro power 17.4 mW for 8 macros, 37.6 mW a processor; 316.9 mW for the top | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
+| DRC and LVS | processor: 0 DRC, LVS clean; top: 36,108 DRC faults (36,076 of them V6 spacing in the grid), 4 LVS shorts | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
 | cells: processor 24,000, top 10,000 | 53,432 and 27,494 after synthesis (size check passes at both levels, 1.5 times the locked 48,000 and 20,000) | signoff_proc_frozen, top synthesis | 10ddf63, bd3923c |
 | coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_frozen | 10ddf63 |
 | mutants caught: 85% and 70% | 27 of 30, 18 of 20 (processor run) | signoff_proc_frozen | 10ddf63 |
@@ -84,7 +86,8 @@ levels. A run from a clean checkout took 15 minutes on this 15-core machine.
 `make signoff` rebuilds both levels to GDS and runs `signoff run` on each,
 then the project's own scripts (scan shift at both levels, flat timing in
 both modes, the clock check, the floorplan check and utilization). It takes
-several hours and runs outside CI.
+several hours and runs outside CI. The top's detailed route peaked at 47 GB
+on 8 threads, so on a 48 GB machine it needs a swap file.
 
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
 `make place-proc`, `make place-top`, `make backend-proc`, `make backend-top`,
