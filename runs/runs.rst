@@ -142,7 +142,8 @@ fixes.
    * - signoff_top_first
      - e7f19a6
      - ldpc_decoder
-     - whole sign-off run, SIGNOFF FAIL
+     - whole sign-off run; with the pending list brought up to date and
+       ``--record``, SIGNOFF OPEN (20 passed, 9 open)
      - -105.8 (func, SS)
      - -1,522
      - met in every mode and corner

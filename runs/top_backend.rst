@@ -497,7 +497,13 @@ views, one corner a session. It ended::
     routing, ir, drc, lvs, slack, clocks, electrical, record
 
 Every check in the failed list failed only on its own pending row, written
-before the top was routed, so it passed on the design. Structure failed on
+before the top was routed, so it passed on the design. With those rows
+taken out and the others given their figures, the whole run was repeated
+with ``--record``, which wrote the top's figures to ``runs/signoff.csv``::
+
+    SIGNOFF OPEN ldpc_decoder (not signed off): 20 passed; open: gatesim,
+    macros, routing, ir, drc, lvs, slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, faults, record Structure failed on
 11 constant read-data bits and 20 unread write-data bits of the APB port,
 which the register map leaves unused. They are now listed with that reason,
 and a run of that check alone passes.
@@ -521,7 +527,10 @@ macros          12 differences in obstructions between the routed processor's
                 LEF and the placed abstract in the top's database
 drc             36,076 V6.S.1-2-3 faults in the grid's M6 to M7 via arrays,
                 16 M4.AUX.3 and 14 M4.S.1 near the north edge, 2 M6.AUX.3
-ir              4.26% on VDD and 4.10% on VSS, against the top's 2.4%
+ir              4.26% on VDD and 4.10% on VSS, against the top's 2.4%, at
+                the partitions' supply terminals, where each partition's
+                37.6 mW enters at one point; elsewhere at most 1.5%, in the
+                gap rows beside the spine
 gatesim         the bench stops at time 0 in every test, on the synthesized
                 and the final netlist (see below)
 power           316.9 mW, of which 8 x 37.57 mW in the partitions
@@ -555,6 +564,23 @@ timing in func, on both levels' sign-off netlists and extraction, gave the
 same -105.8 ps inside the entry and -15.2 ps on ``u_proc0``'s scan ports at
 SS, and hold +1.3 ps at worst (``hin_*`` at FF). Its table per port group
 is the "before" column of the budget record in the constraint notes.
+
+The clock check across both levels (``make clock-check``, flat, func)
+passed: all 79,774 clock pins are clocked. ``clk`` reaches the flip-flops of
+all levels at 675 to 881 ps at SS (mean 772) and 450 to 635 ps at FF, the
+top's own at a mean of 769.6 ps at SS against 751 to 798 ps in the eight
+partitions. The hops between instances see these skews (capture less
+launch, mean and extremes, ps)::
+
+    hop                  corner  pairs   skew min     mean      max
+    entry > u_proc0      FF        264       13.1     40.1     50.2
+    u_proc1 > u_proc2    SS        264      -31.0    -16.7     -7.9
+    u_proc5 > u_proc6    SS        264       24.3     38.5     47.3
+    u_proc7 > exit       FF        264      -52.0    -38.6    -28.6
+
+The other hops lie within these. The east and west branches of the trunk
+reach their partitions up to 37 ps apart, which ``u_proc1 > u_proc2`` and
+``u_proc5 > u_proc6`` show.
 
 Still open after this pass
 --------------------------

@@ -14,15 +14,14 @@ The design is **not signed off**. The processor `ldpc_processor` is routed
 to GDS from the frozen RTL and passes its whole sign-off run, every mode and
 corner (run signoff_proc_frozen, repeated on this commit's rebuild). The top
 `ldpc_decoder` is routed to GDS with the processor's stream merged in, and
-its first whole sign-off run (signoff_top_first) passes the bench,
-coverage, mutants, equivalence, crossings, structure, placement, grid,
-power, SDC and hold checks. It misses setup inside the entry by 105.8 ps,
-the slew limit at 545 pins, the 60 ps clock slew at two `pclk` pins,
+its first whole sign-off run (signoff_top_first, SIGNOFF OPEN) passes the
+bench, coverage, mutants, equivalence, crossings, structure, placement,
+grid, power, SDC and hold checks. It misses setup inside the entry by 105.8
+ps, the slew limit at 545 pins, the 60 ps clock slew at two `pclk` pins,
 routing, DRC and LVS (11 routing markers, 36,076 via spacing faults in the
 grid, 4 shorts), the macro view check, static IR drop (4.3% against 2.4%)
-and the gate-level bench, which stops at time 0 on a shadow assertion of
-the processor. Every open item is listed with its figure in
-`signoff/pending`.
+and the gate-level bench, which stops at time 0 on a shadow assertion of the
+processor. Every open item is listed with its figure in `signoff/pending`.
 
 ## RTL freeze
 
