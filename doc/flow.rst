@@ -479,8 +479,8 @@ buffer of
 so that a hop from the entry into ``u_proc0``, from ``u_proc7`` into the
 exit, or from a station into its partitions sees about as much skew as a
 hop between partitions. Only SS is balanced. The lines are mostly cells and
-the trunk has long wires, so the fast corner comes out 15 to 35 ps apart,
-with the top logic early.
+the trunk has long wires, so the fast corner comes out 15 to 60 ps apart,
+with the top logic early (routed top, run top_backend, second pass).
 
 Inside the column the flow first clones every clock gate as the processor
 does (one ``ICGx5`` for each 20 um tile of its flops, at most 16 flops a

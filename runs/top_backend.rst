@@ -397,7 +397,8 @@ hold -190.1 ps at FF).
 The stage now routes detoured and clock nets in one call, as before, and
 the spreading takes clock guides from three gcell rows either side of the
 spine too. They are dealt out first, on M6 if it has a track and never on
-M2. The trunk's gap nets then lay on M6 (204 um each). The spreading moves
+M2. The trunk's nets then lay on M6 (212 um for each gap net and 429 um
+for the centre branch). The spreading moves
 guides only, so the timing that the stage reports after the second route
 is from before it, and a timing run on the spread guides cannot be read
 either: OpenROAD builds no connected route from the moved guides
@@ -448,8 +449,8 @@ hold WNS                                              +11.0
 ====================================  ==============  ==============
 
 The partitions of the east branch (gap 3) are reached about 30 ps before
-those of the west branch. Hold is met everywhere. Setup misses at 35
-endpoints inside the entry (``u_entry/hin_word[*]_reg``), where the
+those of the west branch. Hold is met everywhere. Setup misses at 31
+endpoints (in sign-off) inside the entry (``u_entry/hin_word[*]_reg``), where the
 launching flop is clocked 110 ps after the capturing one by the column's
 own tree, and a ``BUFx2`` from placement (``u_entry/place3025``) drives 16
 loads through 145 ps of slew and takes 239 ps.
