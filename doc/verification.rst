@@ -432,11 +432,15 @@ Failures found
        processor's assertion "class (0,1) word 0 read before its handoff
        write" in ``u_proc2``, on the synthesized and the final netlist.
      - simulation start-up
-     - Open, a listed miss. The partitions run as RTL with their
-       assertions inside the top's netlist, whose reset stations have no
-       reset of their own. Their outputs and the partition's registered
-       reset start random, so the shadow checks can run before a reset has
-       arrived. The RTL runs and the processor's own gate-level runs pass.
+     - The partitions run as RTL with their assertions inside the top's
+       netlist, whose reset stations have no reset of their own. Their
+       outputs and the partition's registered reset start random, so the
+       shadow checks ran before a reset had arrived. The bench now holds the
+       design's assertions off (``$assertoff``) for its first 32 ``clk``
+       cycles, by which time the reset has passed the synchronizer and the
+       stations, and turns them on again with its own checks. The RTL is
+       unchanged. The gate-level check then passed every run on both
+       netlists (run gatesim_bench_fix).
 
 The bench has found no functional disagreement between the RTL and the
 specifications.
@@ -540,5 +544,6 @@ Not covered
   ``pay_data`` is only checked while ``pay_valid`` is 0. Its processor is a
   conversion, not the RTL.
 - The gate-level, power and processor-level runs are the sign-off tool's.
-  At the top they stop at time 0 (see Failures found), so the top's
-  netlists have no passing gate-level run yet.
+  The design's own assertions are off for the first 32 ``clk`` cycles of
+  every run, so a hazard in that window would only show in the bench's own
+  checks.

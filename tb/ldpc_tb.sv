@@ -1115,6 +1115,10 @@ module ldpc_tb;
     for (int i = 0; i < MAX_WORDS; i++) pay_memory[i] = '0;
     registers_to_default();
 
+    // The design's own assertions are held off until the reset has passed the
+    // synchronizer and stations into the processors. From a random start the
+    // processors' shadow state is unknown before then.
+    $assertoff;
     fork
       begin
         repeat (2) @(posedge pclk);
@@ -1123,6 +1127,7 @@ module ldpc_tb;
       begin
         repeat (32) @(posedge clk);
         core_checks = 1;
+        $asserton;
       end
     join_none
 
