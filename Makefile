@@ -66,7 +66,10 @@ SIGNOFF_RUNS_OUT := $(SIGNOFF_OUT)
 # database is checked, and the routed one for its SLVT share.
 FINAL_CHECKS = TOP_CHECK_DB=$(TOP)/6_final.odb TOP_FIGURES_DB=$(TOP)/6_final.odb CHECK_TOP=1
 
-signoff: backend-proc backend-top
+# The top is made by a make of its own, so that it reads the routed processor's
+# views, which exist only once the processor is built.
+signoff: backend-proc
+	@$(MAKE) --no-print-directory backend-top
 	@$(MAKE) --no-print-directory signoff-runs; runs=$$?; \
 	  $(MAKE) --no-print-directory -k signoff-scripts; scripts=$$?; \
 	  test $$runs -eq 0 -a $$scripts -eq 0

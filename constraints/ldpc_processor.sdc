@@ -49,6 +49,10 @@ set port_outputs [get_ports {hout_* scan_out*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $port_delay $port_inputs
-set_input_delay {*}$outside -min 0 $port_inputs
+# Revised from the first flat timing, where the entry's hop into u_proc0 held
+# by only 1.3 ps at FF: every input now keeps 20 ps of hold margin inside the
+# partition against the clock skew between neighbouring instances.
+set port_hold_margin 20
+set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $port_inputs
 set_output_delay {*}$outside -max $port_delay $port_outputs
 set_output_delay {*}$outside -min 0 $port_outputs

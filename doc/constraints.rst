@@ -110,7 +110,7 @@ Partition
 =================================================  =======  ===============  ========
 ports                                              kind     ``-max``         ``-min``
 =================================================  =======  ===============  ========
-``hin_*``, ``cfg_word``, ``rst_n``, ``scan_in``    input    0.60 T (533 ps)  0
+``hin_*``, ``cfg_word``, ``rst_n``, ``scan_in``    input    0.60 T (533 ps)  -20 ps
 ``hout_*``, ``scan_out``                           output   0.60 T (533 ps)  0
 ``scan_en``                                        input    none             none
 =================================================  =======  ===============  ========
@@ -140,9 +140,22 @@ Each partition also takes its 25 ps of setup uncertainty out of its own
 889 - 25 - 2 x 331 = 202 ps for the top wire and for the clock skew between
 the two instances.
 
-The share will be revised once, from the first flat timing of the top. The
-budget record below keeps the slack of each port group before and after
-that change.
+Revision
+~~~~~~~~
+
+The budgets were revised once, from the first flat timing of both routed
+levels (the "before" column of the budget record). Every hop met setup with
+at least 252 ps to spare, so the 0.20 T left for the top wire is more than
+the wires use, and the partitions' own worst paths are internal (a bank
+write at +8 ps), so a larger inside share would have gained nothing. Hold
+was the thin side: the entry's hop into ``u_proc0`` held by 1.3 ps at FF,
+and the clock check measured the instances' clock pins up to 52 ps apart.
+The setup share therefore stays at 0.60, and every partition input now
+carries a ``-min`` of -20 ps (``port_hold_margin``), so that each partition
+holds its inputs 20 ps past the mean clock arrival on its own. Outputs keep
+a ``-min`` of 0. The partition was rebuilt with this set, and the top on its
+new views. The budget record below keeps the slack of each port group before
+and after that change.
 
 Exceptions
 ----------

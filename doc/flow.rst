@@ -245,11 +245,27 @@ supply pins on M9. M7 straps of 0.544 um every 10.8 um run down from M8 over
 the whole die. Over the partitions they land on the partitions' M6 pins, and
 in the column and gaps they reach the rails through via stacks. Signals route
 on M2 to M7, and only M7 is free over the partitions, since their abstract
-blocks M1 to M6.
+blocks M1 to M6. The via stacks and the vias onto the partitions' pins are
+cut at a pitch of 0.34 um across the M7 strap and 0.08 um along it. At the
+stock pitch the V6 cuts of the stacks stood 34 nm apart, against the kit's
+45 nm, which gave 36,076 DRC faults in the first routed top.
 
 The partitions are read through an abstract (``write_abstract_lef``) and a
-timing model (``write_timing_model``) written from the processor's placed
-database, with ideal clocks and without the clock port's driving cell.
+timing model (``write_timing_model``), without the clock port's driving
+cell. Once the processor's routed views exist, the top is floorplanned,
+placed and routed against them, so that its database keeps the abstract that
+sign-off reads. Until then the views written from the placed processor, with
+ideal clocks, stand in. The first routed top kept the placed abstract, whose
+obstructions differ, and four of its nets ran into the partitions.
+
+The routed abstract gives each of the partition's M6 supply straps as
+eighteen overlapping pieces of about 11 um. The IR check attaches a hardened
+block's whole current to one point of each of its supply pin shapes, so
+straps given whole put all 54 mA of a partition on its centre line. In an
+analysis of the routed top with the partitions' power alone, the drop was
+29.8 mV (4.3%) with whole straps and 4.5 mV (0.6%) with the pieces. The
+pieces overlap by 1 um, so every via of a top M7 strap lies inside one of
+them.
 
 Placement
 ---------
@@ -286,10 +302,14 @@ centre. The levels above use ``BUFx12f`` with a fanout of 8, up to one
 buffer at the port.
 
 Clocks are ideal, wires are estimated from placement and clock wires on M5.
-At the top, signal wires are estimated on M6 and M7, because the nets that
-matter there run along the spine on M6 or over the partitions on M7, and
-long-wire repair is left out (``-max_wire_length 1000``), since no top net is
-longer than the partition pitch and no repeater can stand between the gaps.
+Signal wires take the platform's estimate at both levels. The first routed
+top had estimated them on M6 and M7, since its long nets run there, and its
+entry then came out 150 ps slower than the estimate, with 545 pins over the
+slew limit. The top's ``repair_design`` therefore keeps 20% of slew and
+capacitance in hand, and its repair after the clock tree 20 ps of setup.
+Long-wire repair is left out at the top (``-max_wire_length 1000``), since no
+top net is longer than the partition pitch and no repeater can stand between
+the gaps.
 
 The report (``reports/place_timing.txt``) gives WNS, TNS, the number of slew,
 capacitance and fanout violators, the Vt mix, the 30 worst endpoints of each
@@ -396,8 +416,9 @@ for example with a copy of the views that stays fixed while the processor
 is rebuilt, and ``PROC_CHAINS`` does the same for its chain file.
 
 The database keeps the abstract the top was floorplanned with. Every stage
-therefore checks that the LEF it reads has the same outline and signal pins,
-since the routed processor's abstract is written afresh.
+therefore checks that the LEF it reads has the same outline and signal pins.
+``make signoff`` builds the top in a make of its own once the processor is
+done, so that the top's floorplan reads the routed abstract.
 
 The processor's own insertion is read from the clock tree arcs of its view
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``), midway
@@ -487,7 +508,11 @@ does (one ``ICGx5`` for each 20 um tile of its flops, at most 16 flops a
 clone), and ``clock_tree_synthesis`` then builds the column's tree below the
 top logic's line and the tree of ``pclk``, and nothing else. It builds one
 tree for the clock gates and one for the other registers, so the earlier of
-the two gets delay buffers up to the other's mean arrival.
+the two gets delay buffers up to the other's mean arrival. The builder hung the
+``pclk`` reset synchronizer, at the west edge by ``presetn``, on a leaf
+buffer 120 um away, and its clock slew was 106 ps against the 60 ps limit.
+Every sink more than 50 um from its leaf buffer now gets a ``BUFx12`` of its
+own at the centre of such sinks, before the lines are balanced.
 
 Once the trees stand, ``::clock_tree_built`` is set, the SDC is read again so
 that the port budgets count from the registers' mean arrival, and setup and

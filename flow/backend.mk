@@ -3,7 +3,6 @@
 # database. Stamps work as in the implementation flow.
 
 ROUTE_THREADS ?= 8
-VIEWS := $(BUILD)/views
 BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/report.tcl
 PROC_SETUP := flow/ldpc_processor/setup.tcl flow/ldpc_processor/clock.tcl
 

@@ -6,11 +6,9 @@
 ROUTE_TIMEOUT ?= 10800
 TOP_ROUTE_END_PASS ?= 30
 
-# The processor's routed views once every corner is written, else the placed
-# views of the implementation flow as a stand-in. The top's GDS takes the
-# processor's own stream once it exists, else the partitions stay abstracts.
-routed_views := $(addprefix $(VIEWS)/ldpc_processor,.lef _SS.lib _TT.lib _FF.lib)
-TOP_PROC_VIEWS ?= $(if $(filter-out $(wildcard $(routed_views)),$(routed_views)),$(PROC),$(VIEWS))
+# The partition views are chosen in the implementation flow. The top's GDS
+# takes the processor's own stream once it exists, else the partitions stay
+# abstracts.
 TOP_VIEW_FILES = $(if $(wildcard $(TOP_PROC_VIEWS)/ldpc_processor_FF.lib), \
                    $(addprefix $(TOP_PROC_VIEWS)/ldpc_processor,.lef _SS.lib _TT.lib _FF.lib), \
                    $(TOP_PROC_VIEWS)/ldpc_processor.lef $(TOP_PROC_VIEWS)/ldpc_processor_SS.lib)

@@ -14,7 +14,15 @@ TOP_SDC ?= constraints/ldpc_decoder_func.sdc
 KIT := $(BUILD)/kit
 PROC := $(BUILD)/ldpc_processor
 TOP := $(BUILD)/ldpc_decoder
+VIEWS := $(BUILD)/views
 FLOW_LIB := flow/lib/kit.tcl flow/lib/common.tcl
+
+# PARTITION VIEWS FOR THE TOP
+# The processor's routed views once every corner is written, else the placed
+# abstract as a stand-in. The top is floorplanned, placed and routed against
+# one set, so that its database keeps the abstract that sign-off reads.
+routed_views := $(addprefix $(VIEWS)/ldpc_processor,.lef _SS.lib _TT.lib _FF.lib)
+TOP_PROC_VIEWS ?= $(if $(filter-out $(wildcard $(routed_views)),$(routed_views)),$(PROC),$(VIEWS))
 
 .PHONY: synth-proc floorplan-proc place-proc synth-top floorplan-top place-top ci-flow \
         flow-selftest flow-images FORCE
@@ -63,7 +71,8 @@ $(KIT)/lib/fakeregfile_128x64.lib: $(KIT_NLDM)/fakeregfile_128x64.lib flow/lib/s
 	$(PYTHON) flow/lib/strip_power.py $< $@
 
 # STAGES
-# $(1) block, $(2) build folder, $(3) RTL files, $(4) SDC, $(5) views of hardened blocks
+# $(1) block, $(2) build folder, $(3) RTL files, $(4) SDC, $(5) views of hardened blocks,
+# $(6) their folder for the tools
 define flow_block
 
 $(2)/1_synth.stamp: FORCE $(KIT_FILES)
@@ -81,7 +90,7 @@ $(2)/2_floorplan.stamp: FORCE $(2)/1_synth.v $(5)
 	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/eco.tcl $(5))
 
 $(2)/2_floorplan.odb: $(2)/2_floorplan.stamp
-	$$(call run_tool,env BLOCK=$(1) OUT=$(2) THREADS=$(THREADS) \
+	$$(call run_tool,env BLOCK=$(1) OUT=$(2) THREADS=$(THREADS) $(6) \
 	  openroad -exit -no_init -no_splash flow/lib/floorplan.tcl,$(2)/floorplan.log)
 	@cat $(2)/reports/floorplan_area.txt | head -n 6
 
@@ -90,7 +99,7 @@ $(2)/3_place.stamp: FORCE $(2)/2_floorplan.odb $(4) $(5)
 	  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(5),$(4))
 
 $(2)/3_place.odb: $(2)/3_place.stamp
-	$$(call run_tool,env BLOCK=$(1) OUT=$(2) THREADS=$(THREADS) SDC=$(4) \
+	$$(call run_tool,env BLOCK=$(1) OUT=$(2) THREADS=$(THREADS) SDC=$(4) $(6) \
 	  openroad -exit -no_init -no_splash flow/lib/place.tcl,$(2)/place.log)
 	@head -n 12 $(2)/reports/place_timing.txt
 
@@ -100,7 +109,8 @@ runs/$(1)_place.png: $(2)/3_place.odb flow/lib/image.py
 endef
 
 $(eval $(call flow_block,ldpc_processor,$(PROC),$(PROC_RTL),$(PROC_SDC),))
-$(eval $(call flow_block,ldpc_decoder,$(TOP),$(TOP_RTL),$(TOP_SDC),$(PROC)/ldpc_processor.lef $(PROC)/ldpc_processor_SS.lib))
+$(eval $(call flow_block,ldpc_decoder,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_PROC_VIEWS)/ldpc_processor.lef \
+  $(TOP_PROC_VIEWS)/ldpc_processor_SS.lib,PROC_VIEWS=$(TOP_PROC_VIEWS)))
 
 # HARDENED PROCESSOR VIEWS
 # The top is floorplanned and placed against views written from the placed processor.

@@ -20,6 +20,8 @@ set ::clock_root_buffer BUFx12_ASAP7_75t_L
 set ::clock_gate_cell ICGx5_ASAP7_75t_L
 set ::clock_gate_tile 20
 set ::clock_gate_sinks 16
+set ::far_sink_distance 50
+set ::far_sink_buffer BUFx12_ASAP7_75t_L
 
 # SCAN REORDER
 set ::scan_window 20

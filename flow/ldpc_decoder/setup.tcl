@@ -1,8 +1,13 @@
 set design ldpc_decoder
 set period_ps 889
 set hard_blocks {ldpc_processor}
-set macro_libs {build/ldpc_processor/ldpc_processor_SS.lib}
-set macro_lefs {build/ldpc_processor/ldpc_processor.lef}
+# The make flow names the partition's views, else the placed abstract serves.
+set proc_views build/ldpc_processor
+if {[info exists ::env(PROC_VIEWS)]} {
+  set proc_views $::env(PROC_VIEWS)
+}
+set macro_libs [list $proc_views/ldpc_processor_SS.lib]
+set macro_lefs [list $proc_views/ldpc_processor.lef]
 set macro_orients {R0 R180}
 
 # SYNTHESIS
@@ -23,7 +28,9 @@ set place_density 0.60
 # Repeaters cannot stand over the partitions, and one placed there for a long
 # net is legalized hundreds of microns away. No top net is longer than the
 # partition pitch, so long-wire repair is left out.
-set repair_design_args {-max_wire_length 1000}
+# The routed top read 145 to 570 ps of slew where placement had estimated
+# less than the limit, so slew and load are repaired with a fifth in hand.
+set repair_design_args {-max_wire_length 1000 -slew_margin 20 -cap_margin 20}
 set repair_setup 1
 set repair_tns_percent 100
 set repair_passes 20
@@ -33,8 +40,8 @@ set repair_passes 20
 # carries the hops between neighbours, so its tracks are given nearly whole.
 proc routing_settings {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  # the long nets run on M6 along the spine and on M7 over the partitions
-  set_wire_rc -signal -layers {M6 M7}
+  # Signal wires keep the platform's estimate, as in the processor. With M6
+  # and M7 assumed, the routed entry came out 150 ps slower than estimated.
   set_global_routing_layer_adjustment M2-M7 0.25
   set block [ord::get_db_block]
   foreach blockage [$block getBlockages] {
@@ -47,6 +54,9 @@ proc routing_settings {} {
     }
   }
 }
+
+# The tree's repair keeps setup margin against the routed parasitics.
+set repair_setup_margin 20
 
 # CHECKS
 # Until their chains are stitched the partitions leave scan_in unused and tie

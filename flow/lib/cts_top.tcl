@@ -273,6 +273,47 @@ puts "clock sinks: [llength $partition_pins] partition pins, [llength $top_sinks
 estimate_parasitics -placement
 timed clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -clk_nets [list [$top_net getName] [$pclk_net getName]]
+
+# FAR SINKS
+# The builder hung the pclk reset synchronizer at the west edge on a leaf
+# 120 um away, whose clock slew then broke the limit. Sinks that far from
+# their leaf buffer get a buffer of their own at their centre.
+set far [expr {round($far_sink_distance * $dbu)}]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  set inst [new_buffer $far_sink_buffer [$net getName]_far $x $y]
+  [$inst findITerm A] connect $net
+  set far_net [drive $inst [$net getName]_far_net]
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $far_net
+  }
+  incr far_buffers
+}
+puts "far clock sinks: $far_buffers buffers"
 move_cells_into_rows
 timed detailed_placement
 
@@ -547,7 +588,8 @@ report_stage_timing $out/reports/cts_before_repair.txt "Timing after the clock t
 
 # REPAIR
 timed repair_design {*}$repair_design_args
-timed repair_timing -setup -repair_tns 100 -max_passes 10 -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
+timed repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes 10 \
+  -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
 timed repair_timing -hold -hold_margin $hold_margin
 move_cells_into_rows
 timed detailed_placement

@@ -711,7 +711,7 @@ proc check_feed_points {points straps} {
 }
 
 # ROUTING SETTINGS
-# Layers and wire estimates as in the block's setup. The router derates every
+# Layers as in the block's setup. The router derates every
 # layer by the spine's adjustment, and the column's rows by the block's usual
 # amount through a region that stops one micron short of the partitions and of
 # the die edge and leaves out M7. In a gcell without tracks (a partition's
@@ -720,7 +720,6 @@ proc check_feed_points {points straps} {
 # message.
 proc top_routing_settings {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_wire_rc -signal -layers {M6 M7}
   set_global_routing_layer_adjustment M2-M7 $::spine_adjustment
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
