@@ -214,12 +214,14 @@ Budget record
 -------------
 
 Flat slack of each port group, the worst over the eight instances, before
-and after the revision of ``port_share``. Setup is at SS, and hold is the
-worse of SS and FF, in ``func`` except where the group's row says ``shift``.
-The "before" figures come from the first flat run of both routed levels
-(``make flat-timing``, run top_backend, second pass), with the processor's
-sign-off netlist and extraction in every instance. The top's own routed
-timing still misses setup inside the entry by 105.8 ps in that run.
+and after the revision. Setup is at SS, and hold is the worse of SS and FF,
+in ``func`` except where the group's row says ``shift``. Both columns come
+from ``make flat-timing`` on the sign-off netlists and extractions of both
+routed levels, with the processor's in every instance. "Before" is the first
+flat run (run top_backend, second pass), whose top still missed setup
+inside the entry by 105.8 ps. "After" is the run on the processor rebuilt
+with the revised set and the top rebuilt on its views (runs
+backend_proc_revised and top_backend, third pass).
 
 .. list-table::
    :header-rows: 1
@@ -227,40 +229,57 @@ timing still misses setup inside the entry by 105.8 ps in that run.
    * - port group
      - setup before (ps)
      - hold before (ps)
-     - after (ps)
+     - setup after (ps)
+     - hold after (ps)
    * - ``hin_*``
      - +264.4
      - +1.3
-     -
+     - +208.2
+     - +38.5
    * - ``hout_*``
      - +264.4
      - +32.3
-     -
+     - +208.2
+     - +2.6
    * - ``cfg_word``
      - +252.0
      - +29.9
-     -
+     - +112.5
+     - +42.0
    * - ``rst_n``
      - +330.2
      - +81.8
-     -
+     - +50.2
+     - +110.9
    * - ``scan_*`` (``func``)
      - -15.2 (``u_proc0``)
      - +60.4
-     -
+     - -14.4 (``u_proc0``)
+     - +51.9
    * - ``scan_*`` (``shift``)
      - +9,095.8
      - +60.4
-     -
+     - +9,096.6
+     - +51.9
    * - ``llr_*``
      - +77.1
      - +47.0
-     -
+     - +98.4
+     - +35.1
    * - ``pay_*``
      - +306.8
      - +20.5
-     -
+     - +302.7
+     - +25.4
    * - ``apb_*``
      - +4,821.4
      - +20.5
-     -
+     - +4,799.3
+     - +24.4
+
+The revision took the entry's hop into ``u_proc0`` from +1.3 to +38.5 ps of
+hold. The thinnest hold is now ``u_proc7``'s ``hout_*`` into the exit
+(+2.6 ps at SS), a top path. Setup on the hops fell from 264 to 208 ps and
+on ``rst_n`` to +50.2 ps, with the top's new placement, and every group
+still meets it except the scan inputs of ``u_proc0`` in ``func``, which the
+top's wire from its west edge misses by 14.4 ps, as before the revision.

@@ -79,8 +79,9 @@ review, S1 to S5 from the second.
        arbitrary phase.
      - serious
      - No chain mixes the clocks. The ``pclk`` flip-flops form chain 8.
-     - scan-shift simulation and the floorplan and scan check (with the scan
-       chains, not yet built)
+     - scan-shift simulation and the floorplan and scan check: chain 8 holds
+       the 549 ``pclk`` flip-flops alone, and all nine chains shift through
+       on the final netlist (run top_backend, third pass)
    * - R10
      - The locked cell counts are twice the estimates, so the size check
        alone does not hold the size.
@@ -94,20 +95,24 @@ review, S1 to S5 from the second.
      - serious
      - The spine holds no rows, cells, pins or straps on M2 to M6, and its
        adjustment is at most 0.1.
-     - top global-route congestion report (not yet run)
+     - top global-route congestion report: no overflow, the spine's fullest
+       gcell at 100% of its tracks (run top_backend, third pass)
    * - R12
      - The SRAM view's clock energy adds about 6 mW per macro on top of the
        specified 2 mW.
      - serious
      - The flow uses a run-time copy of the view without power groups at
        both levels.
-     - processor power report (not yet run)
+     - processor power report: 17.39 mW for the eight macros (run
+       signoff_proc_revised)
    * - R13
      - With 50 um bumps the top's IR share does not close.
      - serious
      - Split of 0.6% in the partition and 2.4% at the top, bumps every 40 um
        with 16 um pads, M7 straps as wide as the kit's.
-     - ``signoff`` ir at both levels (not yet run)
+     - ``signoff`` ir at both levels: processor 0.355%, top 2.62% on VDD and
+       2.82% on VSS, so 3.18% in sum, open (runs signoff_proc_revised and
+       signoff_top_third)
    * - R14
      - Keeping a hard-decision window in the exit costs 3,000 to 4,000
        flip-flops.

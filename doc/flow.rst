@@ -307,6 +307,10 @@ top had estimated them on M6 and M7, since its long nets run there, and its
 entry then came out 150 ps slower than the estimate, with 545 pins over the
 slew limit. The top's ``repair_design`` therefore keeps 20% of slew and
 capacitance in hand, and its repair after the clock tree 20 ps of setup.
+With these, the routed top of the third pass came out better than the
+tree's estimate (-1.6 ps against -47.4 ps), with 50 pins over the slew
+limit. A pass with 35% in hand added so many repeaters to the column that
+its detailed route stood at 71 markers, and it was stopped.
 Long-wire repair is left out at the top (``-max_wire_length 1000``), since no
 top net is longer than the partition pitch and no repeater can stand between
 the gaps.

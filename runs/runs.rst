@@ -150,6 +150,47 @@ fixes.
      - 0
      - see the record
      - 897.0 x 216.5 um
+   * - gatesim_bench_fix
+     - 5dc7a1f
+     - ldpc_decoder
+     - gate-level check alone, on both netlists of the second route: pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - backend_proc_revised
+     - f16f24e
+     - ldpc_processor
+     - ECO routed, GDS, views; SIGNOFF PASS (signoff_proc_revised)
+     - +7.9
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - 200.4 x 101.3 um, 53.7%
+   * - top_backend, third pass
+     - f16f24e
+     - ldpc_decoder
+     - routed with 2 router markers, GDS; sign-off signoff_top_third
+       (21 passed, 7 open)
+     - -1.6
+     - -2.0
+     - +0.67 (sign-off)
+     - 0
+     - 2 router markers, 2 DRC faults
+     - 897.0 x 216.5 um
+   * - top_backend, fourth pass
+     - (not kept)
+     - ldpc_decoder
+     - stopped in detailed routing at 71 markers after 10 passes
+     - -121.5 (tree estimate)
+     - -287.3
+     - +18.7 (tree estimate)
+     - 0
+     - not finished
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -168,6 +209,10 @@ Records
   and in the second pass the trunk's leaf buffers and M6 guides, the route
   that ended at 7 markers, the ECO attempts that did not land, and the
   first whole sign-off run of the top (signoff_top_first).
+- Revised port budgets (budget_revision): the processor rebuilt with the
+  revised set, the top's third pass on its routed views with the supply
+  straps in pieces, its sign-off run (signoff_top_third), the stopped fourth
+  pass, and the gate-level bench fix (gatesim_bench_fix).
 - Processor back end (backend_proc): two passes from the placed processor of
   the RTL before the frame-start rule (synthesized at a6ab0f0's processor
   RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route

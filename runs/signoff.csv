@@ -6,13 +6,13 @@ ldpc_decoder,core_area_um2,191846
 ldpc_decoder,die_area_um2,194247
 ldpc_decoder,excepted_endpoints,508
 ldpc_decoder,exceptions,14
-ldpc_decoder,hold_slack_ns,0.011026
+ldpc_decoder,hold_slack_ns,0.00067
 ldpc_decoder,lane_gbps,0.56243
 ldpc_decoder,max_delays_ns,0.889
 ldpc_decoder,payload_gbps,8.99888
 ldpc_decoder,period_ns,0.889
 ldpc_decoder,power_mw,316.876
-ldpc_decoder,setup_slack_ns,-0.105835
+ldpc_decoder,setup_slack_ns,-0.001585
 ldpc_decoder,synth_cells,30154
 ldpc_decoder,timed_endpoints,46388
 ldpc_decoder,wire_length_um,576706

@@ -8,20 +8,21 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run top_backend (second pass)](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run top_backend (third pass)](runs/ldpc_decoder_route.png)
 
 The design is **not signed off**. The processor `ldpc_processor` is routed
-to GDS from the frozen RTL and passes its whole sign-off run, every mode and
-corner (run signoff_proc_frozen, repeated on this commit's rebuild). The top
-`ldpc_decoder` is routed to GDS with the processor's stream merged in, and
-its first whole sign-off run (signoff_top_first, SIGNOFF OPEN) passes the
-bench, coverage, mutants, equivalence, crossings, structure, placement,
-grid, power, SDC and hold checks. It misses setup inside the entry by 105.8
-ps, the slew limit at 545 pins, the 60 ps clock slew at two `pclk` pins,
-routing, DRC and LVS (11 routing markers, 36,076 via spacing faults in the
-grid, 4 shorts), the macro view check, static IR drop (4.3% against 2.4%)
-and the gate-level bench, which stops at time 0 on a shadow assertion of the
-processor. Every open item is listed with its figure in `signoff/pending`.
+to GDS from the frozen RTL with the revised port budgets and passes its
+whole sign-off run, every mode and corner (run signoff_proc_revised). The top
+`ldpc_decoder` is routed to GDS with the processor's stream merged in (run
+top_backend, third pass), and its sign-off run (signoff_top_third, SIGNOFF
+OPEN) passes 22 checks, the bench, gate-level runs, coverage, mutants,
+equivalence, crossings, power, grid, hold and the macro views among them. It
+misses setup by 1.6 ps on one scan hop between two stations, the slew limit
+at 50 pins, the 60 ps clock slew at one `pclk` pin, static IR drop (2.62%
+and 2.82% against 2.4%), and one short (routing, DRC and LVS) where a top net
+touched a partition's supply strap. Flat timing of both levels misses setup
+by 14.4 ps on the scan inputs of `u_proc0`. Every open item is listed with
+its figure in `signoff/pending`.
 
 ## RTL freeze
 
@@ -49,21 +50,21 @@ logic's column (run top_backend, commit d10eaca).
 
 | target (the specification's) | measured | run | commit |
 |---|---|---|---|
-| core clock 889 ps at SS | processor +8.0 ps in every mode (sign-off); top -105.8 ps in func inside the entry (sign-off and flat timing), shift met | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
-| hold at FF, 8 ps uncertainty | processor +9.3 ps (sign-off); top met in every mode and corner, +1.3 ps in flat timing of both levels | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
+| core clock 889 ps at SS | processor +7.9 ps in every mode (sign-off); top -1.6 ps in func on a scan hop, shift met (sign-off); flat timing -14.4 ps on `u_proc0`'s scan inputs, every functional group met | signoff_proc_revised, signoff_top_third, top_backend third pass | f16f24e |
+| hold at FF, 8 ps uncertainty | processor +8.1 ps; top +0.67 ps (sign-off); flat timing of both levels +2.6 ps worst | signoff_proc_revised, signoff_top_third | f16f24e |
 | payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
-| partition utilization 50% at RTL freeze | 49.95% placed, 53.6% routed | backend_proc_frozen | 66f33d9, 10ddf63 |
+| partition utilization 50% at RTL freeze | 49.95% placed, 53.7% routed | backend_proc_frozen, backend_proc_revised | 66f33d9, f16f24e |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um | top_backend | d10eaca |
-| SLVT at most 35% of cells | processor 0.39% routed; top 0.2% routed | backend_proc_frozen, top_backend | 10ddf63, e7f19a6 |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes | CI run of make ci | 5836934 |
-| static IR drop 3% per rail (0.6% in the partition) | processor 0.35% (VSS), 0.27% (VDD); top 4.26% (VDD), 4.10% (VSS) against its 2.4%, so 4.6% in sum | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
-| 2 mW per SRAM macro | macro power 17.4 mW for 8 macros, 37.6 mW a processor; 316.9 mW for the top | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
-| DRC and LVS | processor: 0 DRC, LVS clean; top: 36,108 DRC faults (36,076 of them V6 spacing in the grid), 4 LVS shorts | signoff_proc_frozen, signoff_top_first | 10ddf63, e7f19a6 |
-| cells: processor 24,000, top 10,000 | 53,432 and 27,494 after synthesis (size check passes at both levels, 1.5 times the locked 48,000 and 20,000) | signoff_proc_frozen, top synthesis | 10ddf63, bd3923c |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_frozen | 10ddf63 |
-| mutants caught: 85% and 70% | 27 of 30, 18 of 20 (processor run) | signoff_proc_frozen | 10ddf63 |
-| scan chains flush | processor: 8 chains of 1,092 and 1,093 flops; top: 9 chains, 79,628 flops; each shifts its pattern through on the final netlist | backend_proc_frozen, top_backend | 10ddf63, e7f19a6 |
+| SLVT at most 35% of cells | processor 0.2% routed; top 0.3% routed | backend_proc_revised, top_backend third pass | f16f24e |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes; flat slack +98.4, +302.7 and +4,799.3 ps | CI run of make ci, top_backend third pass | f16f24e |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.355%; top 2.62% (VDD), 2.82% (VSS) against its 2.4%, so 3.18% in sum | signoff_proc_revised, signoff_top_third | f16f24e |
+| 2 mW per SRAM macro | macro power 17.39 mW for 8 macros, 37.68 mW a processor; 317.7 mW for the top | signoff_proc_revised, signoff_top_third | f16f24e |
+| DRC and LVS | processor: 0 DRC, LVS clean; top: 2 DRC faults and 1 LVS short, both at one routing short | signoff_proc_revised, signoff_top_third | f16f24e |
+| cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) | signoff_proc_revised, signoff_top_third | f16f24e |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_revised | f16f24e |
+| mutants caught: 85% and 70% | 27 of 30, 18 of 20 (processor run) | signoff_proc_revised | f16f24e |
+| scan chains flush | processor: 8 chains of 1,092 and 1,093 flops; top: 9 chains, 79,628 flops; each shifts its pattern through on the final netlist | backend_proc_revised, top_backend third pass | f16f24e |
 
 The cell counts are about twice the plan's estimates. The reasons are given
 by unit in the processor and top design notes.
