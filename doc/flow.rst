@@ -248,7 +248,11 @@ on M2 to M7, and only M7 is free over the partitions, since their abstract
 blocks M1 to M6. The via stacks and the vias onto the partitions' pins are
 cut at a pitch of 0.34 um across the M7 strap and 0.08 um along it. At the
 stock pitch the V6 cuts of the stacks stood 34 nm apart, against the kit's
-45 nm, which gave 36,076 DRC faults in the first routed top.
+45 nm, which gave 36,076 DRC faults in the first routed top. Two cuts a
+layer leave the rails' stacks resistive, and the clock trunk's buffers in
+gap 1 then drop 18.4 mV. Both passes that cut the stacks at 0.08 um instead
+stopped in detailed routing at 54 and 71 markers, so the IR drop there is
+still open.
 
 The partitions are read through an abstract (``write_abstract_lef``) and a
 timing model (``write_timing_model``), without the clock port's driving
@@ -261,9 +265,11 @@ obstructions differ, and four of its nets ran into the partitions.
 The routed abstract gives each of the partition's M6 supply straps as
 eighteen overlapping pieces of about 11 um. The IR check attaches a hardened
 block's whole current to one point of each of its supply pin shapes, so
-straps given whole put all 54 mA of a partition on its centre line. In an
-analysis of the routed top with the partitions' power alone, the drop was
-29.8 mV (4.3%) with whole straps and 4.5 mV (0.6%) with the pieces. The
+straps given whole put all 54 mA of a partition on its centre line. An
+analysis of the second pass's routed top (OpenROAD's ``analyze_power_grid``
+with the partitions' power alone and the bump points as sources) dropped
+29.8 mV (4.3%) with whole straps and 4.5 mV (0.6%) with the pieces, and the
+sign-off run of the third pass read 4.5 mV at the partitions' terminals. The
 pieces overlap by 1 um, so every via of a top M7 strap lies inside one of
 them.
 

@@ -89,8 +89,12 @@ The whole ``signoff run`` on this top (signoff_top_third)::
     SIGNOFF FAIL ldpc_decoder (not signed off): 21 passed; failed: macros, record; open: routing, ir, drc, lvs, slack, clocks, electrical
 
 ``macros`` failed only because its pending row was no longer needed, and
-``record`` because setup moved from -105.8 to -1.6 ps; the row was removed
-and the record renewed. The figures before and after:
+``record`` because setup moved from -105.8 to -1.6 ps. The row was removed,
+the record renewed (``--only slack --record``), and the whole run repeated::
+
+    SIGNOFF OPEN ldpc_decoder (not signed off): 23 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The figures before and after:
 
 =====================  ======================  ======================
 item                   second pass             third pass
@@ -122,9 +126,22 @@ station chain's scan hop from gap 3 to gap 1, timed in ``func``.
 The scan shift through all nine chains of the final netlist passed, and flat
 timing of both levels (the "after" column of the budget record) met every
 functional group, with -14.4 ps on ``u_proc0``'s scan inputs in ``func``.
+The clock check across both levels passed on the sign-off netlists::
 
-Top, fourth pass (stopped)
---------------------------
+    PASS clock check: every one of 79774 clock pins (128 of banks) clocked, 9 hops measured
+
+=========================  ======================  ======================
+clock figure               second pass             third pass
+=========================  ======================  ======================
+``clk`` arrival at SS      675 to 881 ps           679 to 869 ps
+skew on the hops           -52 to +50 ps           -37.2 to +32.3 ps
+=========================  ======================  ======================
+
+The widest hop skews are ``u_proc7`` into the exit at FF (-37.2 ps, the exit
+early) and the entry into ``u_proc0`` at SS (-35.1 ps).
+
+Top, fourth and fifth pass (stopped)
+------------------------------------
 
 A fourth pass kept 35% of slew in hand, cut the stacks at 0.08 um and
 buffered clock sinks beyond 30 um. After the tree its estimate read
@@ -132,3 +149,14 @@ buffered clock sinks beyond 30 um. After the tree its estimate read
 route stood at 71 markers after its tenth pass, against 27 in the third.
 The extra repeaters crowd the column, so the pass was stopped and its
 settings were not kept.
+
+A fifth pass went back to 20% of slew in hand and kept the stacks at
+0.08 um and the far-sink buffers at 30 um (26 of them), and blocked M2 to M6
+over the partitions' east and west rims, against the short of the third
+pass. After the tree it read -39.8 ps on the scan hop, but its detailed
+route stood at 54 markers after 14 passes (third pass: 2 after 10), and it
+was stopped too. The change that both stopped passes share is the stacks'
+pitch: at 0.08 um every via layer of a stack under an M7 strap has six or
+seven cuts, against two at 0.34 um, over every rail of the column. That is
+the likely cause of the markers, but it was not tried apart, and the IR drop
+of either pass was not measured. The third pass stays the top's result.

@@ -173,8 +173,9 @@ fixes.
    * - top_backend, third pass
      - f16f24e
      - ldpc_decoder
-     - routed with 2 router markers, GDS; sign-off signoff_top_third
-       (21 passed, 7 open)
+     - routed with 2 router markers, GDS; sign-off signoff_top_third,
+       repeated with the pending list up to date: SIGNOFF OPEN (23 passed,
+       7 open)
      - -1.6
      - -2.0
      - +0.67 (sign-off)
@@ -188,6 +189,16 @@ fixes.
      - -121.5 (tree estimate)
      - -287.3
      - +18.7 (tree estimate)
+     - 0
+     - not finished
+     - 897.0 x 216.5 um
+   * - top_backend, fifth pass
+     - (not kept)
+     - ldpc_decoder
+     - stopped in detailed routing at 54 markers after 14 passes
+     - -39.8 (tree estimate)
+     - -39.8
+     - +18.2 (tree estimate)
      - 0
      - not finished
      - 897.0 x 216.5 um
@@ -212,7 +223,7 @@ Records
 - Revised port budgets (budget_revision): the processor rebuilt with the
   revised set, the top's third pass on its routed views with the supply
   straps in pieces, its sign-off run (signoff_top_third), the stopped fourth
-  pass, and the gate-level bench fix (gatesim_bench_fix).
+  and fifth passes, and the gate-level bench fix (gatesim_bench_fix).
 - Processor back end (backend_proc): two passes from the placed processor of
   the RTL before the frame-start rule (synthesized at a6ab0f0's processor
   RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route

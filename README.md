@@ -14,9 +14,10 @@ The design is **not signed off**. The processor `ldpc_processor` is routed
 to GDS from the frozen RTL with the revised port budgets and passes its
 whole sign-off run, every mode and corner (run signoff_proc_revised). The top
 `ldpc_decoder` is routed to GDS with the processor's stream merged in (run
-top_backend, third pass), and its sign-off run (signoff_top_third, SIGNOFF
-OPEN) passes 22 checks, the bench, gate-level runs, coverage, mutants,
-equivalence, crossings, power, grid, hold and the macro views among them. It
+top_backend, third pass), and its sign-off run (signoff_top_third, repeated
+once the pending list was brought up to date: SIGNOFF OPEN) passes 23
+checks, the bench, gate-level runs, coverage, mutants, equivalence,
+crossings, power, grid, hold and the macro views among them. It
 misses setup by 1.6 ps on one scan hop between two stations, the slew limit
 at 50 pins, the 60 ps clock slew at one `pclk` pin, static IR drop (2.62%
 and 2.82% against 2.4%), and one short (routing, DRC and LVS) where a top net
@@ -81,7 +82,7 @@ It runs the reference model's own test, the unit tests of both levels, the
 four-state simulation, `signoff run` with lock, design, bench, coverage and
 mutants, synthesis, floorplan and placement of `ldpc_processor` with the
 flow's self-test and the floorplan check, and `signoff run --early` on both
-levels. A run from a clean checkout took 15 minutes on this 15-core machine.
+levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
 
 `make signoff` rebuilds both levels to GDS and runs `signoff run` on each,
 then the project's own scripts (scan shift at both levels, flat timing in
