@@ -16,6 +16,12 @@ abstract and the Liberty views at SS, TT and FF under ``build/views/``. The
 views of ``ldpc_decoder`` and a single target that gathers both levels are
 not built yet.
 
+The partition's LEF gives each of its M6 supply straps as 18 overlapping
+pieces of about 11 um, which together cover the strap exactly. The pieces
+are for the IR analysis at the top, which attaches a hardened block's current
+to one point of each supply pin shape. The top's grid generator placed the
+same 5,510 vias onto the pieces as onto whole straps.
+
 The SRAM macro ``fakeregfile_128x64`` has only a typical timing view, which
 the constraints derate by 10%. Its timing, power and IR figures are
 estimates.
