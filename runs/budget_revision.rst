@@ -160,3 +160,24 @@ pitch: at 0.08 um every via layer of a stack under an M7 strap has six or
 seven cuts, against two at 0.34 um, over every rail of the column. That is
 the likely cause of the markers, but it was not tried apart, and the IR drop
 of either pass was not measured. The third pass stays the top's result.
+
+Still open
+----------
+
+Each item below is in the pending list with its figure. None was tried
+beyond what this record states.
+
+- IR drop at the clock trunk's buffers in gap 1 (2.62% and 2.82%). Denser
+  stacks broke detailed routing. Spreading the trunk's buffers along the gap,
+  or more M7 straps over the gaps alone, are the next things to try.
+- The short in the rim of ``u_proc7``. The fifth pass blocked the rims, but
+  it stopped before its route was judged.
+- 50 pins over the slew limit. The broadcast's nets between gaps need a
+  stronger driver or a route on M7, and the entry's select nets a repair on
+  routed parasitics, which the top still has no working stage for.
+- Setup -1.6 ps on the station chain's scan hop across two gaps, and
+  -14.4 ps in flat timing on ``u_proc0``'s scan inputs from the west edge.
+  Both are scan paths timed in ``func``.
+- Clock slew of 72 ps at ``u_cdc/u_core_reset_pclk_sync/rst_n_reg``, a
+  ``pclk`` sink that the far-sink step did not buffer. Its distance from its
+  leaf buffer was not measured.
