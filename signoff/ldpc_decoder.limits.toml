@@ -67,3 +67,8 @@ min = 0.56
 [[goal]]
 figure = "payload_gbps"
 value = "bench_payload_bits_per_cycle / period_ns"
+min = 8.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 195395
