@@ -54,6 +54,18 @@ expect_failure views_lef {
 }
 set proc_views $views
 
+expect_failure views_rim_open {
+  set lef [read_file $views/ldpc_processor.lef]
+  set opened [regsub {(OBS.*?LAYER M3 ;\s+RECT\s+)0 0 } $lef {\1 1.08 0 } lef]
+  if {!$opened} {
+    error "selftest: no M3 obstruction to open"
+  }
+  write_file $scratch/ldpc_processor.lef $lef
+  set proc_views $scratch
+  check_partition_lef
+}
+set proc_views $views
+
 expect_failure views_missing {
   set proc_views $scratch/no_such_folder
   partition_lib SS

@@ -109,10 +109,42 @@ proc check_partition_lef {} {
   if {$pins != [dict size $shapes]} {
     lappend problems "[dict size $shapes] signal pins in the LEF against $pins in the database"
   }
+
+  # partition layers closed to the top
+  set obstructions [dict create]
+  if {[regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text -> section]} {
+    foreach line [split $section \n] {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        LAYER {
+          set layer [lindex $words 1]
+        }
+        RECT {
+          dict lappend obstructions $layer [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+        }
+      }
+    }
+  }
+  set outline [list 0 0 [$master getWidth] [$master getHeight]]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    set boxes {}
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set given [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    if {$outline ni $given} {
+      lappend problems "$layer not obstructed over the whole outline"
+    }
+    if {[lsort $boxes] ne [lsort $given]} {
+      lappend problems "$layer obstructions differ"
+    }
+  }
   if {[llength $problems] > 0} {
     error "CHECK views: $lef differs from the placed abstract: [lrange $problems 0 9]"
   }
-  puts "CHECK views: $lef has the database's outline and $pins signal pins"
+  puts "CHECK views: $lef has the database's outline, $pins signal pins and M1 to M6 obstructed"
 }
 
 # The partition's own clock insertion, from the clock tree arcs of its view:

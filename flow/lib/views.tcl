@@ -49,11 +49,53 @@ proc split_supply_pins {file piece overlap} {
   close $handle
 }
 
+# The abstract writer leaves the outer 1.08 um of the partition open on M1 to
+# M6, where the partition's straps end, and the top routed a signal into one.
+# The obstructions of those layers therefore cover the whole outline. The
+# signal pins stay reachable, since the router treats a block's obstruction
+# over its own pins as pin access, as it did on M5 before.
+proc cover_outline {file layers} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "views: no SIZE in $file"
+  }
+  set result {}
+  set layer ""
+  set inside 0
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS {
+        set inside 1
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$inside && $layer in $layers} {
+          set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+          set line [format "%sRECT  0 0 %s %s ;" $indent $width $height]
+        }
+      }
+      END {
+        set inside 0
+      }
+    }
+    lappend result $line
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $result \n]
+  close $handle
+}
+
 if {$corner eq "LEF"} {
   read_views
   read_db $out/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   split_supply_pins $views/$design.lef 10.8 1.0
+  cover_outline $views/$design.lef {M1 M2 M3 M4 M5 M6}
   finish_stage views_lef
   exit
 }
