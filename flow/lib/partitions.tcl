@@ -400,6 +400,48 @@ proc write_top_chains {file report partition_file} {
   close $handle
 }
 
+# SCAN HOPS
+# Manhattan distance of each hop from its driving pin (scan_in port, QN or a
+# partition's scan_out) to the next scan input, past any buffers: the first
+# hop, the longest and the last of every chain.
+proc scan_hop_point {element side} {
+  lassign $element kind object index
+  if {$kind eq "port"} {
+    set box [[[ord::get_db_block] findBTerm $object] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$kind eq "flop"} {
+    set pin [expr {$side eq "in" ? "SI" : "QN"}]
+  } else {
+    set pin [expr {$side eq "in" ? "scan_in" : "scan_out"}]\[$index\]
+  }
+  return [lrange [[$object findITerm $pin] getAvgXY] 1 2]
+}
+
+proc write_scan_hops {handle} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts $handle [format "%-6s %8s %8s %8s  %s" chain first longest last "longest from, to"]
+  set index 0
+  foreach chain [trace_top_chains] {
+    set elements [concat [list [list port scan_in\[$index\]]] [lindex $chain 0] [list [list port scan_out\[$index\]]]]
+    set hops {}
+    for {set position 1} {$position < [llength $elements]} {incr position} {
+      set from [lindex $elements $position-1]
+      set to [lindex $elements $position]
+      lassign [scan_hop_point $from out] x0 y0
+      lassign [scan_hop_point $to in] x1 y1
+      set names [lmap element [list $from $to] {
+        expr {[lindex $element 0] eq "port" ? [lindex $element 1] : [[lindex $element 1] getName]}
+      }]
+      lappend hops [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}] {*}$names]
+    }
+    set longest [lindex [lsort -real -decreasing -index 0 $hops] 0]
+    puts $handle [format "%-6d %8.1f %8.1f %8.1f  %s, %s" $index [lindex $hops 0 0] [lindex $longest 0] \
+      [lindex $hops end 0] [lindex $longest 1] [lindex $longest 2]]
+    incr index
+  }
+}
+
 # CLOCK FIGURES
 # Insertion and skew of each clock at the top's own registers, and the
 # arrival at every partition pin, alone and with the partition's insertion.

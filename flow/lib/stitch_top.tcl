@@ -52,21 +52,28 @@ foreach inst [$block getInsts] {
 puts "scan: $synchronizers synchronizer stages made plain flops"
 
 # FLOPS BY CLOCK AND PLACE
-# Flops beyond the column stand in the gaps between the partitions (the
-# column stations). They go on the last clk chain, which visits the gaps
-# east and comes back through one buffer in each gap.
+# Flops east of the column stand in the gaps between the partition columns
+# (the column stations). They join the chains on the hops that cross their
+# gap anyway, below the spine in the lower row and above it in the upper row.
 set lower {}
+set spine_bottom 0
+set spine_top [$core yMax]
 foreach inst [partitions] {
+  set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    lappend lower [[$inst getBBox] xMin]
+    lappend lower [list [$box xMin] [$box xMax]]
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
   }
 }
-set lower [lsort -integer $lower]
-set column_edge [lindex $lower 0]
-set gap_width [expr {round($column_gap * $dbu)}]
+set lower [lsort -integer -index 0 $lower]
+set column_edge [lindex $lower 0 0]
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+set last_partition [expr {[llength [partitions]] - 1}]
 
 set column_flops {}
-set remote_flops {}
+set gap_flops [dict create]
 set pclk_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -74,57 +81,124 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign $flop - x y
   set clock [clock_root [$inst findITerm CLK]]
   if {$clock eq "pclk"} {
     lappend pclk_flops $flop
+    continue
   } elseif {$clock ne "clk"} {
     error "scan: [$inst getName] is clocked by '$clock'"
-  } elseif {[lindex $flop 1] > $column_edge} {
-    lappend remote_flops $flop
-  } else {
+  } elseif {$x < $column_edge} {
     lappend column_flops $flop
+    continue
   }
+  set gap 0
+  for {set column 1} {$column < [llength $lower]} {incr column} {
+    if {$x > [lindex $lower $column-1 1] && $x < [lindex $lower $column 0]} {
+      set gap $column
+    }
+  }
+  if {$gap == 0} {
+    error "scan: [$inst getName] stands neither in the column nor in a gap"
+  }
+  # keyed by the partition that the hop leaves
+  dict lappend gap_flops [expr {$y < $spine_y ? $gap - 1 : $last_partition - $gap}] $flop
 }
 set clk_chains 8
-set total [expr {[llength $column_flops] + [llength $remote_flops]}]
-puts "scan: [llength $column_flops] clk flops in the column, [llength $remote_flops] in the gaps, [llength $pclk_flops] pclk flops"
+puts "scan: [llength $column_flops] clk flops in the column, [llength [concat {*}[dict values $gap_flops]]] in the gaps, [llength $pclk_flops] pclk flops"
 
-# BANDS
-# The column's clk flops are cut into horizontal bands, one a chain, and each
-# band is walked from east to west in narrow columns, up and down in turn,
-# since the chains enter near u_proc7's scan pins and leave at the west edge.
-# The last chain takes the band at the spine and the gap flops.
-proc walk {flops column direction} {
+# GAP FLOPS
+# Each chain takes an even part of a gap's flops, in the order in which the
+# partition pins of the chains run along the spine.
+set gap_count [lrepeat $clk_chains 0]
+set hop_flops [dict create]
+for {set leaving 0} {$leaving < $last_partition} {incr leaving} {
+  for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    dict set hop_flops $leaving,$chain {}
+  }
+}
+dict for {leaving flops} $gap_flops {
+  set order [expr {$leaving < [llength $lower] ? "-increasing" : "-decreasing"}]
+  set sorted [lsort -integer $order -index 1 [lsort -integer -index 2 $flops]]
+  set count [llength $sorted]
+  for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set part [lrange $sorted [expr {$chain * $count / $clk_chains}] [expr {($chain + 1) * $count / $clk_chains - 1}]]
+    dict set hop_flops $leaving,$chain $part
+    lset gap_count $chain [expr {[lindex $gap_count $chain] + [llength $part]}]
+  }
+}
+
+# SHARES
+# The column's flops even out the whole chains, partitions included.
+set partition_chains [read_partition_chains $::env(PROC_CHAINS)]
+set fixed {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lappend fixed [expr {[llength [partitions]] * [lindex [dict get $partition_chains $chain] 0] + [lindex $gap_count $chain]}]
+}
+set total [expr {[llength $column_flops] + [tcl::mathop::+ {*}$fixed]}]
+set shares {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set share [expr {($chain + 1) * $total / $clk_chains - $chain * $total / $clk_chains - [lindex $fixed $chain]}]
+  if {$share < 2} {
+    error "scan: chain $chain would take $share column flops"
+  }
+  lappend shares $share
+}
+
+# HEADS AND TAILS
+# A chain starts in the lower part of the column, where the scan ports are,
+# and runs east to u_proc0. It comes back from u_proc7 through the upper part
+# and leaves at the west edge. Both parts are cut into horizontal bands, one a
+# chain, and a band is walked in narrow columns, up and down in turn, from
+# the end nearest the pin that feeds it.
+proc walk {flops column direction flip} {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
     set index [expr {$direction * ($x / $column)}]
-    lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+    lappend keyed [list $index [expr {($index + $flip) % 2 ? -$y : $y}] $flop]
   }
   return [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
 }
 
-set shares {}
-for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  lappend shares [expr {($chain + 1) * $total / $clk_chains - $chain * $total / $clk_chains}]
-}
-lset shares end [expr {[lindex $shares end] - [llength $remote_flops]}]
-if {[lindex $shares end] < 0} {
-  error "scan: [llength $remote_flops] gap flops are more than a chain's share"
-}
-set band_order {0 1 2 3 7 4 5 6}
-set sorted [lsort -integer -decreasing -index 2 $column_flops]
-set first 0
-set bands [dict create]
-foreach chain $band_order {
-  set last [expr {$first + [lindex $shares $chain]}]
-  dict set bands $chain [walk [lrange $sorted $first [expr {$last - 1}]] $scan_column -1]
-  set first $last
+proc walk_from {flops column direction y} {
+  set best {}
+  foreach flip {0 1} {
+    set walked [walk $flops $column $direction $flip]
+    set offset [expr {abs([lindex $walked 0 2] - $y)}]
+    if {$best eq "" || $offset < [lindex $best 0]} {
+      set best [list $offset $walked]
+    }
+  }
+  return [lindex $best 1]
 }
 
-set remote {}
-foreach flop [lsort -integer -index 2 [lsort -integer -index 1 $remote_flops]] {
-  lappend remote [lindex $flop 0]
+proc pin_y {iterm} {
+  return [lindex [$iterm getAvgXY] 2]
+}
+
+proc port_y {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set sorted [lsort -integer -index 2 $column_flops]
+set first 0
+set heads [dict create]
+set tails [dict create]
+foreach part {head tail} {
+  for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set share [lindex $shares $chain]
+    set count [expr {$part eq "head" ? $share / 2 : $share - $share / 2}]
+    set band [lrange $sorted $first [expr {$first + $count - 1}]]
+    incr first $count
+    if {$part eq "head"} {
+      dict set heads $chain [walk_from $band $scan_column 1 [port_y scan_in\[$chain\]]]
+    } else {
+      set exit [[$block findInst u_proc$last_partition] findITerm scan_out\[$chain\]]
+      dict set tails $chain [walk_from $band $scan_column -1 [pin_y $exit]]
+    }
+  }
 }
 
 # STITCH
@@ -138,6 +212,22 @@ proc link_flop {inst net} {
   return [[$inst findITerm QN] getNet]
 }
 
+proc link_flops {flops net} {
+  foreach flop $flops {
+    set net [link_flop [lindex $flop 0] $net]
+  }
+  return $net
+}
+
+# The hop into a partition is cut at its scan input, and the flops placed
+# before it are linked in.
+proc enter_partition {name chain flops} {
+  set pin [[[ord::get_db_block] findInst $name] findITerm scan_in\[$chain\]]
+  set net [$pin getNet]
+  $pin disconnect
+  $pin connect [link_flops $flops $net]
+}
+
 proc port_buffer {name port} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::port_buffer $name]
@@ -147,11 +237,20 @@ proc port_buffer {name port} {
   return $inst
 }
 
-set gap_y [expr {[[[lindex [partitions] 0] getBBox] yMax] - round(5 * $dbu)}]
-set repeaters 0
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
-  set exit [[$block findInst u_proc7] findITerm scan_out\[$chain\]]
-  set net [$exit getNet]
+  set input [[[$block findBTerm scan_in\[$chain\]] getNet] getITerms]
+  if {[llength $input] != 1 || ![string match BUF* [[[[lindex $input 0] getInst] getMaster] getName]]} {
+    error "scan: scan_in\[$chain\] has no port buffer"
+  }
+  # Placement pulled the input buffer towards u_proc0, so it goes back to its port.
+  set input [[lindex $input 0] getInst]
+  $input setLocation [[$block getCoreArea] xMin] [port_y scan_in\[$chain\]]
+  enter_partition u_proc0 $chain [dict get $heads $chain]
+  for {set leaving 0} {$leaving < $last_partition} {incr leaving} {
+    enter_partition u_proc[expr {$leaving + 1}] $chain [dict get $hop_flops $leaving,$chain]
+  }
+
+  set exit [[$block findInst u_proc$last_partition] findITerm scan_out\[$chain\]]
   set output [[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput]
   if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
     error "scan: scan_out\[$chain\] has no port buffer"
@@ -159,27 +258,7 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set output [$output getInst]
   lappend stale [[[$output findITerm A] getNet] getFirstOutput]
   [$output findITerm A] disconnect
-
-  if {$chain == $clk_chains - 1} {
-    foreach inst $remote {
-      set net [link_flop $inst $net]
-    }
-    # one buffer in each gap on the way back, west of the last one visited
-    foreach gap_x [lreverse [lrange $lower 0 end-1]] {
-      set buffer [odb::dbInst_create $block $port_buffer scan_return_$repeaters]
-      set next [odb::dbNet_create $block scan_return_${repeaters}_net]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $next
-      $buffer setLocation [expr {$gap_x - $gap_width / 2}] $gap_y
-      $buffer setPlacementStatus PLACED
-      set net $next
-      incr repeaters
-    }
-  }
-  foreach inst [dict get $bands $chain] {
-    set net [link_flop $inst $net]
-  }
-  [$output findITerm A] connect $net
+  [$output findITerm A] connect [link_flops [dict get $tails $chain] [$exit getNet]]
 }
 
 # The pclk chain had no port buffers and a tie cell on its output.
@@ -193,9 +272,7 @@ set input [port_buffer scan_input_$chain scan_in\[$chain\]]
 [$input findITerm A] connect [[$block findBTerm scan_in\[$chain\]] getNet]
 set net [odb::dbNet_create $block scan_input_${chain}_net]
 [$input findITerm Y] connect $net
-foreach inst [walk $pclk_flops $scan_column 1] {
-  set net [link_flop $inst $net]
-}
+set net [link_flops [walk $pclk_flops $scan_column 1 0] $net]
 set output [port_buffer scan_output_$chain scan_out\[$chain\]]
 [$output findITerm A] connect $net
 [$output findITerm Y] connect [[$block findBTerm scan_out\[$chain\]] getNet]
@@ -216,7 +293,9 @@ estimate_parasitics -placement
 # CHAIN FILE
 write_top_chains $out/scan_chains.txt $out/reports/scan_chains.txt $::env(PROC_CHAINS)
 set handle [open $out/reports/scan_chains.txt a]
-puts $handle "lockup latches 0, return buffers $repeaters, synchronizer stages made plain $synchronizers"
+puts $handle "lockup latches 0, synchronizer stages made plain $synchronizers"
+puts $handle ""
+write_scan_hops $handle
 close $handle
 
 global_connect
