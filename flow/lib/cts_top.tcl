@@ -479,10 +479,11 @@ timed detailed_placement
 # SCAN REORDER
 # As in the processor, a chain stitched by location hops between leaves of
 # different arrival and misses hold. Each chain keeps its flops, but within
-# windows along its band it now runs from the latest clock leaf to the
-# earliest. The gap flops of the last clk chain keep their order, and the
-# flop next to a scan port is the one of its window nearest the mean arrival,
-# since the port's budget counts from there.
+# windows along its bands it now runs from the latest clock leaf to the
+# earliest: the band from scan_in to u_proc0 west to east, the band from
+# u_proc7 to scan_out east to west. The gap flops keep their order, and the
+# flop next to a scan port is the one of its window nearest the mean
+# arrival, since the port's budget counts from there.
 estimate_parasitics -placement
 worst_slack -max
 set window [expr {round($scan_window * $dbu)}]
@@ -491,86 +492,113 @@ foreach clock {clk pclk} {
   set arrivals [lmap pin [top_register_pins $clock] {get_property $pin arrival_max_rise}]
   dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
+
+proc column_flop {element} {
+  if {[lindex $element 0] ne "flop"} {
+    return 0
+  }
+  lassign [[[lindex $element 1] findITerm CLK] getAvgXY] ok x y
+  return [expr {$x <= $::column_edge}]
+}
+
 set stale {}
 set reordered 0
 set index 0
 foreach chain [trace_top_chains] {
-  set band {}
-  foreach element [lreverse [lindex $chain 0]] {
-    if {[lindex $element 0] ne "flop"} {
-      break
-    }
-    set inst [lindex $element 1]
-    lassign [[$inst findITerm CLK] getAvgXY] ok x y
-    if {$x > $column_edge} {
-      break
-    }
-    set band [linsert $band 0 $inst]
-  }
+  set elements [lindex $chain 0]
   set output [[[[$block findBTerm scan_out\[$index\]] getNet] getFirstOutput] getInst]
-  incr index
-  if {[llength $band] < 2} {
-    continue
-  }
-  set clock [clock_root [[lindex $band 0] findITerm CLK]]
-  set mean [dict get $means $clock]
-  set first_net [[[lindex $band 0] findITerm SI] getNet]
-  foreach inst [lrange $band 1 end] {
-    lappend stale [[[$inst findITerm SI] getNet] getFirstOutput]
-  }
-  lappend stale [[[$output findITerm A] getNet] getFirstOutput]
 
-  set leaf_arrival [dict create]
-  set keyed {}
-  foreach inst $band {
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    lassign [[$inst findITerm CLK] getAvgXY] ok x y
-    set column [expr {-($x / $window)}]
-    set key $column,[[[$inst findITerm CLK] getNet] getName]
-    if {![dict exists $leaf_arrival $key] || $arrival > [dict get $leaf_arrival $key]} {
-      dict set leaf_arrival $key $arrival
+  # {band sink direction ends}
+  set tail {}
+  foreach element [lreverse $elements] {
+    if {![column_flop $element]} {
+      break
     }
-    lappend keyed [list $inst $column $key $y $arrival]
+    set tail [linsert $tail 0 [lindex $element 1]]
   }
-  # {inst column leaf_arrival leaf y arrival}
-  set sorted {}
-  foreach entry $keyed {
-    lassign $entry inst column key y arrival
-    lappend sorted [list $inst $column [dict get $leaf_arrival $key] $key $y $arrival]
-  }
-  set sorted [lsort -integer -index 4 $sorted]
-  set sorted [lsort -index 3 $sorted]
-  set sorted [lsort -real -decreasing -index 2 $sorted]
-  set sorted [lsort -integer -index 1 $sorted]
-  set ends [expr {$clock eq "pclk" ? {first last} : {last}}]
-  foreach end $ends {
-    set column [lindex $sorted [expr {$end eq "first" ? 0 : "end"}] 1]
-    set best {}
-    set position 0
-    foreach entry $sorted {
-      if {[lindex $entry 1] == $column} {
-        set offset [expr {abs([lindex $entry 5] - $mean)}]
-        if {$best eq "" || $offset < [lindex $best 1]} {
-          set best [list $position $offset]
-        }
+  set segments {}
+  if {[llength $tail] < [llength $elements]} {
+    set head {}
+    foreach element $elements {
+      if {![column_flop $element]} {
+        break
       }
-      incr position
+      lappend head [lindex $element 1]
     }
-    set entry [lindex $sorted [lindex $best 0]]
-    set sorted [lreplace $sorted [lindex $best 0] [lindex $best 0]]
-    set sorted [expr {$end eq "first" ? [linsert $sorted 0 $entry] : [linsert $sorted end $entry]}]
+    set entry [lindex $elements [llength $head]]
+    if {[lindex $entry 0] eq "block"} {
+      lappend segments [list $head [[lindex $entry 1] findITerm scan_in\[$index\]] 1 {first}]
+    }
+    lappend segments [list $tail [$output findITerm A] -1 {last}]
+  } else {
+    lappend segments [list $tail [$output findITerm A] -1 {first last}]
   }
+  incr index
 
-  set net $first_net
-  foreach entry $sorted {
-    set si [[lindex $entry 0] findITerm SI]
-    $si disconnect
-    $si connect $net
-    set net [[[lindex $entry 0] findITerm QN] getNet]
+  foreach segment $segments {
+    lassign $segment band sink direction ends
+    if {[llength $band] < 2} {
+      continue
+    }
+    set clock [clock_root [[lindex $band 0] findITerm CLK]]
+    set mean [dict get $means $clock]
+    set first_net [[[lindex $band 0] findITerm SI] getNet]
+    foreach inst [lrange $band 1 end] {
+      lappend stale [[[$inst findITerm SI] getNet] getFirstOutput]
+    }
+    lappend stale [[$sink getNet] getFirstOutput]
+
+    set leaf_arrival [dict create]
+    set keyed {}
+    foreach inst $band {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      lassign [[$inst findITerm CLK] getAvgXY] ok x y
+      set column [expr {$direction * ($x / $window)}]
+      set key $column,[[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $leaf_arrival $key] || $arrival > [dict get $leaf_arrival $key]} {
+        dict set leaf_arrival $key $arrival
+      }
+      lappend keyed [list $inst $column $key $y $arrival]
+    }
+    # {inst column leaf_arrival leaf y arrival}
+    set sorted {}
+    foreach entry $keyed {
+      lassign $entry inst column key y arrival
+      lappend sorted [list $inst $column [dict get $leaf_arrival $key] $key $y $arrival]
+    }
+    set sorted [lsort -integer -index 4 $sorted]
+    set sorted [lsort -index 3 $sorted]
+    set sorted [lsort -real -decreasing -index 2 $sorted]
+    set sorted [lsort -integer -index 1 $sorted]
+    foreach end $ends {
+      set column [lindex $sorted [expr {$end eq "first" ? 0 : "end"}] 1]
+      set best {}
+      set position 0
+      foreach entry $sorted {
+        if {[lindex $entry 1] == $column} {
+          set offset [expr {abs([lindex $entry 5] - $mean)}]
+          if {$best eq "" || $offset < [lindex $best 1]} {
+            set best [list $position $offset]
+          }
+        }
+        incr position
+      }
+      set entry [lindex $sorted [lindex $best 0]]
+      set sorted [lreplace $sorted [lindex $best 0] [lindex $best 0]]
+      set sorted [expr {$end eq "first" ? [linsert $sorted 0 $entry] : [linsert $sorted end $entry]}]
+    }
+
+    set net $first_net
+    foreach entry $sorted {
+      set si [[lindex $entry 0] findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[[lindex $entry 0] findITerm QN] getNet]
+    }
+    $sink disconnect
+    $sink connect $net
+    incr reordered [llength $sorted]
   }
-  [$output findITerm A] disconnect
-  [$output findITerm A] connect $net
-  incr reordered [llength $sorted]
 }
 remove_dangling_buffers $stale
 puts "scan reorder: $reordered flops in new order"
