@@ -305,12 +305,16 @@ top ``4_1_scan.odb``                ``PASS``: 9 chains, 79,560 flops. Chains 0 t
                                     flops
 top ``4_cts.odb``                   ``PASS``, the same chains, with the processor's       5 min
                                     ``4_cts.odb`` in the instances
+top ``4_1_scan.odb``, stitched      ``PASS``: 9 chains, 79,628 flops. Chains 0 to 7 of    5 min
+by location                         9884 or 9885 flops (1141 to 1149 top flops)
+top ``4_cts.odb``, stitched by      ``PASS``, the same chains                             4 min
+location
 ==================================  ====================================================  ========
 
 The top runs used copies of the top's and the processor's databases and
-chain files, taken between flow stages. The first top run had the
-processor's ``6_final.odb`` in its instances. Run times were measured on a
-loaded machine.
+chain files, taken between flow stages. The first top run and the two runs
+stitched by location had the processor's ``6_final.odb`` in its instances.
+Run times were measured on a loaded machine.
 
 Flat timing
 ~~~~~~~~~~~

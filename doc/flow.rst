@@ -442,28 +442,65 @@ The chains are stitched by location after placement:
 =====  ==========================================================  =======
 chain  path                                                        clock
 =====  ==========================================================  =======
-0-7    ``scan_in[c]``, ``u_proc0`` to ``u_proc7`` on their own     ``clk``
-       chain ``c``, the top's ``clk`` flip-flops, ``scan_out[c]``
+0-7    ``scan_in[c]``, a band of the column below the spine,       ``clk``
+       ``u_proc0`` to ``u_proc7`` on their own chain ``c`` with
+       the station flip-flops of the gaps between them, a band of
+       the column above the spine, ``scan_out[c]``
 8      ``scan_in[8]``, every ``pclk`` flip-flop, ``scan_out[8]``   ``pclk``
 =====  ==========================================================  =======
 
 - The 12 stages of the ``ldpc_sync`` instances go back to plain ``DFFHQN``
   flip-flops, so that no chain can hold them. The reset synchronizers have
   no scan twin anyway.
-- The column's ``clk`` flip-flops are cut into eight horizontal bands of
-  equal count, and each band is walked from east to west in columns of
-  2.16 um, since every chain enters near ``u_proc7``'s scan pins and leaves
-  at the west edge.
-- The column stations in gaps 1 to 3 stand 200 to 630 um from the column.
-  They go on chain 7, which visits them eastwards and comes back through one
-  ``BUFx4`` in each gap, and chain 7 takes that many fewer column flops.
+- Every chain starts and ends on the top's own flip-flops, so the ports and
+  the partitions only meet flip-flop to flip-flop hops. When ``scan_in``
+  drove ``u_proc0`` directly, the port's 400 ps budget and a 160 um hop to
+  the partition's scan pins missed setup in ``func`` in flat timing.
+- The column's ``clk`` flip-flops are sorted by height. The lower half is cut
+  into eight horizontal bands, one for each chain's way from its port to
+  ``u_proc0``, and each is walked west to east in columns of 2.16 um. The
+  upper half is cut the same way for the way back from ``u_proc7``, walked
+  east to west. A band starts at the end nearest the pin that feeds it, and
+  the ``scan_in`` port buffers are moved back beside their ports.
+- The station flip-flops in gaps 1 to 3 join the hops that cross their gap
+  anyway: those below the spine the hop between the lower row's partitions,
+  those above it the upper row's. Each chain takes an even part of every
+  gap, in the order of its partition pins. A chain therefore never crosses a
+  partition column to reach a station, and the return buffers of the first
+  stitch are gone.
+- The column's share of each chain is set so that the whole chains, the
+  partitions' segments included, differ by at most one flip-flop.
 - Chain 8 had no port buffers and a tie cell on ``scan_out[8]``. The tie cell
   goes and both ports get a ``BUFx4``.
-- After the clock tree each band is ordered again, as in the processor:
-  within windows of 20 um it runs from the latest clock leaf to the earliest,
-  and the flop next to a scan port is the one of its window nearest the mean
-  arrival. This took the hold misses on ``SI`` pins from about 880 to about
-  30 before repair.
+- After the clock tree both bands of a chain are ordered again, as in the
+  processor: within windows of 20 um each runs from the latest clock leaf to
+  the earliest, and the flop next to a scan port is the one of its window
+  nearest the mean arrival. The station flip-flops keep their order. On
+  the stitch of the table below, with the band before ``u_proc0`` left in
+  place, the clock stage found 7962 hold misses and stopped at the resizer's buffer
+  limit. With both bands ordered it found 6758 and repaired them with 7633
+  buffers.
+
+The stage report gives each chain's length and its first, longest and last
+hop, measured pin to pin with buffers left out. The figures below come from
+the placed top of the latest full top run: that run's own ``4_1_scan.odb``
+for the first stitch, and the scan stage rerun on the same ``3_place.odb``
+for the stitch by location.
+
+=========================================  ===================  ============
+hop                                        first stitch         by location
+=========================================  ===================  ============
+``scan_in[c]`` to the first element        160 to 163 um        3 to 53 um
+longest hop between two top flip-flops     650 um               18 um
+top flip-flop into ``u_proc0``             (none)               85 to 155 um
+``u_proc7`` to the first top flip-flop     up to 183 um         up to 114 um
+last flip-flop to ``scan_out[c]``          up to 120 um         up to 110 um
+chain length, chains 0 to 7                9879 to 9888         9884 to 9885
+=========================================  ===================  ============
+
+The hop into ``u_proc0`` is the long one that remains, because the
+partition's scan pins sit 67 um inside its west edge and the lowest band
+ends 85 um below the spine.
 
 No lockup latch is needed. Every hop between partitions runs between clock
 pins that the trunk reaches within 2 ps of each other after the tree (14 ps
