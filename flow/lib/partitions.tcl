@@ -402,8 +402,8 @@ proc write_top_chains {file report partition_file} {
 
 # SCAN HOPS
 # Manhattan distance of each hop from its driving pin (scan_in port, QN or a
-# partition's scan_out) to the next scan input, past any buffers: the first
-# hop, the longest and the last of every chain.
+# partition's scan_out) to the next scan input, with buffers left out. The
+# first hop, the longest and the last of every chain are listed.
 proc scan_hop_point {element side} {
   lassign $element kind object index
   if {$kind eq "port"} {
