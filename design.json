@@ -73,6 +73,7 @@
       "+test=disable",
       "+test=gaps",
       "+test=noisy",
+      "+test=settings",
       "+test=apb"
     ]
   },

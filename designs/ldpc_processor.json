@@ -63,6 +63,7 @@
       "+test=disable",
       "+test=gaps",
       "+test=noisy",
+      "+test=settings",
       "+test=apb"
     ]
   },

@@ -83,12 +83,14 @@ checks. Before the termination units were added to the frame format, the
 information bits of the last unit also had a single check, and the same run
 left payload errors in the last two units up to about 10 dB.
 
-The cases use three noise levels:
+The cases use four noise levels:
 
 - 6 dB for ``workload``, where every frame decodes with ``LAST_UNSAT`` 0.
 - 5 dB for the cases that test control and configuration.
 - 2.5 dB (raw BER about 9 %) for the processor cases, so
   that the values cover both signs and every magnitude.
+- 2.0 dB for ``settings``, where decoding leaves a few hundred unsatisfied
+  checks, so that the payload depends on ``OFFSET`` and on every shift.
 - 1.5 dB for ``noisy``, where decoding fails and the output depends on every
   message, so that a fault deep in one processor reaches the payload.
 
@@ -160,6 +162,8 @@ presetn             2      16/64  5 dB    9     frame 0 default and cut after 6 
                                                 frame 1 with the register reset values
 gaps                3      8      5 dB    8     default
 noisy               2      24     1.5 dB  10    default, LAST_UNSAT 1,115 and 1,035
+settings            2      16     2.0 dB  11    inverted table, ``OFFSET`` 0, LAST_UNSAT 160
+                                                and 361
 ==================  =====  =====  ======  ====  ============================================
 
 - Configuration 1 of ``commit`` is a table drawn with seed 7 and kept only if
@@ -167,8 +171,12 @@ noisy               2      24     1.5 dB  10    default, LAST_UNSAT 1,115 and 1,
 - The cut frames of ``disable`` and ``presetn`` list 6 whole units and then
   the first 32 beats of unit 6 as drawn from the channel. The model decodes
   them with units 6 to 15 as erasures.
+- The inverted table of ``settings`` holds ``511 - s`` for every shift ``s``
+  of the reset table, so every bit of every shift is the opposite of its
+  reset value. Negating every shift keeps the table free of 4-cycles.
+  ``OFFSET`` is 0 and ``LLR_SCALE`` stays 4.
 - The generator refuses to write ``workload`` if a frame has unsatisfied
-  checks and ``noisy`` if none has.
+  checks, and ``noisy`` or ``settings`` if one has none.
 
 The shift test table places 37, 1, 15, 511, 0, 16, 240 and 496 at two phases
 of every class and draws the other entries with seed 16 until the table has

@@ -339,12 +339,17 @@ setting                        meaning
 ``+commit=1``                  a scrambled table and offset broadcast inside the
                                first frame once its start has passed, and the
                                case's table again before the second frame
+``+abort=N``                   after the first broadcast, the case's words 0 to
+                               ``N - 1`` once more, as an APB reset in the top
+                               leaves a cut broadcast; the output must not change
+``+period_ns=T``               clock period, 1 ns by default
 =============================  ====================================================
 
-``make -f tests/proc/proc.mk proc-test`` runs 17 settings over the five
+``make -f tests/proc/proc.mk proc-test`` runs 19 settings over the five
 cases, which all passed, in under a second after a build of about 10
-seconds. ``proc-bound`` runs the staging search and ``proc-lint`` the lint
-with its two waivers. The runs reach five entries in a staging and delays of
+seconds. Two of them cut a broadcast after 47 and 20 words.
+``proc-bound`` runs the staging search and ``proc-lint`` the lint with its
+two waivers. The runs reach five entries in a staging and delays of
 6 to 11 cycles. A wider sweep of 1,200 runs (every case, order and gap
 setting, seeds 1 to 10, with and without a reset after 10 units and the
 broadcast) also passed outside the make target.
@@ -360,6 +365,12 @@ a silenced processor under the build folder. The reset setting caught a
 processor that keeps its window flags over a reset, and the broadcast
 setting caught one that loads the working copy at every unit. Neither fault
 shows in the other settings.
+
+The processor's sign-off runs two settings of ``proc_tb`` as an extra
+bench beside the top's bench, ``proc_zeros`` (chain order, no gaps) and
+``proc_first`` with a broadcast cut after 47 words. Each run ends with
+``BENCH PASS``. Under the sign-off's random start the bench holds the
+processors' assertions off until their registered reset has acted.
 
 Every case loads its table at the first frame start over the default table
 of the reset. Not covered by the unit test: a second table change between

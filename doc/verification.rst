@@ -165,6 +165,14 @@ that the run covers.
        ``LAST_UNSAT`` above 0, and the design must match it.
      - payload, ``LAST_UNSAT``
      - R14
+   * - ``settings``
+     - Two frames of 16 units at 2.0 dB under the inverted configuration,
+       written through APB: every shift ``s`` of the reset table becomes
+       ``511 - s``, so every shift bit is the opposite of its reset value,
+       and ``OFFSET`` is 0. The case must expect a ``LAST_UNSAT`` above 0,
+       so the payload depends on the settings.
+     - registers, commit, payload
+     - none
    * - ``apb``
      - Reset value of every register. ``apb_pslverr`` for reads and writes
        of 14 unmapped and 8 unaligned addresses, for writes to the five
@@ -261,10 +269,9 @@ the original. The run reported ``FOURSTATE FAIL ... pay_valid unknown`` from
 Results
 -------
 
-These results are from the RTL with termination units, with the case files
-in ``tests/cases`` in which ``pay.hex`` holds ``(L - 2) * 32`` words per
-frame. ``make bench-rtl`` builds the bench with Verilator 5.046 (``-j 4``)
-and runs every test at 0.889 ns. Every run passes.
+These results are from run bench_rtl_tests, ``make bench-rtl`` on the
+present RTL and case files, which builds the bench with Verilator 5.046
+(``-j 4``) and runs every test at 0.889 ns. Every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -279,69 +286,75 @@ and runs every test at 0.889 ns. Every run passes.
    * - ``workload``
      - pass
      - 9.9
-     - 1.06
+     - 0.66
      - 3648
      - 3
    * - ``shifts``
      - pass
      - 5.2
-     - 0.39
+     - 0.28
      - 640
      - 2
    * - ``adversarial``
      - pass
      - 5.4
-     - 0.39
+     - 0.29
      - 896
      - 2
    * - ``commit``
      - pass
      - 8.1
-     - 0.69
+     - 0.49
      - 2624
      - 3
    * - ``reset``
      - pass
      - 9.0
-     - 0.77
+     - 0.52
      - 896
      - 2 of 3
    * - ``presetn``
      - pass
      - 9.2
-     - 0.92
+     - 0.58
      - 2432
      - 2
    * - ``disable``
      - pass
      - 6.6
-     - 0.60
+     - 0.36
      - 896
      - 2
    * - ``gaps``
      - pass
      - 9.7
-     - 0.80
+     - 0.47
      - 576
      - 3
    * - ``noisy``
      - pass
-     - 3.6
-     - 0.34
-     - 448
-     - 1
+     - 5.6
+     - 0.33
+     - 1408
+     - 2
+   * - ``settings``
+     - pass
+     - 5.7
+     - 0.33
+     - 896
+     - 2
    * - ``apb``
      - pass
      - 17.2
-     - 1.03
+     - 0.82
      - 32
      - 3
 
-The ten runs take 7.0 s together on this machine. The sign-off tool's
-bench check (``signoff run signoff/ldpc_decoder.toml --only
-lock,design,bench``) passes all 14 of its items, confirms both clock
-periods, and records 7.3 s of simulation. It reads these figures from
-the ``workload`` run:
+The eleven runs take 5.1 s together on this machine. In run mut_top the
+sign-off tool's bench check (``signoff run signoff/ldpc_decoder.toml
+--only lock,design,bench,mutants``) passes all 15 of its items, confirms
+both clock periods, and records 4.5 s of simulation. It reads these figures
+from the ``workload`` run:
 
 ======================================  =====
 figure                                  value
@@ -359,33 +372,219 @@ sign-off coverage check reaches 100% of the lines (942 of 942) and 99.5% of
 the branches (367 of 369). The two branches left are the ``else`` arms at
 ``ldpc_proc_config.sv`` line 56 and ``ldpc_processor.sv`` line 405.
 
-The sign-off mutant check was not run on this RTL. On the RTL before the
-termination units, run on a copy in which the ``import`` of the
-configuration package had been moved into the module headers of
-``ldpc_apb`` and ``ldpc_cdc``, it caught 28 of 30 mutants over all modules
-and 20 of 20 in control logic. Three further mutants were proved
-equivalent and replaced. The survivors were a compare stuck at 0 in one
-check lane of ``u_proc5``, which only a rare magnitude pattern reaches, and
-an inverted data bit of one syndrome word in ``ldpc_unsat``. Each group
-writes that word an even number of times, so the inversion cancels.
-
-The processor's own sign-off run (signoff_proc_frozen, at 10ddf63) draws
-its mutants from the processor's modules and tests them with the top-level
-bench. It caught 27 of 30 over all modules and 18 of 20 in control logic,
-above the 85% and 70% required. These survived, and have no better test
-yet. Why the bench misses each one has not been analysed.
-
-- ``ldpc_proc_config.sv`` line 67: bit 0 of the staged min-sum offset
-  inverted.
-- ``ldpc_proc_config.sv`` line 56: the staged write condition inverted.
-- ``ldpc_proc_config.sv`` line 74: bit 8 of a working shift entry stuck
-  at 0.
-- ``ldpc_proc_control.sv`` line 431: ``var_stage_valid`` stuck at 1.
-- ``ldpc_proc_control.sv`` line 406: ``next_update`` inverted in the logic
-  of ``update_ignore_r1``.
-
 The four-state run passes: no control output is unknown from the fourth
 ``pclk`` edge after reset to the end at 840 ns.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs the benches against each one. The top's check
+(``signoff/ldpc_decoder.toml``) draws from every module of
+``ldpc_decoder`` and puts a processor mutant into one copy. The processor's
+check (``signoff/ldpc_processor.toml``) draws from the processor's modules
+alone and puts each mutant into all eight copies. Besides ``ldpc_tb`` it runs
+two settings of the processor unit test as an extra bench:
+
+- ``proc_tb +case=proc_zeros +order=chain +gaps=none +seed=1``
+- ``proc_tb +case=proc_first +order=entry +gaps=none +seed=1 +abort=47``
+
+An extra bench counts in the check but not at a release, where ``ldpc_tb``
+alone must meet the bars.
+
+Survivors and their tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last whole sign-off runs left six survivors. Five were in the
+processor's run (signoff_proc_revised, 27 of 30 and 18 of 20 caught) and one
+in the top's runs of the third pass (signoff_top_third and its repetition,
+29 of 30 and 20 of 20). A seventh, a compare stuck at 0 in one check lane of
+``u_proc5``, had survived a top-level run on the RTL before the termination
+units. That run used a copy with the configuration package imported in the
+module headers of ``ldpc_apb`` and ``ldpc_cdc``, and caught 28 of 30 and
+20 of 20.
+
+We then ran the mutant check of each level on the present RTL with the new
+tests, ``signoff run ... --only lock,design,bench,mutants -j 4``, with the
+output folders ``mut_proc`` and ``mut_top`` as the run names. The numbers in
+the first column are those of the draw, which the new tests did not move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 28 18
+
+   * - mutant
+     - why no run caught it
+     - answer
+     - run and result
+   * - ``ldpc_proc_config.sv`` line 67, processor 5: bit 0 of the staged
+       ``OFFSET`` inverted on its hold path
+     - The bit toggles at every staged write of a shift. A whole broadcast
+       writes 48 shifts and then ``OFFSET``, so the toggles cancel and
+       address 48 loads the right value before any working copy loads.
+     - ``proc_tb +abort=47`` sends the case's own words 0 to 46 once more
+       after the first broadcast, as an APB reset during a commit leaves a
+       cut broadcast at the processors. The output must not change. The
+       top's bench cannot cut a broadcast at a chosen word.
+     - mut_proc: caught by ``proc_first`` with ``abort=47``
+   * - ``ldpc_proc_control.sv`` line 431, processor 17: ``var_stage_valid``
+       stuck at 1
+     - The processor then hands on the three units of its first periods
+       after a reset, whose slots it never received. In the top they go
+       out ahead of the closing unit, and nothing downstream uses units
+       before a frame, so no port of ``ldpc_decoder`` shows them.
+     - ``proc_tb`` expects input unit 0 as the first output unit, in every
+       setting.
+     - mut_proc: caught by ``proc_zeros``
+   * - ``ldpc_proc_config.sv`` line 74, processor 20: bit 8 of the working
+       ``s[0][2][2]`` (``SHIFT[18]``) stuck at 0
+     - No case sets that bit. The entry is 75 in the reset table, 15 in the
+       shift test table, 0 in the adversarial table and 60 in configuration
+       1 of ``commit``.
+     - ``ldpc_tb +test=settings``, where ``SHIFT[18]`` is 436.
+     - mut_proc: caught by ``settings``
+   * - ``ldpc_proc_control.sv`` line 406, processor 92: ``next_update``
+       inverted as the load condition of ``update_ignore_r1``
+     - The flag then loads between update cycles and holds through them.
+       Only the two tail words of a pass change, when the next pass starts
+       at cycle 64, and only in the unit two ahead of a frame with active
+       rows before it. In the top such a change reaches a frame's payload
+       only for particular message signs, which no case has.
+     - ``proc_tb`` with ``proc_zeros`` (more than two zero units ahead of
+       each frame) compares every handed-on group.
+     - mut_proc: caught by ``proc_zeros``
+   * - ``ldpc_proc_config.sv`` line 56, processor 98: ``staged_write``
+       inverted as the condition of the staged ``OFFSET`` load
+     - The staged ``OFFSET`` then keeps its reset value 1. Only ``commit``
+       decodes with another value (2), at 5 dB, where the payload does not
+       depend on it.
+     - ``ldpc_tb +test=settings`` decodes at 2.0 dB with ``OFFSET`` 0.
+     - mut_proc: caught by ``settings``
+   * - ``ldpc_unsat.sv`` line 143, top 31: bit 0 of the write data of word
+       1 of row slot 1 inverted
+     - Every whole unit writes that word four times, so the inversion
+       cancels before the row is counted.
+     - No test. The argument below shows that no input at the ports of
+       ``ldpc_decoder`` reveals it.
+     - mut_top: survived, as argued
+   * - ``ldpc_check_lane.sv`` line 35, top 30: compare
+       ``magnitude[k] <= t`` stuck at 0 in lane 12 of ``u_proc5``
+     - Only a lane in which one edge alone holds a magnitude at or below
+       the compare's threshold reaches it.
+     - No new test. ``noisy``, moved from 2.5 dB to 1.5 dB after that
+       run, reaches it.
+     - signoff_top_third: caught by ``noisy``; mut_top: caught by
+       ``settings``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 18 26
+
+   * - run
+     - level
+     - all modules
+     - control logic
+     - survivors
+   * - signoff_proc_revised
+     - processor
+     - 27 of 30
+     - 18 of 20
+     - 5, 17, 20, 92, 98
+   * - mut_proc
+     - processor
+     - 30 of 30 (28 by ``ldpc_tb`` alone)
+     - 20 of 20 (19 by ``ldpc_tb`` alone)
+     - none
+   * - signoff_top_third
+     - top
+     - 29 of 30
+     - 20 of 20
+     - 31
+   * - mut_top
+     - top
+     - 29 of 30
+     - 20 of 20
+     - 31
+
+In mut_top three mutants were proved equivalent and replaced, as in the
+earlier top runs. A check stops at the first run that fails and tries the
+runs in its own order, so the run named for a caught mutant need not be the
+only one that catches it. In mut_top, mutant 30 was caught by ``settings``
+first. The mutant part of mut_proc took 102 s and that of mut_top 608 s,
+with four jobs while other jobs ran on the machine.
+
+Syndrome word argument
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ldpc_unsat`` counts a row only after the last group of the unit that
+completes it, so the stored word is wrong at a count only after an odd
+number of writes since it was last cleared. Every whole unit writes each
+word of each slot exactly four times:
+
+- A unit reaches the exit as 64 groups, each word of each type once
+  (Tenino-LDPC interface specification, section Handoff). The exit's unit
+  state changes only at a unit's first group, so a unit counts as a frame
+  unit in all of its groups or in none.
+- A group of word ``w`` writes words ``q`` and ``q + 1`` (mod 32) of a slot
+  whose row has the shift ``s``, where ``q`` is the upper five bits of
+  ``(16w - s) mod 512``. The shift
+  stays fixed within a unit, because the working copy loads only at a
+  frame's first group. ``q`` therefore takes each of the 32 values once per
+  type, and each word is written twice per type.
+- A count retires the slot, and its words are cleared at their next write,
+  which belongs to a later unit. A reset clears every word at its next write
+  too.
+
+The toggles between a clear and a count are therefore a multiple of four,
+and the counted word is right. The same holds for every bit of every word.
+The argument rests on whole units at the exit. A reset could cut a unit
+there only if the exit left reset while the last processor was still
+sending. We did not check the reset timing of the stations cycle by cycle
+for this.
+
+Hand check of the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new test was built from the specifications and then run on a copy of
+the RTL outside the repository with one mutant applied by hand. Every run
+below failed on its mutant and passes on the unchanged RTL
+(``make -f tests/proc/proc.mk proc-test``, ``make bench-rtl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - edit in the copy
+     - run
+     - first message
+   * - ``staged_offset[0]`` inverted at every staged write other than
+       address 48
+     - ``proc_tb``, ``proc_first``, ``proc_mid`` and ``proc_zeros`` with
+       ``+abort`` 47, 23 and 9
+     - ``proc_first``: ``unit 1 type 0 word 20: got ..., expected ...``
+   * - ``var_stage_valid`` loaded with 1
+     - every ``proc_tb`` setting
+     - ``proc_zeros``: ``unit 0 type 0 word 28: got ddd..., expected ...``
+   * - ``working_shift[0][2][2][8]`` held at 0
+     - ``ldpc_tb +test=settings``
+     - ``frame 0 unit 0 word 0: pay_data f422, expected 7862``
+   * - ``update_ignore_r1`` loaded only when ``next_update`` is 0
+     - ``proc_tb`` with ``proc_zeros`` (all three settings); the other
+       cases pass
+     - ``unit 3 type 0 word 18: got ..., expected ...``
+   * - staged ``OFFSET`` never loaded after reset
+     - ``ldpc_tb +test=settings``
+     - ``frame 0 unit 0 word 0: pay_data 7c62, expected 7862``
+
+The top-level runs were made with the sign-off's random start
+(``+verilator+rand+reset+1``), and the ``proc_tb`` runs with and without
+it. With an even cut (``+abort=20`` in ``proc-test``) the first mutant
+passes, as its toggles cancel, so only an odd cut answers it.
+
+The checks that came with the tests were each seen failing once. A copy of
+the ``settings`` case with ``LAST_UNSAT`` 0 in ``unsat.hex`` stopped the
+bench with ``settings case frame 0 expects no unsatisfied check``, and
+``+abort=60`` stopped ``proc_tb`` with ``+abort=60 is not a broadcast cut``.
 
 Failures found
 --------------
@@ -521,8 +720,9 @@ Not covered
 - Scan. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not
   checked.
 - Wrap of the 16-bit counters, ``FRAME_LEN`` above 64 or at 4095, and
-  ``LLR_SCALE`` 0 and 15 or ``OFFSET`` 0 and 7 with channel data. Those
-  values are written and read back, but no frame is decoded with them.
+  ``LLR_SCALE`` 0 and 15 or ``OFFSET`` 7 with channel data. Those values are
+  written and read back, but no frame is decoded with them. ``OFFSET`` 0 is
+  decoded in ``settings``.
 - Frames of 3 to 7 units with channel data. The shortest frames of the
   cases have 8 units, and the ``apb`` run decodes 3-unit frames of zero
   LLRs only.

@@ -51,3 +51,11 @@ reason = "flip-flops are swapped for scan flip-flops and stitched after floorpla
 what = "unread_input"
 names = ["cfg_word[9]", "cfg_word[10]", "cfg_word[11]", "cfg_word[12]", "cfg_word[13]", "cfg_word[14]", "cfg_word[15]"]
 reason = "the broadcast's upper data bits carry LLR_SCALE and FRAME_LEN for the entry and exit; a processor uses the shift and offset bits only"
+
+# PROCESSOR BENCH
+# The top's bench cannot show what a processor hands on before its first
+# frame, nor a broadcast cut short by an APB reset.
+[[extra_bench]]
+top = "proc_tb"
+files = ["tests/proc/proc_tb.sv"]
+plusargs = ["+case=proc_zeros +order=chain +gaps=none +seed=1", "+case=proc_first +order=entry +gaps=none +seed=1 +abort=47"]

@@ -643,14 +643,14 @@ module ldpc_tb;
     apb_expect(OVERRUNS, 0);
   endtask
 
-  // workload, shifts, adversarial, noisy
+  // workload, shifts, adversarial, noisy, settings
   task automatic run_stream_case(string name);
     load_case(name);
     reset_both();
     setup_case(0);
-    if (name == "noisy")
+    if (name == "noisy" || name == "settings")
       for (int f = 0; f < frame_count; f++)
-        if (frame_unsat[f] == 0) fail($sformatf("noisy case frame %0d expects no unsatisfied check", f));
+        if (frame_unsat[f] == 0) fail($sformatf("%s case frame %0d expects no unsatisfied check", name, f));
     if (name == "workload") begin
       measure_rate = 1;
       if (frame_length[0] - TERMINATION < RATE_FIRST + RATE_UNITS + 1)
@@ -1134,7 +1134,7 @@ module ldpc_tb;
     if (!$value$plusargs("test=%s", test)) test = "";
     $display("ldpc_tb: test %s, clk period %0.3f ns", test, clk_period);
     case (test)
-      "workload", "shifts", "adversarial", "noisy": run_stream_case(test);
+      "workload", "shifts", "adversarial", "noisy", "settings": run_stream_case(test);
       "commit":   run_commit();
       "reset":    run_reset();
       "presetn":  run_cut(1);

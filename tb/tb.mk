@@ -1,6 +1,6 @@
 # TESTBENCH
 TB_BUILD := $(BUILD)/tb
-TB_TESTS := workload shifts adversarial commit reset presetn disable gaps noisy apb
+TB_TESTS := workload shifts adversarial commit reset presetn disable gaps noisy settings apb
 TB_PERIOD_NS := 0.889
 TB_DESIGN := design.json
 

@@ -10,7 +10,8 @@ PROC_TEST_RTL := models/fakeregfile_128x64.v rtl/common/ldpc_config_pkg.sv rtl/c
 PROC_TEST_BIN := $(PROC_TEST)/obj/proc_tb
 
 # case, input order, gaps between units, seed, units before a reset in the
-# middle of the stream (0 for none), broadcast inside the first frame (0 or 1)
+# middle of the stream (0 for none), broadcast inside the first frame (0 or 1),
+# words of a broadcast cut short before the first frame (0 for none)
 PROC_TEST_RUNS := \
   proc_first:entry:none:1:0:0 proc_first:entry:slip:2:0:0 proc_first:entry:random:3:14:0 \
   proc_mid:chain:none:1:0:0 proc_mid:chain:slip:2:0:1 proc_mid:chain:random:3:0:0 \
@@ -18,7 +19,8 @@ PROC_TEST_RUNS := \
   proc_adversarial:chain:none:1:0:0 proc_adversarial:chain:slip:2:9:1 \
   proc_adversarial:chain:random:3:0:0 proc_adversarial:entry:slip:4:0:0 \
   proc_adversarial:entry:none:5:20:0 \
-  proc_zeros:chain:none:1:0:0 proc_zeros:chain:slip:2:0:1 proc_zeros:entry:random:3:7:0
+  proc_zeros:chain:none:1:0:0 proc_zeros:chain:slip:2:0:1 proc_zeros:entry:random:3:7:0 \
+  proc_first:entry:none:1:0:0:47 proc_zeros:chain:slip:2:0:0:20
 
 .PHONY: proc-test proc-lint proc-bound proc-all
 
@@ -42,10 +44,10 @@ proc-test: $(PROC_TEST_BIN)
 	@mkdir -p $(PROC_TEST)/runs
 	@failed=0; \
 	for run in $(PROC_TEST_RUNS); do \
-	  IFS=: read -r name order gaps seed reset commit <<< "$$run"; \
+	  IFS=: read -r name order gaps seed reset commit abort <<< "$$run"; \
 	  log=$(PROC_TEST)/runs/$${run//[\/:]/_}.log; \
 	  if timeout 60 $(PROC_TEST_BIN) +case=$$name +order=$$order +gaps=$$gaps +seed=$$seed \
-	     +reset_after=$$reset +commit=$$commit > $$log 2>&1 \
+	     +reset_after=$$reset +commit=$$commit +abort=$${abort:-0} > $$log 2>&1 \
 	     && grep -q "^proc_tb: PASS" $$log; then \
 	    echo "PASS $$run"; \
 	  else \

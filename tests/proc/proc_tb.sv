@@ -11,6 +11,7 @@ module proc_tb;
   int    seed;
   int    reset_after;
   int    commit;
+  int    abort;
   int    first_start;
   int    second_start;
 
@@ -39,7 +40,15 @@ module proc_tb;
   logic [7:0]   scan_first;
   logic [7:0]   scan_next;
 
-  always #0.5 clk = ~clk;
+  realtime half_period = 0.5;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      half_period = text.atoreal() / 2.0;
+    end
+    forever #(half_period) clk = ~clk;
+  end
 
   ldpc_processor dut (
     .clk       (clk),
@@ -151,9 +160,10 @@ module proc_tb;
   endtask
 
   // The broadcast sends addresses 0 to 50 on consecutive cycles. The scrambled
-  // table changes every shift and the offset.
-  task automatic broadcast(bit scrambled);
-    for (int address = 0; address < 51; address++) begin
+  // table changes every shift and the offset. An APB reset in the top cuts a
+  // broadcast short, so fewer words may come.
+  task automatic broadcast(bit scrambled, int words = 51);
+    for (int address = 0; address < words; address++) begin
       logic [15:0] data;
       data = cfg_file[address];
       if (scrambled && address < 48) begin
@@ -318,11 +328,18 @@ module proc_tb;
     // the stream and starts again; the banks keep their old contents.
     // +commit=1 broadcasts a scrambled table inside the first frame, once its
     // start has passed, and the case's table again before the second frame.
+    // +abort=N follows the first broadcast with one cut after N words.
     if (!$value$plusargs("reset_after=%d", reset_after)) begin
       reset_after = 0;
     end
     if (!$value$plusargs("commit=%d", commit)) begin
       commit = 0;
+    end
+    if (!$value$plusargs("abort=%d", abort)) begin
+      abort = 0;
+    end
+    if (abort < 0 || abort > 50) begin
+      $fatal(1, "proc_tb: +abort=%0d is not a broadcast cut", abort);
     end
     first_start = -1;
     second_start = -1;
@@ -337,12 +354,26 @@ module proc_tb;
       $fatal(1, "proc_tb: +commit needs two frames of at least 5 units in the case");
     end
 
+    // From a random start the processors' assertions see unknown state until
+    // their registered reset has acted, so they are held off until then.
+    $assertoff;
     repeat (4) @(negedge clk);
+    $asserton;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     broadcast(1'b0);
     repeat (3) @(negedge clk);
 
+    // +abort=N repeats the case's words 0 to N - 1 only. The staged copy must
+    // hold the same values afterwards.
+    if (abort != 0) begin
+      broadcast(1'b0, abort);
+      repeat (3) @(negedge clk);
+    end
+
+    // The branches are not joined, since Verilator cannot build a join_any
+    // when its output is split into functions, as in the sign-off's builds.
+    // The loop below waits for the output.
     fork
       begin
         if (reset_after != 0) begin
@@ -370,7 +401,7 @@ module proc_tb;
         repeat (TimeoutCycles) @(posedge clk);
         $fatal(1, "proc_tb: time-out with %0d of %0d output units", out_unit, output_units);
       end
-    join_any
+    join_none
     while (out_unit < output_units) begin
       @(posedge clk);
     end
@@ -380,11 +411,12 @@ module proc_tb;
       fail($sformatf("second processor sent %0d beats, expected %0d", next_beats, 64 * (output_units - 3)));
     end
     if (errors != 0) begin
-      $fatal(1, "proc_tb: FAIL %s order=%s gaps=%s seed=%0d reset_after=%0d commit=%0d: %0d errors",
-             case_name, order, gaps, seed, reset_after, commit, errors);
+      $fatal(1, "proc_tb: FAIL %s order=%s gaps=%s seed=%0d reset_after=%0d commit=%0d abort=%0d: %0d errors",
+             case_name, order, gaps, seed, reset_after, commit, abort, errors);
     end
-    $display("proc_tb: PASS %s order=%s gaps=%s seed=%0d reset_after=%0d commit=%0d: %0d units compared",
-             case_name, order, gaps, seed, reset_after, commit, out_unit);
+    $display("proc_tb: PASS %s order=%s gaps=%s seed=%0d reset_after=%0d commit=%0d abort=%0d: %0d units compared",
+             case_name, order, gaps, seed, reset_after, commit, abort, out_unit);
+    $display("BENCH PASS");
     $finish;
   end
 
