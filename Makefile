@@ -13,12 +13,14 @@ help:
 	@echo "make bench     signoff function checks of both levels"
 	@echo "make ci        the continuous-integration test"
 	@echo "make signoff   full rebuild and sign-off of both levels"
+	@echo "make handoff   views of both levels for chip integration"
 
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/backend_top.mk
+include flow/handoff.mk
 include tests/proc/proc.mk
 include tests/top/top.mk
 include scripts/checks.mk
@@ -67,12 +69,14 @@ SIGNOFF_RUNS_OUT := $(SIGNOFF_OUT)
 FINAL_CHECKS = TOP_CHECK_DB=$(TOP)/6_final.odb TOP_FIGURES_DB=$(TOP)/6_final.odb CHECK_TOP=1
 
 # The top is made by a make of its own, so that it reads the routed processor's
-# views, which exist only once the processor is built.
+# views, which exist only once the processor is built. The hand-off views are
+# written last, from the same databases.
 signoff: backend-proc
 	@$(MAKE) --no-print-directory backend-top
 	@$(MAKE) --no-print-directory signoff-runs; runs=$$?; \
 	  $(MAKE) --no-print-directory -k signoff-scripts; scripts=$$?; \
-	  test $$runs -eq 0 -a $$scripts -eq 0
+	  $(MAKE) --no-print-directory handoff; handoff=$$?; \
+	  test $$runs -eq 0 -a $$scripts -eq 0 -a $$handoff -eq 0
 
 signoff-runs:
 	@failed=0; \

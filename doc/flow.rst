@@ -668,7 +668,8 @@ stream exists the partitions stay LEF abstracts, in a file named
 ``6_final_abstract.gds``.
 
 The bump array is derived from the M9 straps, which are vertical, 1.6 um
-wide and repeat every 21.6 um with VSS 3.2 um east of VDD:
+wide and repeat every 21.6 um with each VSS strap 3.2 um west of its VDD
+strap:
 
 - each rail has a bump every 40 um along its straps and one on every second
   of its straps across them (43.2 um, the nearest the strap pitch allows to
@@ -732,3 +733,41 @@ congestion              the spine's blockage removed
 congestion image        a data file without its units
 gds                     a kit cell library given as the partition's stream
 ======================  ======================================================
+
+Hand-off views
+--------------
+
+``make handoff`` (``flow/handoff.mk``) gathers the views that chip
+integration reads into ``build/handoff``, from the final databases of both
+levels. The integration notes list the files. Most are copies: the GDS of
+both levels, the processor's LEF and Liberty views from ``build/views``,
+and the netlists and SPEF files that the final stages write beside their
+databases. The top's GDS is refused if it was streamed while the processor
+had no GDS, since its partitions would then be abstracts.
+
+The SDC files are written by ``flow/lib/handoff.tcl``, one OpenROAD session
+for each level and mode. The session reads the final database with the
+SS, TT and FF libraries (for the top, the partition's views from
+``build/views``, as its sign-off reads them) and the level's SPEF for every
+corner, then the committed constraint file with ``SIGNOFF_MODE`` set to the
+mode and ``::clock_tree_built`` set, and writes the set with
+``write_sdc``. The SPEF is read before the constraints, so that each port
+budget's reference register is chosen on the routed clock. The stage fails
+if the written set has no clock, input delay or output delay.
+
+The target then checks every file: it must exist, must not be empty, and
+must hold the line that marks its kind (``MACRO ldpc_processor`` in the
+LEF, the ``ldpc_processor`` cell in each Liberty file, the level's module in
+each netlist, a ``*D_NET`` in each SPEF and a ``create_clock`` in each SDC).
+A GDS is checked for its size only. ``SHA256SUMS`` is written after the
+check. ``make signoff`` runs the target after the sign-off runs and scripts,
+in a make of its own, and fails if it fails.
+
+``make handoff-selftest`` builds a folder of small stand-in views in which
+one Liberty view is missing, one SDC file is empty and one SPEF has no net,
+and passes only if the check fails and names exactly those three::
+
+    CHECK handoff: build/handoff_selftest/ldpc_processor_TT.lib is missing or empty
+    CHECK handoff: build/handoff_selftest/ldpc_decoder.spef has no line matching '^\*D_NET '
+    CHECK handoff: build/handoff_selftest/ldpc_decoder_shift.sdc is missing or empty
+    CHECK handoff: 3 of 14 views unusable

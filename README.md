@@ -86,13 +86,16 @@ levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
 
 `make signoff` rebuilds both levels to GDS and runs `signoff run` on each,
 then the project's own scripts (scan shift at both levels, flat timing in
-both modes, the clock check, the floorplan check and utilization). It takes
+both modes, the clock check, the floorplan check and utilization), and
+last `make handoff`, which gathers the views for chip integration (GDS,
+LEF, Liberty, netlists, SPEF and SDC by mode) into `build/handoff`. It takes
 several hours and runs outside CI. The top's detailed route peaked at 47 GB
 on 8 threads, so on a 48 GB machine it needs a swap file.
 
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
 `make place-proc`, `make place-top`, `make backend-proc`, `make backend-top`,
-`make utilization`, `make floorplan-check`.
+`make utilization`, `make floorplan-check`, `make handoff`,
+`make handoff-selftest`.
 
 ## Required tools
 
