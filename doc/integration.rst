@@ -1,70 +1,497 @@
 Integration notes
 =================
 
-These notes are for the team that places ``ldpc_decoder`` in the modem die.
-The ports, registers and reset behaviour are given in the Tenino-LDPC
-interface specification, and the constraint notes give the budgets.
+``ldpc_decoder`` is a hard macro of 897.048 x 216.540 um in ASAP7, placed
+once in the modem die. It holds eight copies of the
+partition ``ldpc_processor`` (200.448 x 101.250 um, each with eight
+``fakeregfile_128x64`` register files) in two rows facing a horizontal
+spine, and a column of top logic along its west edge. It runs on ``clk`` at
+1.125 GHz and on ``pclk`` at 100 MHz, and takes its supply from a bump
+array over its M9 straps. The ports, registers and reset behaviour are given
+in the Tenino-LDPC interface specification, and the budgets in the
+constraint notes.
+
+The design is not signed off. The misses still open are listed under
+Misses. Every figure below names the run it comes from. The current
+ones are the processor of run backend_proc_revised with its sign-off run
+signoff_proc_revised, and the top of run top_backend (third pass) with its
+sign-off run signoff_top_third. The runs are described in the run table.
 
 Hand-off views
 --------------
 
-The hand-off is each level's GDS and netlist, the partition constraint set
-and the budget record, with LEF, Liberty, SPEF and SDC views. So far the
-flow writes them for the partition only: ``make backend-proc`` leaves the
-GDS, the final netlist and SPEF under ``build/ldpc_processor/`` and the LEF
-abstract and the Liberty views at SS, TT and FF under ``build/views/``. The
-views of ``ldpc_decoder`` and a single target that gathers both levels are
-not built yet.
+``make handoff`` copies or writes both levels' views from their final
+databases into ``build/handoff``, checks that each of them is there, not
+empty and of its kind, and writes ``SHA256SUMS`` beside them. ``make
+signoff`` runs it after the sign-off runs.
 
-The partition's LEF gives each of its M6 supply straps as 18 overlapping
-pieces of about 11 um, which together cover the strap exactly. The pieces
-are for the IR analysis at the top, which attaches a hardened block's current
-to one point of each supply pin shape. The top's grid generator placed the
-same 5,510 vias onto the pieces as onto whole straps.
+=======================================  ====================  ==============================================
+file                                     corner or mode        written by
+=======================================  ====================  ==============================================
+``ldpc_processor.gds``                   all                   processor GDS stage (``gds.py``)
+``ldpc_decoder.gds``                     all                   top GDS stage (``gds_top.py``), with the
+                                                               partition's stream merged into each instance
+``ldpc_processor.lef``                   all                   processor views stage (``views.tcl``)
+``ldpc_processor_SS.lib``                SS, 0.63 V, 100 C     processor views stage, one session a corner
+``ldpc_processor_TT.lib``                TT, 0.70 V, 25 C      processor views stage
+``ldpc_processor_FF.lib``                FF, 0.77 V, 0 C       processor views stage
+``ldpc_processor.v``                     all                   processor final stage (``finish.tcl``)
+``ldpc_decoder.v``                       all                   top final stage (``finish_top.tcl``)
+``ldpc_processor.spef``                  SS, TT and FF alike   processor final stage
+``ldpc_decoder.spef``                    SS, TT and FF alike   top final stage
+``ldpc_processor_func.sdc``, ``_shift``  ``func``, ``shift``   hand-off (``handoff.tcl``) from
+                                                               ``ldpc_processor.sdc``
+``ldpc_decoder_func.sdc``, ``_shift``    ``func``, ``shift``   hand-off from ``ldpc_decoder_func.sdc`` and
+                                                               ``ldpc_decoder_shift.sdc``
+=======================================  ====================  ==============================================
 
-The SRAM macro ``fakeregfile_128x64`` has only a typical timing view, which
-the constraints derate by 10%. Its timing, power and IR figures are
-estimates.
+- The kit has a single set of extraction rules (``rcx_patterns.rules``),
+  so there are no RC corners. Each level has one SPEF, which serves SS, TT
+  and FF, as it does in sign-off. The top's SPEF holds the top's own nets
+  only. For flat analysis the partition's SPEF is read for each instance.
+- The netlists are flat at each level and leave out taps and fill. The top's
+  netlist instantiates ``ldpc_processor`` as a cell.
+- Each SDC is written from the committed constraint file of its mode on the
+  final database, with the clocks propagated. A port budget counts from a
+  named register near the mean clock arrival (``-reference_pin``), chosen
+  over SS, TT and FF together. Sign-off chooses that register per corner,
+  so its budgets may start a few picoseconds away. The reasons for the
+  exceptions are given as comments in the committed files only.
+- The partition set gives the register file's 10% derate three times, once
+  for each corner's copy of its typical library. The lines are identical.
+- The register file has no layout in the kit. Its cell stays empty in both
+  GDS files, so chip DRC and LVS must treat it as a black box.
 
-Clocks and resets
------------------
+The netlist, Liberty, SPEF and written SDC of each level were read back
+alone in a fresh OpenROAD session (run handoff_readback, on the databases of
+the third pass). They gave sign-off's slacks in both modes (setup -1.6 ps
+and hold +0.67 ps for the top in ``func``), except the partition's setup in
+``shift``, 8.2 ps below sign-off's on a path from an input port, where the
+written set counts from another reference register.
 
-- ``clk`` must be a 1.125 GHz clock (889 ps) with 25 ps of setup and 8 ps of
-  hold uncertainty at the decoder's pin. The decoder builds its own tree from
-  that pin.
-- ``pclk`` is 100 MHz and asynchronous to ``clk``. Every crossing is inside
-  the decoder.
-- ``rst_n`` and ``presetn`` may be asserted asynchronously and independently.
-  Both are released through synchronizers inside the decoder.
-- In scan shift, ``scan_en`` is 1 and both clocks run at 100 MHz. Chains 0
-  to 7 are on ``clk`` and chain 8 on ``pclk``.
+Partition
+---------
 
-Port timing
+Pins
+~~~~
+
+Every signal pin of ``ldpc_processor`` is on M5 at its north edge, the edge
+that faces the spine. A pin is 0.024 um wide and reaches 0.24 um into the
+block, and the pins stand 0.24 um apart. Each ``hout`` pin lies exactly
+100.224 um (half the block's width) east of its ``hin`` pin, so that every
+hop between neighbours at the top is equally long. Positions are the pins'
+west edges, from the LEF of run backend_proc_revised.
+
+=========================  ====  =====  =====  ====  ===================
+pins                       pins  dir    layer  edge  x (um)
+=========================  ====  =====  =====  ====  ===================
+``hin_ctrl[7:0]``          8     in     M5     N     3.600 to 5.280
+``hin_data[255:0]``        256   in     M5     N     5.520 to 66.720
+``scan_in[7:0]``           8     in     M5     N     67.200 to 68.880
+``cfg_word[11:0]``         12    in     M5     N     97.104 to 99.744
+``rst_n``                  1     in     M5     N     99.984
+``clk``                    1     in     M5     N     100.224
+``scan_en``                1     in     M5     N     100.464
+``cfg_word[23:12]``        12    in     M5     N     100.704 to 103.344
+``hout_ctrl[7:0]``         8     out    M5     N     103.824 to 105.504
+``hout_data[255:0]``       256   out    M5     N     105.744 to 166.944
+``scan_out[7:0]``          8     out    M5     N     167.424 to 169.104
+``VDD``, ``VSS``           2     inout  M6     none  19 straps each
+=========================  ====  =====  =====  ====  ===================
+
+Bits rise from west to east, except in ``hin_data`` and ``hout_data``,
+which run in lane order: for each lane its channel, ``q0``, ``q1`` and
+``q2`` nibbles in turn (``hin_data[3:0]``, ``[67:64]``, ``[131:128]``,
+``[195:192]``, then lane 1).
+
+The supply pins are the partition's M6 straps, 0.288 um wide on a 5.4 um
+pitch, from x = 1.080 to 199.368 um, with VSS at y = 1.449 um and VDD at
+y = 1.833 um and every 5.4 um above. The LEF gives each strap as 18
+overlapping pieces of about 11.5 um, which together cover the strap
+exactly. The pieces are for the IR analysis at the top, which attaches a
+hardened block's current to one point of each supply pin shape. The top's
+grid generator placed the same 5,510 vias onto the pieces as onto whole
+straps.
+
+The abstract obstructs M1 to M6 over the whole outline, as
+``flow/lib/views.tcl`` now writes it. Only M7 is free over a partition.
+Note that the LEF of run backend_proc_revised, against which the top's
+third pass was routed, still left M1 to M6 open for 0.901 um at the west
+edge, 1.08 um at the east edge and 0.211 um at the south edge, and the top
+routed one net into that rim (see Misses). The
+top must be routed again on the new abstract, since its database keeps the
+abstract it was floorplanned with.
+
+Placement in the top
+~~~~~~~~~~~~~~~~~~~~
+
+The lower row runs west to east in R0, the upper row east to west in R180,
+so that every partition turns its pin edge to the spine and the chain runs
+east along the lower row and back along the upper one. Origins are the
+lower-left corners of the placed outlines, from the top's final DEF of run
+top_backend (third pass).
+
+=============  ======  ===================  ====================
+instance       orient  origin (um)          row
+=============  ======  ===================  ====================
+``u_proc0``    R0      61.344, 1.080        lower, column 0
+``u_proc1``    R0      272.592, 1.080       lower, column 1
+``u_proc2``    R0      483.840, 1.080       lower, column 2
+``u_proc3``    R0      695.088, 1.080       lower, column 3
+``u_proc4``    R180    695.112, 114.210     upper, column 3
+``u_proc5``    R180    483.864, 114.210     upper, column 2
+``u_proc6``    R180    272.616, 114.210     upper, column 1
+``u_proc7``    R180    61.368, 114.210      upper, column 0
+=============  ======  ===================  ====================
+
+The spine between the rows is 11.88 um high and the gaps between columns are
+10.8 um. The upper row sits 0.024 um further east, so that its pins also
+fall on M5 tracks.
+
+Top-level ports
+---------------
+
+The ports are on the west and north edges only, from the top's final DEF of
+run top_backend (third pass). The east and south edges carry none. Signal
+pins are 0.24 um long and 0.024 um wide, and positions are their centres.
+Bits rise northwards on the west edge and eastwards on the north edge.
+
+=====================  ====  =====  =====  ====  ===================
+ports                  pins  dir    layer  edge  position (um)
+=====================  ====  =====  =====  ====  ===================
+``llr_data[95:0]``     96    in     M4     W     y 2.076 to 65.916
+``llr_valid``          1     in     M4     W     y 66.588
+``scan_in[8:0]``       9     in     M4     W     y 67.260 to 72.636
+``clk``                1     in     M4     W     y 73.308
+``pclk``               1     in     M4     W     y 73.980
+``presetn``            1     in     M4     W     y 74.652
+``rst_n``              1     in     M4     W     y 75.324
+``scan_en``            1     in     M4     W     y 75.996
+``scan_out[8:0]``      9     out    M4     W     y 76.668 to 82.044
+``pay_data[15:0]``     16    out    M4     W     y 82.716 to 92.796
+``pay_sof``            1     out    M4     W     y 93.468
+``pay_valid``          1     out    M4     W     y 94.140
+``apb_paddr[11:0]``    12    in     M5     N     x 1.596 to 7.932
+``apb_penable``        1     in     M5     N     x 8.508
+``apb_prdata[31:0]``   32    out    M5     N     x 9.084 to 26.940
+``apb_pready``         1     out    M5     N     x 27.516
+``apb_psel``           1     in     M5     N     x 28.092
+``apb_pslverr``        1     out    M5     N     x 28.668
+``apb_pwdata[31:0]``   32    in     M5     N     x 29.244 to 47.100
+``apb_pwrite``         1     in     M5     N     x 47.676
+``VDD``, ``VSS``       2     inout  M9     none  42 straps each
+=====================  ====  =====  =====  ====  ===================
+
+The west edge has a pin every 0.672 um, within the lower row's height, and
+the north edge a pin every 0.576 um, above the top-logic column. The M9
+supply straps are 1.6 um wide and run the full height of the die (see
+Power).
+
+Clock
+-----
+
+``clk`` enters at the west edge and reaches the partitions through a trunk
+of ``BUFx16f`` buffers along the spine, and the top's own flip-flops through
+delay lines that put them about one partition insertion behind the
+partition pins. ``pclk`` has its own tree in the column. No clock leaves the
+macro. The figures are in ps from the ``clk`` port, with the
+specification's driver on the port.
+
+At the partitions' clock pins, from the final stage's report of run
+top_backend (third pass, the flow's extraction), and at the flip-flops of
+each instance, from the clock check (``make clock-check``) on the sign-off
+netlists of the same pass:
+
+=============  ================  ================  ==========  ======  ======
+instance       pin, SS           pin, FF           pin slew    flops   flops
+               (early to late)   (early to late)   (worst)     SS      FF
+=============  ================  ================  ==========  ======  ======
+``u_proc0``    499.5 to 564.5    385.8 to 434.7    96.1        773.0   556.6
+``u_proc1``    495.7 to 560.3    382.3 to 430.7    83.8        767.1   552.0
+``u_proc2``    490.4 to 554.5    378.2 to 426.3    91.7        762.4   548.3
+``u_proc3``    486.3 to 549.9    374.4 to 422.1    79.3        756.6   543.5
+``u_proc4``    485.4 to 548.5    373.1 to 420.2    79.9        755.5   541.9
+``u_proc5``    494.2 to 558.3    381.6 to 429.6    110.0       769.2   552.8
+``u_proc6``    505.4 to 570.6    391.2 to 440.2    122.8       782.8   563.8
+``u_proc7``    504.5 to 569.4    390.3 to 439.0    122.0       781.6   562.6
+=============  ================  ================  ==========  ======  ======
+
+The flop columns are mean arrivals. Inside each instance the flip-flops
+spread over about 155 ps at SS and 104 ps at FF.
+
+==========================================  ==============  ==============
+figure (clock check, third pass)            SS              FF
+==========================================  ==============  ==============
+top ``clk`` flip-flops, mean                784.9           532.3
+top ``clk`` flip-flops, earliest to latest  695.2 to 868.9  451.6 to 586.8
+top ``pclk`` flip-flops, mean               236.3           133.0
+all ``clk`` flip-flops of both levels       679.3 to 868.9  451.6 to 619.8
+==========================================  ==============  ==============
+
+The partition's own insertion, from its clock pin to its registers, is
+given in its Liberty views as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on the rising edge of ``clk`` (run
+backend_proc_revised):
+
+======  =====================  ==========
+corner  earliest to latest     midway
+======  =====================  ==========
+SS      185.7 to 252.4         219.1
+TT      141.9 to 190.5         166.2
+FF      117.4 to 156.4         136.9
+======  =====================  ==========
+
+The hops between neighbours run flop to flop, so the trunk's skew between
+two instances lands directly on them. From the clock check (third pass),
+capture less launch over the 264 flip-flop pairs of each hop:
+
+============================  ======================  ======================
+hop                           SS min / mean / max     FF min / mean / max
+============================  ======================  ======================
+entry to ``u_proc0``          -35.1 / -18.4 / -3.9    +9.6 / +21.9 / +32.3
+``u_proc0`` to ``u_proc1``    -16.3 / -3.8 / +5.0     -11.7 / -3.0 / +5.9
+``u_proc1`` to ``u_proc2``    -15.3 / -2.8 / +6.0     -10.9 / -2.2 / +6.7
+``u_proc2`` to ``u_proc3``    -16.3 / -3.8 / +5.0     -11.9 / -3.2 / +5.7
+``u_proc3`` to ``u_proc4``    -11.6 / +0.9 / +9.7     -8.8 / 0.0 / +8.8
+``u_proc4`` to ``u_proc5``    +3.2 / +15.7 / +24.5    +3.8 / +12.5 / +21.4
+``u_proc5`` to ``u_proc6``    +3.1 / +15.6 / +24.4    +3.8 / +12.5 / +21.4
+``u_proc6`` to ``u_proc7``    -11.7 / +0.8 / +9.6     -8.3 / +0.4 / +9.3
+``u_proc7`` to exit           -2.0 / +12.3 / +24.5    -37.2 / -25.2 / -14.3
+============================  ======================  ======================
+
+A positive skew means that the capturing instance is clocked later, which
+costs hold margin and adds to setup margin. Along the chain the widest are
+``u_proc4`` to ``u_proc5`` and ``u_proc5`` to ``u_proc6``, up to +24.5 ps at
+SS, since the trunk reaches the upper row later from east to west (pin
+table above). The hops into and out of the top's own logic are balanced at
+SS only, so at FF the exit captures up to 37.2 ps early and ``u_proc0``
+up to 32.3 ps late.
+
+Constraints
 -----------
 
-The LLR inputs need their data 400 ps after the clock at the decoder's
-registers (mean clock arrival), the payload outputs give 355 ps to the
-deframer, and APB inputs and outputs get 4.5 ns each way. Inputs are timed
-with a ``BUFx2_ASAP7_75t_R`` driver and outputs with 5 fF of load.
+``clk`` is 889 ps in ``func`` and 10 ns in ``shift``, and ``pclk`` is 10 ns
+in both, asynchronous to ``clk``. Every clock has 25 ps of setup and 8 ps
+of hold uncertainty, and cells and nets are derated by 5% early and late.
+Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with 5 fF.
+Every crossing between the clocks is inside the macro.
 
-Software
---------
+At the top, external delays count from the mean clock arrival at the
+registers. The LLR inputs may arrive up to 400 ps after the clock and the
+payload outputs leave the deframer 355 ps, both on ``clk``, and the APB
+inputs and outputs get 4.5 ns each way on ``pclk``. Every ``-min`` is 0.
+Each scan port takes the budget of its chain's clock. ``rst_n`` and
+``presetn`` are bounded by a ``set_max_delay`` of 889 ps to their
+synchronizers, and ``scan_en`` is held by case analysis. The constraint
+notes give the full table and every exception with its reason.
 
-- After power-up or either reset, software writes the configuration
-  registers it needs, writes ``COMMIT``, waits for ``STATUS.BUSY`` to clear,
-  sets ``CTRL.ENABLE`` and waits for ``STATUS.READY`` before the demodulator
-  sends the first beat of a frame.
-- The demodulator must leave ``llr_valid`` low for at least 192 cycles
-  between frames.
-- A configuration change takes effect at the first frame that starts after
-  its commit has been broadcast. With continuous frames shorter than the
-  chain (about 27 units), a commit waits for a pause in the stream.
+Partition constraint set
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power and package
------------------
+One constraint file, ``constraints/ldpc_processor.sdc``, serves all eight
+instances in both modes and reads the mode from ``SIGNOFF_MODE``. Every port
+is on ``clk``, and its delays count from the mean clock arrival inside the
+partition:
 
-The power grid of the top is an M8 and M9 mesh. It must be fed from a bump
-array with one bump of each rail every 40 um and pads of 16 um, which the
-sign-off IR analysis takes as its feed points. With 50 um bumps the top's
-share of the drop budget (2.4% of the supply, with 0.6% inside the
-partitions) is not met at the decoder's power density.
+=================================================  =======  ===================  ========
+ports                                              kind     ``-max``             ``-min``
+=================================================  =======  ===================  ========
+``hin_*``, ``cfg_word``, ``rst_n``, ``scan_in``    input    0.60 T (533.4 ps)    -20 ps
+``hout_*``, ``scan_out``                           output   0.60 T (533.4 ps)    0
+``scan_en``                                        input    case analysis        none
+=================================================  =======  ===================  ========
+
+The budget comes from the hop between neighbours, which runs flop to flop
+in one cycle. Each partition keeps 0.40 T (356 ps) for its own side of the
+hop, and the top wire between neighbours gets about 0.20 T (178 ps), so
+either partition sees the other's 0.40 T plus the wire, 0.60 T, as outside
+delay. After its 25 ps of setup uncertainty a partition's internal path may
+use 331 ps, which leaves 889 - 25 - 2 x 331 = 202 ps for the top wire and
+the skew between the two instances. In ``shift`` the same share gives 6 ns.
+
+The budgets were revised once from the first flat timing of both routed
+levels. The setup share stayed at 0.60 and every input gained a ``-min`` of
+-20 ps, so that each partition holds its inputs 20 ps past the mean clock
+arrival on its own, against the instance-to-instance skew above. The
+derivation and the flat slack of each port group before and after the
+revision are in the constraint notes (sections Port budgets and Budget
+record).
+
+Power
+-----
+
+VDD and VSS supply the logic of both clocks. The specification allows 3% of
+static IR drop on each rail. Since the drops of the two levels add, it is
+shared out as 0.6% inside the partition and 2.4% at the top. Sign-off
+analyses the drop at TT (0.70 V), with ideal supplies at the partition's M6
+pins and at the top's bump points.
+
+===================  ======  =================  ==================================  ====================
+level and rail       share   measured           worst node                          run
+===================  ======  =================  ==================================  ====================
+partition, VDD       0.6%    0.27% (1.9 mV)     ``clkbuf_4_3_0_clk``                signoff_proc_revised
+partition, VSS       0.6%    0.355% (2.5 mV)    ``clkload2``                        signoff_proc_revised
+top, VDD             2.4%    2.62% (18.4 mV)    ``clk_top_return_gap1``, gap 1      signoff_top_third
+top, VSS             2.4%    2.82% (19.7 mV)    ``clk_trunk_west``, gap 1           signoff_top_third
+sum, worse rail      3%      3.18%              top VSS plus partition VSS
+===================  ======  =================  ==================================  ====================
+
+The power comes from sign-off's workload run at TT:
+
+==============  ==========  =================================  ====================
+level           power       of which                           run
+==============  ==========  =================================  ====================
+partition       37.7 mW     17.4 mW in the eight register      signoff_proc_revised
+                            files
+whole macro     317.7 mW    301.5 mW in the eight partitions   signoff_top_third
+==============  ==========  =================================  ====================
+
+The register files' share is an estimate: their view has no power data,
+and sign-off adds 2 mW for each, as the specification assumes.
+
+The grid:
+
+=========  ==========================================================================
+level      layers
+=========  ==========================================================================
+partition  M1 and M2 rails; M5 straps of 0.12 um every 5.4 um, with extra M5 straps
+           every 2.7 um over the register files; M6 straps of 0.288 um every 5.4 um,
+           which are the supply pins
+top        M1 and M2 rails in the column and gaps, reaching M7 through via stacks;
+           M7 straps of 0.544 um every 10.8 um over the whole die, landing on the
+           partitions' M6 pins; M8 and M9 mesh of 1.6 um straps every 21.6 um, with
+           the supply pins on M9
+=========  ==========================================================================
+
+The M9 straps run the full height of the die. VDD straps are centred at
+x = 8.28 um and VSS straps at x = 5.08 um, each every 21.6 um. The bump array
+that sign-off's IR analysis takes as its feed points (``bumps.toml``,
+written by the flow from the M9 straps of run top_backend, third pass):
+
+=========================  =========================================================
+item                       value
+=========================  =========================================================
+bumps                      105 per rail, 16 um pads
+pitch along the straps     40 um
+pitch across the straps    43.2 um (every second strap, the nearest to 40 um)
+arrangement                the rails alternate in both directions, so a VSS bump
+                           stands midway between four VDD bumps
+feed points                five a pad, 4 um apart along the strap under it
+                           (525 per rail)
+first VDD bump             x 8.28 um, y 18.27 um
+first VSS bump             x 26.68 um, y 38.27 um
+=========================  =========================================================
+
+With 50 um bumps the top's 2.4% is not met at the decoder's power density.
+The bump array is therefore part of the hand-off, and the package must
+provide it.
+
+Scan
+----
+
+``scan_en`` high shifts every chain, and both clocks then run at 100 MHz.
+The ``shift`` constraint sets time the chains at that rate.
+
+=====================  ======  ============================================  ==============
+chain                  clock   path                                          length
+=====================  ======  ============================================  ==============
+partition 0 to 7       clk     partition ``scan_in[c]`` to ``scan_out[c]``   1,092 or 1,093
+top 0 to 7             clk     ``scan_in[c]``, ``u_proc0`` to ``u_proc7``     9,879 to 9,888
+                               on their chain ``c``, then the top's
+                               ``clk`` flip-flops, ``scan_out[c]``
+top 8                  pclk    ``scan_in[8]``, every ``pclk`` flip-flop,      549
+                               ``scan_out[8]``
+=====================  ======  ============================================  ==============
+
+The lengths are from the scan stages of runs backend_proc_revised and
+top_backend (third pass). Chains 0 to 7 of the top each hold 1,143 or 1,144
+of the top's own flip-flops, 79,628 flip-flops in all, and chain 7 also
+visits the column stations in gaps 1 to 3. A bit leaves chain 0 and chain 8
+inverted. The scan-shift simulation passed a pattern through every chain of
+both final netlists. No lockup latch is needed. The synchronizer stages are
+on no chain.
+
+Reset and configuration
+-----------------------
+
+Both resets are active low and may be asserted asynchronously and
+independently. Each is released through a synchronizer in its own domain,
+so its clock must run for the release to take effect. Software drives the
+macro as follows:
+
+=====  ===============================================  ==============================================
+step   software                                         then waits for
+=====  ===============================================  ==============================================
+1      releases ``presetn`` and ``rst_n``               ``STATUS.CORE_RESET`` 0 and ``STATUS.BUSY`` 0
+                                                        (the automatic commit after reset)
+2      writes ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET``
+       and ``SHIFT[n]`` as needed
+3      writes ``COMMIT``                                ``STATUS.BUSY`` 0
+4      sets ``CTRL.ENABLE``                             ``STATUS.READY`` 1 (at least 192 cycles)
+5      lets the demodulator start a frame
+=====  ===============================================  ==============================================
+
+- Between frames ``llr_valid`` must stay low for at least 192 cycles.
+- A configuration write in traffic is held in its register until the next
+  commit. The new values apply from the first frame that starts after the
+  broadcast. With continuous frames shorter than the chain (about 27
+  units), a commit waits for a pause in the stream.
+- Clearing ``CTRL.ENABLE`` drops ``READY`` at once. A frame in progress is
+  completed with erasure units and reported.
+- After ``rst_n`` alone, ``ENABLE`` is cleared and the registers are
+  committed again automatically, so software repeats steps 4 and 5 once
+  ``BUSY`` is 0. After ``presetn`` alone, every register returns to its
+  reset value, so software repeats steps 2 to 5.
+- Configuration writes while ``CORE_RESET`` or ``BUSY`` is 1, and ``CTRL``
+  writes while ``CORE_RESET`` is 1, end with ``apb_pslverr`` and change
+  nothing.
+
+The interface specification gives the timing of each reset and the outcome
+of every conflict (sections Resets, Commit and Conflicts).
+
+Misses
+------
+
+Each miss below stands in the pending list with its figure (runs
+top_backend third pass and signoff_top_third). The partition has none.
+
+=================  ==========================================================================
+item               state
+=================  ==========================================================================
+routing, LVS, DRC  1 short: ``hout_data[13]`` on M6 touches the end of a VDD strap of
+                   ``u_proc7`` in the open rim of the old abstract, giving 2 M6.AUX.3 DRC
+                   faults and 1 LVS short. The new abstract closes the rim, and the top
+                   must be routed again on it
+IR drop            2.62% on VDD and 2.82% on VSS against the top's 2.4%, 3.18% in sum
+                   against 3%, at the clock trunk's buffers in gap 1
+setup              -1.6 ps at SS in ``func`` on the station chain's scan hop from gap 3
+                   to gap 1 (2 endpoints)
+flat timing        -14.4 ps at SS in ``func`` on ``u_proc0``'s scan inputs from the west
+                   edge, which the top's own sign-off passes on the partition's view
+electrical         50 pins over the 320 ps slew limit at SS, worst 469 ps, on the
+                   configuration broadcast's repeaters and the entry's select nets
+clock slew         1 ``pclk`` pin over the 60 ps limit at TT (72.0 ps), on the core
+                   reset's ``pclk`` synchronizer
+=================  ==========================================================================
+
+Both timing misses are scan paths timed in ``func``. Hold is met in every
+mode and corner (+0.67 ps worst at the top, +8.1 ps in the partition).
+
+Not checked
+-----------
+
+- The register file has a typical timing view only, derated by 10%, no
+  layout and no power data. Its timing, power and IR figures are
+  estimates, and the GDS holds an empty cell for it.
+- IR drop is static only. Current density and electromigration were not
+  judged, and no dynamic drop was analysed.
+- No noise or crosstalk analysis was run.
+- ASAP7 has no antenna rules, so antennas were not checked at either level.
+- There are no RC corners, since the kit has one set of extraction rules.
+- The new abstract has not been through a top route yet, so the top's
+  figures above are from the old one.
+- The hand-off check tests that each view is there, not empty and holds the
+  line that marks its kind. It does not read a GDS beyond its size, and it
+  does not compare the views with each other. The written SDC is not read
+  by sign-off, which reads the committed files.
+- The top has no LEF or Liberty view of its own in the hand-off.

@@ -202,6 +202,17 @@ fixes.
      - 0
      - not finished
      - 897.0 x 216.5 um
+   * - handoff_readback
+     - b730b64
+     - both
+     - hand-off views of backend_proc_revised and top_backend (third pass)
+       read back alone in OpenROAD
+     - processor +7.9, top -1.6 (func, SS)
+     - n/a
+     - processor +8.1, top +0.67
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -224,6 +235,20 @@ Records
   revised set, the top's third pass on its routed views with the supply
   straps in pieces, its sign-off run (signoff_top_third), the stopped fourth
   and fifth passes, and the gate-level bench fix (gatesim_bench_fix).
+- Hand-off read-back (handoff_readback): ``make handoff`` on the databases
+  of backend_proc_revised and top_backend (third pass) took 1.5 min on four
+  jobs of one thread each. Each level's netlist, Liberty (the partition's
+  views for the top), SPEF and written SDC were then read alone in a fresh
+  OpenROAD session with the kit's LEFs and SS and FF libraries, one session
+  a level and mode. That session script is not in the repository. Setup at
+  SS and the worst hold over SS and FF came out at +7.90 and +8.12 ps for
+  the partition in ``func`` and +3,657.8 and +8.61 ps in ``shift``, and at
+  -1.59 and +0.67 ps for the top in ``func`` and +393.5 and +0.67 ps in
+  ``shift``. All are sign-off's figures except the partition's setup in
+  ``shift`` (sign-off +3,666.0 ps), whose worst path starts at an input
+  port: the written set counts every budget from one register chosen over
+  all three corners, and sign-off from one chosen per corner. The LEF was
+  still the one with the open rim.
 - Processor back end (backend_proc): two passes from the placed processor of
   the RTL before the frame-start rule (synthesized at a6ab0f0's processor
   RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route
