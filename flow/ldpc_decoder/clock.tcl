@@ -22,6 +22,7 @@ set ::clock_gate_tile 20
 set ::clock_gate_sinks 16
 set ::far_sink_distance 50
 set ::far_sink_buffer BUFx12_ASAP7_75t_L
+set ::clock_slew_limit_ps 60  ;# sign-off's clock pin slew at TT
 
 # SCAN REORDER
 set ::scan_window 20
@@ -36,4 +37,5 @@ set ::hold_margin 20
 # (the hops of both rows and the station chain). The column's rows keep three
 # quarters, as in the processor.
 set ::spine_adjustment 0.0
+set ::long_net_span 150
 set ::column_adjustment 0.25

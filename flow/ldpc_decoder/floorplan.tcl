@@ -200,6 +200,15 @@ for {set column 0} {$column < 4} {incr column} {
 # POWER
 # Rails in the top's own rows join M7 straps by via stacks. The M7 straps run
 # over the partitions too and land on their M6 pins. M8 and M9 form the mesh.
+# The M7 pitch is a twentieth of the column pitch, with one VSS and VDD pair
+# centred in every gap. At 10.8 um the pair fell at the edge of gap 1, and the
+# clock trunk's buffers 5 to 9 um away along the M1 and M2 rails dropped 18 mV.
+set strap_width 0.544
+set strap_spacing 0.448
+set strap_pitch [expr {round(($part_width + $column_gap) / 20 / 0.002) * 0.002}]
+set gap_centre [expr {[lindex $column_x 0] - $column_gap / 2}]
+set strap_offset [expr {fmod($gap_centre - $margin - ($strap_width + $strap_spacing) / 2, $strap_pitch)}]
+puts [format "power: M7 pair pitch %.3f um, offset %.3f um" $strap_pitch $strap_offset]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -207,7 +216,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}

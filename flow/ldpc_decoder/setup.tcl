@@ -28,9 +28,10 @@ set place_density 0.60
 # Repeaters cannot stand over the partitions, and one placed there for a long
 # net is legalized hundreds of microns away. No top net is longer than the
 # partition pitch, so long-wire repair is left out.
-# The routed top read 145 to 570 ps of slew where placement had estimated
-# less than the limit, so slew and load are repaired with a fifth in hand.
-set repair_design_args {-max_wire_length 1000 -slew_margin 20 -cap_margin 20}
+# The routed top read up to 1.44 times the slew that placement had estimated
+# on the entry's select nets, which run on M2 and M3 in the crowded column,
+# so slew is repaired with 35% in hand and load with a fifth.
+set repair_design_args {-max_wire_length 1000 -slew_margin 35 -cap_margin 20}
 set repair_setup 1
 set repair_tns_percent 100
 set repair_passes 20

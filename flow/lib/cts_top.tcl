@@ -317,6 +317,53 @@ puts "far clock sinks: $far_buffers buffers"
 move_cells_into_rows
 timed detailed_placement
 
+# SLOW SINKS
+# A sink can still see a slow edge from a leaf net whose wire runs on to a far
+# buffer: the pclk reset synchronizer, 40 um from its leaf, read 72 ps at TT
+# behind a 120 um branch. Every register clock pin whose estimated slew at SS
+# exceeds the clock slew limit less a tenth gets a buffer beside it, whatever
+# its distance. The SS estimate on placement read within 5 ps of the routed
+# TT figure for that pin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_limit [expr {0.9 * $clock_slew_limit_ps}]
+set slow_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set slow [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slow_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getInst] isBlock]} {
+      continue
+    }
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+  if {[dict size $slow] == 0} {
+    break
+  }
+  dict for {name iterms} $slow {
+    set net [$block findNet $name]
+    set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set inst [new_buffer $far_sink_buffer ${name}_slow$round $x $y]
+    [$inst findITerm A] connect $net
+    set slow_net [drive $inst ${name}_slow${round}_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $slow_net
+    }
+    incr slow_buffers
+  }
+  move_cells_into_rows
+  timed detailed_placement
+  estimate_parasitics -placement
+}
+puts "slow clock sinks: $slow_buffers buffers, [dict size $slow] nets still over [format %.1f $slow_limit] ps at SS"
+
 # BALANCE
 # The top logic and the stations are put one partition insertion behind the
 # partition pins at SS, one delay buffer at a time in front of their drivers.

@@ -79,6 +79,21 @@ proc nearer {j a b} {
   return [expr {abs($a - $j) - abs($b - $j)}]
 }
 
+# Clock nets and the nets that run from one gap to the next (the broadcast
+# and reset stations, about 211 um) take M6 first and never M2. On M2 and M4
+# the broadcast read 28 ohm/um and up to 469 ps of slew behind a BUFx16f.
+# 2 clock, 1 long, 0 other
+proc guide_class {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 2
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[pin_span $net] > $::long_net_span * $dbu} {
+    return 1
+  }
+  return 0
+}
+
 proc free_over {name row first last} {
   upvar 1 used used capacity capacity
   for {set i $first} {$i <= $last} {incr i} {
@@ -129,14 +144,15 @@ proc spread_spine_guides {} {
   # since its resistance is more than twice that of M4.
   set ranked [lmap entry $ranked {
     lassign $entry guide j first last inside
-    list {*}$entry [expr {max($demand($first), $demand($last))}] [expr {$last - $first}]
+    list {*}$entry [expr {max($demand($first), $demand($last))}] [expr {$last - $first}] \
+      [guide_class [$guide getNet]]
   }]
   set ranked [lsort -integer -decreasing -index 6 $ranked]
   set ranked [lsort -integer -increasing -index 5 $ranked]
   set on_m2 [dict create]
   foreach entry $ranked {
     lassign $entry guide j first last inside
-    if {!$inside || [[$guide getNet] getSigType] eq "CLOCK"} {
+    if {!$inside || [lindex $entry 7] > 0} {
       continue
     }
     set relieves 0
@@ -159,8 +175,8 @@ proc spread_spine_guides {} {
   }
 
   # TRACKS
-  # Clock guides go first, then guides that reach out of the spine, then the
-  # longest. Each keeps its row and layer if a track is free over its whole
+  # Clock guides go first, then those of long nets, then guides that reach out
+  # of the spine, then the longest. Each keeps its row and layer if a track is free over its whole
   # length, else takes the nearest row with one on its layers.
   set moved 0
   set shifted 0
@@ -168,16 +184,14 @@ proc spread_spine_guides {} {
   set left 0
   set ranked [lsort -integer -decreasing -index 6 $ranked]
   set ranked [lsort -integer -increasing -index 4 $ranked]
-  set ranked [lsort -decreasing -command {apply {{a b} {
-    expr {([[[lindex $a 0] getNet] getSigType] eq "CLOCK") - ([[[lindex $b 0] getNet] getSigType] eq "CLOCK")}
-  }}} $ranked]
+  set ranked [lsort -integer -decreasing -index 7 $ranked]
   foreach entry $ranked {
     lassign $entry guide j first last inside
     set own [[$guide getLayer] getName]
     set options {}
     if {[dict exists $on_m2 $guide]} {
       set names {M2}
-    } elseif {[[$guide getNet] getSigType] eq "CLOCK"} {
+    } elseif {[lindex $entry 7] > 0} {
       set names {M6 M4}
     } else {
       set names {M4 M6}
@@ -190,7 +204,7 @@ proc spread_spine_guides {} {
         lappend options [list $row $name]
       }
     }
-    if {$inside && [[$guide getNet] getSigType] ne "CLOCK"} {
+    if {$inside && [lindex $entry 7] == 0} {
       foreach row [lsort -command [list nearer $j] $rows] {
         foreach name {M4 M6 M2} {
           lappend options [list $row $name]
