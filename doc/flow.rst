@@ -241,18 +241,26 @@ lower row's height: LLR ports lowest, then ``scan_in``, clocks and resets,
 the column (M5).
 
 Power comes from an M8 and M9 mesh (1.6 um straps, 21.6 um pitch) with the
-supply pins on M9. M7 straps of 0.544 um every 10.8 um run down from M8 over
-the whole die. Over the partitions they land on the partitions' M6 pins, and
-in the column and gaps they reach the rails through via stacks. Signals route
-on M2 to M7, and only M7 is free over the partitions, since their abstract
-blocks M1 to M6. The via stacks and the vias onto the partitions' pins are
-cut at a pitch of 0.34 um across the M7 strap and 0.08 um along it. At the
-stock pitch the V6 cuts of the stacks stood 34 nm apart, against the kit's
-45 nm, which gave 36,076 DRC faults in the first routed top. Two cuts a
-layer leave the rails' stacks resistive, and the clock trunk's buffers in
-gap 1 then drop 18.4 mV. Both passes that cut the stacks at 0.08 um instead
-stopped in detailed routing at 54 and 71 markers, so the IR drop there is
-still open.
+supply pins on M9. Pairs of M7 straps (VSS and VDD, 0.544 um wide, 0.448 um
+apart) run down from M8 over the whole die at 10.562 um, a twentieth of the
+column pitch of 211.248 um, so that one pair stands at the centre of every
+gap. Over the partitions they land on the partitions' M6 pins, and in the
+column and gaps they reach the rails through via stacks. Signals route on M2
+to M7, and only M7 is free over the partitions, since their abstract blocks
+M1 to M6 over the whole outline. The via stacks and the vias onto the
+partitions' pins are cut at a pitch of 0.34 um across the M7 strap and 0.08
+um along it. At the stock pitch the V6 cuts of the stacks stood 34 nm apart,
+against the kit's 45 nm, which gave 36,076 DRC faults in the first routed
+top. Both passes that cut the stacks at 0.08 um instead stopped in detailed
+routing at 54 and 71 markers.
+
+The third pass had its straps every 10.8 um, which put gap 1's pair at the
+gap's west edge. The clock trunk's buffers at the gap's centre and the cells
+at its east edge were then 5 to 9 um from the pair along the M1 and M2 rails,
+and dropped 18.4 mV on VDD and 19.7 mV on VSS, against 7 mV or less
+elsewhere in the top. The cells there draw only 0.2 mW, so the drop lay in the
+rails, not in the stacks. Centring the pairs keeps every gap cell within
+5.4 um of a strap.
 
 The partitions are read through an abstract (``write_abstract_lef``) and a
 timing model (``write_timing_model``), without the clock port's driving
@@ -559,7 +567,13 @@ the two gets delay buffers up to the other's mean arrival. The builder hung the
 ``pclk`` reset synchronizer, at the west edge by ``presetn``, on a leaf
 buffer 120 um away, and its clock slew was 106 ps against the 60 ps limit.
 Every sink more than 50 um from its leaf buffer now gets a ``BUFx12`` of its
-own at the centre of such sinks, before the lines are balanced.
+own at the centre of such sinks, before the lines are balanced. That left
+the synchronizer at 72.0 ps at TT in the third pass: it stood 40 um from its
+leaf, whose net ran on 120 um to the far buffer. Every register clock pin
+whose slew, estimated at SS on placement parasitics, is over 54 ps (the
+60 ps limit less a tenth) therefore also gets a ``BUFx12`` beside it, in up
+to three rounds. On the third pass's tree this estimate read 75.9 ps at
+that pin and nothing else over 53 ps.
 
 Once the trees stand, ``::clock_tree_built`` is set, the SDC is read again so
 that the port budgets count from the registers' mean arrival, and setup and
@@ -614,7 +628,12 @@ gcell rows are then dealt out again over M2, M4 and M6
   crowded.
 - Guides that reach out of the spine into the column or a gap stay on M4 or
   M6, since M2 there carries the rails and the cells' pins.
-- The guides that reach out go first, then the longest. Each keeps its row
+- Guides of nets whose pins span more than 150 um, the broadcast and reset
+  nets from one gap to the next, take M6 first and never M2, as clock
+  guides do. On M4 and M2 the third pass's broadcast nets read 5.7 kohm over
+  203 um (28 ohm/um) and up to 469 ps of slew behind a ``BUFx16f``.
+- Clock guides go first, then those of the long nets, then the guides that
+  reach out, then the longest. Each keeps its row
   and layer if a track is free over its whole length, and otherwise takes
   the nearest row with a free track on its layers. A guide that moves gets a
   one-gcell via stack at each end, over both rows and through M5 where it
