@@ -315,3 +315,13 @@ built; the RTL rejects it at elaboration.
 
 At 16 lanes one unit passes every 64 cycles: 16 LLRs per cycle in, 8 payload
 bits per cycle out, which is 9 Gb/s at 1.125 GHz and 0.5625 Gb/s per lane.
+
+Outline
+-------
+
+The outlines were fixed at RTL freeze and are limits of sign-off from then
+on. The processor's die is 200.448 x 101.250 um (20,296 um2), its core
+198.288 x 99.090 um at 50% utilization, as measured on the placed partition.
+The top's limit is 195,395 um2: the measured die of 897.048 x 216.540 um
+(194,247 um2), with the spine (11.88 um) and the four column gaps (10.8 um)
+each allowed to grow to the 12 um channel limit of the requirements.
