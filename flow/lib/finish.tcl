@@ -53,7 +53,7 @@ set handle [open $out/reports/final_summary.txt w]
 puts $handle "# Routed processor, extracted parasitics"
 foreach corner {SS FF} {
   foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
     puts $handle [format "%-6s %s slack  %.1f ps" [dict get {max setup min hold} $side] $corner [get_property $path slack]]
   }
 }
