@@ -48,8 +48,12 @@ report_stage_timing $out/reports/grt_timing.txt "Timing at global route, SS and 
 global_connect
 check_constrained
 check_supplies
+set wire_length [capture {report_wire_length -summary -global_route}]
+if {![regexp -line {^M[0-9]+\s+[0-9.]+um} $wire_length]} {
+  error "CHECK wire length: the global route's report has no layer"
+}
 set handle [open $out/reports/grt_wire_length.txt w]
-puts $handle [capture {report_wire_length -summary -global_route}]
+puts $handle $wire_length
 close $handle
 
 write_db $out/5_1_grt.odb

@@ -45,7 +45,12 @@ write_congestion $out/grt_congestion.txt $out/reports/grt_congestion.txt
 global_connect
 check_constrained
 check_supplies
-report_wire_length -summary -global_route > $out/reports/grt_wire_length.txt
+# The report goes to the log only with a redirection, and -file writes one
+# line a net for the nets named with -net, so the output is captured.
+set handle [open $out/reports/grt_wire_length.txt w]
+puts $handle [capture {report_wire_length -summary -global_route}]
+close $handle
+check_wire_layers $out/reports/grt_wire_length.txt
 
 write_db $out/5_1_grt.odb
 finish_stage grt
