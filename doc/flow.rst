@@ -403,7 +403,7 @@ clock               ``cts_top.tcl``           ``4_cts.odb``                     
 global route        ``route_top.tcl``         ``5_1_grt.odb``, ``grt_congestion.txt``     ``grt-top``
 detailed route      ``detail_top.tcl``        ``5_2_route.odb``                           ``route-top``
 fill and reports    ``finish_top.tcl``        ``6_final.odb``, ``.def``, ``.spef``        ``final-top``
-GDS                 ``gds_top.py``            ``6_final.gds``                             ``gds-top``
+GDS                 ``gds.py``                ``6_final.gds``                             ``gds-top``
 bump feed points    ``bumps_top.tcl``         ``flow/ldpc_decoder/bumps.toml``            ``bumps-top``
 pictures            ``image.py``,             ``runs/ldpc_decoder_route.png``,            ``backend-top``
                     ``congestion_image.py``   ``runs/ldpc_decoder_grt_congestion.png``
@@ -650,22 +650,26 @@ run needed a swap file.
 Final database, GDS and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fill, the final database, extraction and the reports follow the processor.
-The final report adds the clock figures: insertion and skew of both clocks
-at the top's registers, the arrival at every partition pin with and without
-the partition's insertion, the largest offset of a port register from
-its clock's mean arrival, and for each crossing into or out of a partition
-(the entry into ``u_proc0``, ``u_proc7`` into the exit, each station into its
-two partitions) the offset of the top's registers from the partition's own.
+Fill, the final database, extraction and the reports are the processor's
+steps (see Final stage and GDS of both levels). After them the top reports
+its clock figures: insertion and skew of both clocks at the top's registers,
+the arrival at every partition pin with and without the partition's
+insertion, the largest offset of a port register from its clock's mean
+arrival, and for each crossing into or out of a partition (the entry into
+``u_proc0``, ``u_proc7`` into the exit, each station into its two
+partitions) the offset of the top's registers from the partition's own.
 The stage fails if a signal or clock wire lies above M7.
 
-The GDS is streamed from the final DEF with the kit's cells. The partition
-comes from ``build/ldpc_processor/6_final.gds``: that stream is first read
-on its own to compare every cell it shares with the top, then merged so that
-the top's copy of a shared cell is kept and the partition's own cells are
-added, and the eight instances are moved onto it. Until the processor's
-stream exists the partitions stay LEF abstracts, in a file named
-``6_final_abstract.gds``.
+The GDS is streamed by the processor's script, which is given the
+partition's name and its eight instances. The partition comes from
+``build/ldpc_processor/6_final.gds``: that stream is first read on its own
+to compare every cell it shares with the top, then merged so that the top's
+copy of a shared cell is kept and the partition's own cells are added, and
+the eight instances are moved onto it. Until the processor's stream exists
+the partitions stay LEF abstracts (outline, pins and labels), in a file
+named ``6_final_abstract.gds``. The partition's LEF names a ``FOREIGN``
+cell, for which KLayout makes an empty cell by default, so this case reads
+the LEF's own shapes.
 
 The bump array is derived from the M9 straps, which are vertical, 1.6 um
 wide and repeat every 21.6 um with VSS 3.2 um east of VDD:
@@ -732,3 +736,65 @@ congestion              the spine's blockage removed
 congestion image        a data file without its units
 gds                     a kit cell library given as the partition's stream
 ======================  ======================================================
+
+Final stage and GDS of both levels
+----------------------------------
+
+The final stage and the GDS are the same steps at both levels. Each level's
+final script (``finish.tcl`` for the processor, ``finish_top.tcl`` for the
+top) reads its corner views and its routed database, names its router report
+and the title of its summary, and then sources ``flow/lib/finish_common.tcl``:
+
+- utilization before fill, so that it counts cells and taps only;
+- filler of every Vt (no decap after routing), then the placement and
+  supply checks;
+- the final database, DEF, LEF list and netlist without physical cells,
+  written before extraction, since extraction drops the router's patches;
+- extraction with the kit's rules, SPEF, and the SS and FF timing report;
+- the wire length by layer, and the summary.
+
+The processor reads ``5_3_eco.odb`` and ``eco_drc.rpt``, and the top reads
+``5_2_route.odb`` and ``route_drc.rpt``. ``flow/lib/gds.py`` streams both
+levels. At the top it is also given the partition and its count.
+
+The summary (``reports/final_summary.txt``) holds these figures:
+
+======================================  ====================================================
+line                                    content
+======================================  ====================================================
+setup and hold slack, SS and FF         worst path over every path group
+setup TNS, hold TNS                     SS and FF together
+slew, capacitance and fanout            violators, as ``report_check_types`` counts them
+router violations                       markers in the router's last report
+area                                    the utilization report, before fill
+wire length                             detailed-route length by layer
+======================================  ====================================================
+
+``find_timing_paths -group_path_count 1`` returns the worst path of each
+group in the order of the groups, so the paths are sorted by slack and the
+first one is taken. The processor has the one group ``clk``, so its figures
+did not change with the sort.
+
+OpenROAD's ``report_wire_length`` prints to the log even when its output is
+redirected with ``>``, and its ``-file`` option writes one line a net for
+the nets named with ``-net``, not the summary. The global-route stage and
+the final stage of both levels therefore capture the log output into
+``grt_wire_length.txt`` and ``final_wire_length.txt``. The stage fails when
+the report has no line for a layer. At the top the layer check
+(``check_wire_layers``) also fails on a wire above M7.
+
+We checked the merged scripts against the build they replace (run
+finish_check). The processor's final stage and GDS, run with ``THREADS=4``
+on a copy of its ``5_3_eco.odb``, gave a database identical byte for byte,
+the same DEF apart from its header, netlist, SPEF, summary and reports, and
+a GDS with the same 130 cells and 592,982 shapes. The top's final stage, run
+on a copy of its ``5_2_route.odb`` with the partition views it was routed
+with, gave the same database, DEF, netlist, SPEF, timing, clock and wire-length
+reports and GDS (157 cells, 1,096,731 shapes). Its summary differs in
+two ways, both intended. It has the slew, capacitance and fanout line, which
+reads 50 violators, and its area is taken before fill, so cells and taps
+read 7,260.3 um2 and utilization 88.4%, where the old report counted the
+filler (18,698.0 um2, 94.4%). This run used a copy of the view check without
+the obstruction comparison, because the existing routed top was made before
+the partition abstract blocked M1 to M6 over its whole outline.
+

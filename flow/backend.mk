@@ -74,7 +74,8 @@ $(PROC)/5_3_eco.odb: $(PROC)/5_3_eco.stamp
 
 # FILL, FINAL DATABASE AND SIGN-OFF REPORTS
 $(PROC)/6_final.stamp: FORCE $(PROC)/5_3_eco.odb
-	$(call stamp,$(PROC)/5_3_eco.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/finish.tcl $(PROC_SETUP),$(PROC_SDC))
+	$(call stamp,$(PROC)/5_3_eco.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/finish.tcl flow/lib/finish_common.tcl \
+	  $(PROC_SETUP),$(PROC_SDC))
 
 $(PROC)/6_final.odb $(PROC)/6_final.def $(PROC)/6_final.spef &: $(PROC)/6_final.stamp
 	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) SDC=$(PROC_SDC) \

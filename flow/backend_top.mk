@@ -77,21 +77,25 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 
 # FILL, FINAL DATABASE AND REPORTS
 $(TOP)/6_final.stamp: FORCE $(TOP)/5_2_route.odb
-	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/finish_top.tcl $(TOP_SETUP) \
-	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
+	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/finish_top.tcl flow/lib/finish_common.tcl \
+	  $(TOP_SETUP) $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_final.stamp
 	$(call run_tool,env $(TOP_ENV) $(call top_stage,finish_top.tcl),$(TOP)/finish.log)
 	@cat $(TOP)/reports/final_summary.txt
 
 # GDS
-$(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/gds_top.py $(TOP_PROC_GDS)
-	$(call run_tool,klayout -zz -r flow/lib/gds_top.py -rd def_file=$(TOP)/6_final.def \
-	  -rd design=ldpc_decoder -rd block_gds=$(TOP_PROC_GDS) -rd out=$@,$(TOP)/gds.log)
+# The processor's stream script serves the top, told the partition's name and
+# how many instances of it the stream must hold.
+TOP_GDS_ARGS := -rd def_file=$(TOP)/6_final.def -rd design=ldpc_decoder -rd partition=ldpc_processor \
+                -rd partition_count=8
 
-$(TOP)/6_final_abstract.gds: $(TOP)/6_final.def flow/lib/gds_top.py
-	$(call run_tool,klayout -zz -r flow/lib/gds_top.py -rd def_file=$(TOP)/6_final.def \
-	  -rd design=ldpc_decoder -rd out=$@,$(TOP)/gds.log)
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/gds.py $(TOP_PROC_GDS)
+	$(call run_tool,klayout -zz -r flow/lib/gds.py $(TOP_GDS_ARGS) -rd block_gds=$(TOP_PROC_GDS) \
+	  -rd out=$@,$(TOP)/gds.log)
+
+$(TOP)/6_final_abstract.gds: $(TOP)/6_final.def flow/lib/gds.py
+	$(call run_tool,klayout -zz -r flow/lib/gds.py $(TOP_GDS_ARGS) -rd out=$@,$(TOP)/gds.log)
 
 # BUMP FEED POINTS
 # Generated into the repository for the sign-off configuration to include.
@@ -118,7 +122,7 @@ backend-top-selftest: $(TOP)/5_1_grt.odb $(TOP)/6_final.odb
 	  -rd out=$(TOP)/selftest/no_dbu.png > $(TOP)/selftest/image.log 2>&1; then \
 	  echo "SELFTEST congestion image: passed a file without its units"; exit 1; fi
 	@echo "SELFTEST congestion image: fails as expected: $$(grep -m1 -o 'congestion image: [^\"]*' $(TOP)/selftest/image.log)"
-	@if klayout -zz -r flow/lib/gds_top.py -rd def_file=$(TOP)/6_final.def -rd design=ldpc_decoder \
+	@if klayout -zz -r flow/lib/gds.py $(TOP_GDS_ARGS) \
 	  -rd block_gds=$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	  -rd out=$(TOP)/selftest/wrong_block.gds > $(TOP)/selftest/gds.log 2>&1; then \
 	  echo "SELFTEST gds: merged a stream without the partition"; exit 1; fi
