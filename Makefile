@@ -33,22 +33,26 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: bench function early ci ci-function ci-layout signoff signoff-runs signoff-scripts
 
 bench:
-	signoff run signoff/ldpc_decoder.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_decoder
-	signoff run signoff/ldpc_processor.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_processor
+	signoff run signoff/ldpc_decoder.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/bench_decoder
+	signoff run signoff/ldpc_processor.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/bench_processor
 
 # The top's bench exercises every processor copy, so mutants and coverage run on
 # the top level, whose RTL holds the processor's modules too.
 function:
 	signoff run signoff/ldpc_decoder.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/function_decoder
-	signoff run signoff/ldpc_processor.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_processor
+	signoff run signoff/ldpc_processor.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/function_processor
 
 # The top is judged on its synthesized netlist with the partition as its RTL ports,
 # since CI does not place the top.
 early: place-proc synth-top
-	signoff run signoff/ldpc_processor.toml --early $(PROC)/3_place.odb --out $(SIGNOFF_OUT)/early_processor
+	signoff run signoff/ldpc_processor.toml --early $(PROC)/3_place.odb -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/early_processor
 	signoff run signoff/ldpc_decoder.toml --early $(TOP)/1_synth.v -D processor_views=$(BUILD)/no_views \
-	  --out $(SIGNOFF_OUT)/early_decoder
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early_decoder
 
 # CONTINUOUS INTEGRATION
 ci-function: model proc-test top-test fourstate function

@@ -28,10 +28,9 @@ layout picture      KLayout     ``runs/<block>_place.png``                      
 ==================  ==========  ===================================================  ====================
 
 The top's targets end in ``-top``. ``make ci-flow`` runs synthesis, floorplan
-and placement of the processor, then the flow's self-test (see Checks). The
-thread count is the make variable ``THREADS`` (default 4). ``PROC_RTL``,
-``TOP_RTL``, ``PROC_SDC`` and ``TOP_SDC`` can be set on the command line to run
-the flow on other sources.
+and placement of the processor, then the flow's self-test (see Checks).
+``PROC_RTL``, ``TOP_RTL``, ``PROC_SDC`` and ``TOP_SDC`` can be set on the
+command line to run the flow on other sources.
 
 The library ``flow/lib`` holds the kit settings, the common procedures and one
 script per stage. Each block has four files of its own under
@@ -40,6 +39,33 @@ script per stage. Each block has four files of its own under
 and ``eco.tcl`` (netlist edits, now the scan flop swap). Nothing of the kit is
 kept in the repository. The flow reads the kit in place and copies at run time
 only what it must change or decompress.
+
+Thread counts
+~~~~~~~~~~~~~
+
+Every stage runs at a thread count that make sets, because the machine is
+shared and several tools default to every core:
+
+==========================================  ==================  =========================================
+tool and stage                              threads             set by
+==========================================  ==================  =========================================
+synthesis (slang and Yosys passes)          ``THREADS`` (4)     ``read_slang --threads``,
+                                                                ``YOSYS_MAX_THREADS``
+OpenROAD stages, views and self-tests       ``THREADS`` (4)     ``set_thread_count`` in ``common.tcl``
+detailed route, ECO route                   ``ROUTE_THREADS``   ``set_thread_count`` around the router
+                                            (8)
+GDS and pictures (KLayout)                  1                   (measured on the processor's GDS)
+check scripts (OpenROAD, OpenSTA)           1                   the tools' default, which is 1
+``signoff run``                             ``SIGNOFF_CORES``   ``-j`` on every run in the Makefile
+                                            (6)
+Verilator builds of the tests               ``THREADS`` or 4    ``-j``
+==========================================  ==================  =========================================
+
+slang and Yosys are the ones that took every core. A synthesis of the
+processor ran up to 16 threads at once on the 15-core machine without the
+two settings and 5 with ``THREADS=4`` (run synth_threads), and the netlist
+of both levels was the same byte for byte. The test benches' own Yosys
+scripts (``tests/top/*.ys``) give slang 4 threads.
 
 Synthesis
 ---------

@@ -82,7 +82,8 @@ $(2)/1_synth.stamp: FORCE $(KIT_FILES)
 
 $(2)/1_synth.v: $(2)/1_synth.stamp
 	@mkdir -p $(2)/reports
-	$$(call run_tool,env BLOCK=$(1) OUT=$(2) RTL="$(3)" yosys -c flow/lib/synth.tcl,$(2)/synth.log)
+	$$(call run_tool,env BLOCK=$(1) OUT=$(2) THREADS=$(THREADS) YOSYS_MAX_THREADS=$(THREADS) RTL="$(3)" \
+	  yosys -c flow/lib/synth.tcl,$(2)/synth.log)
 	@grep -A3 "^  *Cells" $(2)/reports/cells_by_module.txt | head -n 4
 
 $(2)/2_floorplan.stamp: FORCE $(2)/1_synth.v $(5)

@@ -43,7 +43,7 @@ endif
 $(FOURSTATE_BUILD)/ldpc_processor.v: $(FOURSTATE_PACKAGES) $(FOURSTATE_PROCESSOR_RTL)
 	@[ -n "$(FOURSTATE_PROCESSOR_RTL)" ] || { echo "no sources read from designs/ldpc_processor.json"; exit 1; }
 	@mkdir -p $(FOURSTATE_BUILD)
-	yosys -q -l $(FOURSTATE_BUILD)/convert.log -p "read_slang --top ldpc_processor \
+	YOSYS_MAX_THREADS=$(THREADS) yosys -q -l $(FOURSTATE_BUILD)/convert.log -p "read_slang --threads $(THREADS) --top ldpc_processor \
 	  --blackboxed-module fakeregfile_128x64 $(TB_MODELS) $(FOURSTATE_PACKAGES) $(FOURSTATE_PROCESSOR_RTL); \
 	  hierarchy -top ldpc_processor; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
 

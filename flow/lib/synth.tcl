@@ -17,8 +17,9 @@ foreach cell $dont_use_cells {
 }
 
 # READ
+# slang parses on every core of the machine unless told otherwise.
 set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design \
-  --blackboxed-module ldpc_clock_gate]
+  --blackboxed-module ldpc_clock_gate --threads $::env(THREADS)]
 foreach module $hard_blocks {
   lappend slang_args --blackboxed-module $module
 }

@@ -66,7 +66,7 @@ script=""
 for lib in "${libs[@]}"; do
   script+="read_liberty -ignore_miss_func -ignore_miss_dir $lib; "
 done
-timeout "$limit" yosys -q -p "$script write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 \
+YOSYS_MAX_THREADS="$threads" timeout "$limit" yosys -q -p "$script write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 \
   || fail "yosys could not write the cell models (see $out/cells.log)"
 macro_model=models/fakeregfile_128x64.v
 [ -r "$macro_model" ] || fail "cannot read $macro_model"

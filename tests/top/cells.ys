@@ -1,4 +1,4 @@
-read_slang --keep-hierarchy --top ldpc_decoder --blackboxed-module ldpc_processor --blackboxed-module ldpc_clock_gate -f build/top/rtl.f
+read_slang --threads 4 --keep-hierarchy --top ldpc_decoder --blackboxed-module ldpc_processor --blackboxed-module ldpc_clock_gate -f build/top/rtl.f
 hierarchy -top ldpc_decoder
 synth -top ldpc_decoder
 dfflibmap -liberty build/top/lib/SEQ.lib

@@ -1,6 +1,6 @@
 read_liberty -lib build/top/lib/SEQ.lib
 read_verilog flow/cells/ldpc_clock_gate.v
-read_slang --top ldpc_decoder --blackboxed-module ldpc_processor -f build/top/rtl_timing.f
+read_slang --threads 4 --top ldpc_decoder --blackboxed-module ldpc_processor -f build/top/rtl_timing.f
 hierarchy -top ldpc_decoder
 synth -top ldpc_decoder -flatten
 splitnets

@@ -64,7 +64,7 @@ $(TOP_BUILD)/rtl.f: $(TOP_RTL) $(TOP_PROCESSOR) $(TOP_CLOCK_GATE)
 
 top-cells: $(TOP_BUILD)/lib/SEQ.lib $(TOP_BUILD)/rtl.f
 	rm -f $(TOP_BUILD)/cells.txt
-	yosys -q -l $(TOP_BUILD)/cells.log tests/top/cells.ys
+	YOSYS_MAX_THREADS=$(THREADS) yosys -q -l $(TOP_BUILD)/cells.log tests/top/cells.ys
 	python3 tests/top/cell_report.py $(TOP_BUILD)/cells.txt
 
 # ZERO-WIRE TIMING
@@ -77,7 +77,7 @@ $(TOP_BUILD)/rtl_timing.f: $(TOP_RTL) $(TOP_PROCESSOR)
 
 top-timing: $(TOP_BUILD)/lib/SEQ.lib $(TOP_BUILD)/rtl_timing.f
 	rm -f $(TOP_BUILD)/timing_netlist.v $(TOP_BUILD)/timing.log
-	yosys -q -l $(TOP_BUILD)/timing_synth.log tests/top/timing.ys
+	YOSYS_MAX_THREADS=$(THREADS) yosys -q -l $(TOP_BUILD)/timing_synth.log tests/top/timing.ys
 	timeout 1200 openroad -no_splash -exit tests/top/timing.tcl > $(TOP_BUILD)/timing.log 2>&1
 	grep -A25 'group clk' $(TOP_BUILD)/timing.log | head -n 12
 	grep -E '^(wns|tns)' $(TOP_BUILD)/timing.log
