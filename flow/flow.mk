@@ -65,7 +65,8 @@ $(KIT)/lib/%.lib: $(KIT_NLDM)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The SRAM's power is taken as 2 mW a macro, so its view loses the internal power groups.
+# The SRAM's power is taken as 2 mW a macro, so its view loses the internal power
+# groups and its leakage.
 $(KIT)/lib/fakeregfile_128x64.lib: $(KIT_NLDM)/fakeregfile_128x64.lib flow/lib/strip_power.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lib/strip_power.py $< $@
