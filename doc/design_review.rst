@@ -101,10 +101,11 @@ review, S1 to S5 from the second.
      - The SRAM view's clock energy adds about 6 mW per macro on top of the
        specified 2 mW.
      - serious
-     - The flow uses a run-time copy of the view without power groups at
-       both levels.
-     - processor power report: 17.39 mW for the eight macros (run
-       signoff_proc_revised)
+     - The flow uses a run-time copy of the view without power groups or
+       leakage at both levels.
+     - processor power report: 16.36 mW for the eight macros, the specified
+       16 mW and 0.36 mW of switching on their read-data nets (run
+       signoff_power_view)
    * - R13
      - With 50 um bumps the top's IR share does not close.
      - serious

@@ -824,3 +824,41 @@ filler (18,698.0 um2, 94.4%). This run used a copy of the view check without
 the obstruction comparison, because the existing routed top was made before
 the partition abstract blocked M1 to M6 over its whole outline.
 
+Macro power
+-----------
+
+The specification's IR target assumes 2 mW per SRAM macro, and the locked
+sign-off limits add exactly that to every register file instance
+(``power.macro_mw``). The view must therefore add no power of its own. The
+kit's register file view carries clock energy on ``rclk`` and ``wclk`` and a
+cell leakage of 128.9 uW. The flow's copy (``build/kit/lib``, written by
+``flow/lib/strip_power.py``) drops the internal power groups and the
+leakage, and keeps every timing group. The script fails when it finds no
+internal power group, not exactly one ``cell_leakage_power`` line, or a
+library default leakage other than 0.
+
+With the leakage still in the copy, the processor's sign-off read 17.39 mW
+for its eight macros (signoff_proc_revised). Sign-off's instance report
+splits it as follows:
+
+========================================  ===============  ==============
+part                                      per macro (mW)   8 macros (mW)
+========================================  ===============  ==============
+added by the limits                       2.000            16.000
+Liberty leakage                           0.129            1.031
+switching of the ``rdata_out`` nets       0.018 to 0.062   0.360
+total                                                      17.391
+========================================  ===============  ==============
+
+Without the leakage, ``signoff run --only power,ir`` on the same database
+reads 16.36 mW for the macros and 36.65 mW for the processor, against
+37.68 mW (signoff_power_view). The 0.36 mW left above 16 mW is the
+switching power of the read-data nets, which OpenSTA books to the instance
+that drives them. It depends on the wires and the loads' pins, not on the
+macro's view, and the grid feeds it through the macro's output drivers, so
+it stays in the figure. The static drop is the same at the reported
+precision, 0.355% on VSS and 0.271% on VDD, since its worst points lie at
+clock buffers. The top takes each partition's power from the processor's
+own sign-off run, so the top's figures move only once that whole run is
+repeated.
+

@@ -202,6 +202,26 @@ fixes.
      - 0
      - not finished
      - 897.0 x 216.5 um
+   * - finish_check
+     - ac44590
+     - ldpc_processor
+     - final and GDS again from the ECO database of backend_proc_revised
+     - +7.9
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 router
+     - 200.4 x 101.3 um, 53.7%
+   * - finish_check
+     - ac44590
+     - ldpc_decoder
+     - final and GDS again from the routed database of the third pass
+     - -1.6
+     - -1.6
+     - +1.2 (flow's extraction)
+     - 0
+     - 2 router markers
+     - 897.0 x 216.5 um, 88.4% before fill
 
 Records
 -------
@@ -224,6 +244,15 @@ Records
   revised set, the top's third pass on its routed views with the supply
   straps in pieces, its sign-off run (signoff_top_third), the stopped fourth
   and fifth passes, and the gate-level bench fix (gatesim_bench_fix).
+- Shared final stage and GDS (finish_check): both levels' final stage and
+  GDS from the merged scripts, identical to the build they replace apart
+  from two intended summary lines, and the abstract-only top stream that
+  had failed.
+- Thread counts of synthesis (synth_threads): slang and Yosys took every
+  core until given ``THREADS``.
+- Macro power without the view's leakage (signoff_power_view): the 1.39 mW
+  above 16 mW split into the view's leakage and read-data switching, and the
+  power and IR checks repeated without the leakage.
 - Processor back end (backend_proc): two passes from the placed processor of
   the RTL before the frame-start rule (synthesized at a6ab0f0's processor
   RTL). Scan 81 s, clock tree 381 s, global route 1,070 s, detailed route

@@ -8,13 +8,13 @@ session of each). Synthesis set nothing. We ran the processor's synthesis
 with the make rule's environment and sampled the Yosys process's thread
 count every 5 ms:
 
-==================================================  ===================
-settings                                            most threads at once
-==================================================  ===================
-none (the script before this change)                16
-``read_slang --threads 4``                          7
-``read_slang --threads 4``, ``YOSYS_MAX_THREADS=4``  5
-==================================================  ===================
+=====================================================  ====================
+settings                                               most threads at once
+=====================================================  ====================
+none (the script as it was)                            16
+``read_slang --threads 4``                             7
+``read_slang --threads 4``, ``YOSYS_MAX_THREADS=4``    5
+=====================================================  ====================
 
 slang parses on as many threads as the machine has cores, and some Yosys
 passes use a pool of the same size, so both are now given ``THREADS``.

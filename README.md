@@ -60,7 +60,7 @@ logic's column (run top_backend, commit d10eaca).
 | SLVT at most 35% of cells | processor 0.2% routed; top 0.3% routed | backend_proc_revised, top_backend third pass | f16f24e |
 | LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes; flat slack +98.4, +302.7 and +4,799.3 ps | CI run of make ci, top_backend third pass | f16f24e |
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.355%; top 2.62% (VDD), 2.82% (VSS) against its 2.4%, so 3.18% in sum | signoff_proc_revised, signoff_top_third | f16f24e |
-| 2 mW per SRAM macro | macro power 17.39 mW for 8 macros, 37.68 mW a processor; 317.7 mW for the top | signoff_proc_revised, signoff_top_third | f16f24e |
+| 2 mW per SRAM macro | macro power 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets), 36.65 mW a processor; 317.7 mW for the top, still counted at 37.68 mW a processor | signoff_power_view (power and ir only), signoff_top_third | 4ca8eb3, f16f24e |
 | DRC and LVS | processor: 0 DRC, LVS clean; top: 2 DRC faults and 1 LVS short, both at one routing short | signoff_proc_revised, signoff_top_third | f16f24e |
 | cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) | signoff_proc_revised, signoff_top_third | f16f24e |
 | coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_revised | f16f24e |
