@@ -807,7 +807,10 @@ the nets named with ``-net``, not the summary. The global-route stage and
 the final stage of both levels therefore capture the log output into
 ``grt_wire_length.txt`` and ``final_wire_length.txt``. The stage fails when
 the report has no line for a layer. At the top the layer check
-(``check_wire_layers``) also fails on a wire above M7.
+(``check_wire_layers``) also fails on a wire above M7. The top's global-route
+report is taken after the first route, because the second route of the
+detoured and trunk nets leaves the router holding those nets alone, and a
+report after it read 4.4 mm in all (run grt_wire_length).
 
 We checked the merged scripts against the build they replace (run
 finish_check). The processor's final stage and GDS, run with ``THREADS=4``

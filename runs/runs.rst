@@ -248,6 +248,9 @@ Records
   GDS from the merged scripts, identical to the build they replace apart
   from two intended summary lines, and the abstract-only top stream that
   had failed.
+- Wire-length reports of the global-route stage (grt_wire_length): the top's
+  report was never written, and once written it covered only the nets of
+  the second route until it was moved after the first.
 - Thread counts of synthesis (synth_threads): slang and Yosys took every
   core until given ``THREADS``.
 - Macro power without the view's leakage (signoff_power_view): the 1.39 mW

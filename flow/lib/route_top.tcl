@@ -27,6 +27,15 @@ check_placement
 report_stage_timing $out/reports/grt_timing.txt "Timing at global route, SS and FF, global-route parasitics"
 report_clock_figures $out/reports/grt_clocks.txt "Clocks at global route, global-route parasitics"
 
+# WIRE LENGTH
+# Taken before the second route, which leaves only the detoured nets' routes.
+# The report goes to the log only with a redirection, and -file writes one
+# line a net for the nets named with -net, so the output is captured.
+set handle [open $out/reports/grt_wire_length.txt w]
+puts $handle [capture {report_wire_length -summary -global_route}]
+close $handle
+check_wire_layers $out/reports/grt_wire_length.txt
+
 # SPINE LAYERS
 # The congestion map is written once the spine's guides are spread, so that
 # it shows what detailed routing will follow. The second route replaces the
@@ -45,12 +54,6 @@ write_congestion $out/grt_congestion.txt $out/reports/grt_congestion.txt
 global_connect
 check_constrained
 check_supplies
-# The report goes to the log only with a redirection, and -file writes one
-# line a net for the nets named with -net, so the output is captured.
-set handle [open $out/reports/grt_wire_length.txt w]
-puts $handle [capture {report_wire_length -summary -global_route}]
-close $handle
-check_wire_layers $out/reports/grt_wire_length.txt
 
 write_db $out/5_1_grt.odb
 finish_stage grt
