@@ -65,7 +65,8 @@ $(KIT)/lib/%.lib: $(KIT_NLDM)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The SRAM's power is taken as 2 mW a macro, so its view loses the internal power groups.
+# The SRAM's power is taken as 2 mW a macro, so its view loses the internal power
+# groups and its leakage.
 $(KIT)/lib/fakeregfile_128x64.lib: $(KIT_NLDM)/fakeregfile_128x64.lib flow/lib/strip_power.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lib/strip_power.py $< $@
@@ -82,7 +83,8 @@ $(2)/1_synth.stamp: FORCE $(KIT_FILES)
 
 $(2)/1_synth.v: $(2)/1_synth.stamp
 	@mkdir -p $(2)/reports
-	$$(call run_tool,env BLOCK=$(1) OUT=$(2) RTL="$(3)" yosys -c flow/lib/synth.tcl,$(2)/synth.log)
+	$$(call run_tool,env BLOCK=$(1) OUT=$(2) THREADS=$(THREADS) YOSYS_MAX_THREADS=$(THREADS) RTL="$(3)" \
+	  yosys -c flow/lib/synth.tcl,$(2)/synth.log)
 	@grep -A3 "^  *Cells" $(2)/reports/cells_by_module.txt | head -n 4
 
 $(2)/2_floorplan.stamp: FORCE $(2)/1_synth.v $(5)
