@@ -402,6 +402,7 @@ scan                ``stitch_top.tcl``        ``4_1_scan.odb``, ``scan_chains.tx
 clock               ``cts_top.tcl``           ``4_cts.odb``                               ``cts-top``
 global route        ``route_top.tcl``         ``5_1_grt.odb``, ``grt_congestion.txt``     ``grt-top``
 detailed route      ``detail_top.tcl``        ``5_2_route.odb``                           ``route-top``
+ECO                 ``eco_top.tcl``           ``5_3_eco.odb``                             ``eco-top``
 fill and reports    ``finish_top.tcl``        ``6_final.odb``, ``.def``, ``.spef``        ``final-top``
 GDS                 ``gds_top.py``            ``6_final.gds``                             ``gds-top``
 bump feed points    ``bumps_top.tcl``         ``flow/ldpc_decoder/bumps.toml``            ``bumps-top``
@@ -646,6 +647,75 @@ placement and supply checks.
 The top's route peaked at 47 GB on 8 threads, from its 8th pass (the first
 on stubborn tiles) on, against 15 GB before. This machine has 48 GB, so the
 run needed a swap file.
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed top is repaired once more on its own extraction, since slew and
+hold read differently there than on the global routes that the earlier
+repairs saw. The stage extracts the routed database, reads the SPEF into
+both corners (SS and FF), and runs ``repair_design``, ``repair_timing
+-setup`` and ``repair_timing -hold`` between ``global_route
+-start_incremental`` and ``-end_incremental``, with margins of 10% on slew
+and load, 5 ps on setup and 5 ps on hold. Placement estimates are switched
+on before the SPEF is read, so that a net the repair creates or changes is
+estimated from placement while every other net keeps its extraction.
+Without them the resizer falls back to wire-load models (EST-0027).
+
+Three things are specific to the top:
+
+- Nets whose pins span more than half a partition (100 um) are set
+  ``dont_touch`` during the repair (1,933 nets on the third-pass top). Among
+  them are the broadcast, ``scan_en`` and reset chains, whose repeaters
+  stand in the gaps and drive 200 um across a partition. The repair can only add a repeater beside the one in the gap,
+  which the placement estimate credits and the routed top does not.
+- Setup repair runs without buffer removal, which stopped on the loaded
+  global routes with GRT-0703.
+- After ``-end_incremental`` the spine's guides are dealt out again
+  (``spread_spine_guides``, ``check_spine_guides``), since FastRoute put the
+  new hops on M2 along the spine.
+
+The cells that the repair left alone are locked around
+``detailed_placement``, so that only new and resized cells move. A net is
+touched when its pins changed or one of its cells was added, moved or
+resized. The detailed route then starts from the global routes of all
+signal nets, as in the processor's ECO. Keeping the wires of the untouched
+nets did not work, because the router reported 587,045 markers at 10% of its
+first pass with those wires in place (2,572 without), whether the nets kept
+their guides or had them cleared. The ECO therefore costs a full detailed
+route of the top. It ends after ``TOP_ROUTE_END_PASS`` passes and hands on a
+database with markers, as the route stage does.
+
+The stage writes ``reports/eco_summary.txt``. On the third-pass routed top
+the repair and global route of the present script (run eco_spine, not
+routed) gave:
+
+=========================  ==========  ========================
+figure                     before      after repair [1]_
+=========================  ==========  ========================
+setup WNS at SS (ps)       -1.6        +5.1
+hold WNS at FF (ps)        +3.7        +9.7
+hold WNS at SS (ps)        +1.2        +5.1
+slew violators             50          29
+capacitance violators      0           0
+router markers             2           not routed
+=========================  ==========  ========================
+
+.. [1] Extraction for the nets left alone, placement estimates for the 28
+   touched nets. The repair added 8 cells (one repeater and 7 hold
+   buffers) and made 6 resizings.
+
+The 29 slew misses left read the same as before the ECO. They are the
+inputs of the gap repeaters and of the stations' ``cfg_out`` flops at the
+ends of the spanning nets, and the clock return buffer
+``clk_top_return_gap0``, whose clock net ``repair_design`` does not touch.
+They need a wider or higher route, which this stage does not change.
+
+The first trial of the stage (run eco_fresh), before the spanning nets were
+kept from the repair and before the spine's guides were spread again,
+routed to 2 markers in 51.6 min on 8 threads, with a peak of 37.2 GB, but
+setup came out at -224.1 ps and hold at SS at -9.5 ps. Its new repeaters
+drove their 200 um hops on M2 with up to 683 ps of slew.
 
 Final database, GDS and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,12 +23,13 @@ TOP_ENV = BLOCK=ldpc_decoder OUT=$(TOP) THREADS=$(THREADS) SDC=$(TOP_SDC) PROC_V
           PROC_CHAINS=$(PROC_CHAINS)
 top_stage = openroad -exit -no_init -no_splash flow/lib/$(1)
 
-.PHONY: scan-top cts-top grt-top route-top final-top gds-top bumps-top backend-top backend-top-selftest
+.PHONY: scan-top cts-top grt-top route-top eco-top final-top gds-top bumps-top backend-top backend-top-selftest
 
 scan-top: $(TOP)/4_1_scan.odb
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP_GDS)
 bumps-top: $(TOP_BUMPS)
@@ -75,9 +76,23 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	  $(call top_stage,detail_top.tcl),$(TOP)/route.log)
 	@grep "^CHECK routing\|^ROUTE" $(TOP)/route.log
 
+# ECO ON EXTRACTED PARASITICS
+# Repair on the routed top's own extraction, a global route of the touched
+# nets and a detailed route of every signal net. Like the route stage, it may
+# end with markers for sign-off to judge.
+$(TOP)/5_3_eco.stamp: FORCE $(TOP)/5_2_route.odb
+	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/eco_top.tcl flow/lib/spine_top.tcl $(TOP_SETUP) \
+	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS) $(TOP_ROUTE_END_PASS))
+
+$(TOP)/5_3_eco.odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
+	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) \
+	  $(call top_stage,eco_top.tcl),$(TOP)/eco.log)
+	@cat $(TOP)/reports/eco_summary.txt
+
 # FILL, FINAL DATABASE AND REPORTS
-$(TOP)/6_final.stamp: FORCE $(TOP)/5_2_route.odb
-	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/finish_top.tcl $(TOP_SETUP) \
+$(TOP)/6_final.stamp: FORCE $(TOP)/5_3_eco.odb
+	$(call stamp,$(TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/finish_top.tcl $(TOP_SETUP) \
 	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_final.stamp

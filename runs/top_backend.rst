@@ -598,3 +598,82 @@ Still open after this pass
   first path group, not of all groups, as the top's did before it was
   fixed. The processor's figures match its sign-off, since its worst path
   lies in the first group.
+
+ECO stage on the third-pass route
+---------------------------------
+
+The new ECO stage (``eco_top.tcl``) was tried on copies of the third-pass
+routed top, with the views it was routed with (``views_r2``). That database
+predates the check that the partition LEF obstructs M1 to M6 over its whole
+outline, so the trials ran a copy of the script without that check. The
+committed script stops there on this database, as it should::
+
+    CHECK views: .../views_r2/views/ldpc_processor.lef differs from the placed
+    abstract: {M1 not obstructed over the whole outline} ...
+
+The repair itself went through on the first try. With placement estimates
+switched on before the SPEF was read, no EST-0104 came up, and the
+incremental global route took the new nets without RSZ-0074 or a crash in
+``addDirtyNet``. Without the placement estimates the resizer warned
+``[WARNING EST-0027] no estimated parasitics. Using wire load models.``
+
+Keeping the routed wires failed in the detailed router, as before. With the
+106 touched nets' wires removed and the rest kept (run eco_full), and again
+with the kept nets' guides cleared so that track assignment saw only 1,361
+guides (run eco_keep), the first pass read::
+
+    Completing 10% with 587045 violations.
+    Completing 20% with 617412 violations.
+
+Both runs were stopped there. With every signal wire removed (run
+eco_fresh) the same pass read 2,572 at 10%, as the route stage's own did
+(2,562).
+
+Run eco_fresh routed in 3,095 s on 8 threads (stage 3,324 s) and ended with
+2 markers, both a short of ``hout_data[13]`` on M6 at (62.45, 126.98), with
+VDD and with ``u_proc7``. The process peaked at 37.2 GB (``/usr/bin/time
+-v``), the router at 36.3 GB by its own count, while another top route and a
+flat timing run shared the machine, with up to 16 GB in swap. Timing came
+out far worse than before:
+
+=====================  ======  ==============  =============================
+figure                 before  eco_fresh       eco_spine (repair, not routed)
+=====================  ======  ==============  =============================
+setup WNS at SS (ps)   -1.6    -224.1          +5.1
+hold WNS at FF (ps)    +3.7    +3.6            +9.7
+hold WNS at SS (ps)    +1.2    -9.5            +5.1
+slew violators         50      65              29
+capacitance violators  0       0               0
+cells added                    49              8
+nets touched                   106             28
+router markers         2       2               not routed
+=====================  ======  ==============  =============================
+
+``repair_design`` had put 42 repeaters on the broadcast chains. The four
+that were looked at stand beside the gap repeater that already drove the
+net, and FastRoute routed their new 200 um hops on M2 (204 to 215 um of
+guide), where the original hops lay on M4. The far repeaters then saw up to
+683 ps of slew, and the path into ``u_cfg_station1/cfg_out[21]_reg`` took
+242 and 310 ps on two such hops::
+
+    1   38.3   13.7   31.6 1059.1 v wire12311/Y (BUFx16f_ASAP7_75t_R)
+    1    1.3   27.5  241.8 1300.9 v wire4445/Y (BUFx4f_ASAP7_75t_L)
+
+The script was changed in two ways. Nets spanning more than half a
+partition are now kept from the repair, and the spine's guides are spread
+again after the incremental global route. Setup repair then stopped on
+buffer removal (``[ERROR GRT-0703] No segment was found in the routing that
+connects to the pin position.``), so it runs without it. Run eco_spine took
+the present script to the end of the global route. It kept 1,933 nets from
+the repair. ``repair_design`` found 12 slew misses, inserted one repeater
+and resized 3 cells, setup was met with 2 Vt swaps and one size-up, and 7
+hold buffers were added. The
+spreading moved 12 guides and added 88 stack guides, and the spine check
+passed. No touched net has more than 41 um of M2 guide, except a 24-pin net in
+the entry with 100 um spread over its pins. The 29 slew misses left are those of the spanning nets and the clock
+return buffer, unchanged.
+
+Not run: the detailed route of the present script, its extraction and
+figures after the route, and the final stage on its database. The route
+needs about 52 minutes and 37 GB, and it could not have ended in the time
+left for routing on this machine. Sign-off was not run on any ECO database.

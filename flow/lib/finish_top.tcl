@@ -3,7 +3,7 @@ source flow/lib/backend.tcl
 source flow/lib/partitions.tcl
 
 read_top_views {SS FF}
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 check_partition_lef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -62,7 +62,7 @@ foreach corner {SS FF} {
 }
 puts $handle [format "setup TNS    %.1f ps" [total_negative_slack -max]]
 puts $handle [format "hold TNS     %.1f ps" [total_negative_slack -min]]
-set source [open $out/reports/route_drc.rpt]
+set source [open $out/reports/eco_drc.rpt]
 puts $handle "router violations  [regexp -all -line {^violation type} [read $source]]"
 close $source
 foreach file {final_area.txt final_wire_length.txt} {
