@@ -3,9 +3,9 @@ source flow/lib/backend.tcl
 source flow/lib/partitions.tcl
 
 read_top_views {SS FF}
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 check_partition_lef
-set router_report $out/reports/route_drc.rpt
+set router_report $out/reports/eco_drc.rpt
 set summary_title "Routed top, extracted parasitics, partition views from $proc_views"
 source flow/lib/finish_common.tcl
 
