@@ -10,7 +10,7 @@ SCRIPTS_SIGNOFF ?= $(BUILD)/signoff
 # SCAN SHIFT
 # The newest of a level's stitched databases. A stage that is being redone
 # leaves the later stages older than the chain file.
-stitched_dbs = $(wildcard $(addprefix $(1)/,6_final.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 4_1_scan.odb))
+stitched_dbs = $(wildcard $(addprefix $(1)/,6_final.odb 5_3_eco.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 4_1_scan.odb))
 latest_db = $(if $(call stitched_dbs,$(1)),$(firstword $(shell ls -t $(call stitched_dbs,$(1)))),$(1)/6_final.odb)
 SCAN_PROC_DB ?= $(call latest_db,$(PROC))
 SCAN_TOP_DB ?= $(call latest_db,$(TOP))
