@@ -5,6 +5,9 @@
 
 ROUTE_TIMEOUT ?= 10800
 TOP_ROUTE_END_PASS ?= 30
+# The router's passes on stubborn tiles took the top to 41 GB on 8 threads
+# (fourth pass), too close to this machine's 48 GB, so the top routes on 6.
+TOP_ROUTE_THREADS ?= 6
 
 # The partition views are chosen in the implementation flow. The top's GDS
 # takes the processor's own stream once it exists, else the partitions stay
@@ -72,7 +75,7 @@ $(TOP)/5_2_route.stamp: FORCE $(TOP)/5_1_grt.odb
 
 $(TOP)/5_2_route.odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
-	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) \
+	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) \
 	  $(call top_stage,detail_top.tcl),$(TOP)/route.log)
 	@grep "^CHECK routing\|^ROUTE" $(TOP)/route.log
 
@@ -86,7 +89,7 @@ $(TOP)/5_3_eco.stamp: FORCE $(TOP)/5_2_route.odb
 
 $(TOP)/5_3_eco.odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
-	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) \
+	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) \
 	  $(call top_stage,eco_top.tcl),$(TOP)/eco.log)
 	@cat $(TOP)/reports/eco_summary.txt
 
