@@ -765,7 +765,8 @@ signal nets, as in the processor's ECO. Keeping the wires of the untouched
 nets did not work, because the router reported 587,045 markers at 10% of its
 first pass with those wires in place (2,572 without), whether the nets kept
 their guides or had them cleared. The ECO therefore costs a full detailed
-route of the top. It ends after ``TOP_ROUTE_END_PASS`` passes and hands on a
+route of the top. A repair that adds, moves or resizes nothing keeps
+the routed wires, and the stage then reports the route stage's markers. It ends after ``TOP_ROUTE_END_PASS`` passes and hands on a
 database with markers, as the route stage does.
 
 The stage writes ``reports/eco_summary.txt``. On the third-pass routed top

@@ -176,22 +176,29 @@ check_spine_guides
 # as in the processor's ECO. With the untouched nets' wires kept, the router
 # counted 587,045 markers at 10% of its first pass, whether those nets kept
 # their guides or not.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# A repair that changed nothing keeps the routed wires, since a fresh route
+# of the top takes about an hour and would only repeat the route stage.
+if {$added == 0 && [dict size $changed] == 0} {
+  puts "ECO: nothing changed, the routed wires are kept"
+  file copy -force $out/reports/route_drc.rpt $out/reports/eco_drc.rpt
+} else {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  puts "ECO: $destroyed nets to route again"
+  set route_args {}
+  if {[info exists ::env(ROUTE_END_PASS)]} {
+    lappend route_args -droute_end_iter $::env(ROUTE_END_PASS)
+  }
+  set_thread_count $::env(ROUTE_THREADS)
+  timed detailed_route -output_drc $out/reports/eco_drc.rpt -output_maze $out/eco_maze.log \
+    -drc_report_iter_step 10 -verbose 1 {*}$route_args
+  set_thread_count $::env(THREADS)
 }
-puts "ECO: $destroyed nets to route again"
-set route_args {}
-if {[info exists ::env(ROUTE_END_PASS)]} {
-  lappend route_args -droute_end_iter $::env(ROUTE_END_PASS)
-}
-set_thread_count $::env(ROUTE_THREADS)
-timed detailed_route -output_drc $out/reports/eco_drc.rpt -output_maze $out/eco_maze.log \
-  -drc_report_iter_step 10 -verbose 1 {*}$route_args
-set_thread_count $::env(THREADS)
 check_antennas -report_file $out/reports/eco_antennas.txt
 
 # EXTRACTED PARASITICS AFTER
