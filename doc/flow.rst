@@ -727,8 +727,10 @@ other error still stops the stage, and the final stage repeats the
 placement and supply checks.
 
 The top's route peaked at 47 GB on 8 threads, from its 8th pass (the first
-on stubborn tiles) on, against 15 GB before. This machine has 48 GB, so the
-run needed a swap file.
+on stubborn tiles) on, against 15 GB before, and again reached 41 GB there
+in the first try of run top_closure. This machine has 48 GB, so the top's
+detailed route and its ECO route run on 6 threads (``TOP_ROUTE_THREADS``),
+and a swap file is still needed.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~

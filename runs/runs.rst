@@ -233,6 +233,38 @@ fixes.
      - 0
      - 2 router markers
      - 897.0 x 216.5 um, 88.4% before fill
+   * - backend_proc_rebuild
+     - 17b712d
+     - ldpc_processor
+     - rebuilt from a clean build folder to GDS and views
+     - +10.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router
+     - 200.4 x 101.3 um, 53.8%
+   * - top_closure, first try
+     - c3a4ad4
+     - ldpc_decoder
+     - stopped in detailed routing at 34 markers after 7 passes, when the
+       machine was replaced
+     - +22.9 (tree estimate)
+     - 0
+     - +13.4 (tree estimate)
+     - 0
+     - not finished
+     - 897.0 x 216.5 um
+   * - top_closure
+     - 17b712d
+     - ldpc_decoder
+     - global route with no overflow; stopped in its detailed route at
+       3,029 markers after 3 passes
+     - +22.9 (tree estimate)
+     - 0
+     - +18.2 (tree estimate)
+     - 0
+     - not finished
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -295,3 +327,10 @@ Records
   frame-start rule; ir, 1.06% against the partition's 0.6%; structure, on
   seven unread broadcast bits, since listed with their reason. Power
   37.4 mW, of which 17.5 mW in the eight macros.
+- Processor rebuild (backend_proc_rebuild): the processor from a clean
+  build folder with the shared final stage and the full-outline abstract.
+  The ECO routed every signal net again for 313 hold buffers, and the make
+  took 2 h 50 min at a peak of 23.2 GB.
+- Top closure (top_closure): the fixes for the third pass's open items,
+  judged at placement, the clock tree and global route. The first try was
+  stopped in its detailed route.

@@ -25,7 +25,7 @@ ldpc_processor,excepted_endpoints,0
 ldpc_processor,exceptions,1
 ldpc_processor,hold_slack_ns,0.009306
 ldpc_processor,period_ns,0.889
-ldpc_processor,power_mw,37.5659
+ldpc_processor,power_mw,36.6494
 ldpc_processor,setup_slack_ns,0.007967
 ldpc_processor,synth_cells,53432
 ldpc_processor,timed_endpoints,38310
