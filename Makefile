@@ -73,14 +73,31 @@ SIGNOFF_RUNS_OUT := $(SIGNOFF_OUT)
 FINAL_CHECKS = TOP_CHECK_DB=$(TOP)/6_final.odb TOP_FIGURES_DB=$(TOP)/6_final.odb CHECK_TOP=1
 
 # The top is made by a make of its own, so that it reads the routed processor's
-# views, which exist only once the processor is built. The hand-off views are
-# written last, from the same databases.
+# views, which exist only once the processor is built. The processor's sign-off
+# run goes on beside the top's back end, and the top's beside the scripts that
+# read only the layouts and the hand-off views; flat timing and the clock check
+# read the parasitics of both runs and come last.
 signoff: backend-proc
-	@$(MAKE) --no-print-directory backend-top
-	@$(MAKE) --no-print-directory signoff-runs; runs=$$?; \
-	  $(MAKE) --no-print-directory -k signoff-scripts; scripts=$$?; \
-	  $(MAKE) --no-print-directory handoff; handoff=$$?; \
-	  test $$runs -eq 0 -a $$scripts -eq 0 -a $$handoff -eq 0
+	@mkdir -p $(SIGNOFF_RUNS_OUT); \
+	  signoff run signoff/ldpc_processor.toml -j $(SIGNOFF_PROC_CORES) --out $(SIGNOFF_RUNS_OUT)/ldpc_processor \
+	    > $(SIGNOFF_RUNS_OUT)/ldpc_processor.log 2>&1 & proc=$$!; \
+	  $(MAKE) --no-print-directory backend-top; top=$$?; \
+	  wait $$proc; runs=$$?; tail -n 3 $(SIGNOFF_RUNS_OUT)/ldpc_processor.log; \
+	  test $$top -eq 0 || exit 1; \
+	  $(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-top signoff-layout handoff; rest=$$?; \
+	  $(MAKE) --no-print-directory -k signoff-timing; timing=$$?; \
+	  test $$runs -eq 0 -a $$rest -eq 0 -a $$timing -eq 0
+
+SIGNOFF_PROC_CORES ?= 4
+
+.PHONY: signoff-top signoff-layout signoff-timing
+signoff-top:
+	signoff run signoff/ldpc_decoder.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS_OUT)/ldpc_decoder
+
+signoff-layout: scan-shift-proc scan-shift-top
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) floorplan-check utilization utilization-proc-final
+
+signoff-timing: flat-timing clock-check
 
 signoff-runs:
 	@failed=0; \

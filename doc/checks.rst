@@ -249,6 +249,9 @@ target                 what it does
 ``flat-timing``        flat timing in ``func``, then in ``shift`` (``flat-timing-func`` and
                        ``flat-timing-shift`` run one mode)
 ``clock-check``        clock arrivals of ``clk`` and ``pclk`` and the skew on every hop
+``view-vs-flat``       the top timed with the processor's Liberty views, as its own sign-off
+                       times it, set against flat timing for every port group, in ``func``
+                       and ``shift`` (``view-vs-flat-func`` and ``view-vs-flat-shift``)
 ``scripts-selftest``   every case of ``tests/cases/scripts``
 =====================  ======================================================================
 
@@ -432,6 +435,23 @@ clocked 42 to 61 ps before the processor's (see Clock check). The whole
 design missed setup at SS by 98.2 ps on a path outside the port groups, in
 a top whose wires were not yet routed or repaired.
 
+View against flat
+~~~~~~~~~~~~~~~~~
+
+The top's own sign-off reads each partition as the Liberty view that
+``write_timing_model`` wrote, flat timing as its netlist and parasitics.
+``view-vs-flat`` runs ``scripts/flat_timing.tcl`` once more with
+``FLAT_VIEW_LIBS`` set, which reads the view of each corner in place of the
+processor's netlist and SPEF and gives the same table per group and
+instance. ``scripts/view_vs_flat.py`` then sets the two tables side by
+side: for each group and slack column the worst slack of each reading with
+its instance, and the largest difference of one instance between the
+readings, positive where the view is optimistic. The comparison is a
+report, not a target: it ends with status 0 whatever the differences, and
+with 2 on a table it cannot read, or where the two tables do not hold the
+same groups and instances. Flat timing of the same mode must have run
+first. The result is ``build/scripts/view_vs_flat_MODE.txt``.
+
 Clock check
 ~~~~~~~~~~~
 
@@ -533,9 +553,16 @@ netlist with an unknown cell                  2       ``ERROR flat timing: link_
 time-out of 10 s                              124     none, the run is stopped
 SPEF missing, clock check                     2       ``ERROR clock check: cannot read SPEF``
 SDC without a clock                           1       ``FAIL clock check: 8749 clock pins see no propagated clock``
+view table with an unreadable value           2       ``ERROR view vs flat: ...view_table_bad.txt:6: cannot read
+                                                      '4O.0'``
+view table without one group's row            2       ``ERROR view vs flat: rows in one table only``
+flat table missing                            2       ``ERROR view vs flat: cannot read``
 ============================================  ======  ==============================================================
 
-The clean runs of the three scripts on the same inputs pass. Besides the
+The comparison's cases read two small tables written for them
+(``tests/cases/scripts/view_table.txt`` and ``flat_table.txt``), whose
+clean reading gives a largest difference of 17.5 ps on ``scan_*``. The
+clean runs of the three scripts on the same inputs pass. Besides the
 table, two faults were seen on the stand-in top by hand: a missing
 processor SPEF (``ERROR flat timing: cannot read SPEF``), and a processor
 SPEF extracted from an older netlist than the one read, which

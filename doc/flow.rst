@@ -463,7 +463,12 @@ is rebuilt, and ``PROC_CHAINS`` does the same for its chain file.
 The database keeps the abstract the top was floorplanned with. Every stage
 therefore checks that the LEF it reads has the same outline and signal pins.
 ``make signoff`` builds the top in a make of its own once the processor is
-done, so that the top's floorplan reads the routed abstract.
+done, so that the top's floorplan reads the routed abstract. The processor's
+sign-off run (4 jobs, ``SIGNOFF_PROC_CORES``) goes on beside the top's back
+end. Once the top is built, its sign-off run, the scan shift, floorplan and
+utilization checks and ``make handoff`` run side by side, and flat timing
+and the clock check, which read the parasitics of both sign-off runs, come
+last.
 
 The processor's own insertion is read from the clock tree arcs of its view
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``), midway
@@ -919,8 +924,8 @@ must hold the line that marks its kind (``MACRO ldpc_processor`` in the
 LEF, the ``ldpc_processor`` cell in each Liberty file, the level's module in
 each netlist, a ``*D_NET`` in each SPEF and a ``create_clock`` in each SDC).
 A GDS is checked for its size only. ``SHA256SUMS`` is written after the
-check. ``make signoff`` runs the target after the sign-off runs and scripts,
-in a make of its own, and fails if it fails.
+check. ``make signoff`` runs the target beside the top's sign-off run and
+the scripts that read only the layouts, and fails if it fails.
 
 ``make handoff-selftest`` builds a folder of small stand-in views in which
 one Liberty view is missing, one SDC file is empty and one SPEF has no net,

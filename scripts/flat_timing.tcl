@@ -1,5 +1,9 @@
 if {![info exists check_name]} {
-  set check_name "flat timing"
+  if {[info exists ::env(FLAT_VIEW_LIBS)] && $::env(FLAT_VIEW_LIBS) ne ""} {
+    set check_name "view timing"
+  } else {
+    set check_name "flat timing"
+  }
 }
 set sram_lib build/kit/lib/fakeregfile_128x64.lib
 set vt_tags {L SL R}
@@ -110,6 +114,10 @@ proc read_flat_design {corners} {
   set block [setting FLAT_BLOCK ldpc_processor]
   set netlists [setting FLAT_NETLISTS]
   set top_spef [setting FLAT_SPEF]
+  # With FLAT_VIEW_LIBS (a path with CORNER in it) the block is read as its
+  # Liberty view, as the top's own sign-off reads it, in place of its netlist
+  # and parasitics.
+  set view_libs [setting FLAT_VIEW_LIBS ""]
 
   # Every input is looked for first, so that a missing one stops the run at once.
   foreach netlist $netlists {
@@ -117,7 +125,9 @@ proc read_flat_design {corners} {
   }
   foreach corner $corners {
     spef_path $top_spef $corner
-    if {[info exists ::env(FLAT_BLOCK_SPEF)] && $::env(FLAT_BLOCK_SPEF) ne ""} {
+    if {$view_libs ne ""} {
+      readable [string map [list CORNER $corner] $view_libs] "block view"
+    } elseif {[info exists ::env(FLAT_BLOCK_SPEF)] && $::env(FLAT_BLOCK_SPEF) ne ""} {
       spef_path $::env(FLAT_BLOCK_SPEF) $corner
     }
   }
@@ -127,6 +137,9 @@ proc read_flat_design {corners} {
   set libraries [dict create]
   foreach corner $corners {
     dict set libraries $corner [corner_libraries $corner]
+    if {$view_libs ne ""} {
+      dict lappend libraries $corner [string map [list CORNER $corner] $view_libs]
+    }
   }
   foreach lib [lsort -unique [concat {*}[dict values $libraries]]] {
     # The kit's corners differ in a few arcs of HAxp5, which read_liberty warns of.
@@ -149,7 +162,7 @@ proc read_flat_design {corners} {
       error "$instance is not an instance of $block"
     }
   }
-  if {[llength $found] > 0} {
+  if {[llength $found] > 0 && $view_libs eq ""} {
     set block_spef [setting FLAT_BLOCK_SPEF]
   }
 
@@ -158,13 +171,16 @@ proc read_flat_design {corners} {
   foreach corner $corners {
     set name parasitics_$corner
     read_parasitics [spef_path $top_spef $corner] $name ""
-    foreach instance $::flat_instances {
-      read_parasitics [spef_path $block_spef $corner] $name $instance
+    if {$view_libs eq ""} {
+      foreach instance $::flat_instances {
+        read_parasitics [spef_path $block_spef $corner] $name $instance
+      }
     }
     quiet "define_scene $corner" {define_scene $corner -liberty [dict get $libraries $corner] -spef $name} Error
     lappend unloaded "[check_annotation $name] at $corner"
   }
-  puts "$::flat_top linked from [llength $netlists] netlists with [llength $::flat_instances] block instances,\
+  set kind [expr {$view_libs eq "" ? "netlists" : "netlists and the block's views"}]
+  puts "$::flat_top linked from [llength $netlists] $kind with [llength $::flat_instances] block instances,\
     every loaded net annotated, drivers without load: [join $unloaded {, }]"
 }
 
@@ -325,7 +341,7 @@ run_checked {
   foreach corner $corners {
     lappend header "setup $corner" "hold $corner"
   }
-  set lines [list "# Flat timing of $::flat_top, mode $mode, worst slack in ps" \
+  set lines [list "# [string totitle $::check_name] of $::flat_top, mode $mode, worst slack in ps" \
     [format "%-10s %-14s %s" {*}[lrange $header 0 1] [join [lmap name [lrange $header 2 end] {format %10s $name}] " "]]]
   set untimed {}
   set worst_by_group [dict create]
@@ -377,7 +393,7 @@ run_checked {
   # Every group of a partition pin or a top port carries a timed path in
   # both modes, the scan pins included, so a group without one is a fault.
   if {[llength $untimed] > 0} {
-    puts "FAIL flat timing: $mode, no timed path through [join [lsort -unique $untimed] {, }]"
+    puts "FAIL $::check_name: $mode, no timed path through [join [lsort -unique $untimed] {, }]"
     exit 1
   }
   set negative {}
@@ -387,9 +403,9 @@ run_checked {
     }
   }
   if {[llength $negative] > 0} {
-    puts "FAIL flat timing: $mode, negative slack: [join $negative {; }]"
+    puts "FAIL $::check_name: $mode, negative slack: [join $negative {; }]"
     exit 1
   }
-  puts "PASS flat timing: $mode, every group met at [join $corners {, }], table in $out/flat_timing_$mode.txt"
+  puts "PASS $::check_name: $mode, every group met at [join $corners {, }], table in $out/flat_timing_$mode.txt"
 }
 exit 0

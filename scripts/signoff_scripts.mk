@@ -67,6 +67,25 @@ clock-check: $(KIT_FILES)
 	set -o pipefail; env $(FLAT_ENV) CLOCK_OUT=$(SCRIPTS_OUT)/clock_check FLAT_SDC=$(FLAT_SDC_func) \
 	  $(FLAT_STA) scripts/clock_check.tcl 2>&1 | tee $(SCRIPTS_OUT)/clock_check/clock_check.log | grep -v "^Warning"
 
+# TIMING WITH THE PARTITION'S VIEWS
+# The top's netlist and parasitics with the partitions read as their Liberty
+# views, as the top's own sign-off reads them, beside flat timing of the same
+# mode: the difference at each port group is the views' error. A negative
+# slack in the view reading still gives its table; flat timing must have run.
+VIEW_ENV = FLAT_TOP=$(FLAT_TOP) FLAT_NETLISTS="$(firstword $(FLAT_NETLISTS))" FLAT_SPEF=$(FLAT_SPEF) \
+  FLAT_VIEW_LIBS=$(VIEWS)/ldpc_processor_CORNER.lib FLAT_CORNERS="$(FLAT_CORNERS)" $(FLAT_EXTRA)
+
+.PHONY: view-vs-flat view-vs-flat-func view-vs-flat-shift
+view-vs-flat: view-vs-flat-func view-vs-flat-shift
+
+view-vs-flat-func view-vs-flat-shift: view-vs-flat-%: $(KIT_FILES)
+	@mkdir -p $(SCRIPTS_OUT)/view_timing
+	set -o pipefail; env $(VIEW_ENV) FLAT_OUT=$(SCRIPTS_OUT)/view_timing FLAT_MODE=$* FLAT_SDC=$(FLAT_SDC_$*) \
+	  $(FLAT_STA) scripts/flat_timing.tcl 2>&1 | tee $(SCRIPTS_OUT)/view_timing/view_timing_$*.log | grep -v "^Warning"; \
+	  status=$$?; test $$status -le 1 || { echo "FAILED: view timing of mode $* ended with status $$status"; exit 1; }
+	$(PYTHON) scripts/view_vs_flat.py $(SCRIPTS_OUT)/view_timing/flat_timing_$*.txt \
+	  $(SCRIPTS_OUT)/flat_timing/flat_timing_$*.txt $(SCRIPTS_OUT)/view_vs_flat_$*.txt
+
 # SELF-TEST
 # Each case of tests/cases/scripts must end with its status and print its
 # line, which the clean run of the same script must not print. Scan cases
@@ -95,6 +114,9 @@ scripts-selftest: $(KIT_FILES)
 	                  timeout $$limit sta -no_splash -exit scripts/flat_timing.tcl < /dev/null > $$log 2>&1 ;; \
 	    clock_check) env $(SELFTEST_FLAT) CLOCK_OUT=$(SELFTEST_OUT)/$$name "$${extra[@]}" \
 	                  timeout $$limit sta -no_splash -exit scripts/clock_check.tcl < /dev/null > $$log 2>&1 ;; \
+	    view_vs_flat) env VIEW_TABLE=tests/cases/scripts/view_table.txt FLAT_TABLE=tests/cases/scripts/flat_table.txt \
+	                  VIEW_VS_FLAT_OUT=$(SELFTEST_OUT)/$$name.txt "$${extra[@]}" \
+	                  timeout $$limit $(PYTHON) scripts/view_vs_flat.py < /dev/null > $$log 2>&1 ;; \
 	    *) echo "SELFTEST $$name: unknown script $$script"; failed=$$((failed + 1)); continue ;; \
 	  esac; \
 	  status=$$?; clean=$(SELFTEST_OUT)/$${script%%_*}_clean.log; \

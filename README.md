@@ -83,8 +83,8 @@ mutants, synthesis, floorplan and placement of `ldpc_processor` with the
 flow's self-test and the floorplan check, and `signoff run --early` on both
 levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
 
-`make signoff` rebuilds both levels to GDS and runs `signoff run` on each,
-then the project's own scripts (scan shift at both levels, flat timing in
+`make signoff` rebuilds both levels to GDS and runs `signoff run` on each
+(the processor's beside the top's back end), then the project's own scripts (scan shift at both levels, flat timing in
 both modes, the clock check, the floorplan check and utilization), and
 last `make handoff`, which gathers the views for chip integration (GDS,
 LEF, Liberty, netlists, SPEF and SDC by mode) into `build/handoff`. It takes
