@@ -252,6 +252,8 @@ target                 what it does
 ``view-vs-flat``       the top timed with the processor's Liberty views, as its own sign-off
                        times it, set against flat timing for every port group, in ``func``
                        and ``shift`` (``view-vs-flat-func`` and ``view-vs-flat-shift``)
+``ir-map``             the static drop of each rail of both levels, drawn from the node
+                       voltages of their sign-off runs (``ir-map-top``, ``ir-map-proc``)
 ``scripts-selftest``   every case of ``tests/cases/scripts``
 =====================  ======================================================================
 
@@ -452,6 +454,23 @@ with 2 on a table it cannot read, or where the two tables do not hold the
 same groups and instances. Flat timing of the same mode must have run
 first. The result is ``build/scripts/view_vs_flat_MODE.txt``.
 
+IR maps
+~~~~~~~
+
+Sign-off judges the worst drop of each rail and writes every pin's voltage
+to ``ir/NET.voltage.csv`` of its run. ``scripts/ir_map.py`` (in KLayout,
+``klayout -zz -r``) cuts the die into square bins (5 um at the top, 2 um in
+the partition), takes the worst pin of each, and draws it from blue (no
+drop) to red at the level's share of the drop, 2.4% for the top and 0.6%
+for the partition at the power corner's 0.7 V, with magenta above it. It
+prints the worst pin of each rail with its place, and the number of bins in
+each band. A drop of ground is its voltage above 0 V. The pictures are
+``runs/LEVEL_ir_NET.png``. It reads a sign-off run's output and judges
+nothing: the limits stay sign-off's. On the processor's sign-off run it
+gives the same worst VSS drop as sign-off (2.477 mV). A missing file, a
+wrong header or a line it cannot read ends it with an ``ERROR`` line and
+status 2.
+
 Clock check
 ~~~~~~~~~~~
 
@@ -557,6 +576,9 @@ view table with an unreadable value           2       ``ERROR view vs flat: ...v
                                                       '4O.0'``
 view table without one group's row            2       ``ERROR view vs flat: rows in one table only``
 flat table missing                            2       ``ERROR view vs flat: cannot read``
+voltage file with an unreadable voltage       2       ``ERROR ir map: ...ir_bad_value.csv:3: cannot read``
+voltage file with a wrong header              2       ``ERROR ir map: ... the first line is not the header``
+voltage file missing                          2       ``ERROR ir map: cannot read``
 ============================================  ======  ==============================================================
 
 The comparison's cases read two small tables written for them

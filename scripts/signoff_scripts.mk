@@ -86,6 +86,29 @@ view-vs-flat-func view-vs-flat-shift: view-vs-flat-%: $(KIT_FILES)
 	$(PYTHON) scripts/view_vs_flat.py $(SCRIPTS_OUT)/view_timing/flat_timing_$*.txt \
 	  $(SCRIPTS_OUT)/flat_timing/flat_timing_$*.txt $(SCRIPTS_OUT)/view_vs_flat_$*.txt
 
+# IR MAPS
+# The static drop of each rail from the node voltages of a level's sign-off
+# run, drawn against the level's share of the drop at the power corner's
+# 0.7 V: 2.4% for the top, 0.6% for the partition. The printed worst pins go
+# to build/scripts, the pictures to runs/.
+IR_MAP_SUPPLY ?= 0.7
+ir_map_run = for net in VDD VSS; do \
+	  klayout -zz -r scripts/ir_map.py -rd voltages=$(SCRIPTS_SIGNOFF)/$(1)/ir/$$net.voltage.csv \
+	    -rd out=runs/$(1)_ir_$$net.png -rd supply=$(IR_MAP_SUPPLY) -rd limit_pct=$(2) -rd bin_um=$(3) \
+	    $$([ $$net = VSS ] && echo -rd ground=1) || exit 1; \
+	done | tee $(SCRIPTS_OUT)/ir_map_$(1).txt
+
+.PHONY: ir-map ir-map-top ir-map-proc
+ir-map: ir-map-top ir-map-proc
+
+ir-map-top:
+	@mkdir -p $(SCRIPTS_OUT)
+	@set -o pipefail; $(call ir_map_run,ldpc_decoder,2.4,5)
+
+ir-map-proc:
+	@mkdir -p $(SCRIPTS_OUT)
+	@set -o pipefail; $(call ir_map_run,ldpc_processor,0.6,2)
+
 # SELF-TEST
 # Each case of tests/cases/scripts must end with its status and print its
 # line, which the clean run of the same script must not print. Scan cases
@@ -117,6 +140,9 @@ scripts-selftest: $(KIT_FILES)
 	    view_vs_flat) env VIEW_TABLE=tests/cases/scripts/view_table.txt FLAT_TABLE=tests/cases/scripts/flat_table.txt \
 	                  VIEW_VS_FLAT_OUT=$(SELFTEST_OUT)/$$name.txt "$${extra[@]}" \
 	                  timeout $$limit $(PYTHON) scripts/view_vs_flat.py < /dev/null > $$log 2>&1 ;; \
+	    ir_map) env IR_VOLTAGES=tests/cases/scripts/ir_small.csv "$${extra[@]}" bash -c 'timeout '$$limit' klayout -zz \
+	                  -r scripts/ir_map.py -rd voltages=$$IR_VOLTAGES -rd out=$(SELFTEST_OUT)/'$$name'.png \
+	                  -rd supply=0.7 -rd limit_pct=2.4 -rd bin_um=5' < /dev/null > $$log 2>&1 ;; \
 	    *) echo "SELFTEST $$name: unknown script $$script"; failed=$$((failed + 1)); continue ;; \
 	  esac; \
 	  status=$$?; clean=$(SELFTEST_OUT)/$${script%%_*}_clean.log; \
