@@ -126,7 +126,7 @@ $(TOP_BUMPS): $(TOP)/6_final.odb flow/lib/bumps_top.tcl
 runs/ldpc_decoder_route.png: $(TOP)/6_final.odb flow/lib/image.py
 	$(call run_tool,klayout -zz -r flow/lib/image.py -rd def_file=$(TOP)/6_final.def -rd out=$@,$(TOP)/route_image.log)
 
-runs/ldpc_decoder_grt_congestion.png: $(TOP)/grt_congestion.txt flow/lib/congestion_image.py
+runs/ldpc_decoder_grt_congestion.png: $(TOP)/grt_congestion.txt flow/lib/congestion_image.py flow/lib/ramp.py
 	$(call run_tool,klayout -zz -r flow/lib/congestion_image.py -rd data_file=$< -rd out=$@,$(TOP)/congestion_image.log)
 
 # SELF-TEST

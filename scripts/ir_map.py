@@ -16,10 +16,10 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-ramp = [0x2b4bd8, 0x2f8fd0, 0x33b3a0, 0x3cc060, 0x8ccc30, 0xd8d020, 0xf0a020, 0xf06020, 0xe02020, 0xa00000]
-over_limit = 0xd000d0
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "lib"))
+from ramp import FIRST_LAYER, RAMP, band, save_picture  # noqa: E402
+
 header = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
 
@@ -67,38 +67,22 @@ if count == 0:
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("ir_map")
-layers = [layout.layer(db.LayerInfo(10 + index, 0)) for index in range(len(ramp) + 1)]
-bands = [0] * (len(ramp) + 1)
+layers = [layout.layer(db.LayerInfo(FIRST_LAYER + index, 0)) for index in range(len(RAMP) + 1)]
+bands = [0] * (len(RAMP) + 1)
 for (column, row), percent in bins.items():
-    index = len(ramp) if percent > limit else min(int(max(percent, 0.0) / limit * len(ramp)), len(ramp) - 1)
+    index = band(percent, limit)
     bands[index] += 1
     box = db.DBox(column * bin_size, row * bin_size, (column + 1) * bin_size, (row + 1) * bin_size)
     top.shapes(layers[index]).insert(box)
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(layout, False)
-view.clear_layers()
-for index, color in enumerate(ramp + [over_limit]):
-    props = lay.LayerProperties()
-    props.source = f"{10 + index}/0@1"
-    props.fill_color = color
-    props.frame_color = color
-    props.dither_pattern = 0
-    props.width = 0
-    view.insert_layer(view.end_layers(), props)
-view.max_hier_levels = 1
-box = top.dbbox().enlarged(1.0, 1.0)
 width = 2400
-height = max(1, int(width * box.height() / box.width()))
-view.save_image_with_options(out, width, height, 0, 0, 0, box, False)
+height = save_picture(layout, top, out, width)
 
 net = os.path.basename(voltages).split(".")[0]
 print(f"{out}: {width} x {height}, {count} pins of {net} in {len(bins)} bins of {bin_size} um")
 print(f"worst pin of {net}: {worst[2]} on {worst[3]} at ({worst[4]:.3f}, {worst[5]:.3f}) um, "
       f"{1000 * worst[1]:.3f} mV, {worst[0]:.3f}% of {supply_v} V")
-step = limit / len(ramp)
+step = limit / len(RAMP)
 for index, number in enumerate(bands):
-    band = f"over {limit}%" if index == len(ramp) else f"{index * step:.2f} to {(index + 1) * step:.2f}%"
-    print(f"bins {band}: {number}")
+    label = f"over {limit}%" if index == len(RAMP) else f"{index * step:.2f} to {(index + 1) * step:.2f}%"
+    print(f"bins {label}: {number}")
