@@ -465,7 +465,8 @@ drop) to red at the level's share of the drop, 2.4% for the top and 0.6%
 for the partition at the power corner's 0.7 V, with magenta above it. It
 prints the worst pin of each rail with its place, and the number of bins in
 each band. A drop of ground is its voltage above 0 V. The pictures are
-``runs/LEVEL_ir_NET.png``. It reads a sign-off run's output and judges
+``runs/LEVEL_ir_NET.png``. The top's map frames the die and the eight
+partitions, taken from the final stages' summaries of both levels. It reads a sign-off run's output and judges
 nothing: the limits stay sign-off's. On the processor's sign-off run it
 gives the same worst VSS drop as sign-off (2.477 mV). A missing file, a
 wrong header or a line it cannot read ends it with an ``ERROR`` line and
@@ -579,6 +580,7 @@ flat table missing                            2       ``ERROR view vs flat: cann
 voltage file with an unreadable voltage       2       ``ERROR ir map: ...ir_bad_value.csv:3: cannot read``
 voltage file with a wrong header              2       ``ERROR ir map: ... the first line is not the header``
 voltage file missing                          2       ``ERROR ir map: cannot read``
+frame file with an unreadable box             2       ``ERROR ir map: ...ir_frames_bad.txt:2: cannot read``
 ============================================  ======  ==============================================================
 
 The comparison's cases read two small tables written for them

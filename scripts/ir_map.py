@@ -9,6 +9,8 @@
 #   klayout -zz -r scripts/ir_map.py -rd voltages=NET.voltage.csv -rd out=MAP.png \
 #     -rd supply=0.7 -rd limit_pct=2.4 -rd bin_um=5 [-rd ground=1]
 #
+# frames=FILE draws the boxes of FILE (one "x0 y0 x1 y1" in um a line, such
+# as the die and its partitions) as black frames.
 # ground=1 reads the net as a ground, whose drop is its voltage above 0 V.
 # A missing file, a line that cannot be read or a file without pins stops
 # the script with an error.
@@ -18,7 +20,7 @@ import sys
 import klayout.db as db
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "lib"))
-from ramp import FIRST_LAYER, RAMP, band, save_picture  # noqa: E402
+from ramp import FIRST_LAYER, FRAME_LAYER, RAMP, band, save_picture  # noqa: E402
 
 header = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
@@ -74,6 +76,18 @@ for (column, row), percent in bins.items():
     bands[index] += 1
     box = db.DBox(column * bin_size, row * bin_size, (column + 1) * bin_size, (row + 1) * bin_size)
     top.shapes(layers[index]).insert(box)
+
+frame_file = globals().get("frames", "")
+if frame_file:
+    if not os.path.isfile(frame_file):
+        stop(f"cannot read {frame_file}")
+    frame_layer = layout.layer(db.LayerInfo(FRAME_LAYER, 0))
+    for number, line in enumerate(open(frame_file).read().splitlines(), 1):
+        try:
+            x0, y0, x1, y1 = [float(word) for word in line.split()]
+        except ValueError:
+            stop(f"{frame_file}:{number}: cannot read '{line}'")
+        top.shapes(frame_layer).insert(db.DBox(x0, y0, x1, y1))
 
 width = 2400
 height = save_picture(layout, top, out, width)

@@ -94,16 +94,23 @@ view-vs-flat-func view-vs-flat-shift: view-vs-flat-%: $(KIT_FILES)
 IR_MAP_SUPPLY ?= 0.7
 ir_map_run = for net in VDD VSS; do \
 	  klayout -zz -r scripts/ir_map.py -rd voltages=$(SCRIPTS_SIGNOFF)/$(1)/ir/$$net.voltage.csv \
-	    -rd out=runs/$(1)_ir_$$net.png -rd supply=$(IR_MAP_SUPPLY) -rd limit_pct=$(2) -rd bin_um=$(3) \
+	    -rd out=runs/$(1)_ir_$$net.png -rd supply=$(IR_MAP_SUPPLY) -rd limit_pct=$(2) -rd bin_um=$(3) $(4) \
 	    $$([ $$net = VSS ] && echo -rd ground=1) || exit 1; \
 	done | tee $(SCRIPTS_OUT)/ir_map_$(1).txt
 
 .PHONY: ir-map ir-map-top ir-map-proc
 ir-map: ir-map-top ir-map-proc
 
+# The top's map frames the die and each partition, from the final stages'
+# summaries of both levels.
 ir-map-top:
 	@mkdir -p $(SCRIPTS_OUT)
-	@set -o pipefail; $(call ir_map_run,ldpc_decoder,2.4,5)
+	@set -o pipefail; awk 'FNR == NR && $$1 == "die" { w = $$2; h = $$4; next } \
+	  FNR != NR && $$1 == "die" { print 0, 0, $$2, $$4 } \
+	  FNR != NR && $$1 == "macro" { print $$4, $$5, $$4 + w, $$5 + h }' \
+	  $(PROC)/reports/final_summary.txt $(TOP)/reports/final_summary.txt > $(SCRIPTS_OUT)/ir_frames_top.txt
+	@test $$(wc -l < $(SCRIPTS_OUT)/ir_frames_top.txt) -eq 9 || { echo "FAILED: ir-map-top: no die and 8 partitions in the summaries"; exit 1; }
+	@set -o pipefail; $(call ir_map_run,ldpc_decoder,2.4,5,-rd frames=$(SCRIPTS_OUT)/ir_frames_top.txt)
 
 ir-map-proc:
 	@mkdir -p $(SCRIPTS_OUT)
@@ -142,7 +149,8 @@ scripts-selftest: $(KIT_FILES)
 	                  timeout $$limit $(PYTHON) scripts/view_vs_flat.py < /dev/null > $$log 2>&1 ;; \
 	    ir_map) env IR_VOLTAGES=tests/cases/scripts/ir_small.csv "$${extra[@]}" bash -c 'timeout '$$limit' klayout -zz \
 	                  -r scripts/ir_map.py -rd voltages=$$IR_VOLTAGES -rd out=$(SELFTEST_OUT)/'$$name'.png \
-	                  -rd supply=0.7 -rd limit_pct=2.4 -rd bin_um=5' < /dev/null > $$log 2>&1 ;; \
+	                  -rd supply=0.7 -rd limit_pct=2.4 -rd bin_um=5 $${IR_FRAMES:+-rd frames=$$IR_FRAMES}' \
+	                  < /dev/null > $$log 2>&1 ;; \
 	    *) echo "SELFTEST $$name: unknown script $$script"; failed=$$((failed + 1)); continue ;; \
 	  esac; \
 	  status=$$?; clean=$(SELFTEST_OUT)/$${script%%_*}_clean.log; \
