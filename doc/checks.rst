@@ -83,7 +83,10 @@ stations        top      the registers of ``u_cfg_station<c>`` and ``u_rst_stati
 pins            top      219 signal pins. Stream, payload, scan, clock and reset ports on
                          the west edge, APB ports on the north edge west of the partitions
 scan            both     every cell with a clock pin is an ``SDFH*`` flop or an ICG,
-                         except the stages of the top's three reset synchronizers
+                         except the stages of the top's three reset synchronizers and
+                         the stages that the top's flow keeps off the chains
+                         (``::scan_excluded`` in its clock settings: every
+                         ``*_sync`` stage, 18 on the routed top)
 chains          both     once stitched, 8 chains (9 at the top) from ``scan_in[k]`` to
                          ``scan_out[k]``, every scan flop on one chain, one clock per chain
 layers          both     highest signal layer M6 (top M7) in ``routing_settings`` and in

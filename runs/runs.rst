@@ -265,6 +265,27 @@ fixes.
      - 0
      - not finished
      - 897.0 x 216.5 um
+   * - release, processor
+     - 6bf5b0c
+     - ldpc_processor
+     - GDS, views, SIGNOFF PASS (also with ``--release``)
+     - +10.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 200.4 x 101.3 um, 53.8%
+   * - release, top
+     - 6bf5b0c
+     - ldpc_decoder
+     - GDS, SIGNOFF FAIL: routing, lvs, drc, electrical, equiv, rtl, record
+     - +7.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 1 router marker; 17,279 sign-off routing faults; DRC on a stream
+       with the R180 partitions misplaced
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -334,3 +355,10 @@ Records
 - Top closure (top_closure): the fixes for the third pass's open items,
   judged at placement, the clock tree and global route. The first try was
   stopped in its detailed route.
+- Release run (release): both levels from an empty build folder at
+  6bf5b0c on an unshared machine (processor 1 h 25 min, top 2 h 18 min to
+  GDS), both sign-off runs, the scripts and the hand-off views. The
+  processor is signed off; the top meets slack, clocks and IR and fails on
+  its stream, routing faults, slew, equivalence of the lower row's scan
+  inputs and the RTL comparison of ``u_unsat``. Flat timing misses
+  ``rst_n`` by 21.6 ps, and the views read up to 52.3 ps optimistic.

@@ -8,21 +8,31 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run top_backend (third pass)](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run release](runs/ldpc_decoder_route.png)
 
-The design is **not signed off**. The processor `ldpc_processor` was
-rebuilt from a clean build folder to GDS and views (run
-backend_proc_rebuild), and its whole sign-off run on that database is
-recorded as run signoff_proc_rebuild. The top `ldpc_decoder` was last
-routed to GDS in run top_backend (third pass), whose sign-off run
-(signoff_top_third: SIGNOFF OPEN) passes 23 checks and misses setup by
-1.6 ps on one scan hop, the slew limit at 50 pins, the 60 ps clock slew at
-one `pclk` pin, static IR drop (2.62% and 2.82% against 2.4%), and one short
-at a partition's rim. Flat timing of both levels misses setup by 14.4 ps on
-the scan inputs of `u_proc0`. The flow now carries a fix for each of these
-(run top_closure), shown at placement, clock tree and global route; no top
-has yet been routed and signed off with them. Every open item is listed with
-its figure in `signoff/pending`.
+Release 1.0 is the design and flow at commit 6bf5b0c, built from an empty
+build folder and signed off in run release (record: the release run in the
+run records). Later commits add records, reports and scripts that read the
+release's databases, and change no stage's input.
+
+**`ldpc_processor` is signed off**: SIGNOFF PASS in its whole sign-off run
+and again with `--release`.
+
+**`ldpc_decoder` is not signed off** (SIGNOFF FAIL). It meets setup, hold,
+clock skew and slew and static IR drop, and fails on:
+- its stream: the four partitions placed R180 are not at their places in
+  the top's GDS, so LVS is not traced and DRC reads front-end faults where
+  they overlap the top's cells;
+- routing: 1 marker in the router's report, 17,279 faults in sign-off's
+  routing check, not yet diagnosed;
+- slew: 25 pins over 320 ps at SS (one entry net, nine gap-to-gap hops);
+- equivalence: the `scan_in` pins of the lower row's partitions, fed from
+  other flops since the top's stitch by location; and the RTL comparison of
+  28 registers in `u_unsat`, whose netlist is proved equal to synthesis.
+
+Flat timing of both levels misses setup by 21.6 ps on `rst_n` of `u_proc2`
+in `func`, which the partition's views pass, since they read up to 52.3 ps
+optimistic. Every open item is listed with its figure in `signoff/pending`.
 
 ## RTL freeze
 
@@ -48,23 +58,24 @@ logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
-| target (the specification's) | measured | run | commit |
-|---|---|---|---|
-| core clock 889 ps at SS | processor +10.7 ps in every mode (sign-off, signoff_proc_rebuild, 17b712d); top -1.6 ps in func on a scan hop, shift met (sign-off); flat timing -14.4 ps on `u_proc0`'s scan inputs, every functional group met | signoff_proc_revised, signoff_top_third, top_backend third pass | f16f24e |
-| hold at FF, 8 ps uncertainty | processor +6.7 ps (signoff_proc_rebuild, 17b712d); top +0.67 ps (sign-off); flat timing of both levels +2.6 ps worst (signoff_top_third, top_backend third pass, f16f24e) | see measured | see measured |
-| payload 9 Gb/s | 8.000 bits per cycle, 9.0 Gb/s | bench workload | 249ed43 |
-| lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5625 Gb/s each | bench workload | 249ed43 |
-| partition utilization 50% at RTL freeze | 49.95% placed, 53.8% routed | backend_proc_frozen, backend_proc_rebuild | 66f33d9, 17b712d |
-| top channels at most 12 um | spine 11.88 um, column gaps 10.8 um | top_backend | d10eaca |
-| SLVT at most 35% of cells | processor 0.2% routed; top 0.3% routed | backend_proc_revised, top_backend third pass | f16f24e |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; early sign-off of the constraints passes; flat slack +98.4, +302.7 and +4,799.3 ps | CI run of make ci, top_backend third pass | f16f24e |
-| static IR drop 3% per rail (0.6% in the partition) | processor 0.354% (signoff_proc_rebuild, 17b712d); top 2.62% (VDD), 2.82% (VSS) against its 2.4%, so 3.17% in sum (signoff_top_third, f16f24e) | see measured | see measured |
-| 2 mW per SRAM macro | macro power 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets), 36.65 mW a processor; 317.7 mW for the top, still counted at 37.68 mW a processor | signoff_proc_rebuild, signoff_top_third | 17b712d, f16f24e |
-| DRC and LVS | processor: 0 DRC, LVS clean (signoff_proc_rebuild, 17b712d); top: 2 DRC faults and 1 LVS short, both at one routing short (signoff_top_third, f16f24e) | see measured | see measured |
-| cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) | signoff_proc_revised, signoff_top_third | f16f24e |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches (processor run) | signoff_proc_rebuild | 17b712d |
-| mutants caught: 85% and 70% | 100% (processor run) | signoff_proc_rebuild | 17b712d |
-| scan chains flush | processor: 8 chains, 8,741 flops; top: 9 chains, 79,628 flops; each shifts its pattern through on the final netlist | backend_proc_rebuild, top_backend third pass | f16f24e |
+| target (the specification's) | measured (run release, commit 6bf5b0c, unless named) |
+|---|---|
+| core clock 889 ps at SS | processor +10.7 ps, top +7.1 ps in every mode (sign-off); flat timing -21.6 ps on `rst_n` of `u_proc2` in `func`, `shift` met |
+| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +12.3 ps (sign-off); flat timing +3.6 ps worst over the whole design, +11.9 ps on the partition pins |
+| payload 9 Gb/s | 8.999 Gb/s (sign-off goal); 8 bits a cycle in the bench |
+| lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5624 Gb/s each |
+| partition utilization 50% at RTL freeze | 49.95% placed (backend_proc_frozen, 66f33d9), 53.8% routed |
+| top channels at most 12 um | spine 11.88 um, column gaps 10.8 um |
+| SLVT at most 35% of cells | processor 0.24%, top 0.46% routed |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat slack +77.5, +324.8 and +4,727.3 ps |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.354% (VSS), top 1.692% (VSS) against its 2.4%; 2.05% in sum |
+| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.56 mW the top |
+| DRC and LVS | processor: 0 DRC, LVS clean; top: not judged on a correct stream (R180 partitions misplaced in the GDS) |
+| max slew 320 ps | processor met; top 25 pins over, worst 373.4 ps |
+| cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches |
+| mutants caught: 85% and 70% | 100% |
+| scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,628 flops; each shifts its pattern through on the final netlist |
 
 The cell counts are about twice the plan's estimates. The reasons are given
 by unit in the processor and top design notes.
@@ -84,19 +95,21 @@ flow's self-test and the floorplan check, and `signoff run --early` on both
 levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
 
 `make signoff` rebuilds both levels to GDS and runs `signoff run` on each
-(the processor's beside the top's back end), then the project's own scripts (scan shift at both levels, flat timing in
-both modes, the clock check, the floorplan check and utilization), and
-last `make handoff`, which gathers the views for chip integration (GDS,
-LEF, Liberty, netlists, SPEF and SDC by mode) into `build/handoff`. It takes
-several hours and runs outside CI (the processor alone took 2 h 50 min on
-8 threads, run backend_proc_rebuild). The top's detailed route reached
-41 GB on 8 threads (run top_closure, first try), so the top routes on 6
-threads (`TOP_ROUTE_THREADS`), and a 48 GB machine still needs a swap file.
+(the processor's beside the top's back end, the top's beside scan shift,
+the floorplan and utilization checks and `make handoff`, which gathers the
+views for chip integration into `build/handoff`), then flat timing in both
+modes and the clock check. It runs outside CI. In the release run, on a
+15-core machine shared only with a CI run and a self-test, the processor took 1 h 25 min to GDS, the
+top 2 h 18 min, the top's sign-off run 80 min and the scripts about 15 min.
+The top's routing peaked at 37.3 GB on 6 threads, in its ECO
+(`TOP_ROUTE_THREADS`; 41 GB on 8 threads in run top_closure), so a 48 GB
+machine needs a swap file. `make view-vs-flat` and `make ir-map` add the
+views' error per port group and the IR pictures.
 
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
 `make place-proc`, `make place-top`, `make backend-proc`, `make backend-top`,
 `make utilization`, `make floorplan-check`, `make handoff`,
-`make handoff-selftest`.
+`make handoff-selftest`, `make view-vs-flat`, `make ir-map`.
 
 ## Required tools
 
