@@ -831,6 +831,15 @@ named ``6_final_abstract.gds``. The partition's LEF names a ``FOREIGN``
 cell, for which KLayout makes an empty cell by default, so this case reads
 the LEF's own shapes.
 
+KLayout places that empty cell with the DEF location as its origin in every
+orientation, while DEF puts the lower left corner of the placed outline
+there. The release run's stream therefore held the four R180 partitions a
+whole partition down and to the left, over the top's west column and past
+the die, which sign-off's LVS and DRC found. The script now moves each
+partition so that its outline starts at its DEF location, and stops if an
+instance matches no location or the DEF places another number of them. On
+the release run's database it moved exactly the four R180 instances.
+
 The bump array is derived from the M9 straps, which are vertical, 1.6 um
 wide and repeat every 21.6 um with each VSS strap 3.2 um west of its VDD
 strap:
@@ -869,7 +878,9 @@ layers          the final wire-length report has no layer, or a wire above M7
 bumps           a feed point reaches past its strap or lies off its own rail's
                 M9 straps or on the other rail's
 gds             the partition's stream lacks the partition or a shared cell
-                differs, a cell has no layout, or not eight partitions stand
+                differs, a cell has no layout, or not eight partitions stand;
+                the DEF places another number of partitions, or one matches
+                no DEF location
 routing         the detailed router's report has a marker (shared)
 ==============  ==============================================================
 

@@ -150,10 +150,21 @@ The front-end faults and the failed trace point at the top's stream, not at
 the routed database: the four partitions placed R180 are not where the
 database has them, and the west column's faults and the one outside the die
 lie where a partition shifted by its own size down and to the left would
-overlap them. The stream's handling of R180 partitions (``flow/lib/gds.py``)
-is the first thing to read; it was not changed in this run. The routing
-check's 17,279 faults against the router's 1 marker were not diagnosed
-either.
+overlap them. The stream bore this out: KLayout had placed the partition's empty
+``FOREIGN`` cell with the DEF location as its origin, so each R180
+instance stood a whole partition down and to the left (``u_proc7``'s
+outline from x = -139.08 um). ``flow/lib/gds.py`` now moves each partition
+so that its outline starts at its DEF location, and stops on a DEF with
+another number of partitions (seen once on purpose, with 7 expected). The
+top was streamed again from the release run's database with it, the four
+R180 instances moved and nothing else, and sign-off's LVS alone on that
+stream (``--only lvs``, 6 min) passes 6 of 7 items: every cell in place, 0
+shorts, 0 opens on 41,974 nets, every port labelled. It fails on 9 M2
+wires of the database missing from the GDS, all in the west column; the
+stream's log has 10 warnings of the DEF reader joining short path segments
+on M2, a likely cause not yet verified. DRC was not run on the corrected
+stream (80 min). The routing check's 17,279 faults against the router's 1
+marker were not diagnosed.
 
 The processor's run was repeated with ``--release`` (4 jobs, 28 min):
 SIGNOFF PASS, 29 passed, the same figures. The top's ``--release`` run was

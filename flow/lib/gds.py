@@ -72,6 +72,37 @@ if block_gds:
     if real.is_empty():
         raise RuntimeError(f"gds: {partition} is still empty after reading {block_gds}")
 
+    # KLayout places the partition's FOREIGN cell while it is empty, so the
+    # DEF's location becomes the cell's origin whatever the orientation. DEF
+    # puts the lower left corner of the placed outline there: an R180
+    # instance stood a whole partition down and to the left. Each instance
+    # is moved so that its outline starts at its DEF location, and every
+    # location must be taken by exactly one instance.
+    text = open(def_file).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if not units:
+        raise RuntimeError(f"gds: {def_file} has no UNITS DISTANCE MICRONS")
+    locations = [db.DPoint(int(x) / int(units.group(1)), int(y) / int(units.group(1))) for x, y in
+                 re.findall(r"-\s+\S+\s+" + re.escape(partition) + r"\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                            text)]
+    if len(locations) != partition_count:
+        raise RuntimeError(f"gds: {def_file} places {len(locations)} instances of {partition}, expected {partition_count}")
+    unused = list(locations)
+    for parent in list(real.each_parent_cell()):
+        for inst in list(layout.cell(parent).each_inst()):
+            if inst.cell_index != real.cell_index():
+                continue
+            corner = inst.dbbox().p1
+            origin = inst.dcplx_trans.disp
+            target = next((point for point in unused if point.distance(corner) < 1e-3), None)
+            if target is None:
+                target = next((point for point in unused if point.distance(db.DPoint(origin.x, origin.y)) < 1e-3), None)
+                if target is None:
+                    raise RuntimeError(f"gds: an instance of {partition} at {corner} matches no DEF location")
+                inst.transform(db.DTrans(target - corner))
+                print(f"gds: {partition} moved from {corner} to {target}, its DEF location")
+            unused.remove(target)
+
 final = db.Layout()
 final.dbu = layout.dbu
 top = final.create_cell(design)
