@@ -231,51 +231,81 @@ backend_proc_revised and top_backend, third pass).
      - hold before (ps)
      - setup after (ps)
      - hold after (ps)
+     - setup released (ps)
+     - hold released (ps)
    * - ``hin_*``
      - +264.4
      - +1.3
      - +208.2
      - +38.5
+     - +199.7 (``u_proc2``)
+     - +11.9 (``u_proc0``, FF)
    * - ``hout_*``
      - +264.4
      - +32.3
      - +208.2
      - +2.6
+     - +199.7 (``u_proc1``)
+     - +31.8 (``u_proc7``, SS)
    * - ``cfg_word``
      - +252.0
      - +29.9
      - +112.5
      - +42.0
+     - +119.0 (``u_proc5``)
+     - +51.7 (``u_proc0``, FF)
    * - ``rst_n``
      - +330.2
      - +81.8
      - +50.2
      - +110.9
+     - -21.6 (``u_proc2``)
+     - +84.9 (``u_proc0``, FF)
    * - ``scan_*`` (``func``)
      - -15.2 (``u_proc0``)
      - +60.4
      - -14.4 (``u_proc0``)
      - +51.9
+     - +310.5 (``u_proc6``)
+     - +36.1 (``u_proc2``, FF)
    * - ``scan_*`` (``shift``)
      - +9,095.8
      - +60.4
      - +9,096.6
      - +51.9
+     - +9,421.5 (``u_proc6``)
+     - +36.1 (``u_proc2``, FF)
    * - ``llr_*``
      - +77.1
      - +47.0
      - +98.4
      - +35.1
+     - +77.5
+     - +54.4 (FF)
    * - ``pay_*``
      - +306.8
      - +20.5
      - +302.7
      - +25.4
+     - +324.8
+     - +15.4 (FF)
    * - ``apb_*``
      - +4,821.4
      - +20.5
      - +4,799.3
      - +24.4
+     - +4,727.3
+     - +22.9 (FF)
+
+"Released" is flat timing at the release's databases (run release): both
+routed levels from their sign-off runs, worst instance named, hold the worse
+of SS and FF. The scan inputs now meet setup by +310.5 ps, since the top's
+chains enter ``u_proc0`` from the west column's flops. ``rst_n`` misses
+setup at SS into ``u_proc2`` (-21.6 ps) and ``u_proc5`` (-17.3 ps), the two
+instances of the third column; the path was not yet read;
+the top's own sign-off, which reads the partition's views, passes the same
+path at +7.1 ps. The thinnest hold is the entry's hop into ``u_proc0``
+(+11.9 ps at FF).
 
 The revision took the entry's hop into ``u_proc0`` from +1.3 to +38.5 ps of
 hold. The thinnest hold is now ``u_proc7``'s ``hout_*`` into the exit

@@ -12,10 +12,10 @@ in the Tenino-LDPC interface specification, and the budgets in the
 constraint notes.
 
 The design is not signed off. The misses still open are listed under
-Misses. Every figure below names the run it comes from. The current
-ones are the processor of run backend_proc_revised with its sign-off run
-signoff_proc_revised, and the top of run top_backend (third pass) with its
-sign-off run signoff_top_third. The runs are described in the run table.
+Misses. Every figure below names the run it comes from. The power
+figures, the misses and the budget record come from run release, the
+release run of both levels; tables that name an older run keep its
+figures. The runs are described in the run table.
 
 Hand-off views
 --------------
@@ -29,7 +29,7 @@ signoff`` runs it after the sign-off runs.
 file                                     corner or mode        written by
 =======================================  ====================  ==============================================
 ``ldpc_processor.gds``                   all                   processor GDS stage (``gds.py``)
-``ldpc_decoder.gds``                     all                   top GDS stage (``gds_top.py``), with the
+``ldpc_decoder.gds``                     all                   top GDS stage (``gds.py``), with the
                                                                partition's stream merged into each instance
 ``ldpc_processor.lef``                   all                   processor views stage (``views.tcl``)
 ``ldpc_processor_SS.lib``                SS, 0.63 V, 100 C     processor views stage, one session a corner
@@ -329,21 +329,26 @@ pins and at the top's bump points.
 ===================  ======  =================  ==================================  ====================
 level and rail       share   measured           worst node                          run
 ===================  ======  =================  ==================================  ====================
-partition, VDD       0.6%    0.27% (1.9 mV)     ``clkbuf_4_3_0_clk``                signoff_proc_revised
-partition, VSS       0.6%    0.355% (2.5 mV)    ``clkload2``                        signoff_proc_revised
-top, VDD             2.4%    2.62% (18.4 mV)    ``clk_top_return_gap1``, gap 1      signoff_top_third
-top, VSS             2.4%    2.82% (19.7 mV)    ``clk_trunk_west``, gap 1           signoff_top_third
-sum, worse rail      3%      3.18%              top VSS plus partition VSS
+partition, VDD       0.6%    0.270% (1.9 mV)    ``FILLER_91_1025``                  release
+partition, VSS       0.6%    0.354% (2.5 mV)    ``clkload2``                        release
+top, VDD             2.4%    1.234% (8.6 mV)    ``clkbuf_5_26_0_clk_top``, west     release
+top, VSS             2.4%    1.692% (11.8 mV)   ``clkbuf_5_9_0_clk_top``, west      release
+sum, worse rail      3%      2.05%              top VSS plus partition VSS
 ===================  ======  =================  ==================================  ====================
+
+The worst node of each rail is the worst pin of ``make ir-map``, read from
+the sign-off runs' node voltages; the pictures are
+``runs/ldpc_decoder_ir_VDD.png`` and ``_VSS.png``, and the processor's
+likewise.
 
 The power comes from sign-off's workload run at TT:
 
 ==============  ==========  =================================  ====================
 level           power       of which                           run
 ==============  ==========  =================================  ====================
-partition       37.7 mW     17.4 mW in the eight register      signoff_proc_revised
+partition       36.65 mW    16.36 mW in the eight register     release
                             files
-whole macro     317.7 mW    301.5 mW in the eight partitions   signoff_top_third
+whole macro     309.56 mW   293.2 mW in the eight partitions   release
 ==============  ==========  =================================  ====================
 
 The register files' share is an estimate: their view has no power data,
@@ -452,30 +457,29 @@ of every conflict (sections Resets, Commit and Conflicts).
 Misses
 ------
 
-Each miss below stands in the pending list with its figure (runs
-top_backend third pass and signoff_top_third). The partition has none.
+Each miss below stands in the pending list with its figure (run
+release). The partition has none: it is signed off.
 
 =================  ==========================================================================
 item               state
 =================  ==========================================================================
-routing, LVS, DRC  1 short: ``hout_data[13]`` on M6 touches the end of a VDD strap of
-                   ``u_proc7`` in the open rim of the old abstract, giving 2 M6.AUX.3 DRC
-                   faults and 1 LVS short. The new abstract closes the rim, and the top
-                   must be routed again on it
-IR drop            2.62% on VDD and 2.82% on VSS against the top's 2.4%, 3.18% in sum
-                   against 3%, at the clock trunk's buffers in gap 1
-setup              -1.6 ps at SS in ``func`` on the station chain's scan hop from gap 3
-                   to gap 1 (2 endpoints)
-flat timing        -14.4 ps at SS in ``func`` on ``u_proc0``'s scan inputs from the west
-                   edge, which the top's own sign-off passes on the partition's view
-electrical         50 pins over the 320 ps slew limit at SS, worst 469 ps, on the
-                   configuration broadcast's repeaters and the entry's select nets
-clock slew         1 ``pclk`` pin over the 60 ps limit at TT (72.0 ps), on the core
-                   reset's ``pclk`` synchronizer
+stream, LVS, DRC   the release's stream held the four R180 partitions out of place; the
+                   corrected merge's stream of the same database traces with 0 shorts and
+                   0 opens and lacks 9 M2 wires of the database; DRC is not run on it
+routing            1 router marker (M3 spacing, ``scan_en_l0_5`` to VSS in the west
+                   column) and 17,279 faults in sign-off's routing check, not diagnosed
+electrical         25 pins over the 320 ps slew limit at SS, worst 373.4 ps: one entry
+                   net of 34 loads and nine gap-to-gap hops of 202 to 210 um
+equivalence        the ``scan_in`` pins of ``u_proc0`` to ``u_proc3`` differ from the
+                   synthesized netlist; 28 registers of ``u_unsat`` differ from the RTL
+                   while proved equal to synthesis
+flat timing        -21.6 ps at SS in ``func`` on ``rst_n`` of ``u_proc2`` (-17.3 ps on
+                   ``u_proc5``), which the top's sign-off passes on the partition's views;
+                   the views read up to 52.3 ps optimistic (``make view-vs-flat``)
 =================  ==========================================================================
 
-Both timing misses are scan paths timed in ``func``. Hold is met in every
-mode and corner (+0.67 ps worst at the top, +8.1 ps in the partition).
+Setup, hold, clock skew and slew, and IR drop are met at both levels in
+sign-off (top +7.1 ps setup, +12.3 ps hold; partition +10.7 and +6.7 ps).
 
 Not checked
 -----------

@@ -12,8 +12,9 @@ file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
 Release 1.0 is the design and flow at commit 6bf5b0c, built from an empty
 build folder and signed off in run release (record: the release run in the
-run records). Later commits add records, reports and scripts that read the
-release's databases, and change no stage's input.
+run records). Later commits add records and scripts that read the release's
+databases, and correct the top's GDS merge, which changes only the top's
+stream.
 
 **`ldpc_processor` is signed off**: SIGNOFF PASS in its whole sign-off run
 and again with `--release`.
