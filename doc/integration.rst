@@ -465,7 +465,8 @@ item               state
 =================  ==========================================================================
 stream, LVS, DRC   the release's stream held the four R180 partitions out of place; the
                    corrected merge's stream of the same database traces with 0 shorts and
-                   0 opens and lacks 9 M2 wires of the database; DRC is not run on it
+                   0 opens and lacks 9 M2 wires of the database; its DRC fails 4 routing
+                   rule groups (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3) in the west column
 routing            1 router marker (M3 spacing, ``scan_en_l0_5`` to VSS in the west
                    column) and 17,279 faults in sign-off's routing check, not diagnosed
 electrical         25 pins over the 320 ps slew limit at SS, worst 373.4 ps: one entry

@@ -162,8 +162,12 @@ stream (``--only lvs``, 6 min) passes 6 of 7 items: every cell in place, 0
 shorts, 0 opens on 41,974 nets, every port labelled. It fails on 9 M2
 wires of the database missing from the GDS, all in the west column; the
 stream's log has 10 warnings of the DEF reader joining short path segments
-on M2, a likely cause not yet verified. DRC was not run on the corrected
-stream (80 min). The routing check's 17,279 faults against the router's 1
+on M2, a likely cause not yet verified. DRC alone on the corrected stream
+(``--only drc``, 12 jobs, 24 min) passes the front-end rules and fails 4
+groups, all on the top's routing in the west column: V1.M2.EN.2 (49,233),
+M3.S.6 (1,329), M2.S.6 (212) and V1.S.3 (26), beside the same 9 missing M2
+wires. They lie where sign-off's routing check finds its corner-spacing
+faults. The routing check's 17,279 faults against the router's 1
 marker were not diagnosed.
 
 The processor's run was repeated with ``--release`` (4 jobs, 28 min):

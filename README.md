@@ -24,8 +24,9 @@ clock skew and slew and static IR drop, and fails on:
 - its stream: the release run's GDS held the four R180 partitions out of
   place, so LVS was not traced and DRC read front-end faults where they
   overlapped the top's cells. With the merge corrected, LVS of the
-  re-streamed top finds no short or open and misses only 9 M2 wires; DRC
-  has not been run on it;
+  re-streamed top finds no short or open and misses only 9 M2 wires, and
+  DRC fails 4 routing rule groups in the west column (V1.M2.EN.2, M3.S.6,
+  M2.S.6, V1.S.3);
 - routing: 1 marker in the router's report, 17,279 faults in sign-off's
   routing check, not yet diagnosed;
 - slew: 25 pins over 320 ps at SS (one entry net, nine gap-to-gap hops);
@@ -73,7 +74,7 @@ logic's column (run top_backend, commit d10eaca).
 | LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat slack +77.5, +324.8 and +4,727.3 ps |
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.354% (VSS), top 1.692% (VSS) against its 2.4%; 2.05% in sum |
 | 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.56 mW the top |
-| DRC and LVS | processor: 0 DRC, LVS clean; top: release stream misplaced the R180 partitions; re-streamed, LVS has 0 shorts and 0 opens and misses 9 M2 wires, DRC not run |
+| DRC and LVS | processor: 0 DRC, LVS clean; top: release stream misplaced the R180 partitions; re-streamed, LVS has 0 shorts and 0 opens and misses 9 M2 wires, DRC fails 4 routing rule groups in the west column (50,800 faults) |
 | max slew 320 ps | processor met; top 25 pins over, worst 373.4 ps |
 | cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) |
 | coverage 90% of lines and branches | 100% of lines, 98.9% of branches |
