@@ -80,17 +80,41 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	@grep "^CHECK routing\|^ROUTE" $(TOP)/route.log
 
 # ECO ON EXTRACTED PARASITICS
-# Repair on the routed top's own extraction, a global route of the touched
-# nets and a detailed route of every signal net. Like the route stage, it may
-# end with markers for sign-off to judge.
+# Three rounds, each reading the extraction of the database before it from a
+# session of its own. A round repairs, takes the wires off the nets that it
+# touched and routes again. The last extraction gives the figures after it.
+TOP_ECO_ROUNDS := 1 2 3
+top_eco_in = $(if $(filter 1,$(1)),$(TOP)/5_2_route.odb,$(TOP)/5_3_eco_$(shell expr $(1) - 1).odb)
+top_eco_drc = $(if $(filter 1,$(1)),$(TOP)/reports/route_drc.rpt,$(TOP)/reports/eco_drc_$(shell expr $(1) - 1).rpt)
+top_eco_out = $(if $(filter $(lastword $(TOP_ECO_ROUNDS)),$(1)),$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco_$(1).odb)
+
+define top_eco_round
+	$(call run_tool,env $(TOP_ENV) ECO_ODB=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
+	  ECO_REPORT=$(TOP)/reports/eco_before_$(1).txt ECO_TITLE="Routed timing before ECO round $(1) at SS and FF" \
+	  ECO_FIGURES=$(TOP)/reports/eco_figures_$(1).txt ECO_DRC=$(call top_eco_drc,$(1)) \
+	  $(call top_stage,extract_top.tcl),$(TOP)/eco_extract_$(1).log)
+	$(call run_tool,env $(TOP_ENV) ECO_ROUND=$(1) ECO_IN=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
+	  ECO_DRC_IN=$(call top_eco_drc,$(1)) ECO_OUT=$(call top_eco_out,$(1)) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) $(call top_stage,eco_top.tcl),$(TOP)/eco_$(1).log)
+	@cat $(TOP)/reports/eco_round_$(1).txt
+
+endef
+
 $(TOP)/5_3_eco.stamp: FORCE $(TOP)/5_2_route.odb
-	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/eco_top.tcl flow/lib/spine_top.tcl $(TOP_SETUP) \
-	  $(TOP_VIEW_FILES),$(TOP_SDC) $(TOP_PROC_VIEWS) $(TOP_ROUTE_END_PASS))
+	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/eco_top.tcl flow/lib/extract_top.tcl \
+	  flow/lib/eco_figures.tcl flow/lib/spine_top.tcl $(TOP_SETUP) $(TOP_VIEW_FILES), \
+	  $(TOP_SDC) $(TOP_PROC_VIEWS) $(TOP_ROUTE_END_PASS) $(TOP_ECO_ROUNDS))
 
 $(TOP)/5_3_eco.odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
-	$(call run_tool,env $(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) \
-	  $(call top_stage,eco_top.tcl),$(TOP)/eco.log)
+	$(foreach round,$(TOP_ECO_ROUNDS),$(call top_eco_round,$(round)))
+	$(call run_tool,env $(TOP_ENV) ECO_ODB=$@ ECO_SPEF=$(TOP)/eco_after.spef \
+	  ECO_REPORT=$(TOP)/reports/eco_after.txt ECO_TITLE="Routed timing after the ECO at SS and FF" \
+	  ECO_FIGURES=$(TOP)/reports/eco_figures_after.txt \
+	  ECO_DRC=$(TOP)/reports/eco_drc_$(lastword $(TOP_ECO_ROUNDS)).rpt \
+	  ECO_SUMMARY=$(TOP)/reports/eco_summary.txt ECO_ROUNDS="$(TOP_ECO_ROUNDS)" \
+	  $(call top_stage,extract_top.tcl),$(TOP)/eco_extract_after.log)
+	cp $(TOP)/reports/eco_drc_$(lastword $(TOP_ECO_ROUNDS)).rpt $(TOP)/reports/eco_drc.rpt
 	@cat $(TOP)/reports/eco_summary.txt
 
 # FILL, FINAL DATABASE AND REPORTS
@@ -104,15 +128,21 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_final.stam
 
 # GDS
 # The processor's stream script serves the top, told the partition's name and
-# how many instances of it the stream must hold.
-TOP_GDS_ARGS := -rd def_file=$(TOP)/6_final.def -rd design=ldpc_decoder -rd partition=ldpc_processor \
+# how many instances of it the stream must hold. It reads a copy of the DEF
+# without the router's short path tails, which KLayout's reader would join
+# into the segment before and shorten (see def_tails.py).
+TOP_GDS_ARGS := -rd def_file=$(TOP)/6_final_stream.def -rd design=ldpc_decoder -rd partition=ldpc_processor \
                 -rd partition_count=8
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def flow/lib/gds.py $(TOP_PROC_GDS)
+$(TOP)/6_final_stream.def: $(TOP)/6_final.def flow/lib/def_tails.py
+	python3 flow/lib/def_tails.py $< $@
+	cp $(TOP)/6_final.lefs $(TOP)/6_final_stream.lefs
+
+$(TOP)/6_final.gds: $(TOP)/6_final_stream.def flow/lib/gds.py $(TOP_PROC_GDS)
 	$(call run_tool,klayout -zz -r flow/lib/gds.py $(TOP_GDS_ARGS) -rd block_gds=$(TOP_PROC_GDS) \
 	  -rd out=$@,$(TOP)/gds.log)
 
-$(TOP)/6_final_abstract.gds: $(TOP)/6_final.def flow/lib/gds.py
+$(TOP)/6_final_abstract.gds: $(TOP)/6_final_stream.def flow/lib/gds.py
 	$(call run_tool,klayout -zz -r flow/lib/gds.py $(TOP_GDS_ARGS) -rd out=$@,$(TOP)/gds.log)
 
 # BUMP FEED POINTS

@@ -65,10 +65,15 @@ lib = { slow = "$processor_views/ldpc_processor_SS.lib", typical = "$processor_v
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_proc*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops are swapped for scan flip-flops and the chains stitched after floorplan"
+reason = "flip-flops are swapped for scan flip-flops and the chains stitched by location after placement, which feeds the scan inputs of u_proc0 to u_proc3 from the top's own flops; in functional mode a partition's scan inputs reach only scan multiplexers that scan_en = 0 holds closed, and the scan shift simulation tests the chains through them"
+
+# POPCOUNT REGISTER NAMES
+[[retimed]]
+registers = ["u_exit.u_unsat.p2_count*", "u_exit.u_unsat.p3_count*"]
+reason = "synthesis names the bits of the popcount arrays by their flat index (p2_count[1][0] is the 129th bit), so the netlist's names point to other bits of the RTL"
 
 # UNUSED APB BITS
 # Unlisted register bits read as 0 and ignore writes.

@@ -2,9 +2,10 @@ source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/partitions.tcl
 source flow/lib/spine_top.tcl
+source flow/lib/eco_figures.tcl
 
 read_top_views {SS FF}
-read_db $out/5_2_route.odb
+read_db $::env(ECO_IN)
 check_partition_lef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -13,49 +14,17 @@ set_parasitics
 top_routing_settings
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# FIGURES
-proc violator_count {check} {
-  set text [capture_quiet [list report_check_types -$check -violators]]
-  return [regexp -all -line {\(VIOLATED\)} $text]
-}
-
-proc marker_count {file} {
-  if {![file readable $file]} {
-    error "eco: no router report $file"
-  }
-  set handle [open $file]
-  set count [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-  return $count
-}
-
-proc worst_slack_at {corner side} {
-  set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
-    error "eco: no $side path at $corner"
-  }
-  return [format %.1f [get_property $path slack]]
-}
-
-proc figures {markers} {
-  return [list [worst_slack_at SS max] [worst_slack_at FF min] [worst_slack_at SS min] [violator_count max_slew] \
-    [violator_count max_capacitance] [llength [[ord::get_db_block] getInsts]] $markers]
-}
+set round $::env(ECO_ROUND)
 
 # EXTRACTED PARASITICS
-# Every net keeps its extraction through the repair, and the nets that the
-# repair creates or changes are estimated from placement. Without the
-# placement estimates the resizer falls back to wire-load models (EST-0027).
-define_process_corner -ext_model_index 0 X
-timed extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/eco_before.spef
+# The SPEF comes from the extraction session of this round. Every net keeps
+# its extraction through the repair, and the nets that the repair creates or
+# changes are estimated from placement. Without the placement estimates the
+# resizer falls back to wire-load models (EST-0027).
 estimate_parasitics -placement
 foreach corner {SS FF} {
-  read_spef -corner $corner $out/eco_before.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-report_stage_timing $out/reports/eco_before.txt "Routed timing before the ECO, SS and FF, extracted parasitics"
-set before [figures [marker_count $out/reports/route_drc.rpt]]
 
 # STATE BEFORE THE EDITS
 proc instance_states {} {
@@ -110,27 +79,203 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [llength $spanning] nets span more than [expr {$span_limit / 1000.0}] um and are left to the route"
-set_dont_touch $spanning
 global_route -start_incremental
+
+# WIDE HOPS
+# A hop from one gap to the next runs about 200 um on M6 with no row to
+# buffer in, and its far end read up to 366 ps of slew (15 ohm/um). Hops
+# whose far end reads within the margin of the limit are routed again five
+# tracks wide, the next width that the width tables of M4 and M6 allow. This
+# is done in the first round only, so that a hop that a later round narrows
+# again is not widened once more.
+set slew_limit 320.0
+set hop_margin 60.0
+set dbu [$block getDbUnitsPerMicron]
+if {[$block findNonDefaultRule wide_hop] eq "NULL"} {
+  create_ndr -name wide_hop -width {M4 0.12 M6 0.16} -spacing {M4 0.072 M6 0.072}
+}
+set wide_hop [$block findNonDefaultRule wide_hop]
+# Constant partition inputs hang on tie cells, whose slew does not count.
+proc tie_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+set widened {}
+foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"
+      || [pin_span $net] <= $::long_net_span * $dbu || [tie_net $net]} {
+    continue
+  }
+  set worst [tcl::mathfunc::max 0.0 {*}[lmap entry [load_slews $net] {lindex $entry 1}]]
+  if {$worst > $slew_limit - $hop_margin} {
+    $net setNonDefaultRule $wide_hop
+    lappend widened [$net getName]
+    puts [format "ECO: wide hop %s, %.1f ps" [$net getName] $worst]
+  }
+}
+
+# CROWDED LOADS
+# Select nets of the entry fan out to 30 or more loads over 40 x 70 um of the
+# column, where the routed far loads read up to 373 ps. The resizer's estimate
+# of such a net, rebuffered, did not foresee it. Their loads are split into
+# groups of at most eight by halving the longer side, each group behind a
+# buffer at its centre.
+set group_size 8
+set local_margin 40.0
+set group_buffer BUFx4f_ASAP7_75t_L
+proc split_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+set grouped 0
+set group_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [pin_span $net] > $::long_net_span * $dbu
+      || [llength [$net getITerms]] <= $group_size + 1} {
+    continue
+  }
+  set slews [load_slews $net]
+  set worst [tcl::mathfunc::max 0.0 {*}[lmap entry $slews {lindex $entry 1}]]
+  if {$worst <= $slew_limit - $local_margin} {
+    continue
+  }
+  set loads [lmap entry $slews {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] ok x y
+    list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y
+  }]
+  set groups [split_groups $loads $group_size]
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+    incr group_count
+    insert_buffer -buffer_cell $group_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+      -location [list $x $y] -buffer_name eco${round}_group_$group_count -net_name eco${round}_group_net_$group_count
+  }
+  incr grouped
+  puts [format "ECO: %s, %.1f ps, %d loads in %d groups" [$net getName] $worst [llength $loads] [llength $groups]]
+}
+
+# TIMING REPAIR
+# Flat timing read up to 52 ps less setup slack at SS than the partition's
+# views (rst_n into u_proc2), so setup is repaired to 50 ps past zero. Under
+# 20 endpoints of the routed top lie within that margin. The reset stations'
+# scan flops may be sized up for it.
+set_dont_touch $spanning
+unset_dont_use [get_lib_cells */SDFHx*]
 set eco_slew_margin 10
-set eco_setup_margin 5
+set eco_setup_margin 50
 set eco_hold_margin 5
 timed repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 timed repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
 timed repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_touch $spanning
 
+# MARKERS OF THE LAST ROUND
+# A marker that a round leaves is met in the next round. A widened hop at a
+# marker loses its wide rule, since the router broke M6's rect-only rule at
+# a bend of the wide wire. Otherwise the cell nearest to the marker on its
+# signal nets is mirrored (N to FN, S to FS), which moves the cell's pins
+# against the supply vias and wires around it. The route stage's marker is
+# left to the first round's route.
+proc router_markers {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    lappend markers [list $nets [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  if {[llength $markers] != [regexp -all -line {^violation type} $text]} {
+    error "eco: unread markers in $file"
+  }
+  return $markers
+}
+
+set mirrored 0
+set narrowed_nets {}
+if {$round > 1} {
+  set flips {R0 MY MY R0 MX R180 R180 MX}
+  foreach marker [router_markers $::env(ECO_DRC_IN)] {
+    lassign $marker names x y
+    set narrowed 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$name in $narrowed_nets} {
+        set narrowed 1
+      } elseif {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        lappend narrowed_nets $name
+        set narrowed 1
+        puts "ECO: $name loses its wide rule for the marker at $x $y"
+      }
+    }
+    if {$narrowed} {
+      continue
+    }
+    set best ""
+    set best_distance [expr {3.0 * $dbu}]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+          continue
+        }
+        lassign [$iterm getAvgXY] ok px py
+        set distance [expr {hypot($px - $x * $dbu, $py - $y * $dbu)}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "ECO: no cell within 3 um of the marker at $x $y on $names"
+      continue
+    }
+    $best setOrient [dict get $flips [$best getOrient]]
+    incr mirrored
+    puts [format "ECO: %s mirrored to %s for the marker at %.3f %.3f on %s" [$best getName] [$best getOrient] $x $y $names]
+  }
+}
+
 # PLACEMENT
 # The cells that the repair left alone are locked, so that the legalizer moves
 # only new and resized cells and the global routes of other nets stay valid.
+# Resized cells that an earlier stage fixed in place (gap repeaters,
+# stations) are let move too, or an upsized one overlaps its neighbours.
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $states_before $name] && [lindex [dict get $states_before $name] end] eq [[$inst getMaster] getName]} {
-    dict set statuses $name [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+  set status [$inst getPlacementStatus]
+  if {![dict exists $states_before $name]} {
+    continue
+  }
+  if {[lindex [dict get $states_before $name] end] eq [[$inst getMaster] getName]} {
+    dict set statuses $name $status
+    if {$status eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
+  } elseif {$status eq "FIRM"} {
+    dict set statuses $name $status
+    $inst setPlacementStatus PLACED
+    puts "ECO: resized [$inst getName] may move"
   }
 }
 move_cells_into_rows
@@ -138,7 +283,7 @@ timed detailed_placement
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
-check_placement
+check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 set states_after [instance_states]
@@ -162,7 +307,7 @@ dict for {name pins} $pins_after {
 }
 set added [expr {[dict size $states_after] - [dict size $states_before]}]
 puts "ECO: $added cells added, [dict size $changed] nets touched"
-timed global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+timed global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$round.rpt
 
 # SPINE LAYERS
 # FastRoute put new 200 um hops on M2 along the spine, where the routed
@@ -172,62 +317,48 @@ spread_spine_guides
 check_spine_guides
 
 # DETAILED ROUTE
-# Every signal net loses its wires and is routed again from its global route,
-# as in the processor's ECO. With the untouched nets' wires kept, the router
-# counted 587,045 markers at 10% of its first pass, whether those nets kept
-# their guides or not.
-# A repair that changed nothing keeps the routed wires, since a fresh route
-# of the top takes about an hour and would only repeat the route stage.
-if {$added == 0 && [dict size $changed] == 0} {
+# Only the touched and widened nets lose their wires. The untouched nets keep
+# theirs with the router's patches, since this session never extracts (in an
+# earlier ECO an in-session extraction dropped the patches, and the router
+# then met 587,045 markers where every wire was kept).
+foreach name [concat $widened $narrowed_nets] {
+  dict set changed $name 1
+}
+set drc_report $out/reports/eco_drc_$round.rpt
+if {[dict size $changed] == 0} {
   puts "ECO: nothing changed, the routed wires are kept"
-  file copy -force $out/reports/route_drc.rpt $out/reports/eco_drc.rpt
+  file copy -force $::env(ECO_DRC_IN) $drc_report
 } else {
   set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  dict for {name flag} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
   puts "ECO: $destroyed nets to route again"
-  set route_args {}
-  if {[info exists ::env(ROUTE_END_PASS)]} {
-    lappend route_args -droute_end_iter $::env(ROUTE_END_PASS)
-  }
   set_thread_count $::env(ROUTE_THREADS)
-  timed detailed_route -output_drc $out/reports/eco_drc.rpt -output_maze $out/eco_maze.log \
-    -drc_report_iter_step 10 -verbose 1 {*}$route_args
+  timed detailed_route -output_drc $drc_report -output_maze $out/eco_maze_$round.log \
+    -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ROUTE_END_PASS)
   set_thread_count $::env(THREADS)
 }
-check_antennas -report_file $out/reports/eco_antennas.txt
+check_antennas -report_file $out/reports/eco_antennas_$round.txt
 
-# EXTRACTED PARASITICS AFTER
-timed extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/eco_after.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/eco_after.spef
-}
-report_stage_timing $out/reports/eco_after.txt "Routed timing after the ECO, SS and FF, extracted parasitics"
-set after [figures [marker_count $out/reports/eco_drc.rpt]]
-
-set handle [open $out/reports/eco_summary.txt w]
-puts $handle [format "%-26s %10s %10s" figure before after]
-foreach label {"setup WNS SS (ps)" "hold WNS FF (ps)" "hold WNS SS (ps)" "slew violators" "capacitance violators" \
-    "instances" "router markers"} old $before new $after {
-  puts $handle [format "%-26s %10s %10s" $label $old $new]
-}
+set handle [open $out/reports/eco_round_$round.txt w]
+puts $handle [format "%-26s %10d" "hops widened" [llength $widened]]
+puts $handle [format "%-26s %10d" "load nets split" $grouped]
+puts $handle [format "%-26s %10d" "cells mirrored" $mirrored]
+puts $handle [format "%-26s %10d" "hops narrowed" [llength [lsort -unique $narrowed_nets]]]
 puts $handle [format "%-26s %10d" "cells added" $added]
 puts $handle [format "%-26s %10d" "nets touched" [dict size $changed]]
+puts $handle [format "%-26s %10d" "router markers" [marker_count $drc_report]]
 close $handle
-set handle [open $out/reports/eco_summary.txt]
-puts [read $handle]
-close $handle
-puts "ECO: [lindex $after end] router markers, see $out/reports/eco_drc.rpt"
 
 # CHECKS AND REPORTS
 global_connect
 check_placement
 check_macros $macro_orients
 check_supplies
-write_db $out/5_3_eco.odb
-finish_stage eco
+write_db $::env(ECO_OUT)
+finish_stage eco_$round
