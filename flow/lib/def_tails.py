@@ -8,7 +8,7 @@ import sys
 # (x from 9,117 to 9,120 after a segment ending at 9,120), so the stream lost
 # the 6 nm of metal between them (9 wires of the top). A tail that lies inside
 # the extension of the segment before is dropped here, which leaves the
-# shapes as they were.
+# shapes as they were. A tail that a path starts with is kept.
 source, target = sys.argv[1], sys.argv[2]
 half_width = 9  # nm, the narrowest layers' half width (M1 to M3)
 
@@ -24,6 +24,9 @@ dropped = 0
 def drop(match):
     global dropped
     x0, y0, space, x1, y1 = match.groups()
+    # a path's first point has no segment before it to cover the tail
+    if re.search(r"(?:ROUTED|NEW)\s+\w+\s*(?:TAPER\s*)?$", match.string[max(0, match.start() - 40):match.start()]):
+        return match.group(0)
     if x1 == "*" and y1 != "*" and y0 != "*":
         length = abs(int(y1) - int(y0))
     elif y1 == "*" and x1 != "*" and x0 != "*":
