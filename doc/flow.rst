@@ -436,7 +436,8 @@ scan                ``stitch_top.tcl``        ``4_1_scan.odb``, ``scan_chains.tx
 clock               ``cts_top.tcl``           ``4_cts.odb``                               ``cts-top``
 global route        ``route_top.tcl``         ``5_1_grt.odb``, ``grt_congestion.txt``     ``grt-top``
 detailed route      ``detail_top.tcl``        ``5_2_route.odb``                           ``route-top``
-ECO                 ``eco_top.tcl``           ``5_3_eco.odb``                             ``eco-top``
+ECO                 ``extract_top.tcl``,      ``5_3_eco.odb``, ``eco_summary.txt``         ``eco-top``
+                    ``eco_top.tcl``
 fill and reports    ``finish_top.tcl``        ``6_final.odb``, ``.def``, ``.spef``        ``final-top``
 GDS                 ``gds.py``                ``6_final.gds``                             ``gds-top``
 bump feed points    ``bumps_top.tcl``         ``flow/ldpc_decoder/bumps.toml``            ``bumps-top``
@@ -740,72 +741,74 @@ and a swap file is still needed.
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed top is repaired once more on its own extraction, since slew and
-hold read differently there than on the global routes that the earlier
-repairs saw. The stage extracts the routed database, reads the SPEF into
-both corners (SS and FF), and runs ``repair_design``, ``repair_timing
--setup`` and ``repair_timing -hold`` between ``global_route
--start_incremental`` and ``-end_incremental``, with margins of 10% on slew
-and load, 5 ps on setup and 5 ps on hold. Placement estimates are switched
-on before the SPEF is read, so that a net the repair creates or changes is
-estimated from placement while every other net keeps its extraction.
-Without them the resizer falls back to wire-load models (EST-0027).
+The routed top is repaired on its own extraction in three rounds, since
+slew, setup and hold read differently there than on the global routes that
+the earlier repairs saw. Each round is two sessions:
 
-Three things are specific to the top:
+#. ``extract_top.tcl`` reads the round's input database, extracts it, writes
+   the SPEF, and reports the figures before the round. It never writes the
+   database, because ``extract_parasitics`` rewrites the routed wires without
+   the router's patches. The release run's ECO extracted in the same session
+   that wrote ``5_3_eco.odb``, and its top then failed sign-off's routing
+   check with 17,279 faults (9,582 of them Min Area on M2) and the DRC deck
+   with 49,233 V1 enclosure faults, where the router had reported one
+   marker.
+#. ``eco_top.tcl`` reads the input database and that SPEF into both corners
+   (SS and FF), repairs, legalizes the new and resized cells, takes the
+   wires off the touched nets and routes again.
 
-- Nets whose pins span more than half a partition (100 um) are set
-  ``dont_touch`` during the repair (1,933 nets on the third-pass top). Among
-  them are the broadcast, ``scan_en`` and reset chains, whose repeaters
-  stand in the gaps and drive 200 um across a partition. The repair can only add a repeater beside the one in the gap,
-  which the placement estimate credits and the routed top does not.
-- Setup repair runs without buffer removal, which stopped on the loaded
-  global routes with GRT-0703.
-- After ``-end_incremental`` the spine's guides are dealt out again
-  (``spread_spine_guides``, ``check_spine_guides``), since FastRoute put the
-  new hops on M2 along the spine.
+Placement estimates are switched on before the SPEF is read, so that a net
+that the repair creates or changes is estimated from placement while every
+other net keeps its extraction. Without them the resizer falls back to
+wire-load models (EST-0027). A last extraction session gives the figures
+after the ECO, and ``reports/eco_summary.txt`` puts the rounds side by side.
+
+The repair, between ``global_route -start_incremental`` and
+``-end_incremental``, has these steps:
+
+- **Wide hops** (first round only). A hop from one gap to the next runs
+  about 200 um on M6 (15 ohm/um) with no row to buffer in, and the release
+  run's far ends read up to 366 ps. Every net whose pins span more than
+  150 um and whose worst load reads within 60 ps of the 320 ps limit gets the
+  non-default rule ``wide_hop``: 0.16 um on M6 and 0.12 um on M4, the next
+  widths that the layers' width tables allow, with 0.072 um spacing. Nets
+  driven by tie cells (constant partition inputs) are left out.
+- **Crowded loads.** Select nets of the entry fan out to 30 or more loads
+  over 40 x 70 um of the column, where the routed far loads read up to
+  373 ps. The resizer's estimate of such a net, rebuffered, did not foresee
+  it. A net within 40 ps of the limit with more than nine loads has its loads
+  split into groups of at most eight, by halving the longer side, each group
+  behind a ``BUFx4f`` at its centre.
+- ``repair_design`` with 10% margins on slew and load. Nets whose pins span
+  more than half a partition (100 um) are kept ``dont_touch``, because the
+  repair can only add a repeater beside the one in the gap, which the
+  placement estimate credits and the routed top does not.
+- ``repair_timing`` for setup with a 50 ps margin and for hold with 5 ps.
+  Flat timing read up to 52 ps less setup slack at SS than the partition's
+  views (``rst_n`` into ``u_proc2``), and fewer than 20 endpoints of the
+  routed top lie within 50 ps. The reset and configuration stations' scan
+  flops may be sized up (``SDFHx*`` is otherwise kept from repair), and a
+  resized cell that an earlier stage had fixed in place may move. Buffer
+  removal is left out, since it stopped on the loaded global routes
+  (GRT-0703).
+- **Markers of the round before** (from the second round). A widened hop at
+  a marker loses its wide rule. Otherwise the cell nearest to the marker on
+  the marker's signal nets, within 3 um, is mirrored (N to FN, S to FS), so
+  that its pins meet the supply vias and wires around it differently.
 
 The cells that the repair left alone are locked around
 ``detailed_placement``, so that only new and resized cells move. A net is
-touched when its pins changed or one of its cells was added, moved or
-resized. The detailed route then starts from the global routes of all
-signal nets, as in the processor's ECO. Keeping the wires of the untouched
-nets did not work, because the router reported 587,045 markers at 10% of its
-first pass with those wires in place (2,572 without), whether the nets kept
-their guides or had them cleared. The ECO therefore costs a full detailed
-route of the top. A repair that adds, moves or resizes nothing keeps
-the routed wires, and the stage then reports the route stage's markers. It ends after ``TOP_ROUTE_END_PASS`` passes and hands on a
-database with markers, as the route stage does.
-
-The stage writes ``reports/eco_summary.txt``. On the third-pass routed top
-the repair and global route of the present script (run eco_spine, not
-routed) gave:
-
-=========================  ==========  ========================
-figure                     before      after repair [1]_
-=========================  ==========  ========================
-setup WNS at SS (ps)       -1.6        +5.1
-hold WNS at FF (ps)        +3.7        +9.7
-hold WNS at SS (ps)        +1.2        +5.1
-slew violators             50          29
-capacitance violators      0           0
-router markers             2           not routed
-=========================  ==========  ========================
-
-.. [1] Extraction for the nets left alone, placement estimates for the 28
-   touched nets. The repair added 8 cells (one repeater and 7 hold
-   buffers) and made 6 resizings.
-
-The 29 slew misses left read the same as before the ECO. They are the
-inputs of the gap repeaters and of the stations' ``cfg_out`` flops at the
-ends of the spanning nets, and the clock return buffer
-``clk_top_return_gap0``, whose clock net ``repair_design`` does not touch.
-They need a wider or higher route, which this stage does not change.
-
-The first trial of the stage (run eco_fresh), before the spanning nets were
-kept from the repair and before the spine's guides were spread again,
-routed to 2 markers in 51.6 min on 8 threads, with a peak of 37.2 GB, but
-setup came out at -224.1 ps and hold at SS at -9.5 ps. Its new repeaters
-drove their 200 um hops on M2 with up to 683 ps of slew.
+touched when its pins changed or one of its cells was added, moved,
+mirrored or resized, and a widened or narrowed hop is touched too. After
+``-end_incremental`` the spine's guides are dealt out again
+(``spread_spine_guides``, ``check_spine_guides``), since FastRoute put new
+hops on M2 along the spine. Only the touched nets lose their wires. The
+untouched nets keep theirs, with the router's patches, but the router works
+over the whole top from the guides of every net: its three rounds took 52,
+44 and 36 min on 6 threads (peak 25.1 GB), against 54 min for the route
+stage. A round that changes nothing keeps the wires and
+routes nothing. Each round ends after ``TOP_ROUTE_END_PASS`` passes and
+hands on a database with markers, as the route stage does.
 
 Final database, GDS and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -821,7 +824,13 @@ partitions) the offset of the top's registers from the partition's own.
 The stage fails if a signal or clock wire lies above M7.
 
 The GDS is streamed by the processor's script, which is given the
-partition's name and its eight instances. The partition comes from
+partition's name and its eight instances. It reads a copy of the DEF that
+``def_tails.py`` writes without the router's short path tails: a last
+segment of 3 nm with an extension of 0, inside the half-width extension of
+the segment before. KLayout's DEF reader joins such a tail into that segment
+and drops the extension, so the release run's stream lacked 9 M2 wires of
+the database. A tail that begins a path is kept, since dropping it left a
+lone point, which KLayout drops too. The partition comes from
 ``build/ldpc_processor/6_final.gds``: that stream is first read on its own
 to compare every cell it shares with the top, then merged so that the top's
 copy of a shared cell is kept and the partition's own cells are added, and
@@ -946,6 +955,7 @@ and passes only if the check fails and names exactly those three::
     CHECK handoff: build/handoff_selftest/ldpc_decoder.spef has no line matching '^\*D_NET '
     CHECK handoff: build/handoff_selftest/ldpc_decoder_shift.sdc is missing or empty
     CHECK handoff: 3 of 14 views unusable
+
 Final stage and GDS of both levels
 ----------------------------------
 

@@ -457,30 +457,25 @@ of every conflict (sections Resets, Commit and Conflicts).
 Misses
 ------
 
-Each miss below stands in the pending list with its figure (run
-release). The partition has none: it is signed off.
+Each miss below stands in the pending list with its figure. The partition
+has none: it is signed off (run release). The top's figures are from run
+eco_rounds, the release run's routed top repaired again in three ECO rounds.
 
 =================  ==========================================================================
 item               state
 =================  ==========================================================================
-stream, LVS, DRC   the release's stream held the four R180 partitions out of place; the
-                   corrected merge's stream of the same database traces with 0 shorts and
-                   0 opens and lacks 9 M2 wires of the database; its DRC fails 4 routing
-                   rule groups (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3) in the west column
-routing            1 router marker (M3 spacing, ``scan_en_l0_5`` to VSS in the west
-                   column) and 17,279 faults in sign-off's routing check, not diagnosed
-electrical         25 pins over the 320 ps slew limit at SS, worst 373.4 ps: one entry
-                   net of 34 loads and nine gap-to-gap hops of 202 to 210 um
-equivalence        the ``scan_in`` pins of ``u_proc0`` to ``u_proc3`` differ from the
-                   synthesized netlist; 28 registers of ``u_unsat`` differ from the RTL
-                   while proved equal to synthesis
-flat timing        -21.6 ps at SS in ``func`` on ``rst_n`` of ``u_proc2`` (-17.3 ps on
-                   ``u_proc5``), which the top's sign-off passes on the partition's views;
-                   the views read up to 52.3 ps optimistic (``make view-vs-flat``)
+electrical         5 pins over the 320 ps slew limit at SS, worst 375.9 ps, all at the far
+                   ends of 200 um gap-to-gap hops of the broadcast and ``scan_en``; the spine
+                   has no rows and no spare M6 tracks for wider wires
+routing            1 M6 spacing fault in sign-off's routing check, between the widened hop
+                   ``net5097`` and ``net5068`` at (205.3, 107.8) um; the router reported none
 =================  ==========================================================================
 
-Setup, hold, clock skew and slew, and IR drop are met at both levels in
-sign-off (top +7.1 ps setup, +12.3 ps hold; partition +10.7 and +6.7 ps).
+The whole run's stream lacked 1 M2 wire of the database. Streamed again,
+the top passes LVS and DRC alone (``--only lvs``, ``--only drc``). Setup,
+hold, clock skew and slew, IR drop, equivalence and the RTL comparison pass
+at both levels in sign-off (top +63.7 ps setup at SS,
++10.3 ps hold at FF; partition +10.7 and +6.7 ps).
 
 Not checked
 -----------
@@ -500,3 +495,10 @@ Not checked
   does not compare the views with each other. The written SDC is not read
   by sign-off, which reads the committed files.
 - The top has no LEF or Liberty view of its own in the hand-off.
+- The top's equivalence check compares the functional mode with the scan
+  inputs of ``u_proc0`` to ``u_proc3`` held at 0, since the stitch by
+  location feeds them from the top's own flops. The scan shift simulation
+  covers those chains.
+- Synthesis names the popcount registers of ``u_unsat`` by their flat
+  index, so the RTL comparison matches them by function, and 8 of its
+  31,648 compare points (``p4_count``) rest on 20,000 random cycles.

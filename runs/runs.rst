@@ -286,6 +286,17 @@ fixes.
      - 1 router marker; 17,279 sign-off routing faults; DRC on a stream
        with the R180 partitions misplaced
      - 897.0 x 216.5 um
+   * - eco_rounds, top
+     - 097b34a
+     - ldpc_decoder
+     - GDS, SIGNOFF FAIL: electrical, routing, and the first stream's lvs and
+       drc (both pass on the corrected stream)
+     - +63.7
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 router markers; 1 sign-off routing fault; 0 DRC faults
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -362,3 +373,9 @@ Records
   its stream, routing faults, slew, equivalence of the lower row's scan
   inputs and the RTL comparison of ``u_unsat``. Flat timing misses
   ``rst_n`` by 21.6 ps, and the views read up to 52.3 ps optimistic.
+- Top ECO in rounds (eco_rounds): the release run's routed top repaired
+  again in three ECO rounds that extract in a session of their own, which
+  keeps the router's patches. Routing faults fell from 17,279 to 1, DRC
+  faults to 0, slew misses from 25 to 5 (the hops), and flat timing is met
+  in both modes. The stream's path tails, the equivalence of the lower
+  row's scan inputs and the RTL comparison of ``u_unsat`` were corrected.

@@ -1,21 +1,21 @@
 name,figure,value
 ldpc_decoder,bench_lanes,16
 ldpc_decoder,bench_payload_bits_per_cycle,8
-ldpc_decoder,cell_area_um2,6927.28
+ldpc_decoder,cell_area_um2,7082.93
 ldpc_decoder,core_area_um2,191846
 ldpc_decoder,die_area_um2,194247
 ldpc_decoder,excepted_endpoints,508
 ldpc_decoder,exceptions,14
-ldpc_decoder,hold_slack_ns,0.00067
+ldpc_decoder,hold_slack_ns,0.010285
 ldpc_decoder,lane_gbps,0.56243
 ldpc_decoder,max_delays_ns,0.889
 ldpc_decoder,payload_gbps,8.99888
 ldpc_decoder,period_ns,0.889
-ldpc_decoder,power_mw,316.876
-ldpc_decoder,setup_slack_ns,-0.001585
+ldpc_decoder,power_mw,309.559
+ldpc_decoder,setup_slack_ns,0.063695
 ldpc_decoder,synth_cells,30154
-ldpc_decoder,timed_endpoints,46388
-ldpc_decoder,wire_length_um,576706
+ldpc_decoder,timed_endpoints,46418
+ldpc_decoder,wire_length_um,567155
 ldpc_processor,bench_lanes,16
 ldpc_processor,bench_payload_bits_per_cycle,8
 ldpc_processor,cell_area_um2,8185.18
