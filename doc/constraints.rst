@@ -307,6 +307,19 @@ the top's own sign-off, which reads the partition's views, passes the same
 path at +7.1 ps. The thinnest hold is the entry's hop into ``u_proc0``
 (+11.9 ps at FF).
 
+At run eco_rounds, the top repaired again with a 50 ps setup margin on its
+views, flat timing meets every group in both modes: ``rst_n`` +64.3 ps at
+SS into ``u_proc2`` (its path ran from the reset station's SDFHx1, whose
+``QN`` drove 22.5 fF at 292 ps of slew, over a 184 ps hop), ``cfg_word``
++116.6 ps, ``hin_*`` and ``hout_*`` +205.8 ps, ``scan_*`` +306.2 ps,
+``llr_*`` +75.8 ps and ``pay_*`` +326.0 ps; hold at FF is thinnest on
+``hin_*`` into ``u_proc0`` (+14.9 ps) and ``pay_*`` (+15.5 ps). Read with
+the partition's views instead (``make view-vs-flat``), the same groups come
+out up to 54.4 ps more optimistic in setup at SS (``scan_*``, ``u_proc3``),
+76.6 ps at FF (``hin_*``, ``u_proc7``) and 24.1 ps in hold at FF (``hin_*``,
+``u_proc4``), much as at the release. The views' generation was not
+changed.
+
 The revision took the entry's hop into ``u_proc0`` from +1.3 to +38.5 ps of
 hold. The thinnest hold is now ``u_proc7``'s ``hout_*`` into the exit
 (+2.6 ps at SS), a top path. Setup on the hops fell from 264 to 208 ps and
