@@ -766,13 +766,15 @@ after the ECO, and ``reports/eco_summary.txt`` puts the rounds side by side.
 The repair, between ``global_route -start_incremental`` and
 ``-end_incremental``, has these steps:
 
-- **Wide hops** (first round only). A hop from one gap to the next runs
-  about 200 um on M6 (15 ohm/um) with no row to buffer in, and the release
-  run's far ends read up to 366 ps. Every net whose pins span more than
-  150 um and whose worst load reads within 60 ps of the 320 ps limit gets the
-  non-default rule ``wide_hop``: 0.16 um on M6 and 0.12 um on M4, the next
-  widths that the layers' width tables allow, with 0.072 um spacing. Nets
-  driven by tie cells (constant partition inputs) are left out.
+- **Hops near the limit.** A hop from one gap to the next runs about
+  200 um on M6 (15 ohm/um) with no row to buffer in, and the release run's
+  far ends read up to 361 ps. Three quarters of a hop's capacitance is
+  coupling, most of it to the wires on the M6 tracks either side (48.8 of
+  57.9 fF on the hop into ``wire4508``). A net whose pins span more than
+  150 um and whose worst load reads within 40 ps of the 320 ps limit is a
+  hop near the limit, and its neighbours lose their wires before the route
+  (see below). Nets driven by tie cells (constant partition inputs) are
+  neither hops nor kept from the clearing.
 - **Crowded loads.** Select nets of the entry fan out to 30 or more loads
   over 40 x 70 um of the column, where the routed far loads read up to
   373 ps. The resizer's estimate of such a net, rebuffered, did not foresee
@@ -791,22 +793,32 @@ The repair, between ``global_route -start_incremental`` and
   resized cell that an earlier stage had fixed in place may move. Buffer
   removal is left out, since it stopped on the loaded global routes
   (GRT-0703).
-- **Markers of the round before** (from the second round). A widened hop at
-  a marker loses its wide rule. Otherwise the cell nearest to the marker on
-  the marker's signal nets, within 3 um, is mirrored (N to FN, S to FS), so
-  that its pins meet the supply vias and wires around it differently.
+- **Markers of the round before** (from the second round). The cell
+  nearest to the marker on the marker's signal nets, within 3 um, is
+  mirrored (N to FN, S to FS), so that its pins meet the supply vias and
+  wires around it differently.
 
 The cells that the repair left alone are locked around
 ``detailed_placement``, so that only new and resized cells move. A net is
 touched when its pins changed or one of its cells was added, moved,
-mirrored or resized, and a widened or narrowed hop is touched too. After
-``-end_incremental`` the spine's guides are dealt out again
-(``spread_spine_guides``, ``check_spine_guides``), since FastRoute put new
-hops on M2 along the spine. Only the touched nets lose their wires. The
-untouched nets keep theirs, with the router's patches, but the router works
-over the whole top from the guides of every net: its three rounds took 52,
-44 and 36 min on 6 threads (peak 25.1 GB), against 54 min for the route
-stage. A round that changes nothing keeps the wires and
+mirrored or resized. After ``-end_incremental`` the spine's guides are
+dealt out again (``spread_spine_guides``, ``check_spine_guides``), since
+FastRoute put new hops on M2 along the spine.
+
+The hops' tracks are then cleared and held. The script reads every M6 wire
+and via in the spine from the database. Each net with a wire on a track
+beside a hop near the limit, along the hop's runs of 10 um or more, is
+touched, unless it is another hop. Obstructions of the M6 width then cover
+both tracks beside every hop (not only those near the limit) wherever no
+remaining wire or via lies within 0.1 um, so that no net that the round
+routes again can take them. The router works with them in place, and they
+are removed before the database is written. The hops themselves keep their
+wires. A five-track wide rule, the ECO of run eco_rounds, had sent the hops
+onto M2 and M4, since the spine's M6 has no five free tracks.
+
+Only the touched nets lose their wires. The untouched nets keep theirs, with
+the router's patches, but the router works over the whole top from the
+guides of every net. A round that changes nothing keeps the wires and
 routes nothing. Each round ends after ``TOP_ROUTE_END_PASS`` passes and
 hands on a database with markers, as the route stage does.
 

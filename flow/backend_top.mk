@@ -8,6 +8,8 @@ TOP_ROUTE_END_PASS ?= 30
 # The router's passes on stubborn tiles took the top to 41 GB on 8 threads
 # (fourth pass), too close to this machine's 48 GB, so the top routes on 6.
 TOP_ROUTE_THREADS ?= 6
+# An ECO round routes a few hundred nets and peaked at 25 GB on 6 threads.
+TOP_ECO_ROUTE_THREADS ?= 8
 
 # The partition views are chosen in the implementation flow. The top's GDS
 # takes the processor's own stream once it exists, else the partitions stay
@@ -94,7 +96,7 @@ define top_eco_round
 	  ECO_FIGURES=$(TOP)/reports/eco_figures_$(1).txt ECO_DRC=$(call top_eco_drc,$(1)) \
 	  $(call top_stage,extract_top.tcl),$(TOP)/eco_extract_$(1).log)
 	$(call run_tool,env $(TOP_ENV) ECO_ROUND=$(1) ECO_IN=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
-	  ECO_DRC_IN=$(call top_eco_drc,$(1)) ECO_OUT=$(call top_eco_out,$(1)) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  ECO_DRC_IN=$(call top_eco_drc,$(1)) ECO_OUT=$(call top_eco_out,$(1)) ROUTE_THREADS=$(TOP_ECO_ROUTE_THREADS) \
 	  ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) $(call top_stage,eco_top.tcl),$(TOP)/eco_$(1).log)
 	@cat $(TOP)/reports/eco_round_$(1).txt
 

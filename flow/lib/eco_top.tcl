@@ -81,37 +81,37 @@ foreach net [$block getNets] {
 puts "ECO: [llength $spanning] nets span more than [expr {$span_limit / 1000.0}] um and are left to the route"
 global_route -start_incremental
 
-# WIDE HOPS
+# HOPS NEAR THE LIMIT
 # A hop from one gap to the next runs about 200 um on M6 with no row to
-# buffer in, and its far end read up to 366 ps of slew (15 ohm/um). Hops
-# whose far end reads within the margin of the limit are routed again five
-# tracks wide, the next width that the width tables of M4 and M6 allow. This
-# is done in the first round only, so that a hop that a later round narrows
-# again is not widened once more.
+# buffer in, and its far end read up to 361 ps. Three quarters of its
+# capacitance is coupling, mostly to the wires on the M6 tracks beside it
+# (48.8 of 57.9 fF on the hop into wire4508). Hops whose far end reads within
+# 40 ps of the limit therefore get both neighbouring tracks cleared before
+# the route (see HOP TRACKS). A five-track wide rule, tried before, sent the
+# hops onto M2 and M4, since the spine's M6 has no five free tracks.
 set slew_limit 320.0
-set hop_margin 60.0
+set hop_margin 40.0
 set dbu [$block getDbUnitsPerMicron]
-if {[$block findNonDefaultRule wide_hop] eq "NULL"} {
-  create_ndr -name wide_hop -width {M4 0.12 M6 0.16} -spacing {M4 0.072 M6 0.072}
-}
-set wide_hop [$block findNonDefaultRule wide_hop]
 # Constant partition inputs hang on tie cells, whose slew does not count.
 proc tie_net {net} {
   set driver [$net getFirstOutput]
   return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
-set widened {}
-foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"
-      || [pin_span $net] <= $::long_net_span * $dbu || [tie_net $net]} {
+proc hop_net {net} {
+  return [expr {[$net getSigType] eq "SIGNAL" && [pin_span $net] > $::long_net_span * [[ord::get_db_block] getDbUnitsPerMicron]
+    && ![tie_net $net]}]
+}
+
+set near_hops {}
+foreach net [$block getNets] {
+  if {![hop_net $net]} {
     continue
   }
   set worst [tcl::mathfunc::max 0.0 {*}[lmap entry [load_slews $net] {lindex $entry 1}]]
   if {$worst > $slew_limit - $hop_margin} {
-    $net setNonDefaultRule $wide_hop
-    lappend widened [$net getName]
-    puts [format "ECO: wide hop %s, %.1f ps" [$net getName] $worst]
+    lappend near_hops [$net getName]
+    puts [format "ECO: hop %s, %.1f ps" [$net getName] $worst]
   }
 }
 
@@ -182,12 +182,10 @@ timed repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_touch $spanning
 
 # MARKERS OF THE LAST ROUND
-# A marker that a round leaves is met in the next round. A widened hop at a
-# marker loses its wide rule, since the router broke M6's rect-only rule at
-# a bend of the wide wire. Otherwise the cell nearest to the marker on its
-# signal nets is mirrored (N to FN, S to FS), which moves the cell's pins
-# against the supply vias and wires around it. The route stage's marker is
-# left to the first round's route.
+# A marker that a round leaves is met in the next round: the cell nearest to
+# it on its signal nets is mirrored (N to FN, S to FS), which moves the
+# cell's pins against the supply vias and wires around it. The route stage's
+# marker is left to the first round's route.
 proc router_markers {file} {
   set handle [open $file]
   set text [read $handle]
@@ -205,26 +203,10 @@ proc router_markers {file} {
 }
 
 set mirrored 0
-set narrowed_nets {}
 if {$round > 1} {
   set flips {R0 MY MY R0 MX R180 R180 MX}
   foreach marker [router_markers $::env(ECO_DRC_IN)] {
     lassign $marker names x y
-    set narrowed 0
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$name in $narrowed_nets} {
-        set narrowed 1
-      } elseif {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        lappend narrowed_nets $name
-        set narrowed 1
-        puts "ECO: $name loses its wide rule for the marker at $x $y"
-      }
-    }
-    if {$narrowed} {
-      continue
-    }
     set best ""
     set best_distance [expr {3.0 * $dbu}]
     foreach name $names {
@@ -316,14 +298,170 @@ timed global_route -end_incremental -congestion_report_file $out/reports/congest
 spread_spine_guides
 check_spine_guides
 
-# DETAILED ROUTE
-# Only the touched and widened nets lose their wires. The untouched nets keep
-# theirs with the router's patches, since this session never extracts (in an
-# earlier ECO an in-session extraction dropped the patches, and the router
-# then met 587,045 markers where every wire was kept).
-foreach name [concat $widened $narrowed_nets] {
-  dict set changed $name 1
+# HOP TRACKS
+# The nets on the M6 tracks beside a hop near the limit lose their wires and
+# are routed again. Obstructions then hold both tracks beside every hop while
+# the router works, so that no rerouted net takes them, and go again before
+# the database is written. A held track stays 0.1 um clear of the wires and
+# vias that remain on it, and tracks beside two hops are held once.
+proc layer_shapes {net layer} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set last {}
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    set name [[$decoder getLayer] getName]
+    if {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      if {$name eq $layer} {
+        lappend shapes [list $x $x $y]
+        if {[llength $last] == 3 && [lindex $last 2] eq $layer && [lindex $last 1] == $y} {
+          lappend shapes [list [expr {min([lindex $last 0], $x)}] [expr {max([lindex $last 0], $x)}] $y]
+        }
+      }
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      if {$name eq $layer} {
+        lappend shapes [list $x $x $y]
+      }
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {$layer in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+        lappend shapes [list $x $x $y]
+      }
+    }
+    set last [list $x $y $name]
+  }
+  return $shapes
 }
+
+proc subtract_intervals {intervals cut0 cut1} {
+  set result {}
+  foreach interval $intervals {
+    lassign $interval a b
+    if {$cut1 <= $a || $cut0 >= $b} {
+      lappend result $interval
+      continue
+    }
+    if {$cut0 > $a} {
+      lappend result [list $a $cut0]
+    }
+    if {$cut1 < $b} {
+      lappend result [list $cut1 $b]
+    }
+  }
+  return $result
+}
+
+set m6 [[ord::get_db_tech] findLayer M6]
+set pitch [$m6 getPitch]
+set half_width [expr {[$m6 getWidth] / 2}]
+set clearance [expr {round(0.1 * $dbu)}]
+set shortest_run [expr {10 * $dbu}]
+set spine [[lindex [$block getBlockages] 0] getBBox]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [layer_shapes $net M6] {
+    lassign $shape x0 x1 y
+    if {$y >= [$spine yMin] && $y <= [$spine yMax]} {
+      lappend occupied($y) [list $x0 $x1 [$net getName]]
+    }
+  }
+}
+set hop_runs [dict create]
+foreach y [array names occupied] {
+  foreach entry $occupied($y) {
+    lassign $entry x0 x1 name
+    if {$x1 - $x0 >= $shortest_run && ![dict exists $changed $name] && [hop_net [$block findNet $name]]} {
+      dict lappend hop_runs $name [list $x0 $x1 $y]
+    }
+  }
+}
+
+set cleared {}
+foreach name $near_hops {
+  if {![dict exists $hop_runs $name]} {
+    continue
+  }
+  foreach run [dict get $hop_runs $name] {
+    lassign $run x0 x1 y
+    foreach track [list [expr {$y - $pitch}] [expr {$y + $pitch}]] {
+      if {![info exists occupied($track)]} {
+        continue
+      }
+      foreach entry $occupied($track) {
+        lassign $entry a b other
+        set net [$block findNet $other]
+        if {$b >= $x0 && $a <= $x1 && $other ne $name && [$net getSigType] eq "SIGNAL" && ![hop_net $net]} {
+          dict set changed $other 1
+          lappend cleared $other
+        }
+      }
+    }
+  }
+}
+set cleared [lsort -unique $cleared]
+puts "ECO: [llength $cleared] nets beside [llength $near_hops] hops near the limit are routed again"
+
+set held [dict create]
+dict for {name runs} $hop_runs {
+  foreach run $runs {
+    lassign $run x0 x1 y
+    foreach track [list [expr {$y - $pitch}] [expr {$y + $pitch}]] {
+      if {$track - $half_width < [$spine yMin] || $track + $half_width > [$spine yMax]} {
+        continue
+      }
+      set free [list [list [expr {$x0 + $clearance}] [expr {$x1 - $clearance}]]]
+      if {[info exists occupied($track)]} {
+        foreach entry $occupied($track) {
+          lassign $entry a b other
+          if {![dict exists $changed $other]} {
+            set free [subtract_intervals $free [expr {$a - $clearance}] [expr {$b + $clearance}]]
+          }
+        }
+      }
+      foreach interval $free {
+        dict lappend held $track $interval
+      }
+    }
+  }
+}
+set obstructions {}
+dict for {track intervals} $held {
+  set merged {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval a b
+    if {[llength $merged] > 0 && $a <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $b)}]
+    } else {
+      lappend merged [list $a $b]
+    }
+  }
+  foreach interval $merged {
+    lassign $interval a b
+    if {$b - $a >= $dbu} {
+      lappend obstructions [odb::dbObstruction_create $block $m6 $a [expr {$track - $half_width}] \
+        $b [expr {$track + $half_width}]]
+    }
+  }
+}
+puts "ECO: [llength $obstructions] obstructions hold the M6 tracks beside [dict size $hop_runs] hops"
+
+# DETAILED ROUTE
+# Only the touched nets and those beside hops lose their wires. The
+# untouched nets keep theirs with the router's patches, since this session
+# never extracts (in an earlier ECO an in-session extraction dropped the
+# patches, and the router then met 587,045 markers where every wire was
+# kept).
 set drc_report $out/reports/eco_drc_$round.rpt
 if {[dict size $changed] == 0} {
   puts "ECO: nothing changed, the routed wires are kept"
@@ -343,13 +481,17 @@ if {[dict size $changed] == 0} {
     -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ROUTE_END_PASS)
   set_thread_count $::env(THREADS)
 }
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 check_antennas -report_file $out/reports/eco_antennas_$round.txt
 
 set handle [open $out/reports/eco_round_$round.txt w]
-puts $handle [format "%-26s %10d" "hops widened" [llength $widened]]
+puts $handle [format "%-26s %10d" "hops near the limit" [llength $near_hops]]
+puts $handle [format "%-26s %10d" "nets beside them" [llength $cleared]]
+puts $handle [format "%-26s %10d" "tracks held" [llength $obstructions]]
 puts $handle [format "%-26s %10d" "load nets split" $grouped]
 puts $handle [format "%-26s %10d" "cells mirrored" $mirrored]
-puts $handle [format "%-26s %10d" "hops narrowed" [llength [lsort -unique $narrowed_nets]]]
 puts $handle [format "%-26s %10d" "cells added" $added]
 puts $handle [format "%-26s %10d" "nets touched" [dict size $changed]]
 puts $handle [format "%-26s %10d" "router markers" [marker_count $drc_report]]
