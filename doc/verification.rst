@@ -465,8 +465,10 @@ the first column are those of the draw, which the new tests did not move.
      - Every whole unit writes that word four times, so the inversion
        cancels before the row is counted.
      - No test. The argument below shows that no input at the ports of
-       ``ldpc_decoder`` reveals it.
-     - mut_top: survived, as argued
+       ``ldpc_decoder`` that the interface specification allows reveals
+       it, including a core reset at any point of a unit.
+     - mut_top: survived, as argued. The mutated model passes all eleven
+       runs with this mutant on.
    * - ``ldpc_check_lane.sv`` line 35, top 30: compare
        ``magnitude[k] <= t`` stuck at 0 in lane 12 of ``u_proc5``
      - Only a lane in which one edge alone holds a magnitude at or below
@@ -536,11 +538,59 @@ word of each slot exactly four times:
   too.
 
 The toggles between a clear and a count are therefore a multiple of four,
-and the counted word is right. The same holds for every bit of every word.
-The argument rests on whole units at the exit. A reset could cut a unit
-there only if the exit left reset while the last processor was still
-sending. We did not check the reset timing of the stations cycle by cycle
-for this.
+and the counted word is right. The clearing write toggles the bit too, so
+it counts among them. The same holds for every bit of every word.
+
+The argument rests on whole units at the exit, that is, on the exit's group
+count (modulo 64 from its reset) being 0 at the first group of every unit.
+Every unit has 64 groups, so only a core reset could misplace the count,
+and the reset timing keeps it aligned:
+
+- ``u_core_reset_sync`` releases ``core_rst_n`` through two flip-flops, so
+  however short the ``rst_n`` pulse, ``core_rst_n`` is low at two or more
+  consecutive rising edges of ``clk``. Call the first of them ``a`` and the
+  last ``b``, with ``b`` at least ``a + 1``.
+- ``ldpc_exit`` registers the reset once. Its registers therefore reset at
+  edges ``a + 1`` to ``b + 1``, and it first loads ``x0_valid`` from
+  ``hout_ctrl`` at edge ``b + 2``.
+- ``u_proc7`` takes the reset through ``u_rst_station0`` and its own pin
+  register, so its ``hout_ctrl`` register is cleared at edges ``a + 2`` to
+  ``b + 2``. The last group that it sent before its reset left at edge
+  ``a + 1`` and reached the exit at edge ``a + 2``, while the exit was in
+  reset. What the exit loads at edge ``b + 2`` left at edge ``b + 1``,
+  which is a cleared value.
+- After its reset a processor hands on only units that it received since
+  the reset (Processor design notes, section Output staging and handoff
+  timing), and the entry sends only whole units. The exit's first group
+  after a reset is therefore the first group of a whole unit.
+
+An APB reset and a cleared ``ENABLE`` reset nothing in the processors or the
+exit, and a frame cut by either is completed with whole erasure units
+(Tenino-LDPC interface specification, section Enable and ready). In the
+RTL, ``scan_en`` at 1 opens the clock gate of every syndrome word, which
+would then be written in every cycle, and the inversion could reach the
+count. The interface specification holds ``scan_en`` at 0 in functional use
+and gives no result to compare with, so no test uses it.
+
+We checked the argument on two copies of ``ldpc_tb`` outside the
+repository. The first counted the writes to every syndrome word between its
+clear and its count, and checked that every unit at the exit holds each
+word of each type once. It found no fault in the eleven runs. Nor did it in
+three runs (seeds 1, 2 and 3) of 128 core resets each, two at each of the
+64 group positions of a unit at the exit, with pulses of 0.05 ns and of 0.1
+to 3 ns. Each of these runs ends with two frames compared with the model.
+
+The second copy reads only the ports and was built with the sign-off's
+mutated model. It streams a whole frame 1 of the ``reset`` case and reads
+``LAST_UNSAT``, then cuts frame 0 with a core reset 0 to 127 cycles after
+one of its payload words, 128 times in all. ``LAST_UNSAT`` read 1 every
+time, as the model gives, with mutant 31 on and with no mutant, and with
+seeds 1 and 2.
+
+A repeat of the top's check after this (``signoff run
+signoff/ldpc_decoder.toml --only mutants -j 4``) drew the same mutants and
+again caught 29 of 30 and 20 of 20 in 644 s, with 31 the survivor. The
+bench check of the same tree passed its 15 items.
 
 Hand check of the new tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
