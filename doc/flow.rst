@@ -615,6 +615,22 @@ asks. Hold is repaired 20 ps past zero, since the global routes moved the
 trunk and the top's tree by 20 to 60 ps against the estimate that the lines
 were balanced on.
 
+The steps that the two levels share are written once.
+``flow/lib/clock_tree.tcl`` holds the clock gate clones, the builder's call,
+the clock buffers, the detached macro clock pins, the reorder of one scan
+band and the legalization, and ``flow/lib/cts_common.tcl``, which
+``cts.tcl`` and ``cts_top.tcl`` source after their own steps, reads the SDC
+again, repairs, checks and reports, as ``finish_common.tcl`` does for the
+final stage.
+
+Run from the same scan databases, the shared scripts gave the same reports
+and scan chains as the two separate ones, and the same databases up to
+``optimize_mirroring``. That pass broke ties of equal wire length
+differently for 2 cells of the processor and 5 of the top, all orientation
+only. Its ties follow the session's memory layout: the separate top script
+also flipped 5 cells between two of its own runs. A rebuild at a fixed
+thread count therefore does not repeat the clock-tree database exactly.
+
 Routing
 ~~~~~~~
 

@@ -35,7 +35,8 @@ $(PROC)/4_1_scan.odb $(PROC)/scan_chains.txt &: $(PROC)/4_1_scan.stamp
 
 # CLOCK TREE
 $(PROC)/4_cts.stamp: FORCE $(PROC)/4_1_scan.odb $(KIT_CORNER_FILES)
-	$(call stamp,$(PROC)/4_1_scan.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/cts.tcl $(PROC_SETUP),$(PROC_SDC))
+	$(call stamp,$(PROC)/4_1_scan.odb $(PROC_SDC) $(BACKEND_LIB) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/lib/cts_common.tcl \
+	  $(PROC_SETUP),$(PROC_SDC))
 
 $(PROC)/4_cts.odb: $(PROC)/4_cts.stamp
 	$(call run_tool,env BLOCK=ldpc_processor OUT=$(PROC) THREADS=$(THREADS) SDC=$(PROC_SDC) \

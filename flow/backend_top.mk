@@ -51,8 +51,8 @@ $(TOP)/4_1_scan.odb $(TOP)/scan_chains.txt &: $(TOP)/4_1_scan.stamp
 
 # CLOCK TRUNK AND TREES
 $(TOP)/4_cts.stamp: FORCE $(TOP)/4_1_scan.odb $(KIT_CORNER_FILES)
-	$(call stamp,$(TOP)/4_1_scan.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/cts_top.tcl $(TOP_SETUP) \
-	  $(TOP_VIEW_FILES) $(PROC_CHAINS),$(TOP_SDC) $(TOP_PROC_VIEWS))
+	$(call stamp,$(TOP)/4_1_scan.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/cts_top.tcl flow/lib/clock_tree.tcl \
+	  flow/lib/cts_common.tcl $(TOP_SETUP) $(TOP_VIEW_FILES) $(PROC_CHAINS),$(TOP_SDC) $(TOP_PROC_VIEWS))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
 	$(call run_tool,env $(TOP_ENV) $(call top_stage,cts_top.tcl),$(TOP)/cts.log)

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/partitions.tcl
+source flow/lib/clock_tree.tcl
 
 read_top_views {SS FF}
 read_db $out/4_1_scan.odb
@@ -10,24 +11,12 @@ set_parasitics
 routing_settings
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 set pclk_net [[$block findBTerm pclk] getNet]
-
-proc new_buffer {master name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc drive {inst name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $net
-}
+# Repair and the clock buffers put cells over the partitions and in the spine,
+# where no row exists.
+set cells_into_rows 1
 
 # FLOORPLAN GEOMETRY
 set lower {}
@@ -72,87 +61,17 @@ proc partition_column {inst} {
 }
 
 # CLOCK GATE CLONES
-# As in the processor, every clock gate is cloned for each 20 um tile that
-# holds its flops, at most 16 flops a clone, and each clone stands at the
-# centre of its flops and drives them unbuffered.
-set tile [expr {round($clock_gate_tile * $dbu)}]
-set gate_master [$db findMaster $clock_gate_cell]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-set clones 0
-foreach gate $gates {
-  set gated [[$gate findITerm GCLK] getNet]
-  set tiles [dict create]
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] ok x y
-      if {$x > $column_edge} {
-        error "cts: [$gate getName] gates a flop beyond the column"
-      }
-      dict lappend tiles [expr {$x / $tile}],[expr {$y / $tile}] [list $iterm $x $y]
-    }
-  }
-  set groups {}
-  foreach key [lsort [dict keys $tiles]] {
-    set sinks [lsort -integer -index 1 [dict get $tiles $key]]
-    set parts [expr {([llength $sinks] + $clock_gate_sinks - 1) / $clock_gate_sinks}]
-    for {set part 0} {$part < $parts} {incr part} {
-      lappend groups [lrange $sinks [expr {$part * [llength $sinks] / $parts}] \
-        [expr {($part + 1) * [llength $sinks] / $parts - 1}]]
-    }
-  }
-  $gate swapMaster $gate_master
-  set index 0
-  foreach sinks $groups {
-    if {$index == 0} {
-      set clone $gate
-    } else {
-      set clone [odb::dbInst_create $block $gate_master [$gate getName]_$index]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block [$gated getName]_$index]
-      [$clone findITerm GCLK] connect $net
-      foreach sink $sinks {
-        [lindex $sink 0] disconnect
-        [lindex $sink 0] connect $net
-      }
-      incr clones
-    }
-    set x [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]
-    set y [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]]
-    $clone setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $clone setPlacementStatus PLACED
-    incr index
-  }
-}
-puts "clock gates: [llength $gates] gates, $clones clones added"
-
-# The clones' enable and scan enable nets are repaired with the case analysis
-# lifted. The constraints are read again once the tree is built.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-timed repair_design {*}$repair_design_args
-move_cells_into_rows
-timed detailed_placement
+clone_clock_gates $column_edge
 
 # SINKS
 # The partition pins leave the clock net for the trunk. Sinks in the gaps east
 # of the column (the stations) get a line of their own in their gap, the rest
 # form the top logic's tree.
-set partition_pins {}
+set partition_pins [detach_macro_clock_pins $clock_net]
 set gap_sinks [dict create]
 set top_sinks {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
-    continue
-  }
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend partition_pins $iterm
     continue
   }
   lassign [$iterm getAvgXY] ok x y
@@ -166,7 +85,7 @@ foreach iterm [$clock_net getITerms] {
   }
   dict lappend gap_sinks $gap $iterm
 }
-foreach iterm [concat $partition_pins $top_sinks [concat {*}[dict values $gap_sinks]]] {
+foreach iterm [concat $top_sinks [concat {*}[dict values $gap_sinks]]] {
   $iterm disconnect
 }
 
@@ -270,14 +189,25 @@ puts "clock sinks: [llength $partition_pins] partition pins, [llength $top_sinks
 # TREES
 # The builder gets only the top logic's net and pclk, so the trunk and the
 # station lines stay as built.
-estimate_parasitics -placement
-timed clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -clk_nets [list [$top_net getName] [$pclk_net getName]]
+build_clock_tree [list [$top_net getName] [$pclk_net getName]]
 
 # FAR SINKS
 # The builder hung the pclk reset synchronizer at the west edge on a leaf
 # 120 um away, whose clock slew then broke the limit. Sinks that far from
 # their leaf buffer get a buffer of their own at their centre.
+proc buffer_sinks {net iterms name} {
+  set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set inst [new_buffer $::far_sink_buffer $name $x $y]
+  [$inst findITerm A] connect $net
+  set buffered [drive $inst ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}
+
 set far [expr {round($far_sink_distance * $dbu)}]
 set far_buffers 0
 foreach net [$block getNets] {
@@ -296,26 +226,17 @@ foreach net [$block getNets] {
     }
     lassign [$iterm getAvgXY] ok x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
-      lappend sinks [list $iterm $x $y]
+      lappend sinks $iterm
     }
   }
   if {[llength $sinks] == 0} {
     continue
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
-  set inst [new_buffer $far_sink_buffer [$net getName]_far $x $y]
-  [$inst findITerm A] connect $net
-  set far_net [drive $inst [$net getName]_far_net]
-  foreach sink $sinks {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $far_net
-  }
+  buffer_sinks $net $sinks [$net getName]_far
   incr far_buffers
 }
 puts "far clock sinks: $far_buffers buffers"
-move_cells_into_rows
-timed detailed_placement
+legalize
 
 # SLOW SINKS
 # A sink can still see a slow edge from a leaf net whose wire runs on to a far
@@ -345,21 +266,10 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   dict for {name iterms} $slow {
-    set net [$block findNet $name]
-    set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    set inst [new_buffer $far_sink_buffer ${name}_slow$round $x $y]
-    [$inst findITerm A] connect $net
-    set slow_net [drive $inst ${name}_slow${round}_net]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $slow_net
-    }
+    buffer_sinks [$block findNet $name] $iterms ${name}_slow$round
     incr slow_buffers
   }
-  move_cells_into_rows
-  timed detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 puts "slow clock sinks: $slow_buffers buffers, [dict size $slow] nets still over [format %.1f $slow_limit] ps at SS"
@@ -520,20 +430,14 @@ lappend balanced [balance top $top_driver $column_pins $target]
 dict for {gap driver} $station_drivers {
   lappend balanced [balance station_$gap $driver [dict get $station_pins $gap] $target]
 }
-move_cells_into_rows
-timed detailed_placement
+legalize
 
 # SCAN REORDER
-# As in the processor, a chain stitched by location hops between leaves of
-# different arrival and misses hold. Each chain keeps its flops, but within
-# windows along its bands it now runs from the latest clock leaf to the
-# earliest: the band from scan_in to u_proc0 west to east, the band from
-# u_proc7 to scan_out east to west. The gap flops keep their order, and the
-# flop next to a scan port is the one of its window nearest the mean
-# arrival, since the port's budget counts from there.
+# Each chain is ordered in two bands of the column: the band from scan_in to
+# u_proc0 west to east, the band from u_proc7 to scan_out east to west. The
+# gap flops keep their order, and each clock has a mean arrival of its own.
 estimate_parasitics -placement
 worst_slack -max
-set window [expr {round($scan_window * $dbu)}]
 set means [dict create]
 foreach clock {clk pclk} {
   set arrivals [lmap pin [top_register_pins $clock] {get_property $pin arrival_max_rise}]
@@ -587,97 +491,19 @@ foreach chain [trace_top_chains] {
     if {[llength $band] < 2} {
       continue
     }
-    set clock [clock_root [[lindex $band 0] findITerm CLK]]
-    set mean [dict get $means $clock]
-    set first_net [[[lindex $band 0] findITerm SI] getNet]
-    foreach inst [lrange $band 1 end] {
-      lappend stale [[[$inst findITerm SI] getNet] getFirstOutput]
-    }
-    lappend stale [[$sink getNet] getFirstOutput]
-
-    set leaf_arrival [dict create]
-    set keyed {}
-    foreach inst $band {
-      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-      lassign [[$inst findITerm CLK] getAvgXY] ok x y
-      set column [expr {$direction * ($x / $window)}]
-      set key $column,[[[$inst findITerm CLK] getNet] getName]
-      if {![dict exists $leaf_arrival $key] || $arrival > [dict get $leaf_arrival $key]} {
-        dict set leaf_arrival $key $arrival
-      }
-      lappend keyed [list $inst $column $key $y $arrival]
-    }
-    # {inst column leaf_arrival leaf y arrival}
-    set sorted {}
-    foreach entry $keyed {
-      lassign $entry inst column key y arrival
-      lappend sorted [list $inst $column [dict get $leaf_arrival $key] $key $y $arrival]
-    }
-    set sorted [lsort -integer -index 4 $sorted]
-    set sorted [lsort -index 3 $sorted]
-    set sorted [lsort -real -decreasing -index 2 $sorted]
-    set sorted [lsort -integer -index 1 $sorted]
-    foreach end $ends {
-      set column [lindex $sorted [expr {$end eq "first" ? 0 : "end"}] 1]
-      set best {}
-      set position 0
-      foreach entry $sorted {
-        if {[lindex $entry 1] == $column} {
-          set offset [expr {abs([lindex $entry 5] - $mean)}]
-          if {$best eq "" || $offset < [lindex $best 1]} {
-            set best [list $position $offset]
-          }
-        }
-        incr position
-      }
-      set entry [lindex $sorted [lindex $best 0]]
-      set sorted [lreplace $sorted [lindex $best 0] [lindex $best 0]]
-      set sorted [expr {$end eq "first" ? [linsert $sorted 0 $entry] : [linsert $sorted end $entry]}]
-    }
-
-    set net $first_net
-    foreach entry $sorted {
-      set si [[lindex $entry 0] findITerm SI]
-      $si disconnect
-      $si connect $net
-      set net [[[lindex $entry 0] findITerm QN] getNet]
-    }
-    $sink disconnect
-    $sink connect $net
-    incr reordered [llength $sorted]
+    set mean [dict get $means [clock_root [[lindex $band 0] findITerm CLK]]]
+    lappend stale {*}[reorder_scan_band $band $sink $direction $ends $mean y]
+    incr reordered [llength $band]
   }
 }
 remove_dangling_buffers $stale
 puts "scan reorder: $reordered flops in new order"
 write_top_chains $out/scan_chains.txt $out/reports/scan_chains.txt $::env(PROC_CHAINS)
-move_cells_into_rows
-timed detailed_placement
+legalize
 
-# CONSTRAINTS AFTER THE TREE
-# The port budgets move to the registers' mean arrival once the tree is built.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_stage_timing $out/reports/cts_before_repair.txt "Timing after the clock tree before repair, SS and FF"
+source flow/lib/cts_common.tcl
 
-# REPAIR
-timed repair_design {*}$repair_design_args
-timed repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -max_passes 10 \
-  -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
-timed repair_timing -hold -hold_margin $hold_margin
-move_cells_into_rows
-timed detailed_placement
-optimize_mirroring
-check_placement
-estimate_parasitics -placement
-
-# CHECKS AND REPORTS
-global_connect
-check_constrained
-check_macros $macro_orients
-check_supplies
-report_stage_timing $out/reports/cts_timing.txt "Timing after the clock tree, SS and FF, placement parasitics"
+# TOP REPORTS
 report_clock_figures $out/reports/cts_clocks.txt "Clocks after the tree, placement parasitics"
 set handle [open $out/reports/cts_clocks.txt a]
 foreach entry $balanced {
