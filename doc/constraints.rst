@@ -62,6 +62,9 @@ The partition's timing views are written with ``SDC_NO_CLOCK_DRIVER=1``,
 which drops the driving cell on ``clk``. Note that ``write_timing_model``
 counts the clock driver into every arc, and the top would then read hold
 about 25 ps better than it is. Sign-off leaves the variable unset.
+``write_timing_model`` also ignores the session's derates, so the views
+stage sets each setup and hold value again from the derated timer (see
+Where the views are optimistic).
 
 Drivers and loads
 -----------------
@@ -319,6 +322,83 @@ out up to 54.4 ps more optimistic in setup at SS (``scan_*``, ``u_proc3``),
 76.6 ps at FF (``hin_*``, ``u_proc7``) and 24.1 ps in hold at FF (``hin_*``,
 ``u_proc4``), much as at the release. The views' generation was not
 changed.
+
+At run hop_tracks, whose ECO held the hops' M6 tracks instead of widening
+them, flat timing in ``func`` meets every group again. The worst instance
+of each group at SS setup and FF hold:
+
+=========  ===========  ==========  ==========  ==========
+group      setup SS     instance    hold FF     instance
+=========  ===========  ==========  ==========  ==========
+rst_n      +72.5        u_proc2     +90.1       u_proc0
+cfg_word   +119.2       u_proc6     +59.1       u_proc5
+hin_*      +208.9       u_proc1     +18.6       u_proc0
+hout_*     +208.9       u_proc0     +35.2       u_proc7
+scan_*     +303.6       u_proc5     +43.9       u_proc2
+llr_*      +77.5        top         +55.2       top
+pay_*      +322.5       top         +15.4       top
+apb_*      +4,726.8     top         +21.6       top
+=========  ===========  ==========  ==========  ==========
+
+Over the whole design flat timing reads +10.7 ps of setup at SS and +3.5 ps
+of hold at FF, both inside a partition, as at run eco_rounds. ``shift``
+meets every group too, with the same hold figures. Read with the views of
+that run (written before the derated checks), the groups come out up to
+54.5 ps more optimistic in setup at SS (``scan_*``, ``u_proc3``), 75.2 ps at
+FF (``hout_*``, ``u_proc5``) and 24.1 ps in hold at FF (``hin_*``,
+``u_proc4``), as before.
+
+Where the views are optimistic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took the worst path of three groups apart at run eco_rounds, once in flat
+timing and once with the views, from the same routed databases and SPEF.
+The top's clock latency, uncertainty and CRPR came out the same in both. The
+difference lies in the partitions' arcs:
+
+=====================================  =========  ==========  ==========  ==============================
+path                                   flat       view        difference  where
+=====================================  =========  ==========  ==========  ==============================
+hold FF, ``u_proc3`` to ``u_proc4``,   +86.4      +110.5      24.1        hold arc 21.7, clock-to-output
+``hin_data[239]``                                                         arc 2.4
+setup SS, ``u_proc2`` to ``u_proc3``,  +208.0     +258.3      50.3        setup arc 35.6, clock-to-output
+``hin_data[219]``                                                         arc and wire 14.7
+setup SS, ``u_cfg_station3`` to        +337.8     +392.2      54.4        setup arc 54.4
+``u_proc3/scan_in[0]``
+=====================================  =========  ==========  ==========  ==============================
+
+Three terms make up the arcs' error:
+
+- ``write_timing_model`` ignores every derate of the session, although the
+  partition's constraints set the 5% derates. Flat timing derates the data
+  path and the clock inside the partition, and the view does not. This is
+  6.7 + 3.7 ps of the hold arc above, 8.9 + 10.4 ps of the first setup arc
+  and about 20 ps of the second.
+- The view is characterised with an ideal clock at ``clk`` and a
+  ``BUFx2``-driven data input (about 17 ps of slew). The top delivers 71 to
+  105 ps of clock slew at the partitions' ``clk`` and 178 to 284 ps at the
+  far ends of ``hin_*`` and ``scan_in*``, so the first cells inside are
+  slower in flat timing (``clkbuf_0`` 27.7 ps against 17.1 ps, the first
+  hold buffer of ``hin_data[219]`` 66.2 ps against 29.5 ps).
+- The clock-to-output arc is the latest arrival, and the top also uses it
+  for hold (2.4 ps).
+
+In a scratch run, each setup and hold value of the view was set again from
+the derated timer after ``write_timing_model`` (the data's delay from the
+pin to the register, less or plus the clock's delay to it, plus the library
+check). Without derates this reproduces all 1,160 values of the written
+view to 0.01 ps. With them the largest differences fall from 24.1 to
+13.6 ps (hold FF), 50.3 to 30.7 ps and 54.4 to 34.4 ps (setup SS), and
+76.6 to 64.0 ps (setup FF). Characterising the inputs over the slews that
+the routed top delivers closed the setup terms but made other instances up
+to 51 ps pessimistic, and it needs the data inputs' driving cell dropped
+from the constraints. The first change is now the views stage's own
+(``rewrite_checks`` in ``views.tcl``), and it gave the same views at SS and
+FF as the scratch run. The views of runs release to hop_tracks were written
+before it, and the next build of the views will rebuild the top from its
+scan stage. The second change was not made, and the remaining 13.6 ps of
+hold optimism at FF needs a fast clock-to-output arc in the views or a
+margin at the top.
 
 The revision took the entry's hop into ``u_proc0`` from +1.3 to +38.5 ps of
 hold. The thinnest hold is now ``u_proc7``'s ``hout_*`` into the exit

@@ -11,11 +11,11 @@ array over its M9 straps. The ports, registers and reset behaviour are given
 in the Tenino-LDPC interface specification, and the budgets in the
 constraint notes.
 
-The design is not signed off. The misses still open are listed under
-Misses. Every figure below names the run it comes from. The power
-figures, the misses and the budget record come from run release, the
-release run of both levels; tables that name an older run keep its
-figures. The runs are described in the run table.
+Both levels pass sign-off: the partition in run release, the release run
+of both levels, and the top in run hop_tracks, which repaired the release
+run's routed top again. Every figure below names the run it comes from, and
+tables that name an older run keep its figures. The runs are described in
+the run table.
 
 Hand-off views
 --------------
@@ -457,25 +457,13 @@ of every conflict (sections Resets, Commit and Conflicts).
 Misses
 ------
 
-Each miss below stands in the pending list with its figure. The partition
-has none: it is signed off (run release). The top's figures are from run
-eco_rounds, the release run's routed top repaired again in three ECO rounds.
-
-=================  ==========================================================================
-item               state
-=================  ==========================================================================
-electrical         5 pins over the 320 ps slew limit at SS, worst 375.9 ps, all at the far
-                   ends of 200 um gap-to-gap hops of the broadcast and ``scan_en``; the spine
-                   has no rows and no spare M6 tracks for wider wires
-routing            1 M6 spacing fault in sign-off's routing check, between the widened hop
-                   ``net5097`` and ``net5068`` at (205.3, 107.8) um; the router reported none
-=================  ==========================================================================
-
-The whole run's stream lacked 1 M2 wire of the database. Streamed again,
-the top passes LVS and DRC alone (``--only lvs``, ``--only drc``). Setup,
-hold, clock skew and slew, IR drop, equivalence and the RTL comparison pass
-at both levels in sign-off (top +63.7 ps setup at SS,
-+10.3 ps hold at FF; partition +10.7 and +6.7 ps).
+Neither level has a miss in sign-off, and the pending list is empty. The
+partition is signed off (run release). The top's figures are from run
+hop_tracks, the release run's routed top repaired again in three ECO rounds
+that hold the M6 tracks beside the gap-to-gap hops: SIGNOFF PASS with setup
++63.7 ps at SS, hold +10.3 ps at FF, and a worst slew of 287.7 ps at the end
+of a hop. A whole ``make signoff`` from a clean checkout of that commit has
+not been run.
 
 Not checked
 -----------

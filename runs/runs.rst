@@ -297,6 +297,16 @@ fixes.
      - 0
      - 0 router markers; 1 sign-off routing fault; 0 DRC faults
      - 897.0 x 216.5 um
+   * - hop_tracks, top
+     - 31d40f2
+     - ldpc_decoder
+     - GDS, SIGNOFF PASS (also with ``--release``)
+     - +63.7
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 router markers; 0 sign-off routing faults; 0 DRC faults
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -379,3 +389,10 @@ Records
   faults to 0, slew misses from 25 to 5 (the hops), and flat timing is met
   in both modes. The stream's path tails, the equivalence of the lower
   row's scan inputs and the RTL comparison of ``u_unsat`` were corrected.
+- Held hop tracks (hop_tracks): the release run's routed top repaired again
+  in three ECO rounds that route the nets beside the hops near the slew
+  limit again and hold both M6 tracks beside every hop free while the
+  router works, in place of the wide rule. Slew misses fell from 22 to 0
+  (the worst hop from 360.7 to 287.7 ps), the spacing fault beside the wide
+  hop went with the rule, and the top passed its whole sign-off run, again
+  with ``--release``, and flat timing in both modes.

@@ -11,11 +11,11 @@ ldpc_decoder,lane_gbps,0.56243
 ldpc_decoder,max_delays_ns,0.889
 ldpc_decoder,payload_gbps,8.99888
 ldpc_decoder,period_ns,0.889
-ldpc_decoder,power_mw,309.559
-ldpc_decoder,setup_slack_ns,0.063695
+ldpc_decoder,power_mw,309.564
+ldpc_decoder,setup_slack_ns,0.063698
 ldpc_decoder,synth_cells,30154
 ldpc_decoder,timed_endpoints,46418
-ldpc_decoder,wire_length_um,567155
+ldpc_decoder,wire_length_um,567286
 ldpc_processor,bench_lanes,16
 ldpc_processor,bench_payload_bits_per_cycle,8
 ldpc_processor,cell_area_um2,8185.18

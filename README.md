@@ -8,33 +8,30 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run eco_rounds](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run hop_tracks](runs/ldpc_decoder_route.png)
 
 Release 1.0 is the design and flow at commit 6bf5b0c, built from an empty
-build folder and signed off in run release (record: the release run in the
-run records). The top was then repaired again from the release run's routed
-database in run eco_rounds (commits 097b34a and 12daa4b), which changes the
-top's ECO stage and stream and the top's sign-off configuration, not the
-RTL or the stages before the ECO.
+build folder in run release. The top was repaired again from that run's
+routed database in runs eco_rounds and hop_tracks, which change the top's
+ECO stage, its stream and its sign-off configuration, not the RTL or the
+stages before the ECO. A whole `make signoff` from a clean checkout of the
+current commit has not been run yet.
 
 **`ldpc_processor` is signed off**: SIGNOFF PASS in its whole sign-off run
-and again with `--release` (run release).
+and again with `--release` (run release), and on its rewritten stream (run
+eco_rounds).
 
-**`ldpc_decoder` is not signed off.** In run eco_rounds it passes every
-check but three: slack (+63.7 ps setup at SS, +10.3 ps hold at FF), clocks,
-IR drop, equivalence, the RTL comparison, DRC and LVS of the corrected
-stream. It misses:
-- slew: 5 pins over 320 ps at SS (worst 375.9 ps), all at the far ends of
-  200 um gap-to-gap hops, which the spine, with no rows and no spare M6
-  tracks, leaves no way to buffer or widen. Three attempts have missed;
-- routing: 1 M6 spacing fault beside a widened hop in sign-off's routing
-  check, which the router did not report;
-- the whole run's LVS and DRC read a stream with 1 M2 wire missing, since
-  corrected and passed alone (`--only lvs`, `--only drc`).
+**`ldpc_decoder` is signed off in run hop_tracks**: SIGNOFF PASS in its whole
+sign-off run and again with `--release`, on the database of the current ECO
+(commit 31d40f2), with
+setup +63.7 ps at SS, hold +10.3 ps at FF, no slew miss (worst 287.7 ps at
+the end of a gap-to-gap hop) and no routing, DRC or LVS fault. The ECO now
+holds the M6 tracks beside the hops free, in place of the wide rule that
+had left 5 slew misses and 1 spacing fault in run eco_rounds.
 
-Flat timing of both levels now meets setup and hold in both modes (`rst_n`
-of `u_proc2` at +64.3 ps, against -21.6 ps in run release). Every open item
-is listed with its figure in `signoff/pending`.
+Flat timing of both levels meets setup and hold in both modes, and the
+project's scripts pass (scan shift of both levels, clock check, floorplan
+check, utilization). Nothing stands in the pending list.
 
 ## RTL freeze
 
@@ -60,23 +57,23 @@ logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
-| target (the specification's) | measured (processor: run release, commit 6bf5b0c; top: run eco_rounds, commit 097b34a; unless named) |
+| target (the specification's) | measured (processor: run release, commit 6bf5b0c; top: run hop_tracks, commit 31d40f2; unless named) |
 |---|---|
 | core clock 889 ps at SS | processor +10.7 ps, top +63.7 ps in every mode (sign-off); flat timing +10.7 ps over the whole design, met in both modes |
-| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +10.3 ps (sign-off); flat timing +3.5 ps worst over the whole design, +14.9 ps on the partition pins |
+| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +10.3 ps (sign-off); flat timing +3.5 ps worst over the whole design, +18.6 ps on the partition pins |
 | payload 9 Gb/s | 8.999 Gb/s (sign-off goal); 8 bits a cycle in the bench |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5624 Gb/s each |
 | partition utilization 50% at RTL freeze | 49.95% placed (backend_proc_frozen, 66f33d9), 53.8% routed |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um |
 | SLVT at most 35% of cells | processor 0.24%, top 0.48% routed |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat slack +75.8, +326.0 and +4,726.8 ps |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat slack +77.5, +322.5 and +4,726.8 ps |
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.354% (VSS), top 1.692% (VSS) against its 2.4%; 2.05% in sum |
 | 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.56 mW the top |
-| DRC and LVS | processor: 0 DRC, LVS clean; top: 0 DRC faults, and 1 M2 wire missing from the whole run's stream; streamed again, LVS and DRC pass alone |
-| max slew 320 ps | processor met; top 5 pins over, worst 375.9 ps, at the ends of gap-to-gap hops |
+| DRC and LVS | processor: 0 DRC, LVS clean; top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
+| max slew 320 ps | processor met; top met, worst 311.6 ps (an entry cell) and 287.7 ps at the far end of a gap-to-gap hop |
 | cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) |
 | coverage 90% of lines and branches | 100% of lines, 98.9% of branches |
-| mutants caught: 85% and 70% | processor 100%; top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit), not yet answered by a test |
+| mutants caught: 85% and 70% | processor 100%; top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as the verification notes argue |
 | scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,628 flops; each shifts its pattern through on the final netlist |
 
 The cell counts are about twice the plan's estimates. The reasons are given
@@ -105,9 +102,9 @@ modes and the clock check. It runs outside CI. In the release run, on a
 top 2 h 18 min, the top's sign-off run 80 min and the scripts about 15 min.
 The top's routing peaked at 37.3 GB on 6 threads, in its ECO
 (`TOP_ROUTE_THREADS`; 41 GB on 8 threads in run top_closure), so a 48 GB
-machine needs a swap file. The top's ECO now runs in three rounds, which
-took 2 h 20 min in run eco_rounds against 65 min for the release run's one
-(peak 25.1 GB), so a whole `make signoff` takes about 6 h. `make view-vs-flat` and `make ir-map` add the
+machine needs a swap file. The top's ECO now runs in three rounds on 8
+threads (`TOP_ECO_ROUTE_THREADS`), which took 89 min in run hop_tracks at a
+peak of 20.6 GB, so a whole `make signoff` should take about 5 h. `make view-vs-flat` and `make ir-map` add the
 views' error per port group and the IR pictures.
 
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
