@@ -468,6 +468,11 @@ not been run.
 Not checked
 -----------
 
+- The partition's Liberty views of run hop_tracks were written before the
+  views stage set their checks from the derated timer. Against flat timing
+  they read up to 75.2 ps optimistic in setup and 24.1 ps in hold at FF
+  (constraint notes, section Where the views are optimistic), so timing at
+  the next level must allow for it or be flat.
 - The register file has a typical timing view only, derated by 10%, no
   layout and no power data. Its timing, power and IR figures are
   estimates, and the GDS holds an empty cell for it.
@@ -476,8 +481,6 @@ Not checked
 - No noise or crosstalk analysis was run.
 - ASAP7 has no antenna rules, so antennas were not checked at either level.
 - There are no RC corners, since the kit has one set of extraction rules.
-- The new abstract has not been through a top route yet, so the top's
-  figures above are from the old one.
 - The hand-off check tests that each view is there, not empty and holds the
   line that marks its kind. It does not read a GDS beyond its size, and it
   does not compare the views with each other. The written SDC is not read
