@@ -23,11 +23,15 @@ eco_rounds).
 
 **`ldpc_decoder` is signed off in run hop_tracks**: SIGNOFF PASS in its whole
 sign-off run and again with `--release`, on the database of the current ECO
-(commit 31d40f2), with
-setup +63.7 ps at SS, hold +10.3 ps at FF, no slew miss (worst 287.7 ps at
-the end of a gap-to-gap hop) and no routing, DRC or LVS fault. The ECO now
+(commit 31d40f2). Setup is +63.7 ps at SS and hold +10.3 ps at FF, no pin
+misses the slew limit (worst 311.6 ps, and 287.7 ps at the far end of a
+gap-to-gap hop), and there is no routing, DRC or LVS fault. The ECO now
 holds the M6 tracks beside the hops free, in place of the wide rule that
 had left 5 slew misses and 1 spacing fault in run eco_rounds.
+
+The shared clock-tree scripts (44011a8) and the views' derated checks
+(6b77df7) came after that build and have not been through a whole build
+yet.
 
 Flat timing of both levels meets setup and hold in both modes, and the
 project's scripts pass (scan shift of both levels, clock check, floorplan
