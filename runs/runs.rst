@@ -307,6 +307,26 @@ fixes.
      - 0
      - 0 router markers; 0 sign-off routing faults; 0 DRC faults
      - 897.0 x 216.5 um
+   * - clean_head, processor
+     - 6b77df7
+     - ldpc_processor
+     - GDS, views, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 200.4 x 101.3 um, 53.8%
+   * - clean_head, top
+     - 6b77df7
+     - ldpc_decoder
+     - detailed route, ended with the session
+     - -342.7 (global route)
+     - -652.2
+     - -52.5
+     - 0
+     - not routed when recorded
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -396,3 +416,9 @@ Records
   (the worst hop from 360.7 to 287.7 ps), the spacing fault beside the wide
   hop went with the rule, and the top passed its whole sign-off run, again
   with ``--release``, and flat timing in both modes.
+- Clean rebuild (clean_head): ``make signoff`` at 6b77df7 from an empty
+  build folder, to put the shared clock-tree scripts and the views' derated
+  checks through a whole build. The processor reproduced run release's
+  synthesis, placement, clock-tree, routing and final reports exactly and
+  passed sign-off; the top read the new views and was in its detailed route
+  when the session ended.
