@@ -159,7 +159,7 @@ foreach net [$block getNets] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
     incr group_count
-    insert_buffer -buffer_cell $group_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+    insert_buffer -buffer_cell $group_buffer -load_pins [lmap load $group {get_pins [lindex $load 0]}] \
       -location [list $x $y] -buffer_name eco${round}_group_$group_count -net_name eco${round}_group_net_$group_count
   }
   incr grouped
@@ -476,9 +476,41 @@ if {[dict size $changed] == 0} {
     }
   }
   puts "ECO: $destroyed nets to route again"
+
+  # A pin beside the round's new or moved cells can be left without an
+  # access point on a net that the round did not touch (DRT-1231). That
+  # net then loses its wires too, and the router runs again.
   set_thread_count $::env(ROUTE_THREADS)
-  timed detailed_route -output_drc $drc_report -output_maze $out/eco_maze_$round.log \
-    -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ROUTE_END_PASS)
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+      timed detailed_route -output_drc $drc_report -output_maze $out/eco_maze_$round.log \
+        -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ROUTE_END_PASS)
+    } message]
+    set route_text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_text]
+    if {![string match *DRT-1231* $message] || [llength $blocked] == 0 || [incr attempts] > 3} {
+      error $message
+    }
+    foreach {line name} $blocked {
+      set divider [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$divider - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the router's pin $name"
+      }
+      set net [[$inst findITerm [string range $name [expr {$divider + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set changed [$net getName] 1
+      puts "ECO: $name has no access point, net [$net getName] loses its wires"
+    }
+  }
+  unset route_text
   set_thread_count $::env(THREADS)
 }
 foreach obstruction $obstructions {
