@@ -90,14 +90,21 @@ top_eco_in = $(if $(filter 1,$(1)),$(TOP)/5_2_route.odb,$(TOP)/5_3_eco_$(shell e
 top_eco_drc = $(if $(filter 1,$(1)),$(TOP)/reports/route_drc.rpt,$(TOP)/reports/eco_drc_$(shell expr $(1) - 1).rpt)
 top_eco_out = $(if $(filter $(lastword $(TOP_ECO_ROUNDS)),$(1)),$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco_$(1).odb)
 
+# A round's route that stops on a pin without an access point (status 3)
+# has named that pin's net, and the round runs again, up to four attempts.
 define top_eco_round
 	$(call run_tool,env $(TOP_ENV) ECO_ODB=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
 	  ECO_REPORT=$(TOP)/reports/eco_before_$(1).txt ECO_TITLE="Routed timing before ECO round $(1) at SS and FF" \
 	  ECO_FIGURES=$(TOP)/reports/eco_figures_$(1).txt ECO_DRC=$(call top_eco_drc,$(1)) \
 	  $(call top_stage,extract_top.tcl),$(TOP)/eco_extract_$(1).log)
-	$(call run_tool,env $(TOP_ENV) ECO_ROUND=$(1) ECO_IN=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
-	  ECO_DRC_IN=$(call top_eco_drc,$(1)) ECO_OUT=$(call top_eco_out,$(1)) ROUTE_THREADS=$(TOP_ECO_ROUTE_THREADS) \
-	  ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) $(call top_stage,eco_top.tcl),$(TOP)/eco_$(1).log)
+	rm -f $(TOP)/eco_access_$(1).txt $(TOP)/eco_$(1).log
+	set -o pipefail; for attempt in 1 2 3 4; do \
+	  timeout $(FLOW_TIMEOUT) env $(TOP_ENV) ECO_ROUND=$(1) ECO_IN=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
+	    ECO_DRC_IN=$(call top_eco_drc,$(1)) ECO_OUT=$(call top_eco_out,$(1)) ROUTE_THREADS=$(TOP_ECO_ROUTE_THREADS) \
+	    ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) $(call top_stage,eco_top.tcl) 2>&1 | tee -a $(TOP)/eco_$(1).log > /dev/null; \
+	  status=$$?; test $$status -eq 3 -a $$attempt -lt 4 || break; \
+	done; \
+	test $$status -eq 0 || { tail -n 30 $(TOP)/eco_$(1).log; echo "FAILED: $@ (see $(TOP)/eco_$(1).log)"; exit 1; }
 	@cat $(TOP)/reports/eco_round_$(1).txt
 
 endef

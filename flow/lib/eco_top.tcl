@@ -467,6 +467,14 @@ if {[dict size $changed] == 0} {
   puts "ECO: nothing changed, the routed wires are kept"
   file copy -force $::env(ECO_DRC_IN) $drc_report
 } else {
+  set access_file $out/eco_access_$round.txt
+  if {[file exists $access_file]} {
+    set handle [open $access_file]
+    foreach name [split [string trim [read $handle]] \n] {
+      dict set changed $name 1
+    }
+    close $handle
+  }
   set destroyed 0
   dict for {name flag} $changed {
     set net [$block findNet $name]
@@ -479,23 +487,22 @@ if {[dict size $changed] == 0} {
 
   # A pin beside the round's new or moved cells can be left without an
   # access point on a net that the round did not touch (DRT-1231). That
-  # net then loses its wires too, and the router runs again.
+  # net's name is kept, and the round runs again in a new session in which
+  # the net loses its wires too. Routing again in the same session only
+  # repeated the failed route's markers, since the router keeps its state.
   set_thread_count $::env(ROUTE_THREADS)
-  set attempts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-      timed detailed_route -output_drc $drc_report -output_maze $out/eco_maze_$round.log \
-        -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ROUTE_END_PASS)
-    } message]
-    set route_text [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  utl::teeStringBegin
+  set failed [catch {
+    timed detailed_route -output_drc $drc_report -output_maze $out/eco_maze_$round.log \
+      -drc_report_iter_step 10 -verbose 1 -droute_end_iter $::env(ROUTE_END_PASS)
+  } message]
+  set route_text [utl::teeStringEnd]
+  if {$failed} {
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_text]
-    if {![string match *DRT-1231* $message] || [llength $blocked] == 0 || [incr attempts] > 3} {
+    if {![string match *DRT-1231* $message] || [llength $blocked] == 0} {
       error $message
     }
+    set handle [open $access_file a]
     foreach {line name} $blocked {
       set divider [string last / $name]
       set inst [$block findInst [string range $name 0 [expr {$divider - 1}]]]
@@ -503,12 +510,11 @@ if {[dict size $changed] == 0} {
         error "eco: no instance for the router's pin $name"
       }
       set net [[$inst findITerm [string range $name [expr {$divider + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set changed [$net getName] 1
-      puts "ECO: $name has no access point, net [$net getName] loses its wires"
+      puts $handle [$net getName]
+      puts "ECO: $name has no access point, net [$net getName] loses its wires in the next attempt"
     }
+    close $handle
+    exit 3
   }
   unset route_text
   set_thread_count $::env(THREADS)
