@@ -98,8 +98,10 @@ proc tie_net {net} {
   return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# The clock trunk's gap-to-gap nets are hops too: in run release_1_0 the one
+# into clk_trunk_gap1 read 343 ps at SS with 48.4 of its 57.5 fF coupling.
 proc hop_net {net} {
-  return [expr {[$net getSigType] eq "SIGNAL" && [pin_span $net] > $::long_net_span * [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[$net getSigType] in {SIGNAL CLOCK} && [pin_span $net] > $::long_net_span * [[ord::get_db_block] getDbUnitsPerMicron]
     && ![tie_net $net]}]
 }
 
