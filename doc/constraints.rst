@@ -348,6 +348,31 @@ that run (written before the derated checks), the groups come out up to
 FF (``hout_*``, ``u_proc5``) and 24.1 ps in hold at FF (``hin_*``,
 ``u_proc4``), as before.
 
+At run release_1_0, the build of both levels from a clean checkout, flat
+timing in ``func`` meets every partition group of every instance, and the
+top's payload outputs miss hold at FF:
+
+=========  ===========  ==========  ==========  ==========
+group      setup SS     instance    hold FF     instance
+=========  ===========  ==========  ==========  ==========
+rst_n      +56.9        u_proc2     +81.2       u_proc7
+cfg_word   +131.7       u_proc5     +44.8       u_proc0
+hin_*      +194.4       u_proc2     +10.7       u_proc0
+hout_*     +194.4       u_proc1     +48.0       u_proc7
+scan_*     +299.5       u_proc5     +29.9       u_proc2
+llr_*      +58.6        top         +58.1       top
+pay_*      +343.5       top         -4.7        top
+apb_*      +4,825.3     top         +24.5       top
+=========  ===========  ==========  ==========  ==========
+
+Over the whole design flat timing reads +10.7 ps of setup at SS and -4.7 ps
+of hold at FF, the latter on ``pay_*``. The top's own sign-off of the same
+databases, with the partition's views, read +5.8 ps of hold at FF over the
+whole top, so flat timing reads this path inside the top about 10 ps worse.
+The cause was not traced. ``shift`` gives the same hold figures and the
+same miss, and meets setup everywhere. The views of this run carry the
+derated checks, and their error against flat timing was not measured.
+
 Where the views are optimistic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -796,7 +796,11 @@ The repair, between ``global_route -start_incremental`` and
   373 ps. The resizer's estimate of such a net, rebuffered, did not foresee
   it. A net within 40 ps of the limit with more than nine loads has its loads
   split into groups of at most eight, by halving the longer side, each group
-  behind a ``BUFx4f`` at its centre.
+  behind a ``BUFx4f`` at its centre. Before commit 1cc718d
+  the loads were passed to ``get_pins`` as one list, in which bracketed
+  names matched nothing (STA-0363), so the groups of such pins (scan
+  enables in ``u_exit/u_payload`` and the column stations) stayed
+  unbuffered in runs eco_rounds and hop_tracks.
 - ``repair_design`` with 10% margins on slew and load. Nets whose pins span
   more than half a partition (100 um) are kept ``dont_touch``, because the
   repair can only add a repeater beside the one in the gap, which the
@@ -838,6 +842,16 @@ guides of every net: in run hop_tracks its three rounds routed for 26, 24
 and 18 min on 8 threads (``TOP_ECO_ROUTE_THREADS``, peak 20.6 GB). A round
 that changes nothing keeps the wires and routes nothing. Each round ends after ``TOP_ROUTE_END_PASS`` passes and
 hands on a database with markers, as the route stage does.
+
+The router can stop a round with DRT-1231, a pin without an access point,
+on a net that the round did not touch (``u_exit/work_shift[247]_reg/SE`` in
+the first round of run release_1_0). The script then writes the pin's net to
+``eco_access_N.txt`` and exits with status 3, and make runs the round again
+in a new session, up to four attempts, in which those nets lose their wires
+too. The round's edits are the same in every attempt. A second
+``detailed_route`` in the same session is no cure: it reported the failed
+route's 1,674 markers unchanged for 30 passes, since the router keeps its
+state between calls.
 
 Final database, GDS and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,11 +11,14 @@ array over its M9 straps. The ports, registers and reset behaviour are given
 in the Tenino-LDPC interface specification, and the budgets in the
 constraint notes.
 
-Both levels pass sign-off: the partition in run release, the release run
-of both levels, and the top in run hop_tracks, which repaired the release
-run's routed top again. Every figure below names the run it comes from, and
-tables that name an older run keep its figures. The runs are described in
-the run table.
+The partition is signed off, in runs release and release_1_0 with
+``--release``. The top passed its sign-off in run hop_tracks, which
+repaired run release's routed top with the ECO of commit 31d40f2. In run
+release_1_0, the build of both levels from a clean checkout, the top failed
+only the slew limit, on the clock trunk's input in gap 1 (343.3 ps) and on
+one hop laid on M2 (322.9 ps), so release 1.0 has not been made. Every
+figure below names the run it comes from, and tables that name an older run
+keep its figures. The runs are described in the run table.
 
 Hand-off views
 --------------
@@ -457,13 +460,21 @@ of every conflict (sections Resets, Commit and Conflicts).
 Misses
 ------
 
-Neither level has a miss in sign-off, and the pending list is empty. The
-partition is signed off (run release). The top's figures are from run
-hop_tracks, the release run's routed top repaired again in three ECO rounds
-that hold the M6 tracks beside the gap-to-gap hops: SIGNOFF PASS with setup
-+63.7 ps at SS, hold +10.3 ps at FF, and a worst slew of 287.7 ps at the end
-of a hop. A whole ``make signoff`` from a clean checkout of that commit has
-not been run.
+The top has one miss, which stands in the pending list. In run
+release_1_0 two pins read over the 320 ps slew limit at SS:
+
+- ``clk_trunk_gap1/A``, 343.3 ps, at the far end of the clock trunk's
+  210 um M6 net from gap 0, of whose 57.5 fF 48.4 fF is coupling. The ECO
+  cleared the tracks beside the signal hops only. Commit 57c0aa0 clears
+  them beside the trunk's gap-to-gap nets too and has not been through
+  sign-off.
+- ``wire4483/A``, 322.9 ps, at the far end of a 202 um hop from gap 1 to
+  gap 2 that the route stage laid on M2. No step yet keeps a hop off M2.
+
+Every other check of the top passed in that run (setup +52.8 ps at SS in
+the final stage's report). The top of run hop_tracks met the limit (worst
+311.6 ps) and passed its whole sign-off run, also with ``--release``, but
+it was routed at 6bf5b0c and repaired at 31d40f2, not built in one make.
 
 Not checked
 -----------
@@ -472,7 +483,9 @@ Not checked
   views stage set their checks from the derated timer. Against flat timing
   they read up to 75.2 ps optimistic in setup and 24.1 ps in hold at FF
   (constraint notes, section Where the views are optimistic), so timing at
-  the next level must allow for it or be flat.
+  the next level must allow for it or be flat. The views of run
+  release_1_0 carry the derated checks; their error against flat timing
+  was not measured (``make view-vs-flat`` was not run on them).
 - The register file has a typical timing view only, derated by 10%, no
   layout and no power data. Its timing, power and IR figures are
   estimates, and the GDS holds an empty cell for it.

@@ -327,6 +327,48 @@ fixes.
      - 0
      - not routed when recorded
      - 897.0 x 216.5 um
+   * - release_1_0, processor
+     - b19e43a (stages of clean_head)
+     - ldpc_processor
+     - GDS, views, SIGNOFF PASS (also with ``--release``)
+     - +10.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 200.4 x 101.3 um, 53.8%
+   * - release_1_0, top, first ECO
+     - b19e43a
+     - ldpc_decoder
+     - detailed route (60 min, 0 violations), then stopped in ECO round 1
+       on DRT-1231
+     - -11.6 (routed)
+     - -20.9
+     - +6.1 (FF)
+     - 0
+     - 0 router markers
+     - 897.0 x 216.5 um
+   * - release_1_0, top, route again in the session
+     - 1cc718d
+     - ldpc_decoder
+     - ECO round 1, stopped at 1,674 markers repeated for 30 passes
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 1,674 router markers
+     - 897.0 x 216.5 um
+   * - release_1_0, top
+     - c3c79f6
+     - ldpc_decoder
+     - GDS; sign-off failed on electrical alone (also with ``--release``,
+       29 passed, record 19 of 19)
+     - +52.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; 2 pins over the slew limit
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -422,3 +464,9 @@ Records
   synthesis, placement, clock-tree, routing and final reports exactly and
   passed sign-off; the top read the new views and was in its detailed route
   when the session ended.
+- Release run 1.0 (release_1_0): the make of run clean_head started again
+  in the same clone. The top's ECO stopped on a pin without an access point
+  (DRT-1231), and now runs such a round again in a new session with the
+  pin's net routed again too. The processor passed with ``--release``. The
+  top failed only the slew limit, on the clock trunk's input in gap 1
+  (343.3 ps) and on a hop that the route stage laid on M2 (322.9 ps).

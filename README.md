@@ -8,34 +8,33 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run hop_tracks](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run release_1_0](runs/ldpc_decoder_route.png)
 
-Release 1.0 is the design and flow at commit 6bf5b0c, built from an empty
-build folder in run release. The top was repaired again from that run's
-routed database in runs eco_rounds and hop_tracks, which change the top's
-ECO stage, its stream and its sign-off configuration, not the RTL or the
-stages before the ECO. A whole `make signoff` from a clean checkout of the
-current commit has not been run yet.
+Release 1.0 has not been made, because the top missed the slew limit and
+flat timing missed one hold group in the release run. Run release_1_0 built both levels to GDS with `make signoff`
+from a clean checkout, with the top's ECO and every stage after it at
+commit c3c79f6 (its record says how the make was resumed across two
+sessions), and ran `signoff run --release` at each level.
 
-**`ldpc_processor` is signed off**: SIGNOFF PASS in its whole sign-off run
-and again with `--release` (run release), and on its rewritten stream (run
-eco_rounds).
+**`ldpc_processor` is signed off**: SIGNOFF PASS with `--release` in run
+release_1_0 (29 passed, the record's 16 figures within 2%). Its databases
+reproduce run release's.
 
-**`ldpc_decoder` is signed off in run hop_tracks**: SIGNOFF PASS in its whole
-sign-off run and again with `--release`, on the database of the current ECO
-(commit 31d40f2). Setup is +63.7 ps at SS and hold +10.3 ps at FF, no pin
-misses the slew limit (worst 311.6 ps, and 287.7 ps at the far end of a
-gap-to-gap hop), and there is no routing, DRC or LVS fault. The ECO now
-holds the M6 tracks beside the hops free, in place of the wide rule that
-had left 5 slew misses and 1 spacing fault in run eco_rounds.
-
-The shared clock-tree scripts (44011a8) and the views' derated checks
-(6b77df7) came after that build and have not been through a whole build
-yet.
-
-Flat timing of both levels meets setup and hold in both modes, and the
-project's scripts pass (scan shift of both levels, clock check, floorplan
-check, utilization). Nothing stands in the pending list.
+**`ldpc_decoder` is not signed off.** In run release_1_0 its `--release` run
+failed the electrical check alone, on two pins over the 320 ps slew limit
+at SS: the clock trunk's buffer `clk_trunk_gap1/A` (343.3 ps) and the far
+end of a 202 um gap-to-gap hop that the route stage laid on M2
+(`wire4483/A`, 322.9 ps). Every other check passed: setup +52.8 ps at SS,
+hold +5.8 ps at FF, no routing, DRC or LVS fault, and the record's 19
+figures within 2%. Flat timing of both levels in `func` and `shift` met
+every port group of every instance, but missed hold at FF on the top's
+payload outputs by 4.7 ps. Both misses stand in `signoff/pending`. Scan shift at both
+levels, the floorplan and utilization checks and `make handoff` passed.
+Commit 57c0aa0 gives the trunk's gap-to-gap nets the
+hops' cleared tracks in the ECO. Its build had not reached sign-off when
+this was written, and nothing yet keeps a hop off M2. The last top that
+passed its sign-off, also with `--release`, is run hop_tracks (commit
+31d40f2), whose ECO repaired run release's routed top.
 
 ## RTL freeze
 
@@ -61,23 +60,23 @@ logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
-| target (the specification's) | measured (processor: run release, commit 6bf5b0c; top: run hop_tracks, commit 31d40f2; unless named) |
+| target (the specification's) | measured (run release_1_0: processor at b19e43a, top at c3c79f6, sign-off with `--release`; unless named) |
 |---|---|
-| core clock 889 ps at SS | processor +10.7 ps, top +63.7 ps in every mode (sign-off); flat timing +10.7 ps over the whole design, met in both modes |
-| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +10.3 ps (sign-off); flat timing +3.5 ps worst over the whole design, +18.6 ps on the partition pins |
+| core clock 889 ps at SS | processor +10.7 ps, top +52.8 ps in every mode (sign-off); flat timing in `func` +10.7 ps over the whole design, every group of every instance met |
+| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +5.8 ps (sign-off); **flat timing in both modes misses hold on the payload outputs by 4.7 ps at FF** (listed in `signoff/pending`), +10.7 ps worst on the partition pins |
 | payload 9 Gb/s | 8.999 Gb/s (sign-off goal); 8 bits a cycle in the bench |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5624 Gb/s each |
-| partition utilization 50% at RTL freeze | 49.95% placed (backend_proc_frozen, 66f33d9), 53.8% routed |
+| partition utilization 50% at RTL freeze | 49.95% placed (backend_proc_frozen, 66f33d9, and again here), 53.8% routed |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um |
-| SLVT at most 35% of cells | processor 0.24%, top 0.48% routed |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat slack +77.5, +322.5 and +4,726.8 ps |
-| static IR drop 3% per rail (0.6% in the partition) | processor 0.354% (VSS), top 1.692% (VSS) against its 2.4%; 2.05% in sum |
-| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.56 mW the top |
+| SLVT at most 35% of cells | processor 0.24%, top 0.49% routed |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +58.6, +343.5 and +4,825.3 ps |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.354%, top 1.680% against its 2.4%; 2.03% in sum |
+| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.65 mW the top |
 | DRC and LVS | processor: 0 DRC, LVS clean; top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
-| max slew 320 ps | processor met; top met, worst 311.6 ps (an entry cell) and 287.7 ps at the far end of a gap-to-gap hop |
+| max slew 320 ps | processor met; **top missed on 2 pins**: `clk_trunk_gap1/A` 343.3 ps, `wire4483/A` 322.9 ps (run hop_tracks met it, worst 311.6 ps) |
 | cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches |
-| mutants caught: 85% and 70% | processor 100%; top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as the verification notes argue |
+| coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
+| mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as the verification notes argue |
 | scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,628 flops; each shifts its pattern through on the final netlist |
 
 The cell counts are about twice the plan's estimates. The reasons are given
@@ -107,8 +106,11 @@ top 2 h 18 min, the top's sign-off run 80 min and the scripts about 15 min.
 The top's routing peaked at 37.3 GB on 6 threads, in its ECO
 (`TOP_ROUTE_THREADS`; 41 GB on 8 threads in run top_closure), so a 48 GB
 machine needs a swap file. The top's ECO now runs in three rounds on 8
-threads (`TOP_ECO_ROUTE_THREADS`), which took 89 min in run hop_tracks at a
-peak of 20.6 GB, so a whole `make signoff` should take about 5 h. `make view-vs-flat` and `make ir-map` add the
+threads (`TOP_ECO_ROUTE_THREADS`), which took 57 min in run release_1_0
+(one round run twice) at a peak of 21 GB; there the top's detailed route
+took 60 min on 6 threads at a peak of 32.6 GB, and the top's sign-off run
+with `--release` 55 min on 5 cores. A whole `make signoff` takes about
+5 h. `make view-vs-flat` and `make ir-map` add the
 views' error per port group and the IR pictures.
 
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
