@@ -26,6 +26,18 @@ foreach corner {SS FF} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# OUTPUT HOLD IN THE FLAT CONTEXT
+# Port budgets count from the mean clock arrival at the registers. Read flat,
+# the partitions' 69,928 flops join the top's 9,161, and at FF their mean
+# arrival lies 49.6 ps later (clock check of run release_1_0), so flat timing
+# read the payload outputs' hold 47 ps worse than the top's own sign-off did
+# (-4.7 against +42.4 ps). The clk outputs therefore get a second hold
+# requirement here, 50 ps past the top's reference, which the hold repair
+# below meets. The SDC itself is unchanged.
+set flat_reference_shift 50
+set clk_outputs [get_ports {pay_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}[at_mean_arrival clk] -min -add_delay -$flat_reference_shift $clk_outputs
+
 # STATE BEFORE THE EDITS
 proc instance_states {} {
   set states [dict create]
