@@ -127,7 +127,11 @@ if partition:
 if errors:
     raise RuntimeError(f"gds: {errors} errors, nothing written")
 
-final.write(out)
+# The stream carries no dates, so that a rebuild writes the same bytes and a
+# block's sign-off still matches the GDS that the top merges.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out, save_options)
 if not partition:
     kind = ""
 elif block_gds:
