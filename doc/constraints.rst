@@ -369,9 +369,50 @@ Over the whole design flat timing reads +10.7 ps of setup at SS and -4.7 ps
 of hold at FF, the latter on ``pay_*``. The top's own sign-off of the same
 databases, with the partition's views, read +5.8 ps of hold at FF over the
 whole top, so flat timing reads this path inside the top about 10 ps worse.
-The cause was not traced. ``shift`` gives the same hold figures and the
-same miss, and meets setup everywhere. The views of this run carry the
-derated checks, and their error against flat timing was not measured.
+``shift`` gives the same hold figures and the same miss, and meets setup
+everywhere. The views of this run carry the derated checks, and their
+error against flat timing was not measured.
+
+The payload miss came from the ports' reference pin, not from the path.
+The SDC takes the reference from sign-off's ``at_mean_arrival``, the
+register clock pin nearest the mean clock arrival. With the views, the mean
+is over the top's 9,161 flops. Read flat, the partitions' 69,928 flops
+count too, and at FF their mean arrival is 56 ps later than the top's, so
+the mean over all moves 49.6 ps later (21.8 ps at SS). The path from
+``u_exit/u_payload/pay_data[15]_reg`` was timed alike in both readings, and
+the reference moved from a top flop at 510.0 ps to one in ``u_proc4`` at
+557.0 ps, which made +42.4 ps of hold into -4.6 ps. The output ports are
+therefore held to the later of the two references. The SDC stays as it is,
+and the top's ECO gives ``pay_*`` and ``scan_out[7:0]`` a second hold
+requirement 50 ps past the top's reference, which its hold repair meets
+(run flat_reference). The input ports gain hold from the later reference
+and lose setup, which ``llr_*`` has to spare.
+
+At run flat_reference, the top repaired with that requirement, flat timing
+meets every group in both modes:
+
+=========  ===========  ==========  ==========  ==========
+group      setup SS     instance    hold FF     instance
+=========  ===========  ==========  ==========  ==========
+rst_n      +43.2        u_proc2     +99.4       u_proc7
+cfg_word   +123.6       u_proc5     +60.7       u_proc0
+hin_*      +187.6       u_proc2     +26.8       u_proc0
+hout_*     +187.6       u_proc1     +35.8       u_proc7
+scan_*     +305.6       u_proc6     +42.4       u_proc2
+llr_*      +83.4        top         +46.9       top
+pay_*      +321.6       top         +21.7       top
+apb_*      +4,825.7     top         +24.2       top
+=========  ===========  ==========  ==========  ==========
+
+Over the whole design flat timing reads +10.7 ps of setup at SS and +3.3 ps
+of hold at FF, the latter inside a partition. ``shift`` gives the same hold
+figures and meets setup everywhere. Read with the views of this run
+(``make view-vs-flat``), which carry the derated checks, the partition
+groups come out up to 36.3 ps more optimistic in setup at SS (``scan_*``,
+``u_proc3``), 62.4 ps at FF (``hin_*``, ``u_proc6``) and 16.0 ps in hold
+at FF (``hin_*``, ``u_proc0``). On the top's ports the views read
+``pay_*`` hold at FF 33.9 ps better and ``llr_*`` 33.9 ps worse, which is
+the later reference of the flat reading.
 
 Where the views are optimistic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -790,7 +790,9 @@ The repair, between ``global_route -start_incremental`` and
   150 um and whose worst load reads within 40 ps of the 320 ps limit is a
   hop near the limit, and its neighbours lose their wires before the route
   (see below). Nets driven by tie cells (constant partition inputs) are
-  neither hops nor kept from the clearing.
+  neither hops nor kept from the clearing. The clock trunk's gap-to-gap
+  nets count as hops too (commit 57c0aa0), since in run release_1_0 the one
+  into ``clk_trunk_gap1`` read 343 ps with 48.4 of its 57.5 fF coupling.
 - **Crowded loads.** Select nets of the entry fan out to 30 or more loads
   over 40 x 70 um of the column, where the routed far loads read up to
   373 ps. The resizer's estimate of such a net, rebuffered, did not foresee
@@ -806,6 +808,11 @@ The repair, between ``global_route -start_incremental`` and
   repair can only add a repeater beside the one in the gap, which the
   placement estimate credits and the routed top does not.
 - ``repair_timing`` for setup with a 50 ps margin and for hold with 5 ps.
+  Before it, the clk outputs (``pay_*``, ``scan_out[7:0]``) get a second
+  hold requirement 50 ps past the top's port reference, because flat timing
+  takes the reference from the mean clock arrival over the partitions'
+  registers too, which lay 49.6 ps later at FF in run release_1_0 (run
+  flat_reference). The SDC is not changed.
   Flat timing read up to 52 ps less setup slack at SS than the partition's
   views (``rst_n`` into ``u_proc2``), and fewer than 20 endpoints of the
   routed top lie within 50 ps. The reset and configuration stations' scan
@@ -1017,7 +1024,11 @@ and the title of its summary, and then sources ``flow/lib/finish_common.tcl``:
 
 The processor reads ``5_3_eco.odb`` and ``eco_drc.rpt``, and the top reads
 ``5_2_route.odb`` and ``route_drc.rpt``. ``flow/lib/gds.py`` streams both
-levels. At the top it is also given the partition and its count.
+levels. At the top it is also given the partition and its count. The
+stream carries no dates, so that a rebuild writes the same bytes: the top's
+levels check compares the processor's GDS with the file that the
+processor's own sign-off judged, and a restream with new dates (780 bytes)
+failed it in run trunk_hops.
 
 The summary (``reports/final_summary.txt``) holds these figures:
 

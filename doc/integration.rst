@@ -12,13 +12,14 @@ in the Tenino-LDPC interface specification, and the budgets in the
 constraint notes.
 
 The partition is signed off, in runs release and release_1_0 with
-``--release``. The top passed its sign-off in run hop_tracks, which
-repaired run release's routed top with the ECO of commit 31d40f2. In run
-release_1_0, the build of both levels from a clean checkout, the top failed
-only the slew limit, on the clock trunk's input in gap 1 (343.3 ps) and on
-one hop laid on M2 (322.9 ps), so release 1.0 has not been made. Every
-figure below names the run it comes from, and tables that name an older run
-keep its figures. The runs are described in the run table.
+``--release``. The top passes its sign-off in run flat_reference, in which
+the routed top of run release_1_0 went through the ECO of commit caf6632
+and every stage after it, and flat timing of both levels meets every port
+group of every instance in both modes. Release 1.0 has not been made,
+because no single ``make signoff`` from a clean checkout has yet given
+these results. Every figure below names the run it comes from, and tables
+that name an older run keep its figures. The runs are described in the run
+table.
 
 Hand-off views
 --------------
@@ -460,21 +461,22 @@ of every conflict (sections Resets, Commit and Conflicts).
 Misses
 ------
 
-The top has one miss, which stands in the pending list. In run
-release_1_0 two pins read over the 320 ps slew limit at SS:
+No target is missed, and the pending list is empty. Two margins are thin
+and deserve the integrator's attention:
 
-- ``clk_trunk_gap1/A``, 343.3 ps, at the far end of the clock trunk's
-  210 um M6 net from gap 0, of whose 57.5 fF 48.4 fF is coupling. The ECO
-  cleared the tracks beside the signal hops only. Commit 57c0aa0 clears
-  them beside the trunk's gap-to-gap nets too and has not been through
-  sign-off.
-- ``wire4483/A``, 322.9 ps, at the far end of a 202 um hop from gap 1 to
-  gap 2 that the route stage laid on M2. No step yet keeps a hop off M2.
-
-Every other check of the top passed in that run (setup +52.8 ps at SS in
-the final stage's report). The top of run hop_tracks met the limit (worst
-311.6 ps) and passed its whole sign-off run, also with ``--release``, but
-it was routed at 6bf5b0c and repaired at 31d40f2, not built in one make.
+- The worst slew of the top in run flat_reference is 319.994 ps against
+  the 320 ps limit, at ``wire4483/A``, the far end of a 202 um hop from
+  gap 1 to gap 2 that the route stage laid on M2. Nothing in the flow keeps
+  such a hop off M2 yet, so the margin rests on the route of the nets
+  beside it. The clock trunk's input in gap 1, which missed the limit in
+  run release_1_0 (343.3 ps), now has its neighbouring M6 tracks cleared
+  and held like the hops'.
+- The output ports' budgets count from the mean clock arrival at the
+  registers. Read flat, the partitions' registers move that mean later
+  (34.0 ps at FF in run flat_reference, 49.6 ps in run release_1_0), so
+  the top's ECO holds ``pay_*`` and ``scan_out[7:0]`` 50 ps past the
+  reference that its own sign-off uses (constraint notes). The chip's
+  receiving registers should be timed against the flat figures.
 
 Not checked
 -----------
@@ -483,9 +485,13 @@ Not checked
   views stage set their checks from the derated timer. Against flat timing
   they read up to 75.2 ps optimistic in setup and 24.1 ps in hold at FF
   (constraint notes, section Where the views are optimistic), so timing at
-  the next level must allow for it or be flat. The views of run
-  release_1_0 carry the derated checks; their error against flat timing
-  was not measured (``make view-vs-flat`` was not run on them).
+  the next level must allow for it or be flat. The views of runs
+  release_1_0 and flat_reference carry the derated checks. Against flat
+  timing in run flat_reference (``make view-vs-flat``) they read up to 36.3 ps optimistic in setup at SS
+  (``scan_*``, ``u_proc3``), 62.4 ps at FF (``hin_*``, ``u_proc6``) and
+  16.0 ps in hold at FF (``hin_*``, ``u_proc0``). On the top's own ports the
+  difference, 33.9 ps of hold at FF, is the port reference, not the
+  views (see Misses).
 - The register file has a typical timing view only, derated by 10%, no
   layout and no power data. Its timing, power and IR figures are
   estimates, and the GDS holds an empty cell for it.

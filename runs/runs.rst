@@ -369,6 +369,29 @@ fixes.
      - 0
      - 0 router markers; 0 DRC faults; 2 pins over the slew limit
      - 897.0 x 216.5 um
+   * - trunk_hops, top
+     - 57c0aa0 (stages of release_1_0 to the route)
+     - ldpc_decoder
+     - GDS; sign-off failed on levels and record alone (the processor's
+       GDS streamed again with new dates); slew met; flat timing and clock
+       check passed
+     - +52.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; worst slew 319.994 ps
+     - 897.0 x 216.5 um
+   * - flat_reference, top
+     - caf6632 (stages of release_1_0 to the route)
+     - ldpc_decoder
+     - GDS; SIGNOFF PASS with ``--release`` (30 passed, record 19 of 19);
+       flat timing, clock check and scripts passed
+     - +52.8
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; worst slew 319.994 ps
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -470,3 +493,16 @@ Records
   pin's net routed again too. The processor passed with ``--release``. The
   top failed only the slew limit, on the clock trunk's input in gap 1
   (343.3 ps) and on a hop that the route stage laid on M2 (322.9 ps).
+- Clock trunk as a hop (trunk_hops): the ECO cleared and held the M6 tracks
+  beside the clock trunk's gap-to-gap nets too, and the top met the slew
+  limit (worst 319.994 ps, on the hop laid on M2). Its sign-off failed only
+  because the processor's GDS had been streamed again with new dates, which
+  the GDS stage no longer writes.
+- Payload hold in flat timing (flat_reference): flat timing read the
+  payload outputs 47 ps worse than the top's sign-off because the port
+  reference, the register nearest the mean clock arrival, lies inside a
+  partition when the partitions' flops count. The ECO now repairs the clk
+  outputs' hold to 50 ps past the top's reference. Both levels passed
+  ``signoff run --release`` on this build, and flat timing met every group
+  in both modes, but the top was not built in one make from a clean
+  checkout.

@@ -8,33 +8,33 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run release_1_0](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run flat_reference](runs/ldpc_decoder_route.png)
 
-Release 1.0 has not been made, because the top missed the slew limit and
-flat timing missed one hold group in the release run. Run release_1_0 built both levels to GDS with `make signoff`
-from a clean checkout, with the top's ECO and every stage after it at
-commit c3c79f6 (its record says how the make was resumed across two
-sessions), and ran `signoff run --release` at each level.
+Release 1.0 has not been made: both levels now pass sign-off, but not yet
+from one `make signoff` started on a clean checkout. The processor was
+built that way in run release_1_0. The top's databases come from run
+flat_reference, which took run release_1_0's routed top (same stages up
+to the detailed route) through the ECO of commit caf6632 and every stage
+after it, and ran the top's sign-off, flat timing and the project's
+scripts on the result.
 
 **`ldpc_processor` is signed off**: SIGNOFF PASS with `--release` in run
-release_1_0 (29 passed, the record's 16 figures within 2%). Its databases
-reproduce run release's.
+release_1_0 (29 passed, the record's 16 figures within 2%). Run
+flat_reference uses the same processor databases and GDS.
 
-**`ldpc_decoder` is not signed off.** In run release_1_0 its `--release` run
-failed the electrical check alone, on two pins over the 320 ps slew limit
-at SS: the clock trunk's buffer `clk_trunk_gap1/A` (343.3 ps) and the far
-end of a 202 um gap-to-gap hop that the route stage laid on M2
-(`wire4483/A`, 322.9 ps). Every other check passed: setup +52.8 ps at SS,
-hold +5.8 ps at FF, no routing, DRC or LVS fault, and the record's 19
-figures within 2%. Flat timing of both levels in `func` and `shift` met
-every port group of every instance, but missed hold at FF on the top's
-payload outputs by 4.7 ps. Both misses stand in `signoff/pending`. Scan shift at both
-levels, the floorplan and utilization checks and `make handoff` passed.
-Commit 57c0aa0 gives the trunk's gap-to-gap nets the
-hops' cleared tracks in the ECO. Its build had not reached sign-off when
-this was written, and nothing yet keeps a hop off M2. The last top that
-passed its sign-off, also with `--release`, is run hop_tracks (commit
-31d40f2), whose ECO repaired run release's routed top.
+**`ldpc_decoder` passes sign-off** in run flat_reference: SIGNOFF PASS with
+`--release` (30 passed, the record's 19 figures within 2%), and the
+processor's `--release` run on the same build passed again (29 passed).
+Setup is +52.8 ps at SS and hold +5.8 ps at FF, there is no routing, DRC
+or LVS fault, and the worst slew is 319.994 ps against the 320 ps limit.
+That pin is the far end of a 202 um hop that the route stage laid on M2,
+and nothing in the flow keeps a hop off M2 yet, so its margin rests on the
+route of its neighbours. Flat timing of both levels met every port group
+of every instance in `func` and `shift`, after the ECO began to hold the
+payload outputs to the later port reference that flat timing uses. Scan
+shift at both levels (the top's on its second try, after a Verilator link
+failure under load), the clock check, the floorplan and utilization checks
+and `make handoff` passed. The pending list is empty.
 
 ## RTL freeze
 
@@ -60,20 +60,20 @@ logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
-| target (the specification's) | measured (run release_1_0: processor at b19e43a, top at c3c79f6, sign-off with `--release`; unless named) |
+| target (the specification's) | measured (processor: run release_1_0 at b19e43a; top and flat timing: run flat_reference at caf6632; sign-off with `--release`; unless named) |
 |---|---|
-| core clock 889 ps at SS | processor +10.7 ps, top +52.8 ps in every mode (sign-off); flat timing in `func` +10.7 ps over the whole design, every group of every instance met |
-| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +5.8 ps (sign-off); **flat timing in both modes misses hold on the payload outputs by 4.7 ps at FF** (listed in `signoff/pending`), +10.7 ps worst on the partition pins |
+| core clock 889 ps at SS | processor +10.7 ps, top +52.8 ps in every mode (sign-off); flat timing in `func` +10.7 ps over the whole design, every group of every instance met in both modes |
+| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +5.8 ps (sign-off); flat timing +3.3 ps over the whole design (inside a partition), +21.7 ps on the payload outputs, +26.8 ps worst on the partition pins |
 | payload 9 Gb/s | 8.999 Gb/s (sign-off goal); 8 bits a cycle in the bench |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5624 Gb/s each |
 | partition utilization 50% at RTL freeze | 49.95% placed (backend_proc_frozen, 66f33d9, and again here), 53.8% routed |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um |
 | SLVT at most 35% of cells | processor 0.24%, top 0.49% routed |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +58.6, +343.5 and +4,825.3 ps |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +83.4, +321.6 and +4,825.7 ps |
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.354%, top 1.680% against its 2.4%; 2.03% in sum |
-| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.65 mW the top |
+| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.63 mW the top |
 | DRC and LVS | processor: 0 DRC, LVS clean; top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
-| max slew 320 ps | processor met; **top missed on 2 pins**: `clk_trunk_gap1/A` 343.3 ps, `wire4483/A` 322.9 ps (run hop_tracks met it, worst 311.6 ps) |
+| max slew 320 ps | processor met; top met, worst 319.994 ps at `wire4483/A`, the far end of a hop laid on M2 (run release_1_0 missed on it and on the clock trunk's input in gap 1, 343.3 ps) |
 | cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) |
 | coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
 | mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as the verification notes argue |
