@@ -335,9 +335,9 @@ level and rail       share   measured           worst node                      
 ===================  ======  =================  ==================================  ====================
 partition, VDD       0.6%    0.270% (1.9 mV)    ``FILLER_91_1025``                  release
 partition, VSS       0.6%    0.354% (2.5 mV)    ``clkload2``                        release
-top, VDD             2.4%    1.234% (8.6 mV)    ``clkbuf_5_26_0_clk_top``, west     release
-top, VSS             2.4%    1.692% (11.8 mV)   ``clkbuf_5_9_0_clk_top``, west      release
-sum, worse rail      3%      2.05%              top VSS plus partition VSS
+top, VDD             2.4%    1.297% (9.1 mV)    ``clkbuf_5_27_0_clk_top``, west     flat_reference
+top, VSS             2.4%    1.680% (11.8 mV)   ``clkbuf_leaf_316_clk_top``, west   flat_reference
+sum, worse rail      3%      2.03%              top VSS plus partition VSS
 ===================  ======  =================  ==================================  ====================
 
 The worst node of each rail is the worst pin of ``make ir-map``, read from
@@ -352,7 +352,7 @@ level           power       of which                           run
 ==============  ==========  =================================  ====================
 partition       36.65 mW    16.36 mW in the eight register     release
                             files
-whole macro     309.56 mW   293.2 mW in the eight partitions   release
+whole macro     309.63 mW   293.2 mW in the eight partitions   flat_reference
 ==============  ==========  =================================  ====================
 
 The register files' share is an estimate: their view has no power data,

@@ -164,4 +164,7 @@ which is the port reference: the views read ``pay_*`` at +55.6 ps (the
 ECO's 50 ps requirement and its 5 ps margin) and ``llr_*`` at +13.0 ps,
 against +21.7 and +46.9 ps flat.
 
-Not run on this build: ``make ir-map``.
+``make ir-map`` drew the top's maps from this run's sign-off. The worst
+pins are ``clkbuf_5_27_0_clk_top`` for VDD (1.297%) and
+``clkbuf_leaf_316_clk_top`` for VSS (1.680%, as sign-off), both in the
+west column.
