@@ -202,34 +202,35 @@ macro. The figures are in ps from the ``clk`` port, with the
 specification's driver on the port.
 
 At the partitions' clock pins, from the final stage's report of run
-top_backend (third pass, the flow's extraction), and at the flip-flops of
-each instance, from the clock check (``make clock-check``) on the sign-off
-netlists of the same pass:
+flat_reference (the flow's extraction), and at the flip-flops of each
+instance, from the clock check (``make clock-check``) on the sign-off
+netlists of the same run:
 
 =============  ================  ================  ==========  ======  ======
 instance       pin, SS           pin, FF           pin slew    flops   flops
                (early to late)   (early to late)   (worst)     SS      FF
 =============  ================  ================  ==========  ======  ======
-``u_proc0``    499.5 to 564.5    385.8 to 434.7    96.1        773.0   556.6
-``u_proc1``    495.7 to 560.3    382.3 to 430.7    83.8        767.1   552.0
-``u_proc2``    490.4 to 554.5    378.2 to 426.3    91.7        762.4   548.3
-``u_proc3``    486.3 to 549.9    374.4 to 422.1    79.3        756.6   543.5
-``u_proc4``    485.4 to 548.5    373.1 to 420.2    79.9        755.5   541.9
-``u_proc5``    494.2 to 558.3    381.6 to 429.6    110.0       769.2   552.8
-``u_proc6``    505.4 to 570.6    391.2 to 440.2    122.8       782.8   563.8
-``u_proc7``    504.5 to 569.4    390.3 to 439.0    122.0       781.6   562.6
+``u_proc0``    509.1 to 575.3    394.4 to 444.3    107.3       784.7   566.5
+``u_proc1``    507.9 to 574.0    393.2 to 443.0    103.5       782.9   564.9
+``u_proc2``    496.2 to 561.1    383.1 to 431.9    98.8        769.9   554.0
+``u_proc3``    487.5 to 551.5    374.8 to 422.7    69.9        756.4   543.0
+``u_proc4``    490.9 to 554.8    377.7 to 425.4    85.7        762.2   547.2
+``u_proc5``    498.6 to 563.3    385.1 to 433.6    112.0       774.1   556.7
+``u_proc6``    510.5 to 576.5    395.3 to 444.9    117.4       787.5   567.8
+``u_proc7``    511.0 to 576.8    395.7 to 445.2    121.6       788.5   568.4
 =============  ================  ================  ==========  ======  ======
 
 The flop columns are mean arrivals. Inside each instance the flip-flops
-spread over about 155 ps at SS and 104 ps at FF.
+spread over about 159 ps at SS and 106 ps at FF.
 
 ==========================================  ==============  ==============
-figure (clock check, third pass)            SS              FF
+figure (clock check, run flat_reference)    SS              FF
 ==========================================  ==============  ==============
-top ``clk`` flip-flops, mean                784.9           532.3
-top ``clk`` flip-flops, earliest to latest  695.2 to 868.9  451.6 to 586.8
-top ``pclk`` flip-flops, mean               236.3           133.0
-all ``clk`` flip-flops of both levels       679.3 to 868.9  451.6 to 619.8
+top ``clk`` flip-flops, mean                772.0           520.1
+top ``clk`` flip-flops, earliest to latest  698.4 to 872.8  467.9 to 582.7
+top ``pclk`` flip-flops, mean               235.6           133.4
+all ``clk`` flip-flops of both levels       679.5 to 872.8  467.9 to 626.0
+all ``clk`` flip-flops, mean                775.3           554.1
 ==========================================  ==============  ==============
 
 The partition's own insertion, from its clock pin to its registers, is
@@ -246,30 +247,32 @@ FF      117.4 to 156.4         136.9
 ======  =====================  ==========
 
 The hops between neighbours run flop to flop, so the trunk's skew between
-two instances lands directly on them. From the clock check (third pass),
-capture less launch over the 264 flip-flop pairs of each hop:
+two instances lands directly on them. From the clock check (run
+flat_reference), capture less launch over the 264 flip-flop pairs of each
+hop:
 
 ============================  ======================  ======================
 hop                           SS min / mean / max     FF min / mean / max
 ============================  ======================  ======================
-entry to ``u_proc0``          -35.1 / -18.4 / -3.9    +9.6 / +21.9 / +32.3
-``u_proc0`` to ``u_proc1``    -16.3 / -3.8 / +5.0     -11.7 / -3.0 / +5.9
-``u_proc1`` to ``u_proc2``    -15.3 / -2.8 / +6.0     -10.9 / -2.2 / +6.7
-``u_proc2`` to ``u_proc3``    -16.3 / -3.8 / +5.0     -11.9 / -3.2 / +5.7
-``u_proc3`` to ``u_proc4``    -11.6 / +0.9 / +9.7     -8.8 / 0.0 / +8.8
-``u_proc4`` to ``u_proc5``    +3.2 / +15.7 / +24.5    +3.8 / +12.5 / +21.4
-``u_proc5`` to ``u_proc6``    +3.1 / +15.6 / +24.4    +3.8 / +12.5 / +21.4
-``u_proc6`` to ``u_proc7``    -11.7 / +0.8 / +9.6     -8.3 / +0.4 / +9.3
-``u_proc7`` to exit           -2.0 / +12.3 / +24.5    -37.2 / -25.2 / -14.3
+entry to ``u_proc0``          -12.8 / +8.0 / +24.0    +29.5 / +45.4 / +57.2
+``u_proc0`` to ``u_proc1``    -12.1 / +0.2 / +8.6     -8.5 / 0.0 / +8.4
+``u_proc1`` to ``u_proc2``    -23.4 / -11.1 / -2.7    -17.9 / -9.4 / -0.9
+``u_proc2`` to ``u_proc3``    -23.8 / -11.6 / -3.1    -17.9 / -9.5 / -1.0
+``u_proc3`` to ``u_proc4``    -4.5 / +7.8 / +16.2     -2.8 / +5.7 / +14.1
+``u_proc4`` to ``u_proc5``    +1.5 / +13.8 / +22.2    +2.6 / +11.0 / +19.5
+``u_proc5`` to ``u_proc6``    +3.1 / +15.3 / +23.7    +4.1 / +12.6 / +21.1
+``u_proc6`` to ``u_proc7``    -9.3 / +2.9 / +11.3     -6.3 / +2.1 / +10.6
+``u_proc7`` to exit           -17.1 / -5.3 / +6.7     -51.1 / -42.3 / -32.2
 ============================  ======================  ======================
 
 A positive skew means that the capturing instance is clocked later, which
 costs hold margin and adds to setup margin. Along the chain the widest are
-``u_proc4`` to ``u_proc5`` and ``u_proc5`` to ``u_proc6``, up to +24.5 ps at
+``u_proc4`` to ``u_proc5`` and ``u_proc5`` to ``u_proc6``, up to +23.7 ps at
 SS, since the trunk reaches the upper row later from east to west (pin
 table above). The hops into and out of the top's own logic are balanced at
-SS only, so at FF the exit captures up to 37.2 ps early and ``u_proc0``
-up to 32.3 ps late.
+SS only, so at FF the exit captures up to 51.1 ps early and ``u_proc0``
+up to 57.2 ps late. Flat timing still holds the entry's hop into
+``u_proc0`` by +26.8 ps at FF (constraint notes).
 
 Constraints
 -----------
