@@ -112,6 +112,13 @@ mutants (all, control)    96.7%, 100%
 The worst slew is the hop that the route stage laid on M2 (run
 trunk_hops), 0.006 ps inside the limit. Nothing in the flow keeps such a
 hop off M2 yet, so this margin rests on the route of the nets beside it.
+Its global-route guide, read from the routed database, runs on M2 in the
+gcell row from 102.03 to 102.60 um, which straddles the spine's lower edge
+at 102.33 um. The spine's guide step deals out only the rows that lie
+wholly within the spine, and clock nets within three rows of it, so it
+never saw this guide. Taking long nets into the edge rows as well, with
+the capacity of those rows counted, is the next change to the global-route
+stage. It has not been made or tried.
 
 The pending list was then emptied (commit c54e23f), and ``signoff run
 --release`` ran at each level from the project's folder on this build,
