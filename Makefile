@@ -79,7 +79,7 @@ FINAL_CHECKS = TOP_CHECK_DB=$(TOP)/6_final.odb TOP_FIGURES_DB=$(TOP)/6_final.odb
 # read the parasitics of both runs and come last.
 signoff: backend-proc
 	@mkdir -p $(SIGNOFF_RUNS_OUT); \
-	  signoff run signoff/ldpc_processor.toml -j $(SIGNOFF_PROC_CORES) --out $(SIGNOFF_RUNS_OUT)/ldpc_processor \
+	  signoff run signoff/ldpc_processor.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_PROC_CORES) --out $(SIGNOFF_RUNS_OUT)/ldpc_processor \
 	    > $(SIGNOFF_RUNS_OUT)/ldpc_processor.log 2>&1 & proc=$$!; \
 	  $(MAKE) --no-print-directory backend-top; top=$$?; \
 	  wait $$proc; runs=$$?; tail -n 3 $(SIGNOFF_RUNS_OUT)/ldpc_processor.log; \
@@ -89,10 +89,15 @@ signoff: backend-proc
 	  test $$runs -eq 0 -a $$rest -eq 0 -a $$timing -eq 0
 
 SIGNOFF_PROC_CORES ?= 4
+# Both levels are judged against the release bars, under which nothing may
+# stand on the pending list, so that one make signoff is also the release run.
+# SIGNOFF_RELEASE= runs them as ordinary sign-off runs, for a build that still
+# has pending rows.
+SIGNOFF_RELEASE ?= --release
 
 .PHONY: signoff-top signoff-layout signoff-timing
 signoff-top:
-	signoff run signoff/ldpc_decoder.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS_OUT)/ldpc_decoder
+	signoff run signoff/ldpc_decoder.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS_OUT)/ldpc_decoder
 
 signoff-layout: scan-shift-proc scan-shift-top
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) floorplan-check utilization utilization-proc-final

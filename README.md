@@ -96,7 +96,7 @@ mutants, synthesis, floorplan and placement of `ldpc_processor` with the
 flow's self-test and the floorplan check, and `signoff run --early` on both
 levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
 
-`make signoff` rebuilds both levels to GDS and runs `signoff run` on each
+`make signoff` rebuilds both levels to GDS and runs `signoff run --release` on each
 (the processor's beside the top's back end, the top's beside scan shift,
 the floorplan and utilization checks and `make handoff`, which gathers the
 views for chip integration into `build/handoff`), then flat timing in both
