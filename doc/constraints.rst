@@ -77,8 +77,9 @@ Port budgets
 ------------
 
 External delays count from the mean clock arrival at the registers
-(``at_mean_arrival``), so they follow the clock tree once it is built. Every
-``-min`` is 0.
+(``at_mean_arrival``), so they follow the clock tree once it is built. The
+``-min`` of every output and of every input of the top is 0. The
+partition's inputs carry a ``-min`` of -20 ps (see Revision).
 
 Top
 ~~~
@@ -300,6 +301,14 @@ backend_proc_revised and top_backend, third pass).
      - +4,727.3
      - +22.9 (FF)
 
+The revision took the entry's hop into ``u_proc0`` from +1.3 to +38.5 ps of
+hold. In the "after" run (top_backend, third pass) the thinnest hold was
+``u_proc7``'s ``hout_*`` into the exit (+2.6 ps at SS), a top path. Setup on the hops fell from 264 to
+208 ps and on ``rst_n`` to +50.2 ps, with the top's new placement, and every
+group still met it except the scan inputs of ``u_proc0`` in ``func``, which
+the top's wire from its west edge missed by 14.4 ps, as before the
+revision. Both were met in the later runs below.
+
 "Released" is flat timing at the release's databases (run release): both
 routed levels from their sign-off runs, worst instance named, hold the worse
 of SS and FF. The scan inputs now meet setup by +310.5 ps, since the top's
@@ -348,9 +357,11 @@ that run (written before the derated checks), the groups come out up to
 FF (``hout_*``, ``u_proc5``) and 24.1 ps in hold at FF (``hin_*``,
 ``u_proc4``), as before.
 
-At run release_1_0, the build of both levels from a clean checkout, flat
-timing in ``func`` meets every partition group of every instance, and the
-top's payload outputs miss hold at FF:
+At run release_1_0, in which one ``make signoff`` from a clean checkout
+built the processor and the same command, started again three times,
+finished the top from its detailed route on, flat timing in ``func`` meets
+every partition group of every instance, and the top's payload outputs miss
+hold at FF:
 
 =========  ===========  ==========  ==========  ==========
 group      setup SS     instance    hold FF     instance
@@ -368,7 +379,8 @@ apb_*      +4,825.3     top         +24.5       top
 Over the whole design flat timing reads +10.7 ps of setup at SS and -4.7 ps
 of hold at FF, the latter on ``pay_*``. The top's own sign-off of the same
 databases, with the partition's views, read +5.8 ps of hold at FF over the
-whole top, so flat timing reads this path inside the top about 10 ps worse.
+whole top. On the worst payload path itself the two readings differ by
+47 ps, as the next paragraph shows.
 ``shift`` gives the same hold figures and the same miss, and meets setup
 everywhere. The views of this run carry the derated checks, and their
 error against flat timing was not measured.
@@ -386,7 +398,10 @@ therefore held to the later of the two references. The SDC stays as it is,
 and the top's ECO gives ``pay_*`` and ``scan_out[7:0]`` a second hold
 requirement 50 ps past the top's reference, which its hold repair meets
 (run flat_reference). The input ports gain hold from the later reference
-and lose setup, which ``llr_*`` has to spare.
+and lose setup, which ``llr_*`` has to spare. Note that +42.4 and -4.6 ps
+come from the path timed alone in ``sta`` (the diagnosis of run
+flat_reference, on run release_1_0's databases), while the -4.7 ps above is
+the flat timing script's report of the same miss.
 
 At run flat_reference, the top repaired with that requirement, flat timing
 meets every group in both modes:
@@ -461,14 +476,9 @@ to 51 ps pessimistic, and it needs the data inputs' driving cell dropped
 from the constraints. The first change is now the views stage's own
 (``rewrite_checks`` in ``views.tcl``), and it gave the same views at SS and
 FF as the scratch run. The views of runs release to hop_tracks were written
-before it, and the next build of the views will rebuild the top from its
-scan stage. The second change was not made, and the remaining 13.6 ps of
-hold optimism at FF needs a fast clock-to-output arc in the views or a
+before it. Run clean_head was the first build with it, and the tops of runs
+release_1_0 and flat_reference were built on its views. Against flat timing
+in run flat_reference these views still read up to 16.0 ps optimistic in
+hold at FF (``hin_*``, ``u_proc0``). The second change was not made, and
+that hold optimism needs a fast clock-to-output arc in the views or a
 margin at the top.
-
-The revision took the entry's hop into ``u_proc0`` from +1.3 to +38.5 ps of
-hold. The thinnest hold is now ``u_proc7``'s ``hout_*`` into the exit
-(+2.6 ps at SS), a top path. Setup on the hops fell from 264 to 208 ps and
-on ``rst_n`` to +50.2 ps, with the top's new placement, and every group
-still meets it except the scan inputs of ``u_proc0`` in ``func``, which the
-top's wire from its west edge misses by 14.4 ps, as before the revision.

@@ -216,8 +216,12 @@ east to west in R180, so every hop runs half a partition plus a gap along the
 spine, and the turn from ``u_proc3`` to ``u_proc4`` crosses it at the east
 end.
 
+The outline and origins below are those of run flow_place, the first
+placement of both levels. The spine has since grown to 11.88 um (see
+Routing), and the die of run flat_reference is 897.048 x 216.540 um.
+
 ==================================  ==============================================
-item                                value
+item (run flow_place)               value
 ==================================  ==============================================
 partition                           199.584 x 100.710 um (placed processor)
 spine height                        10.8 um
@@ -230,7 +234,7 @@ die                                 902.664 x 214.380 um
 utilization with partitions         87.8%
 ==================================  ==============================================
 
-The partitions stand at these origins (um):
+In run flow_place the partitions stood at these origins (um):
 
 =============  ========  =================  =============  ========  =================
 lower row      orient    origin             upper row      orient    origin
@@ -241,9 +245,9 @@ lower row      orient    origin             upper row      orient    origin
 ``u_proc3``    R0        701.568, 1.080     ``u_proc4``    R180      701.592, 112.590
 =============  ========  =================  =============  ========  =================
 
-Spine and gaps are 10.8 um, below the specification's 12 um, which leaves
-the top's own rows in each gap wide enough for the column stations and
-their endcaps.
+The gaps are 10.8 um, below the specification's 12 um, which leaves the
+top's own rows in each gap wide enough for the column stations and their
+endcaps. In run flow_place the spine was 10.8 um too.
 
 Partition origins fall on a 0.432 um grid (sites and M5 tracks). A processor
 is a whole number of M5 tracks wide, so its pins cannot sit on tracks in both
@@ -751,8 +755,9 @@ placement and supply checks.
 The top's route peaked at 47 GB on 8 threads, from its 8th pass (the first
 on stubborn tiles) on, against 15 GB before, and again reached 41 GB there
 in the first try of run top_closure. This machine has 48 GB, so the top's
-detailed route and its ECO route run on 6 threads (``TOP_ROUTE_THREADS``),
-and a swap file is still needed.
+detailed route runs on 6 threads (``TOP_ROUTE_THREADS``), and a swap file is
+still needed. The ECO rounds route on 8 threads (``TOP_ECO_ROUTE_THREADS``,
+see ECO on the routed top).
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~

@@ -8,8 +8,9 @@ partition ``ldpc_processor`` (200.448 x 101.250 um, each with eight
 spine, and a column of top logic along its west edge. It runs on ``clk`` at
 1.125 GHz and on ``pclk`` at 100 MHz, and takes its supply from a bump
 array over its M9 straps. The ports, registers and reset behaviour are given
-in the Tenino-LDPC interface specification, and the budgets in the
-constraint notes.
+in the Tenino-LDPC interface specification (sections Top-level ports,
+Registers and Resets), and the budgets in the constraint notes (section Port
+budgets).
 
 The partition is signed off, in runs release and release_1_0 with
 ``--release``. The top passes its sign-off in run flat_reference, in which
@@ -27,7 +28,8 @@ Hand-off views
 ``make handoff`` copies or writes both levels' views from their final
 databases into ``build/handoff``, checks that each of them is there, not
 empty and of its kind, and writes ``SHA256SUMS`` beside them. ``make
-signoff`` runs it after the sign-off runs.
+signoff`` runs it once both levels are built, beside the top's sign-off run
+and the scan-shift and layout checks.
 
 =======================================  ====================  ==============================================
 file                                     corner or mode        written by
@@ -118,13 +120,12 @@ grid generator placed the same 5,510 vias onto the pieces as onto whole
 straps.
 
 The abstract obstructs M1 to M6 over the whole outline, as
-``flow/lib/views.tcl`` now writes it. Only M7 is free over a partition.
-Note that the LEF of run backend_proc_revised, against which the top's
-third pass was routed, still left M1 to M6 open for 0.901 um at the west
-edge, 1.08 um at the east edge and 0.211 um at the south edge, and the top
-routed one net into that rim (see Misses). The
-top must be routed again on the new abstract, since its database keeps the
-abstract it was floorplanned with.
+``flow/lib/views.tcl`` writes it. Only M7 is free over a partition. The LEF
+of run backend_proc_revised, against which the top's third pass was routed,
+still left M1 to M6 open for 0.901 um at the west edge, 1.08 um at the east
+edge and 0.211 um at the south edge, and that top routed one net into the
+rim. Every top since run release has been routed on the full-outline
+abstract.
 
 Placement in the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +273,7 @@ SS, since the trunk reaches the upper row later from east to west (pin
 table above). The hops into and out of the top's own logic are balanced at
 SS only, so at FF the exit captures up to 51.1 ps early and ``u_proc0``
 up to 57.2 ps late. Flat timing still holds the entry's hop into
-``u_proc0`` by +26.8 ps at FF (constraint notes).
+``u_proc0`` by +26.8 ps at FF (constraint notes, section Budget record).
 
 Constraints
 -----------
@@ -290,7 +291,8 @@ inputs and outputs get 4.5 ns each way on ``pclk``. Every ``-min`` is 0.
 Each scan port takes the budget of its chain's clock. ``rst_n`` and
 ``presetn`` are bounded by a ``set_max_delay`` of 889 ps to their
 synchronizers, and ``scan_en`` is held by case analysis. The constraint
-notes give the full table and every exception with its reason.
+notes give the full table and every exception with its reason (sections
+Port budgets and Exceptions).
 
 Partition constraint set
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,9 +372,9 @@ partition  M1 and M2 rails; M5 straps of 0.12 um every 5.4 um, with extra M5 str
            every 2.7 um over the register files; M6 straps of 0.288 um every 5.4 um,
            which are the supply pins
 top        M1 and M2 rails in the column and gaps, reaching M7 through via stacks;
-           M7 straps of 0.544 um every 10.8 um over the whole die, landing on the
-           partitions' M6 pins; M8 and M9 mesh of 1.6 um straps every 21.6 um, with
-           the supply pins on M9
+           pairs of M7 straps of 0.544 um every 10.562 um over the whole die, one
+           pair centred in each gap, landing on the partitions' M6 pins; M8 and M9
+           mesh of 1.6 um straps every 21.6 um, with the supply pins on M9
 =========  ==========================================================================
 
 The M9 straps run the full height of the die. VDD straps are centred at
@@ -417,10 +419,11 @@ top 8                  pclk    ``scan_in[8]``, every ``pclk`` flip-flop,      54
 
 The lengths are from the scan stages of runs backend_proc_revised and
 top_backend (third pass). Chains 0 to 7 of the top each hold 1,143 or 1,144
-of the top's own flip-flops, 79,628 flip-flops in all, and chain 7 also
-visits the column stations in gaps 1 to 3. A bit leaves chain 0 and chain 8
-inverted. The scan-shift simulation passed a pattern through every chain of
-both final netlists. No lockup latch is needed. The synchronizer stages are
+of the top's own flip-flops after those of the eight partitions, and chain 7
+also visits the column stations in gaps 1 to 3. The nine chains of the top
+hold 79,628 flip-flops in all, the partitions' included. A bit leaves chain
+0 and chain 8 inverted. The scan-shift simulation passed a pattern through
+every chain of both final netlists. No lockup latch is needed. The synchronizer stages are
 on no chain.
 
 Reset and configuration
@@ -478,8 +481,9 @@ and deserve the integrator's attention:
   registers. Read flat, the partitions' registers move that mean later
   (34.0 ps at FF in run flat_reference, 49.6 ps in run release_1_0), so
   the top's ECO holds ``pay_*`` and ``scan_out[7:0]`` 50 ps past the
-  reference that its own sign-off uses (constraint notes). The chip's
-  receiving registers should be timed against the flat figures.
+  reference that its own sign-off uses (constraint notes, section Budget
+  record). The chip's receiving registers should be timed against the flat
+  figures.
 
 Not checked
 -----------

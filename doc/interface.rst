@@ -3,7 +3,8 @@ Tenino-LDPC interface specification
 
 This is what is seen at the ports and registers of ``ldpc_decoder`` and of
 the partition ``ldpc_processor``. The arithmetic, frames and termination are
-in the Tenino-LDPC specification. Times are in cycles of the named clock.
+in the Tenino-LDPC specification (sections Arithmetic and Frames and
+termination). Times are in cycles of the named clock.
 
 Top-level ports
 ---------------
@@ -224,7 +225,8 @@ One beat carries one group: 16 variables of one type and word.
   of a unit comes before any beat of the next unit, and the first beats of
   two units are at least 64 cycles apart.
 - The first beat of a unit starts the receiver's period. Further timing that
-  a receiver relies on is given in the processor design notes.
+  a receiver relies on is given in the processor design notes (section
+  Output staging and handoff timing).
 
 Configuration broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,9 +10,11 @@ sliding window of four time units. The kit is ASAP7 and the core clock ``clk``
 runs at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
 The ports, registers and transfer rules are given in the Tenino-LDPC
-interface specification. This document gives the code, the arithmetic, the
-pipeline and the physical plan. The processor's cycle schedule is given in
-the processor design notes, and the top's in the top design notes.
+interface specification (sections Top-level ports, LLR stream, Payload
+stream, APB and Processor ports). This document gives the code, the
+arithmetic, the pipeline and the physical plan. The processor's cycle
+schedule is given in the processor design notes (section Cycle schedule),
+and the top's in the top design notes (sections Entry and Exit).
 
 Code
 ----
@@ -241,7 +243,7 @@ again. The variable pass of a type thus follows the check order of its
 ``d = 2`` bank, and the last two words of a pass are updated at the start of
 the next period. The check pass starts at least 6 cycles after the first beat
 of a unit. The cycle-by-cycle schedule and its derivation are in the
-processor design notes.
+processor design notes (section Cycle schedule).
 
 Hazards
 ~~~~~~~
@@ -273,7 +275,7 @@ Top logic
   at its rotated positions) and reorders the type A bits through a two-unit
   buffer into 16-bit payload words, one every other cycle.
 - APB register file on ``pclk``, with the crossings to ``clk`` described in
-  the interface specification.
+  the interface specification (sections Registers and Commit).
 - The broadcast ``cfg_word`` and the processors' reset are registered once
   per column in the column gaps, clear of the spine. The handoff hop between
   processors has no station: it runs flop to flop in one cycle.
@@ -294,7 +296,7 @@ name       kind                         value
   synchronous resets only, so every one of them can be a scan flip-flop. Only
   the reset synchronizers have asynchronous resets.
 - Each reset is also synchronized into the other domain. What each reset
-  alone does is given in the interface specification.
+  alone does is given in the interface specification (section Resets).
 - Clock gates are ICG cells behind the wrapper ``ldpc_clock_gate``. The gate
   opens while its synchronous reset is asserted, so gated registers reset
   too, and its test enable is ``scan_en``.
@@ -320,8 +322,9 @@ Outline
 -------
 
 The outlines were fixed at RTL freeze and are limits of sign-off from then
-on. The processor's die is 200.448 x 101.250 um (20,296 um2), its core
-198.288 x 99.090 um at 50% utilization, as measured on the placed partition.
+on. The processor's die is 200.448 x 101.250 um (20,295.4 um2), its core
+198.288 x 99.090 um at 50% utilization, as measured on the placed
+partition, and its limit is 20,296 um2.
 The top's limit is 195,395 um2: the measured die of 897.048 x 216.540 um
 (194,247 um2), with the spine (11.88 um) and the four column gaps (10.8 um)
 each allowed to grow to the 12 um channel limit of the requirements.

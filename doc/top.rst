@@ -221,11 +221,12 @@ row ``LAST_UNSAT`` and ``FRAMES`` update in the same cycle.
 APB register file
 -----------------
 
-The register map, access rules and reset values are the interface
-specification's. The read data, ``apb_pslverr`` and the write permission
-are computed in the setup phase (and in any waited access phase) and
-registered, so no APB path runs from an input pin to an output pin, and a
-write takes effect exactly when its ``apb_pslverr`` is 0. These three
+The register map, access rules and reset values are those of the
+interface specification (sections APB and Registers). The read data,
+``apb_pslverr`` and the write permission are computed in the setup phase
+(and in any waited access phase) and registered, so no APB path runs from
+an input pin to an output pin, and a write takes effect exactly when its
+``apb_pslverr`` is 0. These three
 registers are not reset: a transfer that waits out the ``pclk`` reset reads
 the reset values in the first access phase after release.
 
@@ -463,8 +464,8 @@ Decisions on open points
   not handled.
 - **Cut inside a termination unit.** The partial unit is dropped like any
   other, and the erasure unit that replaces it still gets +7 on its type A
-  beats, as the interface specification asks for the termination units of
-  every frame.
+  beats, as the interface specification (section LLR stream) asks for the
+  termination units of every frame.
 
 Verification
 ------------

@@ -148,10 +148,13 @@ SPEF from the sign-off runs) failed in both modes on one group:
     FAIL flat timing: shift, negative slack: pay_* hold FF -4.7 ps
 
 Every partition group of every instance met setup and hold at SS and FF
-(the table is in the constraint notes). Over the whole design ``func``
-reads +10.7 ps of setup at SS. The top's own sign-off read +5.8 ps of hold
-at FF on the same databases, so flat timing reads the payload outputs
-about 10 ps worse than the top's views do. The cause was not traced. The
-clock check had not finished when this record was written.
+(the table is in the constraint notes, section Budget record). Over the
+whole design ``func`` reads +10.7 ps of setup at SS. The top's own sign-off
+read +5.8 ps of hold at FF over the whole top on the same databases. On the
+worst payload path itself the difference is 47 ps. Timed alone in ``sta``
+in run flat_reference, ``pay_data[15]`` read +42.4 ps with the views and
+-4.6 ps flat, and the flat timing script above reports the same miss as
+-4.7 ps. The cause was not traced in this run (see run flat_reference). The clock check
+had not finished when this record was written.
 
 Not run: ``make view-vs-flat`` and ``make ir-map`` on this build.

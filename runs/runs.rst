@@ -462,16 +462,19 @@ Records
   judged at placement, the clock tree and global route. The first try was
   stopped in its detailed route.
 - Release run (release): both levels from an empty build folder at
-  6bf5b0c on an unshared machine (processor 1 h 25 min, top 2 h 18 min to
-  GDS), both sign-off runs, the scripts and the hand-off views. The
+  6bf5b0c on a fresh machine, shared during the back end only with a CI run
+  of 11 min and the scripts' self-test (processor 1 h 25 min, top 2 h 18 min
+  to GDS), both sign-off runs, the scripts and the hand-off views. The
   processor is signed off; the top meets slack, clocks and IR and fails on
   its stream, routing faults, slew, equivalence of the lower row's scan
   inputs and the RTL comparison of ``u_unsat``. Flat timing misses
-  ``rst_n`` by 21.6 ps, and the views read up to 52.3 ps optimistic.
+  ``rst_n`` by 21.6 ps, and the views read up to 52.3 ps optimistic in
+  setup at SS and 75.5 ps at FF.
 - Top ECO in rounds (eco_rounds): the release run's routed top repaired
   again in three ECO rounds that extract in a session of their own, which
   keeps the router's patches. Routing faults fell from 17,279 to 1, DRC
-  faults to 0, slew misses from 25 to 5 (the hops), and flat timing is met
+  faults to 0, slew misses from 22 to 5 in the ECO's own count, all five on
+  hops (sign-off had read 25 on the release top), and flat timing is met
   in both modes. The stream's path tails, the equivalence of the lower
   row's scan inputs and the RTL comparison of ``u_unsat`` were corrected.
 - Held hop tracks (hop_tracks): the release run's routed top repaired again
