@@ -720,6 +720,15 @@ resistance is 60% of M4's. A route of the trunk alone on M6 and M7 did not
 serve: the signal nets' route that followed in the same session wrote back
 the trunk's earlier guides.
 
+The nets from one gap to the next are taken from the same three rows
+either side, since the routers laid some of them on M2 in the row across
+the spine's lower edge. In run flat_reference one such hop (``net4525``)
+reached 319.994 ps of slew there, and at the global route of run
+clean_release that row held it and a 317 um net on M2 again. With the edge
+rows included, the global route of the same database left no such guide on
+M2 within three rows of the spine (run spine_edge). This has been judged
+at global route only.
+
 The timing that the stage reports after the second route is from before
 the spreading, so for the trunk it is the M2 route's. OpenROAD builds no
 connected route from guides that have been moved (EST-0026), so timing on

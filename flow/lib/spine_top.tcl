@@ -22,7 +22,9 @@ proc spine_rows {} {
 # {guide row inside}, where inside means wholly within the spine. Clock
 # guides count from three rows either side, since the trunk's buffers and
 # the partitions' clock pins lie on the spine's edges, where FastRoute ran
-# the trunk along the edge rows on M2.
+# the trunk along the edge rows on M2. The guides of the nets from one gap to
+# the next count from there too, since the router laid one such hop on M2 in
+# the row across the spine's lower edge, at the slew limit.
 proc spine_guides {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -36,7 +38,8 @@ proc spine_guides {} {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set edge [expr {[$net getSigType] eq "CLOCK"}]
+    set class ""
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
       if {[$layer getDirection] ne "HORIZONTAL"} {
@@ -47,7 +50,11 @@ proc spine_guides {} {
         continue
       }
       set j [lsearch -sorted -integer -bisect $ys [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$j in $rows || ($clock && $j >= $first && $j <= $last)} {
+      if {!$edge && $class eq "" && $j >= $first && $j <= $last && $j ni $rows} {
+        set class [guide_class $net]
+        set edge [expr {$class > 0}]
+      }
+      if {$j in $rows || ($edge && $j >= $first && $j <= $last)} {
         set inside [expr {[$box xMin] >= [$spine xMin] && [$box xMax] <= [$spine xMax]}]
         lappend found [list $guide $j $inside]
       }
