@@ -392,6 +392,16 @@ fixes.
      - 0
      - 0 router markers; 0 DRC faults; worst slew 319.994 ps
      - 897.0 x 216.5 um
+   * - spine_edge, top
+     - e2fee28 (clean_release's ``4_cts.odb``)
+     - ldpc_decoder
+     - global route
+     - +101.5
+     - 0
+     - -112.8 (before the ECO's repair)
+     - 0
+     - not routed
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -509,3 +519,9 @@ Records
   ``signoff run --release`` on this build, and flat timing met every group
   in both modes, but the top was not built in one make from a clean
   checkout.
+- Long nets in the spine's edge rows (spine_edge): the spine's guide step
+  now takes the guides of nets from one gap to the next from three rows
+  either side of the spine, as for clock nets. On run clean_release's
+  clock-tree database the global route left no such guide on M2 near the
+  spine, against two (``net17`` and ``net4525``) without the change, with
+  no overflow. Not yet detail-routed.
