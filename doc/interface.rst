@@ -9,30 +9,30 @@ termination). Times are in cycles of the named clock.
 Top-level ports
 ---------------
 
-==================  =====  ==========  ==============================================
-port                dir    clock       function
-==================  =====  ==========  ==============================================
-``clk``             in                 core clock, 1.125 GHz
-``rst_n``           in     async       core reset, active low
-``pclk``            in                 APB clock, 100 MHz, asynchronous to ``clk``
-``presetn``         in     async       APB reset, active low
-``llr_valid``       in     ``clk``     LLR beat valid
-``llr_data[95:0]``  in     ``clk``     16 LLRs of 6 bits, lane ``k`` in bits ``6k+5:6k``
-``pay_valid``       out    ``clk``     payload word valid
-``pay_sof``         out    ``clk``     first payload word of a frame
-``pay_data[15:0]``  out    ``clk``     16 payload bits, bit ``i`` is variable ``16w+i``
-``apb_psel``        in     ``pclk``    APB select
-``apb_penable``     in     ``pclk``    APB enable (access phase)
-``apb_pwrite``      in     ``pclk``    APB write
-``apb_paddr[11:0]``  in    ``pclk``    APB byte address
-``apb_pwdata[31:0]``  in   ``pclk``    APB write data
-``apb_prdata[31:0]``  out  ``pclk``    APB read data
-``apb_pready``      out    ``pclk``    APB ready
-``apb_pslverr``     out    ``pclk``    APB error
-``scan_en``         in                 scan shift enable, 0 in functional use
-``scan_in[8:0]``    in                 scan chain inputs
-``scan_out[8:0]``   out                scan chain outputs
-==================  =====  ==========  ==============================================
+====================  =====  ==========  ==============================================
+port                  dir    clock       function
+====================  =====  ==========  ==============================================
+``clk``               in                 core clock, 1.125 GHz
+``rst_n``             in     async       core reset, active low
+``pclk``              in                 APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``           in     async       APB reset, active low
+``llr_valid``         in     ``clk``     LLR beat valid
+``llr_data[95:0]``    in     ``clk``     16 LLRs of 6 bits, lane ``k`` in bits ``6k+5:6k``
+``pay_valid``         out    ``clk``     payload word valid
+``pay_sof``           out    ``clk``     first payload word of a frame
+``pay_data[15:0]``    out    ``clk``     16 payload bits, bit ``i`` is variable ``16w+i``
+``apb_psel``          in     ``pclk``    APB select
+``apb_penable``       in     ``pclk``    APB enable (access phase)
+``apb_pwrite``        in     ``pclk``    APB write
+``apb_paddr[11:0]``   in     ``pclk``    APB byte address
+``apb_pwdata[31:0]``  in     ``pclk``    APB write data
+``apb_prdata[31:0]``  out    ``pclk``    APB read data
+``apb_pready``        out    ``pclk``    APB ready
+``apb_pslverr``       out    ``pclk``    APB error
+``scan_en``           in                 scan shift enable, 0 in functional use
+``scan_in[8:0]``      in                 scan chain inputs
+``scan_out[8:0]``     out                scan chain outputs
+====================  =====  ==========  ==============================================
 
 LLR stream
 ----------
@@ -192,20 +192,20 @@ two resets together                                    both domains reset, then 
 Processor ports
 ---------------
 
-==================  =====  ==============================================
-port                dir    function
-==================  =====  ==============================================
-``clk``             in     core clock
-``rst_n``           in     synchronous reset, active low, registered in the top
-``hin_data[255:0]``  in    handoff group in
-``hin_ctrl[7:0]``   in     handoff control in
-``hout_data[255:0]``  out  handoff group out
-``hout_ctrl[7:0]``  out    handoff control out
-``cfg_word[23:0]``  in     configuration broadcast
-``scan_en``         in     scan shift enable
-``scan_in[7:0]``    in     scan chain inputs
-``scan_out[7:0]``   out    scan chain outputs
-==================  =====  ==============================================
+====================  =====  ==============================================
+port                  dir    function
+====================  =====  ==============================================
+``clk``               in     core clock
+``rst_n``             in     synchronous reset, active low, registered in the top
+``hin_data[255:0]``   in     handoff group in
+``hin_ctrl[7:0]``     in     handoff control in
+``hout_data[255:0]``  out    handoff group out
+``hout_ctrl[7:0]``    out    handoff control out
+``cfg_word[23:0]``    in     configuration broadcast
+``scan_en``           in     scan shift enable
+``scan_in[7:0]``      in     scan chain inputs
+``scan_out[7:0]``     out    scan chain outputs
+====================  =====  ==============================================
 
 That makes 571 pins. Every ``hin_*`` and ``cfg_word`` input is registered
 right at the pin, and every ``hout_*`` output is driven by a flip-flop, so
@@ -235,11 +235,11 @@ Configuration broadcast
 A commit sends addresses 0 to 50 on 51 consecutive cycles, and each user
 writes what it uses into its staged copy.
 
-=========  ===========================  ====================
-address    content                      users
-=========  ===========================  ====================
+=========  =====================================================  ====================
+address    content                                                users
+=========  =====================================================  ====================
 0 to 47    ``s[v][d][p]`` in ``[8:0]``, address ``24v + 8d + p``  processors, exit
-48         ``OFFSET`` in ``[2:0]``      processors
-49         ``LLR_SCALE`` in ``[3:0]``   entry
-50         ``FRAME_LEN`` in ``[11:0]``  entry, exit
-=========  ===========================  ====================
+48         ``OFFSET`` in ``[2:0]``                                processors
+49         ``LLR_SCALE`` in ``[3:0]``                             entry
+50         ``FRAME_LEN`` in ``[11:0]``                            entry, exit
+=========  =====================================================  ====================

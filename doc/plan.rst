@@ -283,14 +283,14 @@ Top logic
 Clocks, resets and modes
 ------------------------
 
-=========  ===========================  ===============================================
-name       kind                         value
-=========  ===========================  ===============================================
-``clk``    core clock                   0.889 ns in ``func``, 10 ns in ``shift``
-``pclk``   APB clock, asynchronous      10 ns in both modes
-``rst_n``  core reset                   asynchronous assert, synchronized in the top
-``presetn``  APB reset                  asynchronous assert, synchronized on ``pclk``
-=========  ===========================  ===============================================
+===========  ===========================  ===============================================
+name         kind                         value
+===========  ===========================  ===============================================
+``clk``      core clock                   0.889 ns in ``func``, 10 ns in ``shift``
+``pclk``     APB clock, asynchronous      10 ns in both modes
+``rst_n``    core reset                   asynchronous assert, synchronized in the top
+``presetn``  APB reset                    asynchronous assert, synchronized on ``pclk``
+===========  ===========================  ===============================================
 
 - Processors get a registered synchronous reset. Core flip-flops use
   synchronous resets only, so every one of them can be a scan flip-flop. Only

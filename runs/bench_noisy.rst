@@ -28,14 +28,14 @@ a frame decodes the same whatever number of zero units precedes it. A new
 processor case ``proc_zeros`` (extra zero units, 1.5 dB) fails on the old RTL
 and passes on the new one.
 
-======================================  ===========  =========
-figure                                  before       after
-======================================  ===========  =========
-bench runs passing                      9 of 10      10 of 10
-processor unit-test runs passing        14 of 14     17 of 17
-mutants caught (overall, control)       28/30, 20/20 29/30, 20/20
-processor cells after synthesis         52,223       53,432
-======================================  ===========  =========
+======================================  ============  =========
+figure                                  before        after
+======================================  ============  =========
+bench runs passing                      9 of 10       10 of 10
+processor unit-test runs passing        14 of 14      17 of 17
+mutants caught (overall, control)       28/30, 20/20  29/30, 20/20
+processor cells after synthesis         52,223        53,432
+======================================  ============  =========
 
 The mutant figures come from the sign-off mutants check before the case
 change and from a clean-checkout CI run after it.

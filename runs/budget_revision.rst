@@ -1,5 +1,5 @@
 Revised port budgets and both levels rebuilt (backend_proc_revised, top_backend third and fourth pass)
-=====================================================================================================
+======================================================================================================
 
 The first flat timing of both routed levels gave each port group's slack
 (the "before" column of the budget record in the constraint notes). Every

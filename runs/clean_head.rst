@@ -1,5 +1,5 @@
 Clean rebuild of the shared clock-tree scripts (clean_head)
-==========================================================
+===========================================================
 
 Commits 44011a8 (the clock-tree scripts' shared steps) and 6b77df7 (the
 views' derated checks) change stages that run hop_tracks did not rebuild.
@@ -11,22 +11,22 @@ machine while run hop_tracks's sign-off and scripts ran beside it.
 The processor reached its GDS and views in 1 h 28 min. Its stages
 reproduce run release:
 
-============================================  ==================================
-compared with run release                     result
-============================================  ==================================
-``1_synth.v``, ``3_place.odb``                identical bytes
-``cts_before_repair.txt``, ``cts_timing.txt``  identical (the shared scripts)
-``grt_timing.txt``, ``grt_wire_length.txt``,  identical
+==============================================  ==================================
+compared with run release                       result
+==============================================  ==================================
+``1_synth.v``, ``3_place.odb``                  identical bytes
+``cts_before_repair.txt``, ``cts_timing.txt``   identical (the shared scripts)
+``grt_timing.txt``, ``grt_wire_length.txt``,    identical
 ``route_wire_length.txt``, ``eco_before.txt``,
 ``scan_chains.txt``
-``final_summary.txt``                         identical: setup +10.7 ps at SS,
-                                              hold +6.7 ps at FF, 0 router
-                                              violations
-``ldpc_processor.lef``                        identical
-``6_final.gds``                               differs from byte 18 on (the
-                                              stream's header); not compared
-                                              further
-============================================  ==================================
+``final_summary.txt``                           identical: setup +10.7 ps at SS,
+                                                hold +6.7 ps at FF, 0 router
+                                                violations
+``ldpc_processor.lef``                          identical
+``6_final.gds``                                 differs from byte 18 on (the
+                                                stream's header); not compared
+                                                further
+==============================================  ==================================
 
 The views stage set 1,160 checks of each view from the derated timer, by up
 to 22.59 ps at SS, 15.94 ps at TT and 12.58 ps at FF, so the top's stages

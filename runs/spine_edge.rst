@@ -33,18 +33,18 @@ The global-route stage of the fix ran on a copy of run clean_release's
 ``4_cts.odb`` with the same views, on 4 threads, beside that run's own
 stage:
 
-============================  ==============  ==============
-figure                        clean_release   spine_edge
-============================  ==============  ==============
-guides dealt out              3,123           3,190
-guides moved (to another row) 1,109 (261)     1,266 (390)
-guides left over every layer  0               0
-fullest spine row and layer   100%            100%
-overflow, every layer         0               0
-M2 usage                      88.6%           88.6%
-long-net M2 guides near spine 2               0
-setup WNS SS, after reroute   +101.5 ps       +101.5 ps
-============================  ==============  ==============
+=============================  ==============  ==============
+figure                         clean_release   spine_edge
+=============================  ==============  ==============
+guides dealt out               3,123           3,190
+guides moved (to another row)  1,109 (261)     1,266 (390)
+guides left over every layer   0               0
+fullest spine row and layer    100%            100%
+overflow, every layer          0               0
+M2 usage                       88.6%           88.6%
+long-net M2 guides near spine  2               0
+setup WNS SS, after reroute    +101.5 ps       +101.5 ps
+=============================  ==============  ==============
 
 The timing row is read before the guides are spread, so it cannot show the
 change (see the flow notes, Routing). Whether the moved guides route clean

@@ -434,19 +434,19 @@ the router held 43 GB, against 15 GB before, with a peak of 47 GB on this
 The trunk now routes as it was built. On the routed and extracted top
 (flow's extraction, before fill):
 
-====================================  ==============  ==============
-figure (ps)                           SS              FF
-====================================  ==============  ==============
-partition pins, early to late         481.6 to 578.2  369.1 to 446.0
-partition pin spread                  40.1            36.1
-slew at the partition pins            78.5 to 106.1   same
-``clk`` registers, mean / skew        769.6 / 164.9   521.9 / 123.5
-top minus partitions                  +18.2           -25.2
-entry -> ``u_proc0``                  +9.7            -33.9
-stations -> partitions                -15.8 to +9.4   -58.7 to -20.7
+====================================  ===============  ==============
+figure (ps)                           SS               FF
+====================================  ===============  ==============
+partition pins, early to late         481.6 to 578.2   369.1 to 446.0
+partition pin spread                  40.1             36.1
+slew at the partition pins            78.5 to 106.1    same
+``clk`` registers, mean / skew        769.6 / 164.9    521.9 / 123.5
+top minus partitions                  +18.2            -25.2
+entry -> ``u_proc0``                  +9.7             -33.9
+stations -> partitions                -15.8 to +9.4    -58.7 to -20.7
 setup WNS / TNS                       -105.8 / -1,522
-hold WNS                                              +11.0
-====================================  ==============  ==============
+hold WNS                                               +11.0
+====================================  ===============  ==============
 
 The partitions of the east branch (gap 3) are reached about 30 ps before
 those of the west branch. Hold is met everywhere. Setup misses at 31
@@ -504,7 +504,9 @@ with ``--record``, which wrote the top's figures to ``runs/signoff.csv``::
 
     SIGNOFF OPEN ldpc_decoder (not signed off): 20 passed; open: gatesim,
     macros, routing, ir, drc, lvs, slack, clocks, electrical; not applicable:
-    frozen, antenna, rebuilt, faults, record Structure failed on
+    frozen, antenna, rebuilt, faults, record
+
+Structure failed on
 11 constant read-data bits and 20 unread write-data bits of the APB port,
 which the register map leaves unused. They are now listed with that reason,
 and a run of that check alone passes.

@@ -63,23 +63,23 @@ The second try ran ``make backend-top THREADS=8`` from a clean build folder
 at commit 17b712d, on the views of backend_proc_rebuild, while the
 processor's sign-off run and a CI run shared the machine.
 
-========================================  ==================  ==================
-figure                                    first try           second try
-========================================  ==================  ==================
-placement                                                     335 s
-placement setup WNS (SS, estimate)        +85.9 ps            +90.1 ps
-slew, load and fanout misses at placement 71                  71
-cells after placement                     29,498              29,519
-scan chains 0 to 7 / chain 8                                  9,884 and 9,885 /
-                                                              549 flops
-clock tree                                                    831 s
-far / slow clock sinks buffered           2 / 0               3 / 0
-setup WNS after the tree (SS, estimate)   +22.9 ps            +22.9 ps
-hold WNS after the tree (FF, estimate)    +13.4 ps            +18.2 ps
-``clk`` mean insertion / skew (SS)        725 / 143 ps        723 / 168 ps
-global route                              365 s, 0 overflow   749 s, 0 overflow
-spine guides / on M2                      3,147 / 496         3,134 / 495
-========================================  ==================  ==================
+=========================================  ==================  ==================
+figure                                     first try           second try
+=========================================  ==================  ==================
+placement                                                      335 s
+placement setup WNS (SS, estimate)         +85.9 ps            +90.1 ps
+slew, load and fanout misses at placement  71                  71
+cells after placement                      29,498              29,519
+scan chains 0 to 7 / chain 8                                   9,884 and 9,885 /
+                                                               549 flops
+clock tree                                                     831 s
+far / slow clock sinks buffered            2 / 0               3 / 0
+setup WNS after the tree (SS, estimate)    +22.9 ps            +22.9 ps
+hold WNS after the tree (FF, estimate)     +13.4 ps            +18.2 ps
+``clk`` mean insertion / skew (SS)         725 / 143 ps        723 / 168 ps
+global route                               365 s, 0 overflow   749 s, 0 overflow
+spine guides / on M2                       3,147 / 496         3,134 / 495
+=========================================  ==================  ==================
 
 After the tree, no register clock pin was left over the slow-sink estimate of
 54 ps at SS. The view check read the routed processor's abstract with 571
