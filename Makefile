@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 BUILD := build
 
 .PHONY: all help
@@ -85,7 +85,7 @@ signoff: backend-proc
 	  wait $$proc; runs=$$?; tail -n 3 $(SIGNOFF_RUNS_OUT)/ldpc_processor.log; \
 	  test $$top -eq 0 || exit 1; \
 	  $(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-top signoff-layout handoff; rest=$$?; \
-	  $(MAKE) --no-print-directory -k signoff-timing; timing=$$?; \
+	  $(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-timing; timing=$$?; \
 	  test $$runs -eq 0 -a $$rest -eq 0 -a $$timing -eq 0
 
 SIGNOFF_PROC_CORES ?= 4
@@ -102,7 +102,9 @@ signoff-top:
 signoff-layout: scan-shift-proc scan-shift-top
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) floorplan-check utilization utilization-proc-final
 
-signoff-timing: flat-timing clock-check
+# The two flat modes and the clock check are sessions of their own, about
+# 10 GB each, and run side by side once the sign-off runs are done.
+signoff-timing: flat-timing-func flat-timing-shift clock-check
 
 signoff-runs:
 	@failed=0; \

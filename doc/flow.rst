@@ -49,9 +49,9 @@ shared and several tools default to every core:
 ==========================================  ==================  =========================================
 tool and stage                              threads             set by
 ==========================================  ==================  =========================================
-synthesis (slang and Yosys passes)          ``THREADS`` (4)     ``read_slang --threads``,
+synthesis (slang and Yosys passes)          ``THREADS`` (8)     ``read_slang --threads``,
                                                                 ``YOSYS_MAX_THREADS``
-OpenROAD stages, views and self-tests       ``THREADS`` (4)     ``set_thread_count`` in ``common.tcl``
+OpenROAD stages, views and self-tests       ``THREADS`` (8)     ``set_thread_count`` in ``common.tcl``
 detailed route, ECO route                   ``ROUTE_THREADS``   ``set_thread_count`` around the router
                                             (8)
 GDS and pictures (KLayout)                  1                   (measured on the processor's GDS)
@@ -765,8 +765,17 @@ The top's route peaked at 47 GB on 8 threads, from its 8th pass (the first
 on stubborn tiles) on, against 15 GB before, and again reached 41 GB there
 in the first try of run top_closure. This machine has 48 GB, so the top's
 detailed route runs on 6 threads (``TOP_ROUTE_THREADS``), and a swap file is
-still needed. The ECO rounds route on 8 threads (``TOP_ECO_ROUTE_THREADS``,
-see ECO on the routed top).
+still needed. It took 67 min there at a peak of 33.6 GB in run
+clean_release. The ECO rounds route on 12 threads
+(``TOP_ECO_ROUTE_THREADS``, see ECO on the routed top), since on 8 they
+peaked at only 21.3 GB and took 75 min in that run.
+
+``make signoff`` took about 6 h in run clean_release with ``THREADS=4``,
+which left too little of a working day for the records. The default is now
+8 threads for the stages outside the router, as in runs clean_head and
+release_1_0, whose processor came out the same as with 4, and the two flat
+timing modes and the clock check run side by side at the end. These
+settings have not yet been through a whole build.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~

@@ -8,8 +8,9 @@ TOP_ROUTE_END_PASS ?= 30
 # The router's passes on stubborn tiles took the top to 41 GB on 8 threads
 # (fourth pass), too close to this machine's 48 GB, so the top routes on 6.
 TOP_ROUTE_THREADS ?= 6
-# An ECO round routes a few hundred nets and peaked at 25 GB on 6 threads.
-TOP_ECO_ROUTE_THREADS ?= 8
+# An ECO round routes a few hundred nets and peaked at 25 GB on 6 threads
+# and 21.3 GB on 8 (run clean_release).
+TOP_ECO_ROUTE_THREADS ?= 12
 
 # The partition views are chosen in the implementation flow. The top's GDS
 # takes the processor's own stream once it exists, else the partitions stay
