@@ -467,16 +467,22 @@ of every conflict (sections Resets, Commit and Conflicts).
 Misses
 ------
 
-No target is missed, and the pending list is empty. Two margins are thin
-and deserve the integrator's attention:
+The databases of run flat_reference miss no target, and the pending list
+is empty. The build of run clean_release, one ``make signoff`` from a clean
+checkout, misses the slew limit on two hops of the top, so release 1.0 has
+not been made. Two margins deserve the integrator's attention:
 
-- The worst slew of the top in run flat_reference is 319.994 ps against
-  the 320 ps limit, at ``wire4483/A``, the far end of a 202 um hop from
-  gap 1 to gap 2 that the route stage laid on M2. Nothing in the flow keeps
-  such a hop off M2 yet, so the margin rests on the route of the nets
-  beside it. The clock trunk's input in gap 1, which missed the limit in
-  run release_1_0 (343.3 ps), now has its neighbouring M6 tracks cleared
-  and held like the hops'.
+- The gap-to-gap hops are 200 um nets with no row to buffer in, and their
+  far ends lie near the 320 ps slew limit. The worst in run flat_reference
+  is 319.994 ps at ``wire4483/A``, the far end of ``net4525``, a hop from
+  gap 1 to gap 2 that the route stage laid on M2. In run clean_release the
+  same hop again lay on M2 (327.2 ps after the ECO, with its own
+  extraction), and the ``scan_en`` hop ``net4516`` read 365.8 ps on M6. The
+  global-route stage now keeps the long nets off M2 at the spine's edges
+  (run spine_edge), which has not yet been through a detailed route and
+  sign-off. The clock trunk's input in gap 1, which missed the limit in
+  run release_1_0 (343.3 ps), has its neighbouring M6 tracks cleared and
+  held like the hops'.
 - The output ports' budgets count from the mean clock arrival at the
   registers. Read flat, the partitions' registers move that mean later
   (34.0 ps at FF in run flat_reference, 49.6 ps in run release_1_0), so

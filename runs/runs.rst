@@ -392,6 +392,17 @@ fixes.
      - 0
      - 0 router markers; 0 DRC faults; worst slew 319.994 ps
      - 897.0 x 216.5 um
+   * - clean_release, top
+     - 88368f9
+     - ldpc_decoder
+     - GDS; SIGNOFF FAIL with ``--release`` on slew only (28 passed);
+       processor SIGNOFF PASS (28 passed); flat timing not finished
+     - +55.6
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; 2 slew pins (365.8, 327.2 ps)
+     - 897.0 x 216.5 um
    * - spine_edge, top
      - e2fee28 (clean_release's ``4_cts.odb``)
      - ldpc_decoder
@@ -519,9 +530,15 @@ Records
   ``signoff run --release`` on this build, and flat timing met every group
   in both modes, but the top was not built in one make from a clean
   checkout.
+- Release run from a clean checkout (clean_release): one ``make signoff``
+  at 88368f9 with an empty build folder. The processor passed with
+  ``--release``; the top failed only the slew limit, on ``net4525`` (laid
+  on M2 at the spine's edge) and the ``scan_en`` hop ``net4516`` (on M6).
+  Flat timing and the clock check were stopped with the session.
 - Long nets in the spine's edge rows (spine_edge): the spine's guide step
   now takes the guides of nets from one gap to the next from three rows
   either side of the spine, as for clock nets. On run clean_release's
   clock-tree database the global route left no such guide on M2 near the
   spine, against two (``net17`` and ``net4525``) without the change, with
-  no overflow. Not yet detail-routed.
+  no overflow. Detail-routed, both lie on M6, and after the first ECO
+  round one slew pin is left (``net4516``, 371.2 ps).

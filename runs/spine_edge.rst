@@ -47,6 +47,32 @@ setup WNS SS, after reroute    +101.5 ps       +101.5 ps
 =============================  ==============  ==============
 
 The timing row is read before the guides are spread, so it cannot show the
-change (see the flow notes, Routing). Whether the moved guides route clean
-and what slew the two nets reach was not measured: no detailed route was
-run on this database, and run clean_release routed the top without the fix.
+change (see the flow notes, Routing).
+
+Detailed route and first ECO round
+----------------------------------
+
+The same database went through the detailed route (6 threads, 57 min,
+peak 31.1 GB, 0 violations) and the ECO's first round (8 threads) beside
+run clean_release's sign-off. Both long nets now lie on M6:
+
+================  ======================  ======================
+net               clean_release           spine_edge
+================  ======================  ======================
+``net4525``       M2 202.0 um             M6 201.5 um
+``net17``         M2 317.4 um             M6 316.8 um
+================  ======================  ======================
+
+=======================  ==============  ==============
+figure (ECO extraction)  clean_release   spine_edge
+=======================  ==============  ==============
+slew violators before 1  29              27
+``net4525`` before 1     330.5 ps        297.2 ps
+slew violators after 1   2               1
+worst after 1            365.8 ps        371.2 ps
+setup WNS SS after 1     +40.5 ps        +36.3 ps
+=======================  ==============  ==============
+
+The one pin left is ``load_slew4441/A``, the far end of the ``scan_en``
+hop ``net4516``, which the change does not touch. Rounds 2 and 3 and the
+sign-off were not run on this build.

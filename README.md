@@ -10,31 +10,30 @@ file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
 ![Routed top with its eight partitions, run flat_reference](runs/ldpc_decoder_route.png)
 
-Release 1.0 has not been made: both levels now pass sign-off, but not yet
-from one `make signoff` started on a clean checkout. The processor was
-built that way in run release_1_0. The top's databases come from run
-flat_reference, which took run release_1_0's routed top (same stages up
-to the detailed route) through the ECO of commit caf6632 and every stage
-after it, and ran the top's sign-off, flat timing and the project's
-scripts on the result.
+Release 1.0 has not been made. One `make signoff` from a clean checkout
+with an empty build folder (run clean_release, commit 88368f9) judged both
+levels with `signoff run --release`:
 
-**`ldpc_processor` is signed off**: SIGNOFF PASS with `--release` in run
-release_1_0 (29 passed, the record's 16 figures within 2%). Run
-flat_reference uses the same processor databases and GDS.
+- **`ldpc_processor` is signed off**: SIGNOFF PASS (28 passed, the record's
+  16 figures within 2%), with the same figures as runs release_1_0 and
+  flat_reference. The lock was not applicable in that clone and passed
+  `signoff lock` in the project's folder at the same commit.
+- **`ldpc_decoder` is not signed off**: SIGNOFF FAIL on the slew limit
+  alone (28 passed). Two gap-to-gap hops read 365.8 ps (`net4516`, a
+  `scan_en` hop on M6, cause not traced) and 327.2 ps (`net4525`, laid on
+  M2 in the gcell row across the spine's lower edge). Setup is +55.6 ps
+  at SS, hold +6.2 ps at FF, and there is no routing, DRC or LVS fault.
+  Scan shift, the floorplan and utilization checks and `make handoff`
+  passed. Flat timing and the clock check were stopped by the end of the
+  session.
 
-**`ldpc_decoder` passes sign-off** in run flat_reference: SIGNOFF PASS with
-`--release` (30 passed, the record's 19 figures within 2%), and the
-processor's `--release` run on the same build passed again (29 passed).
-Setup is +52.8 ps at SS and hold +5.8 ps at FF, there is no routing, DRC
-or LVS fault, and the worst slew is 319.994 ps against the 320 ps limit.
-That pin is the far end of a 202 um hop that the route stage laid on M2,
-and nothing in the flow keeps a hop off M2 yet, so its margin rests on the
-route of its neighbours. Flat timing of both levels met every port group
-of every instance in `func` and `shift`, after the ECO began to hold the
-payload outputs to the later port reference that flat timing uses. Scan
-shift at both levels (the top's on its second try, after a Verilator link
-failure under load), the clock check, the floorplan and utilization checks
-and `make handoff` passed. The pending list is empty.
+The best top remains run flat_reference's, which passed `--release` at
+both levels (worst slew 319.994 ps) on a build resumed from run
+release_1_0 rather than one clean make. After the release run, commit
+e2fee28 keeps long nets off M2 at the spine's edges (run spine_edge,
+`net4525` now on M6 and no longer near the limit), and commit 01d2f5a
+shortens `make signoff`. Neither has been through a whole build, and the
+`scan_en` hop still misses.
 
 ## RTL freeze
 
@@ -74,9 +73,9 @@ logic's column (run top_backend, commit d10eaca).
 | 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.63 mW the top |
 | DRC and LVS | processor: 0 DRC, LVS clean; top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
 | max slew 320 ps | processor met; top met, worst 319.994 ps at `wire4483/A`, the far end of a hop laid on M2 (run release_1_0 missed on it and on the clock trunk's input in gap 1, 343.3 ps) |
-| cells: processor 24,000, top 10,000 | 53,432 and 30,154 after synthesis (size check passes at both levels) |
+| cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,154 after synthesis (size check passes at both levels) |
 | coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
-| mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as the verification notes argue |
+| mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as Tenino-LDPC verification argues (section Syndrome word argument) |
 | scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,628 flops; each shifts its pattern through on the final netlist |
 
 The cell counts are about twice the plan's estimates. The reasons are given
@@ -136,7 +135,7 @@ The documents are under `doc/`, and the run records under `runs/`:
 - Tenino-LDPC interface specification
 - Design review record
 - Processor design notes, Top design notes
-- Tenino-LDPC reference model, Verification plan and results
-- Constraint notes, Implementation flow notes, Project checks notes
+- Tenino-LDPC reference model, Tenino-LDPC verification
+- Constraint notes, Implementation flow notes, Physical checks
 - Integration notes
 - Run table and run records
