@@ -118,6 +118,7 @@ proc hop_net {net} {
 }
 
 set near_hops {}
+set hop_slews [dict create]
 foreach net [$block getNets] {
   if {![hop_net $net]} {
     continue
@@ -125,9 +126,53 @@ foreach net [$block getNets] {
   set worst [tcl::mathfunc::max 0.0 {*}[lmap entry [load_slews $net] {lindex $entry 1}]]
   if {$worst > $slew_limit - $hop_margin} {
     lappend near_hops [$net getName]
+    dict set hop_slews [$net getName] $worst
     puts [format "ECO: hop %s, %.1f ps" [$net getName] $worst]
   }
 }
+
+# HOP BRANCHES
+# Many hops feed the two partitions between their gaps on the way, at pins
+# in the middle of the partitions' spine edges (7.8 fF each). Where two hops
+# run on neighbouring tracks, neither is cleared, and in run clean_release
+# the scan_en hop net4516 kept 365.8 ps with 21 fF of its 50 fF coupled to
+# two configuration hops beside it. Its Elmore delay to the far repeater, from
+# sign-off's extraction, falls from 145.8 to 115.9 ps without the partition
+# pins. A hop over the limit therefore hands its partition pins to a branch
+# buffer beside its driver, of the driver's type, and carries only the far
+# repeater; both nets are routed again.
+set branches {}
+dict for {name worst} $hop_slews {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$worst <= $slew_limit || [$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+    continue
+  }
+  set partition_pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    } else {
+      incr others
+    }
+  }
+  if {[llength $partition_pins] == 0 || $others == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok x y
+  set index [expr {[llength $branches] + 1}]
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $partition_pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco${round}_branch_$index -net_name eco${round}_branch_net_$index
+  lappend branches eco${round}_branch_net_$index
+  puts [format "ECO: hop %s, %.1f ps, hands %d partition pins to eco%d_branch_%d" $name $worst \
+    [llength $partition_pins] $round $index]
+}
+puts "ECO: [llength $branches] hops over the limit branch to their partitions"
 
 # CROWDED LOADS
 # Select nets of the entry fan out to 30 or more loads over 40 x 70 um of the
@@ -185,6 +230,9 @@ foreach net [$block getNets] {
 # views (rst_n into u_proc2), so setup is repaired to 50 ps past zero. Under
 # 20 endpoints of the routed top lie within that margin. The reset stations'
 # scan flops may be sized up for it.
+foreach name $branches {
+  lappend spanning [get_nets $name]
+}
 set_dont_touch $spanning
 unset_dont_use [get_lib_cells */SDFHx*]
 set eco_slew_margin 10
@@ -540,6 +588,7 @@ check_antennas -report_file $out/reports/eco_antennas_$round.txt
 
 set handle [open $out/reports/eco_round_$round.txt w]
 puts $handle [format "%-26s %10d" "hops near the limit" [llength $near_hops]]
+puts $handle [format "%-26s %10d" "hops branched" [llength $branches]]
 puts $handle [format "%-26s %10d" "nets beside them" [llength $cleared]]
 puts $handle [format "%-26s %10d" "tracks held" [llength $obstructions]]
 puts $handle [format "%-26s %10d" "load nets split" $grouped]
