@@ -816,6 +816,19 @@ The repair, between ``global_route -start_incremental`` and
   neither hops nor kept from the clearing. The clock trunk's gap-to-gap
   nets count as hops too (commit 57c0aa0), since in run release_1_0 the one
   into ``clk_trunk_gap1`` read 343 ps with 48.4 of its 57.5 fF coupling.
+- **Hop branches.** Most hops feed the two partitions between their gaps on
+  the way, at pins in the middle of the partitions' spine edges (7.8 fF
+  each). Where two hops run on neighbouring tracks, neither is cleared: in
+  run clean_release the ``scan_en`` hop ``net4516`` read 365.8 ps at
+  sign-off with 21 of its 50 fF coupled to two configuration hops beside
+  it, and from sign-off's extraction its Elmore delay to the far repeater
+  falls from 145.8 to 115.9 ps without the partition pins. A hop whose
+  worst load is over the 320 ps limit (not only near it) therefore hands
+  its partition pins to a branch buffer of its driver's type placed beside
+  the driver, and carries only its far repeater. The branch nets are kept
+  ``dont_touch`` like the other spanning nets, and both nets are routed
+  again. In run hop_branch six hops branched in the first round and
+  ``net4516`` fell from 440.8 to 223.0 ps.
 - **Crowded loads.** Select nets of the entry fan out to 30 or more loads
   over 40 x 70 um of the column, where the routed far loads read up to
   373 ps. The resizer's estimate of such a net, rebuffered, did not foresee

@@ -413,6 +413,16 @@ fixes.
      - 0
      - not routed
      - 897.0 x 216.5 um
+   * - hop_branch, top
+     - fcc8edb (spine_edge's ``5_2_route.odb``)
+     - ldpc_decoder
+     - ECO rounds 1 and 2
+     - +52.4
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 router markers; 0 slew violators (ECO extraction)
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -542,3 +552,10 @@ Records
   spine, against two (``net17`` and ``net4525``) without the change, with
   no overflow. Detail-routed, both lie on M6, and after the first ECO
   round one slew pin is left (``net4516``, 371.2 ps).
+- Hop branches (hop_branch): the ``scan_en`` hop ``net4516`` ran beside two
+  configuration hops, which the ECO never clears, and fed two partitions on
+  its way. A hop over the slew limit now hands its partition pins to a
+  branch buffer beside its driver. On run spine_edge's routed database the
+  first ECO round branched six hops, ``net4516`` fell from 440.8 to 223.0 ps,
+  and no slew violator was left after it; after round 2 setup was +52.4 ps
+  and hold +6.0 ps.
