@@ -413,6 +413,18 @@ fixes.
      - 0
      - not routed
      - 897.0 x 216.5 um
+   * - clean_release_2, both levels
+     - fcc8edb
+     - ldpc_decoder
+     - GDS; SIGNOFF PASS with ``--release`` at both levels (top 30
+       passed, record 19 of 19; processor 29 passed); flat timing, clock
+       check and scripts passed; release 1.0
+     - +51.7
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; worst slew 313.6 ps
+     - 897.0 x 216.5 um
    * - hop_branch, top
      - fcc8edb (spine_edge's ``5_2_route.odb``)
      - ldpc_decoder
@@ -559,3 +571,9 @@ Records
   first ECO round branched six hops, ``net4516`` fell from 440.8 to 223.0 ps,
   and no slew violator was left after it; after round 2 setup was +52.4 ps
   and hold +6.0 ps.
+- Release run at fcc8edb (clean_release_2): one ``make signoff`` from a
+  clean checkout with an empty build folder, 4 h 51 min. Both levels gave
+  SIGNOFF PASS with ``--release`` (lock compared), and flat timing in both
+  modes, the clock check, scan shift, the floorplan and utilization checks
+  and ``make handoff`` passed. The ECO branched five hops in its first
+  round and left no slew violator after the second. This is release 1.0.

@@ -8,32 +8,25 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run flat_reference](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run clean_release_2](runs/ldpc_decoder_route.png)
 
-Release 1.0 has not been made. One `make signoff` from a clean checkout
-with an empty build folder (run clean_release, commit 88368f9) judged both
-levels with `signoff run --release`:
+**Release 1.0 is commit fcc8edb.** One `make signoff` at that commit, from a
+clean checkout with an empty build folder (run clean_release_2, 4 h 51 min),
+judged both levels with `signoff run --release` against the locked limits:
 
-- **`ldpc_processor` is signed off**: SIGNOFF PASS (28 passed, the record's
-  16 figures within 2%), with the same figures as runs release_1_0 and
-  flat_reference. The lock was not applicable in that clone and passed
-  `signoff lock` in the project's folder at the same commit.
-- **`ldpc_decoder` is not signed off**: SIGNOFF FAIL on the slew limit
-  alone (28 passed). Two gap-to-gap hops read 365.8 ps (`net4516`, a
-  `scan_en` hop on M6, cause not traced) and 327.2 ps (`net4525`, laid on
-  M2 in the gcell row across the spine's lower edge). Setup is +55.6 ps
-  at SS, hold +6.2 ps at FF, and there is no routing, DRC or LVS fault.
-  Scan shift, the floorplan and utilization checks and `make handoff`
-  passed. Flat timing and the clock check were stopped by the end of the
-  session.
+- **`ldpc_processor` is signed off**: SIGNOFF PASS, 29 passed, the record's
+  16 figures within 2%.
+- **`ldpc_decoder` is signed off**: SIGNOFF PASS, 30 passed, the record's
+  19 figures within 2%.
+- The project's own checks in the same make passed: flat timing of both
+  routed levels in `func` and `shift` at SS and FF (every port group of
+  every instance met), the clock check, scan shift at both levels, the
+  floorplan and utilization checks, and `make handoff` (14 views).
 
-The best top remains run flat_reference's, which passed `--release` at
-both levels (worst slew 319.994 ps) on a build resumed from run
-release_1_0 rather than one clean make. After the release run, commit
-e2fee28 keeps long nets off M2 at the spine's edges (run spine_edge,
-`net4525` now on M6 and no longer near the limit), and commit 01d2f5a
-shortens `make signoff`. Neither has been through a whole build, and the
-`scan_en` hop still misses.
+Nothing stands on the pending list. What stays open is listed in the
+integration notes (section Open items): the partition views read up to
+tens of ps more optimistic than flat timing, and one mutant of the top's
+syndrome word that no functional input can reveal.
 
 ## RTL freeze
 
@@ -59,21 +52,25 @@ logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
-| target (the specification's) | measured (processor: run release_1_0 at b19e43a; top and flat timing: run flat_reference at caf6632; sign-off with `--release`; unless named) |
+Every figure below is from run clean_release_2 at commit fcc8edb (sign-off
+with `--release`, and the project's scripts in the same make), unless the
+row names another run.
+
+| target (the specification's) | measured |
 |---|---|
-| core clock 889 ps at SS | processor +10.7 ps, top +52.8 ps in every mode (sign-off); flat timing in `func` +10.7 ps over the whole design, every group of every instance met in both modes |
-| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +5.8 ps (sign-off); flat timing +3.3 ps over the whole design (inside a partition), +21.7 ps on the payload outputs, +26.8 ps worst on the partition pins |
-| payload 9 Gb/s | 8.999 Gb/s (sign-off goal); 8 bits a cycle in the bench |
-| lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.5624 Gb/s each |
-| partition utilization 50% at RTL freeze | 49.95% placed (backend_proc_frozen, 66f33d9, and again here), 53.8% routed |
+| core clock 889 ps at SS | processor +10.7 ps, top +51.7 ps in `func` and `shift` (sign-off); flat timing in `func` +10.7 ps over the whole design, every group of every instance met in both modes |
+| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +6.0 ps (sign-off); flat timing +3.5 ps over the whole design (inside a partition), +34.9 ps on the payload outputs, +6.5 ps worst on the partition pins (`u_proc7`'s `hout_*` at SS) |
+| payload 9 Gb/s | 8.9989 Gb/s (sign-off goal, at least 8.99); 8 bits a cycle in the bench |
+| lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.56243 Gb/s each |
+| partition utilization 50% at RTL freeze | 49.95% placed (also run backend_proc_frozen, 66f33d9), 53.8% routed |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um |
-| SLVT at most 35% of cells | processor 0.24%, top 0.49% routed |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +83.4, +321.6 and +4,825.7 ps |
-| static IR drop 3% per rail (0.6% in the partition) | processor 0.354%, top 1.680% against its 2.4%; 2.03% in sum |
-| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.63 mW the top |
-| DRC and LVS | processor: 0 DRC, LVS clean; top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
-| max slew 320 ps | processor met; top met, worst 319.994 ps at `wire4483/A`, the far end of a hop laid on M2 (run release_1_0 missed on it and on the clock trunk's input in gap 1, 343.3 ps) |
-| cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,154 after synthesis (size check passes at both levels) |
+| SLVT at most 35% of cells | processor 0.24%, top 0.52% routed |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +96.8, +309.4 and +4,827.0 ps |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.354%, top 1.680% against its 2.4%; 2.03% in sum (VSS) |
+| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.62 mW the top |
+| DRC and LVS | processor and top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
+| max slew 320 ps | processor 291.4 ps, top 313.6 ps (`wire4377/A`, the far end of a gap-to-gap hop) |
+| cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,154 after synthesis; 50,445 and 27,494 without buffers and ties (size check passes at both levels) |
 | coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
 | mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as Tenino-LDPC verification argues (section Syndrome word argument) |
 | scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,628 flops; each shifts its pattern through on the final netlist |
