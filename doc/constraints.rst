@@ -242,64 +242,64 @@ backend_proc_revised and top_backend, third pass).
      - +1.3
      - +208.2
      - +38.5
-     - +199.7 (``u_proc2``)
-     - +11.9 (``u_proc0``, FF)
+     - +203.7 (``u_proc6``)
+     - +42.7 (``u_proc0``, FF)
    * - ``hout_*``
      - +264.4
      - +32.3
      - +208.2
      - +2.6
-     - +199.7 (``u_proc1``)
-     - +31.8 (``u_proc7``, SS)
+     - +203.7 (``u_proc5``)
+     - +6.5 (``u_proc7``, SS)
    * - ``cfg_word``
      - +252.0
      - +29.9
      - +112.5
      - +42.0
-     - +119.0 (``u_proc5``)
-     - +51.7 (``u_proc0``, FF)
+     - +90.4 (``u_proc5``)
+     - +75.7 (``u_proc0``, FF)
    * - ``rst_n``
      - +330.2
      - +81.8
      - +50.2
      - +110.9
-     - -21.6 (``u_proc2``)
-     - +84.9 (``u_proc0``, FF)
+     - +136.5 (``u_proc2``)
+     - +116.0 (``u_proc0``, FF)
    * - ``scan_*`` (``func``)
      - -15.2 (``u_proc0``)
      - +60.4
      - -14.4 (``u_proc0``)
      - +51.9
-     - +310.5 (``u_proc6``)
-     - +36.1 (``u_proc2``, FF)
+     - +296.0 (``u_proc5``)
+     - +44.3 (``u_proc7``, FF)
    * - ``scan_*`` (``shift``)
      - +9,095.8
      - +60.4
      - +9,096.6
      - +51.9
-     - +9,421.5 (``u_proc6``)
-     - +36.1 (``u_proc2``, FF)
+     - +9,407.0 (``u_proc5``)
+     - +44.3 (``u_proc7``, FF)
    * - ``llr_*``
      - +77.1
      - +47.0
      - +98.4
      - +35.1
-     - +77.5
-     - +54.4 (FF)
+     - +96.8
+     - +35.8 (FF)
    * - ``pay_*``
      - +306.8
      - +20.5
      - +302.7
      - +25.4
-     - +324.8
-     - +15.4 (FF)
+     - +309.4
+     - +34.9 (FF)
    * - ``apb_*``
      - +4,821.4
      - +20.5
      - +4,799.3
      - +24.4
-     - +4,727.3
-     - +22.9 (FF)
+     - +4,827.0
+     - +24.0 (FF)
 
 The revision took the entry's hop into ``u_proc0`` from +1.3 to +38.5 ps of
 hold. In the "after" run (top_backend, third pass) the thinnest hold was
@@ -309,15 +309,16 @@ group still met it except the scan inputs of ``u_proc0`` in ``func``, which
 the top's wire from its west edge missed by 14.4 ps, as before the
 revision. Both were met in the later runs below.
 
-"Released" is flat timing at the release's databases (run release): both
-routed levels from their sign-off runs, worst instance named, hold the worse
-of SS and FF. The scan inputs now meet setup by +310.5 ps, since the top's
-chains enter ``u_proc0`` from the west column's flops. ``rst_n`` misses
-setup at SS into ``u_proc2`` (-21.6 ps) and ``u_proc5`` (-17.3 ps), the two
-instances of the third column; the path was not yet read;
-the top's own sign-off, which reads the partition's views, passes the same
-path at +7.1 ps. The thinnest hold is the entry's hop into ``u_proc0``
-(+11.9 ps at FF).
+"Released" is flat timing at the databases of release 1.0 (run
+clean_release_2, commit fcc8edb, ``make flat-timing`` inside its
+``make signoff``): both routed levels from their sign-off runs, worst
+instance named, setup at SS, hold the worse of SS and FF, in ``func``
+except where the row says ``shift``. Every group of every instance meets
+both. The thinnest setup is ``cfg_word`` into ``u_proc5`` (+90.4 ps) and the
+thinnest hold ``u_proc7``'s ``hout_*`` into the exit (+6.5 ps at SS), a
+top path. An earlier flat run at the databases of run release missed
+``rst_n`` setup into ``u_proc2`` by 21.6 ps, before the top's ECO repaired
+setup with a 50 ps margin on its views (below).
 
 At run eco_rounds, the top repaired again with a 50 ps setup margin on its
 views, flat timing meets every group in both modes: ``rst_n`` +64.3 ps at

@@ -774,8 +774,11 @@ peaked at only 21.3 GB and took 75 min in that run.
 which left too little of a working day for the records. The default is now
 8 threads for the stages outside the router, as in runs clean_head and
 release_1_0, whose processor came out the same as with 4, and the two flat
-timing modes and the clock check run side by side at the end. These
-settings have not yet been through a whole build.
+timing modes and the clock check run side by side at the end. With these
+settings run clean_release_2 took 4 h 51 min: the processor 1 h 24 min to
+GDS (with the same figures as before), the top's route 62 min on 6 threads
+(peak 35.6 GB), its ECO 56 min on 12 threads (peak 26.0 GB), its sign-off
+run 50 min and the flat timing and clock check 13 min.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~

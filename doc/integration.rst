@@ -12,15 +12,12 @@ in the Tenino-LDPC interface specification (sections Top-level ports,
 Registers and Resets), and the budgets in the constraint notes (section Port
 budgets).
 
-The partition is signed off, in runs release and release_1_0 with
-``--release``. The top passes its sign-off in run flat_reference, in which
-the routed top of run release_1_0 went through the ECO of commit caf6632
-and every stage after it, and flat timing of both levels meets every port
-group of every instance in both modes. Release 1.0 has not been made,
-because no single ``make signoff`` from a clean checkout has yet given
-these results. Every figure below names the run it comes from, and tables
-that name an older run keep its figures. The runs are described in the run
-table.
+Release 1.0 is commit fcc8edb. One ``make signoff`` at that commit, from a
+clean checkout with an empty build folder (run clean_release_2), gave
+SIGNOFF PASS with ``--release`` at both levels, and flat timing of both
+routed levels met every port group of every instance in both modes. Every
+figure below names the run it comes from, and tables that name an older
+run keep its figures. The runs are described in the run table.
 
 Hand-off views
 --------------
@@ -203,35 +200,35 @@ macro. The figures are in ps from the ``clk`` port, with the
 specification's driver on the port.
 
 At the partitions' clock pins, from the final stage's report of run
-flat_reference (the flow's extraction), and at the flip-flops of each
-instance, from the clock check (``make clock-check``) on the sign-off
-netlists of the same run:
+clean_release_2 (``reports/final_clocks.txt``, the flow's extraction), and
+at the flip-flops of each instance, from the clock check
+(``make clock-check``) on the sign-off netlists of the same run:
 
 =============  ================  ================  ==========  ======  ======
 instance       pin, SS           pin, FF           pin slew    flops   flops
                (early to late)   (early to late)   (worst)     SS      FF
 =============  ================  ================  ==========  ======  ======
-``u_proc0``    509.1 to 575.3    394.4 to 444.3    107.3       784.7   566.5
-``u_proc1``    507.9 to 574.0    393.2 to 443.0    103.5       782.9   564.9
-``u_proc2``    496.2 to 561.1    383.1 to 431.9    98.8        769.9   554.0
-``u_proc3``    487.5 to 551.5    374.8 to 422.7    69.9        756.4   543.0
-``u_proc4``    490.9 to 554.8    377.7 to 425.4    85.7        762.2   547.2
-``u_proc5``    498.6 to 563.3    385.1 to 433.6    112.0       774.1   556.7
-``u_proc6``    510.5 to 576.5    395.3 to 444.9    117.4       787.5   567.8
-``u_proc7``    511.0 to 576.8    395.7 to 445.2    121.6       788.5   568.4
+``u_proc0``    489.5 to 553.6    377.8 to 426.0    111.6       764.6   549.3
+``u_proc1``    485.9 to 549.6    374.3 to 422.1    99.2        759.1   544.8
+``u_proc2``    483.9 to 547.4    372.6 to 420.3    102.2       757.4   543.2
+``u_proc3``    478.3 to 541.9    368.0 to 415.0    87.0        749.6   537.3
+``u_proc4``    474.6 to 536.6    363.3 to 409.5    75.4        743.5   531.3
+``u_proc5``    484.7 to 547.8    373.1 to 420.3    110.4       759.2   544.0
+``u_proc6``    485.3 to 548.4    373.1 to 420.3    102.3       758.6   543.5
+``u_proc7``    487.5 to 550.8    375.2 to 422.5    113.5       762.6   546.3
 =============  ================  ================  ==========  ======  ======
 
 The flop columns are mean arrivals. Inside each instance the flip-flops
-spread over about 159 ps at SS and 106 ps at FF.
+spread over about 157 ps at SS and 104 ps at FF.
 
 ==========================================  ==============  ==============
-figure (clock check, run flat_reference)    SS              FF
+figure (clock check, run clean_release_2)   SS              FF
 ==========================================  ==============  ==============
-top ``clk`` flip-flops, mean                772.0           520.1
-top ``clk`` flip-flops, earliest to latest  698.4 to 872.8  467.9 to 582.7
-top ``pclk`` flip-flops, mean               235.6           133.4
-all ``clk`` flip-flops of both levels       679.5 to 872.8  467.9 to 626.0
-all ``clk`` flip-flops, mean                775.3           554.1
+top ``clk`` flip-flops, mean                769.5           517.7
+top ``clk`` flip-flops, earliest to latest  696.4 to 871.5  461.4 to 581.1
+top ``pclk`` flip-flops, mean               235.5           133.3
+all ``clk`` flip-flops of both levels       667.6 to 871.5  461.4 to 606.2
+all ``clk`` flip-flops, mean                758.3           539.6
 ==========================================  ==============  ==============
 
 The partition's own insertion, from its clock pin to its registers, is
@@ -249,31 +246,31 @@ FF      117.4 to 156.4         136.9
 
 The hops between neighbours run flop to flop, so the trunk's skew between
 two instances lands directly on them. From the clock check (run
-flat_reference), capture less launch over the 264 flip-flop pairs of each
+clean_release_2), capture less launch over the 264 flip-flop pairs of each
 hop:
 
 ============================  ======================  ======================
 hop                           SS min / mean / max     FF min / mean / max
 ============================  ======================  ======================
-entry to ``u_proc0``          -12.8 / +8.0 / +24.0    +29.5 / +45.4 / +57.2
-``u_proc0`` to ``u_proc1``    -12.1 / +0.2 / +8.6     -8.5 / 0.0 / +8.4
-``u_proc1`` to ``u_proc2``    -23.4 / -11.1 / -2.7    -17.9 / -9.4 / -0.9
-``u_proc2`` to ``u_proc3``    -23.8 / -11.6 / -3.1    -17.9 / -9.5 / -1.0
-``u_proc3`` to ``u_proc4``    -4.5 / +7.8 / +16.2     -2.8 / +5.7 / +14.1
-``u_proc4`` to ``u_proc5``    +1.5 / +13.8 / +22.2    +2.6 / +11.0 / +19.5
-``u_proc5`` to ``u_proc6``    +3.1 / +15.3 / +23.7    +4.1 / +12.6 / +21.1
-``u_proc6`` to ``u_proc7``    -9.3 / +2.9 / +11.3     -6.3 / +2.1 / +10.6
-``u_proc7`` to exit           -17.1 / -5.3 / +6.7     -51.1 / -42.3 / -32.2
+entry to ``u_proc0``          -31.0 / -9.5 / +6.6     +14.1 / +30.3 / +42.2
+``u_proc0`` to ``u_proc1``    -15.8 / -3.6 / +4.9     -11.5 / -3.0 / +5.4
+``u_proc1`` to ``u_proc2``    -12.0 / +0.2 / +8.7     -8.5 / -0.1 / +8.4
+``u_proc2`` to ``u_proc3``    -18.1 / -5.9 / +2.6     -12.9 / -4.4 / +4.1
+``u_proc3`` to ``u_proc4``    -16.4 / -4.2 / +4.2     -12.9 / -4.5 / +4.0
+``u_proc4`` to ``u_proc5``    +5.4 / +17.6 / +26.1    +5.7 / +14.2 / +22.6
+``u_proc5`` to ``u_proc6``    -10.9 / +1.3 / +9.8     -7.5 / +1.0 / +9.5
+``u_proc6`` to ``u_proc7``    -6.4 / +5.9 / +14.3     -4.1 / +4.4 / +12.8
+``u_proc7`` to exit           +6.1 / +18.1 / +29.3    -31.6 / -22.3 / -13.0
 ============================  ======================  ======================
 
 A positive skew means that the capturing instance is clocked later, which
-costs hold margin and adds to setup margin. Along the chain the widest are
-``u_proc4`` to ``u_proc5`` and ``u_proc5`` to ``u_proc6``, up to +23.7 ps at
-SS, since the trunk reaches the upper row later from east to west (pin
-table above). The hops into and out of the top's own logic are balanced at
-SS only, so at FF the exit captures up to 51.1 ps early and ``u_proc0``
-up to 57.2 ps late. Flat timing still holds the entry's hop into
-``u_proc0`` by +26.8 ps at FF (constraint notes, section Budget record).
+costs hold margin and adds to setup margin. Along the chain the widest is
+``u_proc4`` to ``u_proc5``, up to +26.1 ps at SS, since ``u_proc4`` is the
+instance that the trunk clocks earliest (pin table above). The hops into and
+out of the top's own logic are balanced at SS only, so at FF the exit
+captures up to 31.6 ps early and ``u_proc0`` up to 42.2 ps late. Flat
+timing still holds the entry's hop into ``u_proc0`` by +42.7 ps at FF
+(constraint notes, section Budget record).
 
 Constraints
 -----------
@@ -338,26 +335,27 @@ pins and at the top's bump points.
 ===================  ======  =================  ==================================  ====================
 level and rail       share   measured           worst node                          run
 ===================  ======  =================  ==================================  ====================
-partition, VDD       0.6%    0.270% (1.9 mV)    ``FILLER_91_1025``                  release
-partition, VSS       0.6%    0.354% (2.5 mV)    ``clkload2``                        release
-top, VDD             2.4%    1.297% (9.1 mV)    ``clkbuf_5_27_0_clk_top``, west     flat_reference
-top, VSS             2.4%    1.680% (11.8 mV)   ``clkbuf_leaf_316_clk_top``, west   flat_reference
-sum, worse rail      3%      2.03%              top VSS plus partition VSS
+partition, VDD       0.6%    0.270% (1.9 mV)    ``clkbuf_4_3_0_clk``                clean_release_2
+partition, VSS       0.6%    0.354% (2.5 mV)    ``clkload2``                        clean_release_2
+top, VDD             2.4%    1.303% (9.1 mV)    ``clkbuf_5_27_0_clk_top``, west     clean_release_2
+top, VSS             2.4%    1.680% (11.8 mV)   ``clkbuf_leaf_316_clk_top``, west   clean_release_2
+sum, worse rail      3%      2.03%              top VSS plus partition VSS          clean_release_2
 ===================  ======  =================  ==================================  ====================
 
-The worst node of each rail is the worst pin of ``make ir-map``, read from
-the sign-off runs' node voltages; the pictures are
-``runs/ldpc_decoder_ir_VDD.png`` and ``_VSS.png``, and the processor's
-likewise.
+The worst node of each rail is the one that sign-off's ``ir`` check names
+in run clean_release_2. The pictures ``runs/ldpc_decoder_ir_VDD.png`` and
+``_VSS.png``, and the processor's likewise, come from ``make ir-map`` on
+run flat_reference's sign-off node voltages (top 1.297% VDD and 1.680% VSS there);
+``make ir-map`` was not run on the release run.
 
 The power comes from sign-off's workload run at TT:
 
 ==============  ==========  =================================  ====================
 level           power       of which                           run
 ==============  ==========  =================================  ====================
-partition       36.65 mW    16.36 mW in the eight register     release
+partition       36.65 mW    16.36 mW in the eight register     clean_release_2
                             files
-whole macro     309.63 mW   293.2 mW in the eight partitions   flat_reference
+whole macro     309.62 mW   293.2 mW in the eight partitions   clean_release_2
 ==============  ==========  =================================  ====================
 
 The register files' share is an estimate: their view has no power data,
@@ -467,22 +465,18 @@ of every conflict (sections Resets, Commit and Conflicts).
 Misses
 ------
 
-The databases of run flat_reference miss no target, and the pending list
-is empty. The build of run clean_release, one ``make signoff`` from a clean
-checkout, misses the slew limit on two hops of the top, so release 1.0 has
-not been made. Two margins deserve the integrator's attention:
+The release's databases (run clean_release_2) miss no target, and the
+pending list is empty. Two margins deserve the integrator's attention:
 
 - The gap-to-gap hops are 200 um nets with no row to buffer in, and their
-  far ends lie near the 320 ps slew limit. The worst in run flat_reference
-  is 319.994 ps at ``wire4483/A``, the far end of ``net4525``, a hop from
-  gap 1 to gap 2 that the route stage laid on M2. In run clean_release the
-  same hop again lay on M2 (327.2 ps after the ECO, with its own
-  extraction), and the ``scan_en`` hop ``net4516`` read 365.8 ps on M6. The
-  global-route stage now keeps the long nets off M2 at the spine's edges
-  (run spine_edge), which has not yet been through a detailed route and
-  sign-off. The clock trunk's input in gap 1, which missed the limit in
-  run release_1_0 (343.3 ps), has its neighbouring M6 tracks cleared and
-  held like the hops'.
+  far ends lie near the 320 ps slew limit. The worst in run clean_release_2
+  is 313.6 ps at ``wire4377/A``, the far end of ``net5100``. The ECO clears
+  and holds the M6 tracks beside hops near the limit, and a hop over the
+  limit hands its partition pins to a branch buffer beside its driver
+  (five hops in run clean_release_2). Run clean_release, before that step,
+  missed the limit on the ``scan_en`` hop ``net4516`` (365.8 ps), which ran
+  beside two other hops, and on a hop laid on M2 at the spine's edge
+  (327.2 ps), which the global-route stage now prevents (run spine_edge).
 - The output ports' budgets count from the mean clock arrival at the
   registers. Read flat, the partitions' registers move that mean later
   (34.0 ps at FF in run flat_reference, 49.6 ps in run release_1_0), so

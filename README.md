@@ -24,9 +24,12 @@ judged both levels with `signoff run --release` against the locked limits:
   floorplan and utilization checks, and `make handoff` (14 views).
 
 Nothing stands on the pending list. What stays open is listed in the
-integration notes (section Open items): the partition views read up to
-tens of ps more optimistic than flat timing, and one mutant of the top's
-syndrome word that no functional input can reveal.
+integration notes (sections Misses and Not checked): the gap-to-gap hops lie
+near the slew limit (worst 313.6 ps); the partition's views read up to
+36.3 ps optimistic in setup at SS, 62.4 ps at FF and 16.0 ps in hold at FF
+against flat timing (run flat_reference; `make view-vs-flat` was not run on
+the release), so the next level should time flat; and one mutant of the
+top's syndrome word survives, which no functional input can reveal.
 
 ## RTL freeze
 
@@ -96,17 +99,14 @@ levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
 (the processor's beside the top's back end, the top's beside scan shift,
 the floorplan and utilization checks and `make handoff`, which gathers the
 views for chip integration into `build/handoff`), then flat timing in both
-modes and the clock check. It runs outside CI. In the release run, on a
-15-core machine shared only with a CI run and a self-test, the processor took 1 h 25 min to GDS, the
-top 2 h 18 min, the top's sign-off run 80 min and the scripts about 15 min.
-The top's routing peaked at 37.3 GB on 6 threads, in its ECO
-(`TOP_ROUTE_THREADS`; 41 GB on 8 threads in run top_closure), so a 48 GB
-machine needs a swap file. The top's ECO now runs in three rounds on 8
-threads (`TOP_ECO_ROUTE_THREADS`), which took 57 min in run release_1_0
-(one round run twice) at a peak of 21 GB; there the top's detailed route
-took 60 min on 6 threads at a peak of 32.6 GB, and the top's sign-off run
-with `--release` 55 min on 5 cores. A whole `make signoff` takes about
-5 h. `make view-vs-flat` and `make ir-map` add the
+modes and the clock check. It runs outside CI. In the release run
+(clean_release_2) on this 15-core, 48 GB machine with a 32 GB swap file,
+the processor took 1 h 24 min to GDS, the top 2 h 24 min more (its detailed
+route 62 min on 6 threads, peak 35.6 GB; its ECO 56 min in three rounds on
+12 threads, peak 26.0 GB), the top's sign-off run 50 min and flat timing
+and the clock check 13 min: 4 h 51 min in all. The thread counts are
+pinned in the Makefile (`THREADS`, `TOP_ROUTE_THREADS`,
+`TOP_ECO_ROUTE_THREADS`). `make view-vs-flat` and `make ir-map` add the
 views' error per port group and the IR pictures.
 
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
