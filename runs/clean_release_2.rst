@@ -143,3 +143,14 @@ Pictures
 The make wrote ``runs/ldpc_decoder_route.png`` and
 ``runs/ldpc_decoder_grt_congestion.png`` again; the processor's picture came
 out unchanged. Both are committed from this run.
+
+Worst paths
+-----------
+
+``runs/clean_release_2_paths.txt`` holds the worst setup path at SS and the
+worst hold path at FF of each level in ``func``, copied from this run's
+sign-off reports by ``scripts/worst_paths.py``. The processor's setup path
+ends at +10.7 ps and its hold path at +6.7 ps; the top's setup path
+(+51.7 ps, from ``u_entry/send_count[0]_reg`` to
+``u_entry/hin_word[14]_reg``) and its hold path at FF (+6.5 ps) lie in the
+entry.
