@@ -52,3 +52,30 @@ checks-selftest-proc: $(PROC_CHECK_DB)
 
 checks-selftest-top:
 	CHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/checks_selftest.sh top $(TOP_FIGURES_DB)
+
+# REPEAT CHECK
+# Two builds of one commit, compared stage by stage: make repeat-check
+# REPEAT_SECOND=other/build. The self-test gives the check a second build
+# whose clock-tree database is the scan database, which must be named.
+REPEAT_FIRST ?= $(BUILD)
+REPEAT_SECOND ?=
+REPEAT_OUT := $(CHECKS)/repeat
+
+.PHONY: repeat-check repeat-check-selftest
+repeat-check: $(KIT_FILES)
+	@test -n "$(REPEAT_SECOND)" || { echo "FAILED: repeat-check needs REPEAT_SECOND, the other build folder"; exit 1; }
+	set -o pipefail; scripts/repeat_check.sh $(REPEAT_FIRST) $(REPEAT_SECOND) $(REPEAT_OUT) $(REPEAT_LEVELS) \
+	  | tee $(CHECKS)/repeat_check.txt
+
+repeat-check-selftest: $(KIT_FILES) $(PROC)/4_cts.odb
+	@rm -rf $(REPEAT_OUT)_selftest && mkdir -p $(REPEAT_OUT)_selftest/second/ldpc_processor
+	@ln -s $(abspath $(PROC)/4_1_scan.odb) $(REPEAT_OUT)_selftest/second/ldpc_processor/4_cts.odb
+	@ln -s $(abspath $(PROC)/4_1_scan.odb) $(REPEAT_OUT)_selftest/second/ldpc_processor/4_1_scan.odb
+	@mkdir -p $(REPEAT_OUT)_selftest/first/ldpc_processor
+	@ln -s $(abspath $(PROC)/4_1_scan.odb) $(abspath $(PROC)/4_cts.odb) $(REPEAT_OUT)_selftest/first/ldpc_processor/
+	@if scripts/repeat_check.sh $(REPEAT_OUT)_selftest/first $(REPEAT_OUT)_selftest/second $(REPEAT_OUT)_selftest/out \
+	    ldpc_processor > $(REPEAT_OUT)_selftest/check.log 2>&1; then \
+	  echo "SELFTEST repeat: passed two builds whose clock-tree databases differ"; cat $(REPEAT_OUT)_selftest/check.log; exit 1; fi
+	@grep -q "^REPEAT ldpc_processor 4_cts.odb: DIFFERENT" $(REPEAT_OUT)_selftest/check.log \
+	  || { echo "SELFTEST repeat: the clock-tree stage is not named"; cat $(REPEAT_OUT)_selftest/check.log; exit 1; }
+	@echo "SELFTEST repeat: fails as expected:"; sed 's/^/  /' $(REPEAT_OUT)_selftest/check.log

@@ -12,7 +12,8 @@ timed repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -m
   -sequence "unbuffer,sizeup,swap,vt_swap,buffer"
 timed repair_timing -hold -hold_margin $hold_margin
 legalize
-optimize_mirroring
+# No optimize_mirroring here: it breaks ties of equal wire length by the
+# session's memory layout, so two builds of one commit flipped other cells.
 check_placement
 estimate_parasitics -placement
 

@@ -34,6 +34,11 @@ write_verilog -remove_cells [lsort -unique $physical] $out/6_final.v
 define_process_corner -ext_model_index 0 X
 timed extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
+# The SPEF carries no date, so that a rebuild writes the same bytes.
+exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $out/6_final.spef
+if {[catch {exec grep -m 1 -c {^\*DATE ""$} $out/6_final.spef}]} {
+  error "CHECK spef: $out/6_final.spef has no *DATE line in its header"
+}
 foreach corner {SS FF} {
   read_spef -corner $corner $out/6_final.spef
 }

@@ -35,7 +35,8 @@ estimate_parasitics -placement
 timed repair_design {*}$repair_design_args
 move_cells_into_rows
 timed detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: it breaks ties of equal wire length by the
+# session's memory layout, so two builds of one commit flipped other cells.
 check_placement
 estimate_parasitics -placement
 

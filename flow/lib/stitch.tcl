@@ -128,7 +128,8 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 timed repair_design
 timed detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: it breaks ties of equal wire length by the
+# session's memory layout, so two builds of one commit flipped other cells.
 check_placement
 estimate_parasitics -placement
 
