@@ -67,6 +67,30 @@ two settings and 5 with ``THREADS=4`` (run synth_threads), and the netlist
 of both levels was the same byte for byte. The test benches' own Yosys
 scripts (``tests/top/*.ys``) give slang 4 threads.
 
+Repeatability
+~~~~~~~~~~~~~
+
+Two builds of one commit at the same thread counts must give the same
+layout, so that a hand-off can be traced to its commit. ``make
+repeat-check REPEAT_SECOND=other/build`` compares two build folders stage
+by stage: the netlists and GDS as bytes, and each database as its DEF and
+its global routes. The databases' own bytes may differ where the layout is
+the same. From the global route on, the router's pin access on 8 threads
+numbers its access points in the order in which its threads finish.
+
+Builds of commit 34fc637 side by side (run repeat_build) gave the same
+processor netlist, DEF, GDS and views byte for byte, also with a longer
+build path and other environment variables, and with the C library held to
+code without AVX, AVX2 and FMA. Two sources of variation were found:
+
+- ``optimize_mirroring`` flipped other cells in another session (2 in the
+  processor's clock-tree stage, 1 in the top's). Its ties of equal wire
+  length follow the session's memory layout. The flow no longer runs it,
+  which costs about 1% of the processor's placed wire length (310,176
+  against 307,042 um in that run).
+- The final SPEF carried the time of its writing. The final stage now
+  writes it without a date.
+
 Synthesis
 ---------
 
@@ -328,8 +352,8 @@ The placement stage runs the same steps at both levels:
 5. Every cell that repair left outside the rows (over a macro or a partition,
    or in the spine) is moved to the nearest row, then detailed placement.
 6. ``repair_design`` once more for the nets that legalization lengthened, the
-   same move into rows and detailed placement, then mirroring, the checks and
-   the timing report.
+   same move into rows and detailed placement, then the checks and the
+   timing report.
 
 Step 5 matters at the top. Repair puts a buffer where its net needs one,
 often over a partition, and the legalizer's own search then sent it hundreds
@@ -629,11 +653,7 @@ final stage.
 
 Run from the same scan databases, the shared scripts gave the same reports
 and scan chains as the two separate ones, and the same databases up to
-``optimize_mirroring``. That pass broke ties of equal wire length
-differently for 2 cells of the processor and 5 of the top, all orientation
-only. Its ties follow the session's memory layout: the separate top script
-also flipped 5 cells between two of its own runs. A rebuild at a fixed
-thread count therefore does not repeat the clock-tree database exactly.
+``optimize_mirroring``, which the flow no longer runs (see Repeatability).
 
 Routing
 ~~~~~~~
