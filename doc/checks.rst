@@ -255,6 +255,8 @@ target                 what it does
 ``view-vs-flat``       the top timed with the processor's Liberty views, as its own sign-off
                        times it, set against flat timing for every port group, in ``func``
                        and ``shift`` (``view-vs-flat-func`` and ``view-vs-flat-shift``)
+``block-view``         the processor alone, timed from its netlist and SPEF and as its Liberty
+                       view, at slews and loads off the view's grid, at SS and FF
 ``ir-map``             the static drop of each rail of both levels, drawn from the node
                        voltages of their sign-off runs (``ir-map-top``, ``ir-map-proc``)
 ``scripts-selftest``   every case of ``tests/cases/scripts``
@@ -457,6 +459,38 @@ with 2 on a table it cannot read, or where the two tables do not hold the
 same groups and instances. Flat timing of the same mode must have run
 first. The result is ``build/scripts/view_vs_flat_MODE.txt``.
 
+Block view against its netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``block-view`` checks the processor's Liberty views without the top.
+``scripts/block_view.tcl`` times the processor twice at each corner, once
+from its final netlist and SPEF and once as its view in a wrapper, with the
+top's derates and no uncertainty. Both readings take the same points, each
+a clock slew, a data input slew or driving cell, and an output load:
+
+===========  =========================  ============
+clock slew   data inputs                output load
+===========  =========================  ============
+20 ps        20 ps                      3 fF
+60 ps        65 ps                      8 fF
+100 ps       125 ps                     15 fF
+75 ps        200 ps                     30 fF
+140 ps       300 ps                     5 fF
+90 ps        230 ps                     10 fF
+90 ps        ``BUFx2_ASAP7_75t_R``      5 fF
+30 ps        ``BUFx6f_ASAP7_75t_R``     20 fF
+===========  =========================  ============
+
+None of the slews or loads is on the view's grid, and the driving cells
+bring in the view's pin capacitance. The view reading sets the worst setup
+and hold slack of every data port against the netlist's and fails (status
+1) where a port group reads more than 2 ps more slack with the view
+(``BLOCK_VIEW_OPTIMISTIC``) or more than 15 ps less
+(``BLOCK_VIEW_PESSIMISTIC``). The table goes to
+``build/scripts/block_view/block_view_CORNER.txt``. OpenSTA drops the
+parasitics of a port's net when its load changes after timing, so the
+netlist reading reads its SPEF again at every point.
+
 IR maps
 ~~~~~~~
 
@@ -580,11 +614,19 @@ view table with an unreadable value           2       ``ERROR view vs flat: ...v
                                                       '4O.0'``
 view table without one group's row            2       ``ERROR view vs flat: rows in one table only``
 flat table missing                            2       ``ERROR view vs flat: cannot read``
+view without its early derate, block view     1       ``FAIL block view: SS, ... hout_* hold ...``
+view missing, block view                      2       ``ERROR block view: cannot read view``
 voltage file with an unreadable voltage       2       ``ERROR ir map: ...ir_bad_value.csv:3: cannot read``
 voltage file with a wrong header              2       ``ERROR ir map: ... the first line is not the header``
 voltage file missing                          2       ``ERROR ir map: cannot read``
 frame file with an unreadable box             2       ``ERROR ir map: ...ir_frames_bad.txt:2: cannot read``
 ============================================  ======  ==============================================================
+
+The block view cases share one timing of the processor's netlist at SS.
+Their clean case allows 4 ps of optimism, since a pin driven right at the
+partition's edge by ``BUFx6f_ASAP7_75t_R`` reads 3.1 ps more hold slack
+with the view: the view gives the pin the capacitance of its wire inside as
+one lumped load.
 
 The comparison's cases read two small tables written for them
 (``tests/cases/scripts/view_table.txt`` and ``flat_table.txt``), whose

@@ -465,6 +465,19 @@ ideal clocks, so its clock pin carries the whole unbuffered clock net
 for example with a copy of the views that stays fixed while the processor
 is rebuilt, and ``PROC_CHAINS`` does the same for its chain file.
 
+The routed views are timing models from ``write_timing_model``, which the
+views stage then characterises over the slews that the routed top delivers.
+Each setup and hold check becomes a table over the data slew (5 to 350 ps)
+and the clock slew (0 to 160 ps), taken from the derated timer. Each clock
+to output arc becomes a pair of tables over the clock slew and the model's
+load axis, one with the latest arrival and one with the earliest, taken at
+each load without derates, since the top derates the view's arcs itself.
+The pair is told apart by complementary conditions on ``clk``, because
+OpenSTA keeps only one of two identical arcs. The output pins lose the
+capacitance of their wire inside, which these arcs already hold. The stage
+takes about 6.5 min a corner on 2 threads, most of it in reading the SPEF
+again at each of the seven loads.
+
 The database keeps the abstract the top was floorplanned with. Every stage
 therefore checks that the LEF it reads has the same outline and signal pins.
 ``make signoff`` builds the top in a make of its own once the processor is

@@ -86,6 +86,30 @@ view-vs-flat-func view-vs-flat-shift: view-vs-flat-%: $(KIT_FILES)
 	$(PYTHON) scripts/view_vs_flat.py $(SCRIPTS_OUT)/view_timing/flat_timing_$*.txt \
 	  $(SCRIPTS_OUT)/flat_timing/flat_timing_$*.txt $(SCRIPTS_OUT)/view_vs_flat_$*.txt
 
+# VIEWS AGAINST THE PROCESSOR'S NETLIST
+# The processor alone, timed from its netlist and SPEF and then as its
+# Liberty view in a wrapper, at clock slews, data slews and loads that lie
+# off the views' grid. The view reading compares the two and fails beyond
+# BLOCK_VIEW_OPTIMISTIC or BLOCK_VIEW_PESSIMISTIC (2 and 15 ps).
+BLOCK_VIEW_CORNERS ?= SS FF
+BLOCK_VIEW_LIB ?= $(VIEWS)/ldpc_processor_CORNER.lib
+BLOCK_VIEW_ENV = BLOCK_VIEW_NETLIST=$(PROC)/6_final.v BLOCK_VIEW_SPEF=$(PROC)/6_final.spef \
+  BLOCK_VIEW_LIB=$(BLOCK_VIEW_LIB) BLOCK_VIEW_OUT=$(SCRIPTS_OUT)/block_view
+
+.PHONY: block-view
+block-view: $(KIT_FILES)
+	@mkdir -p $(SCRIPTS_OUT)/block_view; failed=0; \
+	for corner in $(BLOCK_VIEW_CORNERS); do \
+	  for reading in netlist view; do \
+	    log=$(SCRIPTS_OUT)/block_view/block_view_$${reading}_$$corner.log; \
+	    env $(BLOCK_VIEW_ENV) BLOCK_VIEW_CORNER=$$corner BLOCK_VIEW_READING=$$reading \
+	      $(FLAT_STA) scripts/block_view.tcl > $$log 2>&1; status=$$?; \
+	    grep -v "^Warning" $$log; \
+	    if [ $$status -ge 2 ]; then echo "FAILED: block view, $$reading at $$corner ended with status $$status"; exit 1; fi; \
+	    if [ $$status -ne 0 ]; then failed=1; fi; \
+	  done; \
+	done; exit $$failed
+
 # IR MAPS
 # The static drop of each rail from the node voltages of a level's sign-off
 # run, drawn against the level's share of the drop at the power corner's
@@ -120,12 +144,15 @@ ir-map-proc:
 # Each case of tests/cases/scripts must end with its status and print its
 # line, which the clean run of the same script must not print. Scan cases
 # run on the processor's database, timing cases on the processor alone with
-# the flow's final netlist and SPEF, since the top is not routed yet.
+# the flow's final netlist and SPEF, since the top is not routed yet. The
+# block view cases share one timing of the netlist at SS.
 SELFTEST_OUT := $(SCRIPTS_OUT)/selftest
 SELFTEST_NETLIST ?= $(PROC)/6_final.v
 SELFTEST_SPEF ?= $(PROC)/6_final.spef
 SELFTEST_SCAN = SCAN_TOP=ldpc_processor SCAN_DB=$(SCAN_PROC_DB) SCAN_CHAINS=$(SCAN_PROC_CHAINS) \
   THREADS=$(THREADS) KIT_LIB=$(KIT)/lib
+SELFTEST_BLOCK = BLOCK_VIEW_NETLIST=$(PROC)/6_final.v BLOCK_VIEW_SPEF=$(PROC)/6_final.spef \
+  BLOCK_VIEW_LIB=$(VIEWS)/ldpc_processor_CORNER.lib BLOCK_VIEW_CORNER=SS BLOCK_VIEW_OUT=$(SELFTEST_OUT)/block_view
 SELFTEST_FLAT = FLAT_TOP=ldpc_processor FLAT_NETLISTS=$(SELFTEST_NETLIST) FLAT_SPEF=$(SELFTEST_SPEF) \
   FLAT_SDC=$(PROC_SDC) FLAT_MODE=func FLAT_CORNERS="$(FLAT_CORNERS)" \
   FLAT_PORT_GROUPS="hin_* {hin_*} hout_* {hout_*} cfg_word {cfg_word*} rst_n {rst_n} scan_* {scan_in* scan_out*}"
@@ -144,6 +171,9 @@ scripts-selftest: $(KIT_FILES)
 	                  timeout $$limit sta -no_splash -exit scripts/flat_timing.tcl < /dev/null > $$log 2>&1 ;; \
 	    clock_check) env $(SELFTEST_FLAT) CLOCK_OUT=$(SELFTEST_OUT)/$$name "$${extra[@]}" \
 	                  timeout $$limit sta -no_splash -exit scripts/clock_check.tcl < /dev/null > $$log 2>&1 ;; \
+	    block_view) env $(SELFTEST_BLOCK) "$${extra[@]}" bash -c '{ test -s $$BLOCK_VIEW_OUT/block_view_netlist_SS.txt \
+	                  || BLOCK_VIEW_READING=netlist BLOCK_VIEW_CASE= timeout '$$limit' sta -no_splash -exit scripts/block_view.tcl; } \
+	                  && BLOCK_VIEW_READING=view timeout '$$limit' sta -no_splash -exit scripts/block_view.tcl' < /dev/null > $$log 2>&1 ;; \
 	    view_vs_flat) env VIEW_TABLE=tests/cases/scripts/view_table.txt FLAT_TABLE=tests/cases/scripts/flat_table.txt \
 	                  VIEW_VS_FLAT_OUT=$(SELFTEST_OUT)/$$name.txt "$${extra[@]}" \
 	                  timeout $$limit $(PYTHON) scripts/view_vs_flat.py < /dev/null > $$log 2>&1 ;; \
