@@ -453,7 +453,8 @@ processor's netlist and SPEF and gives the same table per group and
 instance. ``scripts/view_vs_flat.py`` then sets the two tables side by
 side: for each group and slack column the worst slack of each reading with
 its instance, and the largest difference of one instance between the
-readings, positive where the view is optimistic. The comparison is a
+readings, positive where the view is optimistic. Every instance's two
+slacks and their difference follow, and the largest difference each way. The comparison is a
 report, not a target: it ends with status 0 whatever the differences, and
 with 2 on a table it cannot read, or where the two tables do not hold the
 same groups and instances. Flat timing of the same mode must have run

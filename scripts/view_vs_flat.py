@@ -5,8 +5,9 @@ Reads the two tables that scripts/flat_timing.tcl writes for one mode, one
 with the partitions read as their views (FLAT_VIEW_LIBS) and one with their
 netlists and parasitics, and writes, for every port group and every slack
 column, the worst slack of each reading with its instance and the largest
-difference between the two readings of one instance. A positive difference
-means that the view is optimistic against flat timing.
+difference between the two readings of one instance, then both slacks and
+their difference for every instance, and the largest difference each way. A
+positive difference means that the view is optimistic against flat timing.
 
 The tables and the output file are its three arguments, or else VIEW_TABLE,
 FLAT_TABLE and VIEW_VS_FLAT_OUT in the environment. Any line that cannot be read, a group or instance that one table has and the
@@ -111,7 +112,30 @@ def main():
                          f"{'-' if difference is None else f'{difference:.1f}':>10} {difference_at:<14}")
     if largest is None:
         fail("no group is timed in both tables")
+
+    # Every instance and column, and the largest difference each way.
+    lines += ["", "# Each instance: view, flat and their difference, in ps",
+              f"{'group':<10} {'instance':<14} " + " ".join(f"{name:>26}" for name in view_header),
+              f"{'':<10} {'':<14} " + " ".join(f"{'view':>8} {'flat':>8} {'diff':>8}" for _ in view_header)]
+    extremes = {}
+    for key in view_rows:
+        cells = []
+        for column, name in enumerate(view_header):
+            view_slack, flat_slack = view_rows[key][column], flat_rows[key][column]
+            if view_slack is None or flat_slack is None:
+                cells.append(f"{NO_PATH if view_slack is None else f'{view_slack:.1f}':>8} "
+                             f"{NO_PATH if flat_slack is None else f'{flat_slack:.1f}':>8} {'-':>8}")
+                continue
+            difference = view_slack - flat_slack
+            for sign in (1, -1):
+                if sign * difference > sign * extremes.get(sign, (sign * -1e30,))[0]:
+                    extremes[sign] = (difference, key[0], name, key[1])
+            cells.append(f"{view_slack:8.1f} {flat_slack:8.1f} {difference:8.1f}")
+        lines.append(f"{key[0]:<10} {key[1]:<14} " + " ".join(cells))
     lines += ["", f"# largest difference {largest[0]:.1f} ps: {largest[1]} {largest[2]} at {largest[3]}"]
+    for sign, word in ((1, "optimistic"), (-1, "pessimistic")):
+        difference, group, name, instance = extremes[sign]
+        lines.append(f"# most {word} {difference:.1f} ps: {group} {name} at {instance}")
     text = "\n".join(lines) + "\n"
     with open(out_path, "w") as handle:
         handle.write(text)
