@@ -364,8 +364,9 @@ group              pins
 =================  ==============================================================
 
 The table is written to ``build/scripts/flat_timing/flat_timing_MODE.txt``,
-one row per group and instance, then the worst over the instances and the
-whole design. Its ``func`` figures at SS fill the "before" column of the
+one row per group and instance, then the worst over the instances, the
+whole design and each clock, where a clock's row counts the paths that it
+captures. Its ``func`` figures at SS fill the "before" column of the
 budget record in the constraint notes. The run fails on a negative worst
 slack and on a group without a timed path.
 

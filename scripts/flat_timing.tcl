@@ -384,6 +384,18 @@ run_checked {
   }
   lappend lines [format "%-10s %-14s %s" all $::flat_top [join $cells " "]]
 
+  # Each clock's rows count the paths that it captures.
+  lappend lines "" "# Worst per clock"
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set cells {}
+    foreach corner $corners {
+      foreach side {max min} {
+        lappend cells [cell [worst $side $corner -to [get_clocks $clock]]]
+      }
+    }
+    lappend lines [format "%-10s %-14s %s" $clock $::flat_top [join $cells " "]]
+  }
+
   set table [join $lines \n]
   set handle [open $out/flat_timing_$mode.txt w]
   puts $handle $table
