@@ -243,22 +243,25 @@ above (0 pass, 1 ``FAIL``, 2 ``ERROR``). Every tool run has a time-out
 (``SCRIPTS_TIMEOUT``, 3600 s by default), and a run that reaches it ends
 with status 124. Results go to ``build/scripts``.
 
-=====================  ======================================================================
-target                 what it does
-=====================  ======================================================================
-``scan-shift-proc``    scan shift of the newest stitched database of the processor
-``scan-shift-top``     scan shift of the newest stitched database of the top, with the
-                       processor's netlist in every instance
-``flat-timing``        flat timing in ``func``, then in ``shift`` (``flat-timing-func`` and
-                       ``flat-timing-shift`` run one mode)
-``clock-check``        clock arrivals of ``clk`` and ``pclk`` and the skew on every hop
-``view-vs-flat``       the top timed with the processor's Liberty views, as its own sign-off
-                       times it, set against flat timing for every port group, in ``func``
-                       and ``shift`` (``view-vs-flat-func`` and ``view-vs-flat-shift``)
-``ir-map``             the static drop of each rail of both levels, drawn from the node
-                       voltages of their sign-off runs (``ir-map-top``, ``ir-map-proc``)
-``scripts-selftest``   every case of ``tests/cases/scripts``
-=====================  ======================================================================
+=========================  ======================================================================
+target                     what it does
+=========================  ======================================================================
+``scan-shift-proc``        scan shift of the newest stitched database of the processor
+``scan-shift-top``         scan shift of the newest stitched database of the top, with the
+                           processor's netlist in every instance
+``flat-timing``            flat timing in ``func``, then in ``shift`` (``flat-timing-func`` and
+                           ``flat-timing-shift`` run one mode)
+``clock-check``            clock arrivals of ``clk`` and ``pclk`` and the skew on every hop
+``view-vs-flat``           the top timed with the processor's Liberty views, as its own sign-off
+                           times it, set against flat timing for every port group, in ``func``
+                           and ``shift`` (``view-vs-flat-func`` and ``view-vs-flat-shift``)
+``ir-map``                 the static drop of each rail of both levels, drawn from the node
+                           voltages of their sign-off runs (``ir-map-top``, ``ir-map-proc``)
+``scripts-selftest``       every case of ``tests/cases/scripts``
+``handoff-read``           the hand-off views read with the kit alone, against flat timing of
+                           the same netlists and SPEF files (``scripts/handoff_read.mk``)
+``handoff-read-selftest``  the hand-off read test on two bad copies of the hand-off
+=========================  ======================================================================
 
 The targets read the layouts that exist and build none of them. The scan
 targets take the newest of ``6_final.odb``, ``5_2_route.odb``,
@@ -457,6 +460,70 @@ report, not a target: it ends with status 0 whatever the differences, and
 with 2 on a table it cannot read, or where the two tables do not hold the
 same groups and instances. Flat timing of the same mode must have run
 first. The result is ``build/scripts/view_vs_flat_MODE.txt``.
+
+Hand-off read
+~~~~~~~~~~~~~
+
+``make handoff-read`` reads ``build/handoff`` as chip integration would:
+OpenSTA and OpenROAD with the kit's NLDM libraries and LEFs, and nothing
+else of ours. ``scripts/handoff_read.tcl`` is run, never sourced, sources
+no project Tcl and calls no procedure of the sign-off tool.
+``scripts/handoff_read.sh`` runs it once for each part and mode, prints one
+line a check and ends with ``PASS handoff read`` or ``FAIL handoff read``
+and status 1. A missing or empty file, a line of a table or SDC file that
+it cannot read, and a session that stops or times out each count as a
+failed check. The targets are in ``scripts/handoff_read.mk``.
+
+=========  ===========================================  =============================================
+part       what is read                                 passes when
+=========  ===========================================  =============================================
+file       every hand-off file that the parts read      the file is there and not empty
+``sdc``    each level's SDC of each mode on the         every line is an SDC command, no ``source``
+           level's netlist, with the kit at SS and,     names a file outside the hand-off, and the
+           for the top, the partition's SS view         set reads without a message, with a clock,
+                                                        input and output delays
+``flat``   both netlists, the top's SPEF at the top     the worst setup and hold slack of each clock
+           and the partition's under each               at SS and FF is within 1 ps of flat timing's
+           ``u_procN`` with ``-path``, the top's SDC
+           of the mode, and the register file's
+           derate lines of the partition's SDC
+``block``  the decoder's Liberty views at SS and FF     the view's pins are the netlist's ports, and
+           under a wrapper with the ports of            the worst slack of each port group is at most
+           ``ldpc_decoder.v``, with the decoder's SDC   2 ps above flat timing's
+``lef``    the kit's technology and cell LEFs and       the signal pins are the netlist's ports by
+           ``ldpc_decoder.lef``, in OpenROAD            name and direction, and there are supply pins
+=========  ===========================================  =============================================
+
+The kit is read as flat timing reads it (section Flat timing), since the
+second ``SIMPLE_RVT_FF`` file and the clock gates' ``when`` condition
+change the numbers. Both corners share one set of parasitics, read once,
+since the kit has one set of extraction rules.
+
+The reference is flat timing of the hand-off itself: the make fragment runs
+``scripts/flat_timing.tcl`` on the hand-off's netlists and SPEF files with
+the committed SDC, into ``build/scripts/handoff_read/flat_timing``, with
+two more port groups at the top, ``scan_*`` (``scan_in``, ``scan_out``) and
+``resets`` (``rst_n``, ``presetn``). The tables of ``make flat-timing``
+come from the sign-off runs' extraction and are not used. A reference run
+that ends with status 1 (a negative slack, or the resets' hold, which is
+not checked) still gives its table.
+
+In the wrapper the decoder's SDC is read with two changes. Its
+``current_design`` line is left out, since the wrapper is the design. A
+port budget that counts from a register inside the block
+(``-reference_pin``) counts from the block's pin of the same clock
+instead, which is right only for a view whose arcs count from that
+register's clock arrival. The run prints how many budgets moved. Each
+port's worst slack goes to ``block_MODE_ports.txt``.
+
+``make handoff-read-selftest`` makes two bad copies of the hand-off at run
+time, with links to the real files: one whose block view at SS has one arc
+halved, on the port that lies furthest below the rest of its group in
+setup at SS in a clean run, and one whose block LEF lacks that port. The
+block and LEF parts must fail on each in ``func`` and name the group or the
+port, and the clean run must not print the same line.
+
+HANDOFF_READ_RESULTS
 
 IR maps
 ~~~~~~~

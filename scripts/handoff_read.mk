@@ -12,7 +12,7 @@ HANDOFF_READ_GROUPS ?= llr_* {llr_*} pay_* {pay_*} apb_* {apb_*} scan_* {scan_in
 # MODE in the name becomes the mode.
 HANDOFF_READ_SDC ?= constraints/ldpc_decoder_MODE.sdc
 
-HANDOFF_READ_ENV = HANDOFF=$(1) HANDOFF_READ_OUT=$(2) HANDOFF_READ_FLAT=$(HANDOFF_READ_FLAT) \
+HANDOFF_READ_ENV = HANDOFF=$(1) HANDOFF_READ_OUT=$(2) HANDOFF_READ_FLAT=$(5) \
   HANDOFF_READ_TOP=$(HANDOFF_READ_TOP) HANDOFF_READ_BLOCK=$(HANDOFF_READ_BLOCK) \
   HANDOFF_READ_HARD=$(HANDOFF_READ_HARD) HANDOFF_READ_PARTS="$(3)" HANDOFF_READ_MODES="$(4)" \
   HANDOFF_READ_CORNERS="$(FLAT_CORNERS)" HANDOFF_READ_GROUPS='$(HANDOFF_READ_GROUPS)' \
@@ -21,7 +21,7 @@ HANDOFF_READ_ENV = HANDOFF=$(1) HANDOFF_READ_OUT=$(2) HANDOFF_READ_FLAT=$(HANDOF
 .PHONY: handoff-read handoff-read-selftest
 
 handoff-read: $(foreach mode,$(HANDOFF_READ_MODES),$(HANDOFF_READ_FLAT)/flat_timing_$(mode).txt)
-	@env $(call HANDOFF_READ_ENV,$(HANDOFF),$(HANDOFF_READ_OUT),$(HANDOFF_READ_PARTS),$(HANDOFF_READ_MODES)) \
+	@env $(call HANDOFF_READ_ENV,$(HANDOFF),$(HANDOFF_READ_OUT),$(HANDOFF_READ_PARTS),$(HANDOFF_READ_MODES),$(HANDOFF_READ_FLAT)) \
 	  scripts/handoff_read.sh
 
 # FLAT TIMING OF THE HAND-OFF
@@ -44,27 +44,35 @@ $(HANDOFF_READ_FLAT)/flat_timing_%.txt: scripts/flat_timing.tcl $(subst MODE,%,$
 
 # SELF-TEST
 # Two bad copies of the hand-off, made from the real one: one whose block
-# Liberty view at SS has the arc of the worst port of one group halved, one
-# whose block LEF lacks a port. The test must fail on each and name the
-# group or the port. Only the block's parts run, in func.
+# Liberty view at SS has one arc halved, that of the port lying furthest
+# below the rest of its group in setup at SS, and one whose block LEF lacks
+# that port. Only the block's parts run, in func. The reference is the
+# clean run's own worst slack per group, so that the bad view fails on the
+# halved arc alone, whatever its distance from flat timing. The clean run
+# must pass against it, and each bad copy must fail and name the group or
+# the port.
 HANDOFF_READ_SELFTEST := $(SCRIPTS_OUT)/handoff_read_selftest
+SELFTEST_READ = env $(call HANDOFF_READ_ENV,$(1),$(HANDOFF_READ_SELFTEST)/$(2),$(3),func,$(4)) \
+  scripts/handoff_read.sh > $(HANDOFF_READ_SELFTEST)/$(2).txt
 
 handoff-read-selftest: $(HANDOFF_READ_FLAT)/flat_timing_func.txt
 	@rm -rf $(HANDOFF_READ_SELFTEST); mkdir -p $(HANDOFF_READ_SELFTEST)
-	@env $(call HANDOFF_READ_ENV,$(HANDOFF),$(HANDOFF_READ_SELFTEST)/clean,block lef,func) \
-	  scripts/handoff_read.sh > $(HANDOFF_READ_SELFTEST)/clean.txt; status=$$?; \
-	  test $$status -le 1 || { cat $(HANDOFF_READ_SELFTEST)/clean.txt; echo "SELFTEST handoff read: the clean run ended with status $$status"; exit 1; }
-	@$(PYTHON) scripts/handoff_read_selftest.py $(HANDOFF) $(HANDOFF_READ_HARD) $(HANDOFF_READ_SELFTEST)/clean.txt \
+	@$(call SELFTEST_READ,$(HANDOFF),ports,block,$(HANDOFF_READ_FLAT)); status=$$?; \
+	  test $$status -le 1 -a -s $(HANDOFF_READ_SELFTEST)/ports/block_func_ports.txt \
+	  || { cat $(HANDOFF_READ_SELFTEST)/ports.txt; echo "SELFTEST handoff read: the port table's run ended with status $$status"; exit 1; }
+	@$(PYTHON) scripts/handoff_read_selftest.py $(HANDOFF) $(HANDOFF_READ_HARD) \
+	  $(HANDOFF_READ_SELFTEST)/ports/block_func_ports.txt $(HANDOFF_READ_SELFTEST)/reference/flat_timing_func.txt \
 	  $(HANDOFF_READ_SELFTEST)/arc $(HANDOFF_READ_SELFTEST)/port > $(HANDOFF_READ_SELFTEST)/cases.txt \
 	  || { echo "SELFTEST handoff read: cannot make the bad copies"; exit 1; }
+	@$(call SELFTEST_READ,$(HANDOFF),clean,block lef,$(HANDOFF_READ_SELFTEST)/reference) \
+	  || { cat $(HANDOFF_READ_SELFTEST)/clean.txt; echo "SELFTEST handoff read: the clean run fails against its own reference"; exit 1; }
 	@failed=0; while read -r name parts expected; do \
-	  env $(call HANDOFF_READ_ENV,$(HANDOFF_READ_SELFTEST)/$$name,$(HANDOFF_READ_SELFTEST)/$$name.out,$$parts,func) \
-	    scripts/handoff_read.sh > $(HANDOFF_READ_SELFTEST)/$$name.txt; status=$$?; \
-	  line=$$(grep -F -m 1 -- "$$expected" $(HANDOFF_READ_SELFTEST)/$$name.txt); \
+	  $(call SELFTEST_READ,$(HANDOFF_READ_SELFTEST)/$$name,$$name.out,$$parts,$(HANDOFF_READ_SELFTEST)/reference); status=$$?; \
+	  line=$$(grep -F -m 1 -- "$$expected" $(HANDOFF_READ_SELFTEST)/$$name.out.txt); \
 	  if [ $$status -ne 1 ]; then echo "SELFTEST handoff read $$name: status $$status instead of 1"; failed=1; \
-	  elif [ -z "$$line" ]; then echo "SELFTEST handoff read $$name: no FAIL line names '$$expected'"; failed=1; \
+	  elif [ -z "$$line" ]; then echo "SELFTEST handoff read $$name: no line starts '$$expected'"; failed=1; \
 	  elif grep -q -F -- "$$expected" $(HANDOFF_READ_SELFTEST)/clean.txt; then echo "SELFTEST handoff read $$name: the clean run prints the same line"; failed=1; \
-	  else echo "SELFTEST handoff read $$name: fails as expected:"; grep -E "^FAIL" $(HANDOFF_READ_SELFTEST)/$$name.txt | sed 's/^/  /'; fi; \
+	  else echo "SELFTEST handoff read $$name: fails as expected"; grep -E "^FAIL" $(HANDOFF_READ_SELFTEST)/$$name.out.txt | sed 's/^/  /'; fi; \
 	done < $(HANDOFF_READ_SELFTEST)/cases.txt; \
 	test -s $(HANDOFF_READ_SELFTEST)/cases.txt || { echo "SELFTEST handoff read: no case"; exit 1; }; \
-	exit $$failed
+	test $$failed -eq 0 && echo "SELFTEST handoff read: the clean run passes, both bad copies fail"

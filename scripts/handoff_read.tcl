@@ -356,8 +356,7 @@ if {[catch {
     flat {
       # FLAT READING
       # The top's netlist with the partition's, the partition's SPEF under
-      # each instance and the top's SPEF at the top, both corners on one set
-      # of parasitics, since the kit has one set of extraction rules.
+      # each instance and the top's SPEF at the top.
       set mode [setting HANDOFF_READ_MODE]
       set top [setting HANDOFF_READ_TOP ldpc_decoder]
       set block [setting HANDOFF_READ_BLOCK ldpc_processor]
@@ -384,12 +383,15 @@ if {[catch {
       }
       set instances [lsort -dictionary $instances]
 
-      quiet "read_spef $top.spef" {read_spef -name handoff [readable $handoff/$top.spef]}
-      foreach instance $instances {
-        quiet "read_spef $block.spef" {read_spef -name handoff -path $instance [readable $handoff/$block.spef]}
-      }
+      # Each corner reads the files under a name of its own. With one set
+      # shared by both scenes this OpenSTA timed FF on parasitics reduced for
+      # SS, and the processor's worst hold at FF read +1.7 in place of +6.7 ps.
       foreach corner $corners {
-        quiet "define_scene $corner" {define_scene $corner -liberty [dict get $libraries $corner] -spef handoff} Error
+        quiet "read_spef $top.spef" {read_spef -name handoff_$corner [readable $handoff/$top.spef]}
+        foreach instance $instances {
+          quiet "read_spef $block.spef" {read_spef -name handoff_$corner -path $instance [readable $handoff/$block.spef]}
+        }
+        quiet "define_scene $corner" {define_scene $corner -liberty [dict get $libraries $corner] -spef handoff_$corner} Error
       }
       puts "$top linked from [llength $netlists] netlists with [llength $instances] instances of $block"
 
@@ -461,9 +463,14 @@ if {[catch {
       }
 
       # The view's pins against the netlist's ports, by name and direction.
+      # The views carry VDD and VSS as plain input pins, which the netlist
+      # has not.
       set pins [dict create]
       foreach pin [get_pins u_$hard/*] {
-        dict set pins [string range [get_full_name $pin] [string length u_$hard/] end] [get_property $pin direction]
+        set name [string range [get_full_name $pin] [string length u_$hard/] end]
+        if {$name ni {VDD VSS}} {
+          dict set pins $name [get_property $pin direction]
+        }
       }
       set differences [pin_differences $bits $pins]
       if {$differences eq ""} {
@@ -485,7 +492,7 @@ if {[catch {
       set lines {}
       set moved 0
       foreach line [split $text \n] {
-        if {[regexp {\-reference_pin \[get_pins \{?[^\]]+\]} $line reference]} {
+        if {[regexp {\-reference_pin \[get_pins (\{[^\}]*\}|[^\s\]]+)\]} $line reference]} {
           if {![regexp {\-clock \[get_clocks \{?([^\s\}\]]+)\}?\]} $line -> clock] || ![dict exists $clock_ports $clock]} {
             error "cannot tell the clock port of '$line' in ${hard}_$mode.sdc"
           }

@@ -32,7 +32,7 @@ def group_end(text, start):
 
 
 def port_table(path):
-    """Setup slack at SS by group and port, None without a path."""
+    """Columns, and the slacks of each port by group, None without a path."""
     header = None
     table = {}
     for number, line in enumerate(read(path).splitlines(), 1):
@@ -40,22 +40,37 @@ def port_table(path):
             continue
         words = line.replace("no path", "none").split()
         if header is None:
-            pairs = [" ".join(words[index:index + 2]) for index in range(2, len(words), 2)]
-            if words[:2] != ["group", "port"] or "setup SS" not in pairs:
+            header = [" ".join(words[index:index + 2]) for index in range(2, len(words), 2)]
+            if words[:2] != ["group", "port"] or "setup SS" not in header:
                 fail(f"{path}:{number}: expected the header, read '{line}'")
-            header = pairs
             continue
         if len(words) != 2 + len(header):
             fail(f"{path}:{number}: unparsed line '{line}'")
-        value = words[2 + header.index("setup SS")]
-        try:
-            slack = None if value == "none" else float(value)
-        except ValueError:
-            fail(f"{path}:{number}: unparsed line '{line}'")
-        table.setdefault(words[0], {})[words[1]] = slack
-    if not table:
+        slacks = []
+        for value in words[2:]:
+            try:
+                slacks.append(None if value == "none" else float(value))
+            except ValueError:
+                fail(f"{path}:{number}: unparsed line '{line}'")
+        table.setdefault(words[0], {})[words[1]] = slacks
+    if header is None or not table:
         fail(f"{path}: no ports")
-    return table
+    return header, table
+
+
+def write_reference(path, block, header, table):
+    """The groups' worst slacks of a clean run, as flat timing writes them."""
+    lines = ["# Reference of the self-test, the worst slack in ps of each group of a clean run",
+             "%-10s %-14s %s" % ("group", "instance", " ".join("%10s" % name for name in header))]
+    for group, ports in table.items():
+        cells = []
+        for index in range(len(header)):
+            timed = [slacks[index] for slacks in ports.values() if slacks[index] is not None]
+            cells.append("%10.1f" % min(timed) if timed else "%10s" % "no path")
+        lines.append("%-10s %-14s %s" % (group, block, " ".join(cells)))
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def pin_group(text, port):
@@ -116,35 +131,37 @@ def linked_copy(source, target, changed):
 
 
 def main():
-    if len(sys.argv) != 6:
-        fail("usage: handoff_read_selftest.py HANDOFF BLOCK PORT_TABLE ARC_COPY PORT_COPY")
-    handoff, block, ports, arc_copy, port_copy = sys.argv[1:]
-    table = port_table(ports)
+    if len(sys.argv) != 7:
+        fail("usage: handoff_read_selftest.py HANDOFF BLOCK PORT_TABLE REFERENCE ARC_COPY PORT_COPY")
+    handoff, block, ports, reference, arc_copy, port_copy = sys.argv[1:]
+    header, table = port_table(ports)
+    write_reference(reference, block, header, table)
 
     # The port whose setup slack at SS lies furthest below the rest of its
     # group, so that its group's worst must move when its arc is halved.
+    column = header.index("setup SS")
     candidates = []
-    for group, slacks in table.items():
-        timed = sorted((slack, port) for port, slack in slacks.items() if slack is not None)
+    for group, ports_slacks in table.items():
+        timed = sorted((slacks[column], port) for port, slacks in ports_slacks.items() if slacks[column] is not None)
         if not timed:
             continue
         gap = timed[1][0] - timed[0][0] if len(timed) > 1 else float("inf")
         candidates.append((gap, group, timed[0][1]))
     liberty_name = f"{block}_SS.lib"
     liberty = read(os.path.join(handoff, liberty_name))
+    halved = None
     for gap, group, port in sorted(candidates, reverse=True):
         if gap <= 2.0:
             break
         halved = halve_arc(liberty, port)
         if halved is not None:
             break
-    else:
-        halved = None
     if halved is None:
         fail(f"no port whose arc can be halved stands more than 2 ps below the rest of its group in {ports}")
     text, kind = halved
     linked_copy(handoff, arc_copy, {liberty_name: text})
-    print(f"# {liberty_name}: the {kind} arc of {port} halved, {gap:.1f} ps below the next port of {group}",
+    place = f"{gap:.1f} ps below the next port of {group}" if gap != float("inf") else f"the only port of {group}"
+    print(f"# {liberty_name}: the {kind} arc of {port} halved, {place}",
           file=sys.stderr)
     print(f"{os.path.basename(arc_copy)} block FAIL block func {group} setup SS:")
 
