@@ -496,8 +496,10 @@ file       every hand-off file that the parts read      the file is there and no
 
 The kit is read as flat timing reads it (section Flat timing), since the
 second ``SIMPLE_RVT_FF`` file and the clock gates' ``when`` condition
-change the numbers. Both corners share one set of parasitics, read once,
-since the kit has one set of extraction rules.
+change the numbers. Each corner reads the SPEF files under a name of its
+own. With one set shared by both scenes, this OpenSTA timed FF on
+parasitics reduced for SS, and the processor's worst hold at FF read
++1.7 ps against flat timing's +6.7 ps.
 
 The reference is flat timing of the hand-off itself: the make fragment runs
 ``scripts/flat_timing.tcl`` on the hand-off's netlists and SPEF files with
@@ -506,7 +508,11 @@ two more port groups at the top, ``scan_*`` (``scan_in``, ``scan_out``) and
 ``resets`` (``rst_n``, ``presetn``). The tables of ``make flat-timing``
 come from the sign-off runs' extraction and are not used. A reference run
 that ends with status 1 (a negative slack, or the resets' hold, which is
-not checked) still gives its table.
+not checked) still gives its table. The tables are made again when
+``build/handoff/SHA256SUMS`` is newer. The hand-off files are not
+prerequisites, since their rules would bring both layouts up to date
+first. Each flat session of the top takes about 10 GB, and ``make
+handoff-read`` runs four of them, one after the other.
 
 In the wrapper the decoder's SDC is read with two changes. Its
 ``current_design`` line is left out, since the wrapper is the design. A
@@ -519,11 +525,58 @@ port's worst slack goes to ``block_MODE_ports.txt``.
 ``make handoff-read-selftest`` makes two bad copies of the hand-off at run
 time, with links to the real files: one whose block view at SS has one arc
 halved, on the port that lies furthest below the rest of its group in
-setup at SS in a clean run, and one whose block LEF lacks that port. The
-block and LEF parts must fail on each in ``func`` and name the group or the
-port, and the clean run must not print the same line.
+setup at SS in a clean run, and one whose block LEF lacks that port. Its
+reference is the clean run's own worst slack per group, so that the bad
+view fails on the halved arc alone, whatever the view's distance from flat
+timing. The clean run must pass against it, and each bad copy must fail in
+``func`` and name the group or the port.
 
-HANDOFF_READ_RESULTS
+The decoder's views and the routed top did not exist when the test was
+written, so it has run on stand-ins only. With the variables
+``HANDOFF_READ_TOP``, ``HANDOFF_READ_HARD``, ``HANDOFF_READ_SDC`` and
+``HANDOFF_READ_GROUPS`` it ran on the processor alone, as top and as hard
+block, from the final database, netlist, SPEF and views of a reference
+build and SDC files written by ``make`` from them (``make handoff-read``,
+6 min 20 s in all):
+
+=====================  ==============================================================
+part                   result
+=====================  ==============================================================
+``sdc``                both sets pass: 1735 lines, no ``source``, read clean
+``flat``, ``func``     setup and hold at SS and FF equal flat timing's to 0.05 ps
+                       (+10.7, +28.2, +116.4, +6.7 ps)
+``flat``, ``shift``    hold equal, setup 8.4 ps below at SS and 6.9 ps below at FF:
+                       the written ``shift`` set counts its port budgets from
+                       ``g_staging[1].u_staging/valid_q[4]_reg``, flat timing's
+                       reading of the committed SDC from
+                       ``u_output/g_entry[3].entry_data[233]_reg``, as in ``func``
+``block``              571 pins match, and every group misses: the view with its own
+                       set reads inputs 142 to 236 ps optimistic in setup and outputs
+                       136 to 226 ps optimistic in hold, about the reference register's
+                       clock insertion, which the view's arcs do not count
+``lef``                571 signal pins match, supply pins ``VDD`` and ``VSS``
+=====================  ==============================================================
+
+The flat part also ran on a stand-in top, one processor instance under a
+wrapper with a SPEF of one resistor a net, which read the partition's SPEF
+with ``-path`` and took the six register file derates from the
+partition's set. Its ``func`` figures equal flat timing's. The self-test
+on the processor printed::
+
+    # ldpc_processor_SS.lib: the setup_rising arc of rst_n halved, the only port of rst_n
+    # ldpc_processor.lef: PIN rst_n removed
+    SELFTEST handoff read arc: fails as expected
+      FAIL block func rst_n setup SS: +315.6 ps at rst_n, flat timing +309.4 ps, 6.2 ps above
+      FAIL handoff read: 1 of 28 checks failed, logs in build/scripts/handoff_read_selftest/arc.out
+    SELFTEST handoff read port: fails as expected
+      FAIL lef ldpc_processor.lef misses 1: rst_n; 570 signal pins for 571 ports of ldpc_processor.v
+      FAIL handoff read: 1 of 4 checks failed, logs in build/scripts/handoff_read_selftest/port.out
+    SELFTEST handoff read: the clean run passes, both bad copies fail
+
+In the self-test, "flat timing" in a line is the clean run's reference. A
+flat table with an unreadable value (``5l.5``) stopped the block part with
+``ERROR handoff read block: ... unparsed line``, and a hand-off without the
+decoder's files failed on each of them by name.
 
 IR maps
 ~~~~~~~

@@ -29,11 +29,14 @@ handoff-read: $(foreach mode,$(HANDOFF_READ_MODES),$(HANDOFF_READ_FLAT)/flat_tim
 # with the committed constraints, and with the top's scan and reset ports as
 # groups of their own. A negative slack or a group without a timed path
 # ends it with status 1 after its table is written, which is enough here.
+# The tables follow the checksum file that make handoff writes last. The
+# hand-off files themselves are no prerequisites, since their rules would
+# bring both levels' layouts up to date first.
 HANDOFF_READ_NETLISTS = $(HANDOFF)/$(HANDOFF_READ_TOP).v \
   $(if $(filter-out $(HANDOFF_READ_TOP),$(HANDOFF_READ_BLOCK)),$(HANDOFF)/$(HANDOFF_READ_BLOCK).v)
 
-$(HANDOFF_READ_FLAT)/flat_timing_%.txt: scripts/flat_timing.tcl $(subst MODE,%,$(HANDOFF_READ_SDC)) $(KIT_FILES) \
-  $(HANDOFF_READ_NETLISTS) $(HANDOFF)/$(HANDOFF_READ_TOP).spef $(HANDOFF)/$(HANDOFF_READ_BLOCK).spef
+$(HANDOFF_READ_FLAT)/flat_timing_%.txt: $(HANDOFF)/SHA256SUMS scripts/flat_timing.tcl $(subst MODE,%,$(HANDOFF_READ_SDC)) \
+  $(KIT_FILES)
 	@mkdir -p $(@D); rm -f $@
 	env FLAT_TOP=$(HANDOFF_READ_TOP) FLAT_NETLISTS="$(HANDOFF_READ_NETLISTS)" \
 	  FLAT_SPEF=$(HANDOFF)/$(HANDOFF_READ_TOP).spef FLAT_BLOCK_SPEF=$(HANDOFF)/$(HANDOFF_READ_BLOCK).spef \

@@ -7,12 +7,13 @@ flat=${HANDOFF_READ_FLAT:?HANDOFF_READ_FLAT is not set}
 top=${HANDOFF_READ_TOP:-ldpc_decoder}
 block=${HANDOFF_READ_BLOCK:-ldpc_processor}
 hard=${HANDOFF_READ_HARD:-ldpc_decoder}
+groups=${HANDOFF_READ_GROUPS:-'llr_* {llr_*} pay_* {pay_*} apb_* {apb_*} scan_* {scan_in* scan_out*} resets {rst_n presetn}'}
 parts=${HANDOFF_READ_PARTS:-sdc flat block lef}
 modes=${HANDOFF_READ_MODES:-func shift}
 limit=${HANDOFF_READ_TIMEOUT:-3600}
 script=$(dirname "$0")/handoff_read.tcl
 export HANDOFF HANDOFF_READ_OUT HANDOFF_READ_FLAT HANDOFF_READ_TOP=$top HANDOFF_READ_BLOCK=$block \
-  HANDOFF_READ_HARD=$hard
+  HANDOFF_READ_HARD=$hard HANDOFF_READ_GROUPS=$groups
 
 mkdir -p "$out"
 failed=0
@@ -64,7 +65,7 @@ session() {
   local status=$?
   grep -E '^(PASS|FAIL|ERROR|NOTE) ' "$log"
   local count wrong
-  count=$(grep -c -E '^(PASS|FAIL) ' "$log")
+  count=$(grep -c -E '^(PASS|FAIL|ERROR) ' "$log")
   wrong=$(grep -c -E '^(FAIL|ERROR) ' "$log")
   checks=$((checks + count))
   failed=$((failed + wrong))

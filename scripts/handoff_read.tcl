@@ -336,7 +336,6 @@ if {[catch {
       check [expr {[llength $problems] == 0}] "sdc $name: [expr {$number - 1}] lines, $sources source commands[expr {[llength $problems] ? ", [join $problems {; }]" : ", every line an SDC command"}]"
 
       set libraries [dict create SS [kit_libraries SS]]
-      set netlists [list $handoff/$level.v]
       if {$level ne [setting HANDOFF_READ_BLOCK ldpc_processor]} {
         dict lappend libraries SS [readable $handoff/[setting HANDOFF_READ_BLOCK ldpc_processor]_SS.lib]
       }
@@ -345,7 +344,6 @@ if {[catch {
       quiet "link_design $level" {link_design -no_black_boxes $level}
       set failed [catch {quiet "read_sdc $name" {read_sdc $sdc}} message]
       set clocks [llength [all_clocks]]
-      set inputs 0
       set text [read_text $sdc]
       set inputs [regexp -all -line {^set_input_delay } $text]
       set outputs [regexp -all -line {^set_output_delay } $text]
