@@ -243,24 +243,27 @@ above (0 pass, 1 ``FAIL``, 2 ``ERROR``). Every tool run has a time-out
 (``SCRIPTS_TIMEOUT``, 3600 s by default), and a run that reaches it ends
 with status 124. Results go to ``build/scripts``.
 
-=====================  ======================================================================
-target                 what it does
-=====================  ======================================================================
-``scan-shift-proc``    scan shift of the newest stitched database of the processor
-``scan-shift-top``     scan shift of the newest stitched database of the top, with the
-                       processor's netlist in every instance
-``flat-timing``        flat timing in ``func``, then in ``shift`` (``flat-timing-func`` and
-                       ``flat-timing-shift`` run one mode)
-``clock-check``        clock arrivals of ``clk`` and ``pclk`` and the skew on every hop
-``view-vs-flat``       the top timed with the processor's Liberty views, as its own sign-off
-                       times it, set against flat timing for every port group, in ``func``
-                       and ``shift`` (``view-vs-flat-func`` and ``view-vs-flat-shift``)
-``block-view``         the processor alone, timed from its netlist and SPEF and as its Liberty
-                       view, at slews and loads off the view's grid, at SS and FF
-``ir-map``             the static drop of each rail of both levels, drawn from the node
-                       voltages of their sign-off runs (``ir-map-top``, ``ir-map-proc``)
-``scripts-selftest``   every case of ``tests/cases/scripts``
-=====================  ======================================================================
+=========================  ======================================================================
+target                     what it does
+=========================  ======================================================================
+``scan-shift-proc``        scan shift of the newest stitched database of the processor
+``scan-shift-top``         scan shift of the newest stitched database of the top, with the
+                           processor's netlist in every instance
+``flat-timing``            flat timing in ``func``, then in ``shift`` (``flat-timing-func`` and
+                           ``flat-timing-shift`` run one mode)
+``clock-check``            clock arrivals of ``clk`` and ``pclk`` and the skew on every hop
+``view-vs-flat``           the top timed with the processor's Liberty views, as its own sign-off
+                           times it, set against flat timing for every port group, in ``func``
+                           and ``shift`` (``view-vs-flat-func`` and ``view-vs-flat-shift``)
+``block-view``               the processor alone, timed from its netlist and SPEF and as its Liberty
+                           view, at slews and loads off the view's grid, at SS and FF
+``ir-map``                 the static drop of each rail of both levels, drawn from the node
+                           voltages of their sign-off runs (``ir-map-top``, ``ir-map-proc``)
+``scripts-selftest``       every case of ``tests/cases/scripts``
+``handoff-read``           the hand-off views read with the kit alone, against flat timing of
+                           the same netlists and SPEF files (``scripts/handoff_read.mk``)
+``handoff-read-selftest``  the hand-off read test on two bad copies of the hand-off
+=========================  ======================================================================
 
 The targets read the layouts that exist and build none of them. The scan
 targets take the newest of ``6_final.odb``, ``5_2_route.odb``,
@@ -366,8 +369,9 @@ group              pins
 =================  ==============================================================
 
 The table is written to ``build/scripts/flat_timing/flat_timing_MODE.txt``,
-one row per group and instance, then the worst over the instances and the
-whole design. Its ``func`` figures at SS fill the "before" column of the
+one row per group and instance, then the worst over the instances, the
+whole design and each clock, where a clock's row counts the paths that it
+captures. Its ``func`` figures at SS fill the "before" column of the
 budget record in the constraint notes. The run fails on a negative worst
 slack and on a group without a timed path.
 
@@ -491,6 +495,123 @@ and hold slack of every data port against the netlist's and fails (status
 ``build/scripts/block_view/block_view_CORNER.txt``. OpenSTA drops the
 parasitics of a port's net when its load changes after timing, so the
 netlist reading reads its SPEF again at every point.
+
+Hand-off read
+~~~~~~~~~~~~~
+
+``make handoff-read`` reads ``build/handoff`` as chip integration would:
+OpenSTA and OpenROAD with the kit's NLDM libraries and LEFs, and nothing
+else of ours. ``scripts/handoff_read.tcl`` is run, never sourced, sources
+no project Tcl and calls no procedure of the sign-off tool.
+``scripts/handoff_read.sh`` runs it once for each part and mode, prints one
+line a check and ends with ``PASS handoff read`` or ``FAIL handoff read``
+and status 1. A missing or empty file, a line of a table or SDC file that
+it cannot read, and a session that stops or times out each count as a
+failed check. The targets are in ``scripts/handoff_read.mk``.
+
+=========  ===========================================  =============================================
+part       what is read                                 passes when
+=========  ===========================================  =============================================
+file       every hand-off file that the parts read      the file is there and not empty
+``sdc``    each level's SDC of each mode on the         every line is an SDC command, no ``source``
+           level's netlist, with the kit at SS and,     names a file outside the hand-off, and the
+           for the top, the partition's SS view         set reads without a message, with a clock,
+                                                        input and output delays
+``flat``   both netlists, the top's SPEF at the top     the worst setup and hold slack of each clock
+           and the partition's under each               at SS and FF is within 1 ps of flat timing's
+           ``u_procN`` with ``-path``, the top's SDC
+           of the mode, and the register file's
+           derate lines of the partition's SDC
+``block``  the decoder's Liberty views at SS and FF     the view's pins are the netlist's ports, and
+           under a wrapper with the ports of            the worst slack of each port group is at most
+           ``ldpc_decoder.v``, with the decoder's SDC   2 ps above flat timing's
+``lef``    the kit's technology and cell LEFs and       the signal pins are the netlist's ports by
+           ``ldpc_decoder.lef``, in OpenROAD            name and direction, and there are supply pins
+=========  ===========================================  =============================================
+
+The kit is read as flat timing reads it (section Flat timing), since the
+second ``SIMPLE_RVT_FF`` file and the clock gates' ``when`` condition
+change the numbers. Each corner reads the SPEF files under a name of its
+own. With one set shared by both scenes, this OpenSTA timed FF on
+parasitics reduced for SS, and the processor's worst hold at FF read
++1.7 ps against flat timing's +6.7 ps.
+
+The reference is flat timing of the hand-off itself: the make fragment runs
+``scripts/flat_timing.tcl`` on the hand-off's netlists and SPEF files with
+the committed SDC, into ``build/scripts/handoff_read/flat_timing``, with
+two more port groups at the top, ``scan_*`` (``scan_in``, ``scan_out``) and
+``resets`` (``rst_n``, ``presetn``). The tables of ``make flat-timing``
+come from the sign-off runs' extraction and are not used. A reference run
+that ends with status 1 (a negative slack, or the resets' hold, which is
+not checked) still gives its table. The tables are made again when
+``build/handoff/SHA256SUMS`` is newer. The hand-off files are not
+prerequisites, since their rules would bring both layouts up to date
+first. Each flat session of the top takes about 10 GB, and ``make
+handoff-read`` runs four of them, one after the other.
+
+In the wrapper the decoder's SDC is read with two changes. Its
+``current_design`` line is left out, since the wrapper is the design. A
+port budget that counts from a register inside the block
+(``-reference_pin``) counts from the block's pin of the same clock
+instead, which is right only for a view whose arcs count from that
+register's clock arrival. The run prints how many budgets moved. Each
+port's worst slack goes to ``block_MODE_ports.txt``.
+
+``make handoff-read-selftest`` makes two bad copies of the hand-off at run
+time, with links to the real files: one whose block view at SS has one arc
+halved, on the port that lies furthest below the rest of its group in
+setup at SS in a clean run, and one whose block LEF lacks that port. Its
+reference is the clean run's own worst slack per group, so that the bad
+view fails on the halved arc alone, whatever the view's distance from flat
+timing. The clean run must pass against it, and each bad copy must fail in
+``func`` and name the group or the port.
+
+The decoder's views and the routed top did not exist when the test was
+written, so it has run on stand-ins only. With the variables
+``HANDOFF_READ_TOP``, ``HANDOFF_READ_HARD``, ``HANDOFF_READ_SDC`` and
+``HANDOFF_READ_GROUPS`` it ran on the processor alone, as top and as hard
+block, from the final database, netlist, SPEF and views of a reference
+build and SDC files written by ``make`` from them (``make handoff-read``,
+6 min 20 s in all):
+
+=====================  ==============================================================
+part                   result
+=====================  ==============================================================
+``sdc``                both sets pass: 1735 lines, no ``source``, read clean
+``flat``, ``func``     setup and hold at SS and FF equal flat timing's to 0.05 ps
+                       (+10.7, +28.2, +116.4, +6.7 ps)
+``flat``, ``shift``    hold equal, setup 8.4 ps below at SS and 6.9 ps below at FF:
+                       the written ``shift`` set counts its port budgets from
+                       ``g_staging[1].u_staging/valid_q[4]_reg``, flat timing's
+                       reading of the committed SDC from
+                       ``u_output/g_entry[3].entry_data[233]_reg``, as in ``func``
+``block``              571 pins match, and every group misses: the view with its own
+                       set reads inputs 142 to 236 ps optimistic in setup and outputs
+                       136 to 226 ps optimistic in hold, about the reference register's
+                       clock insertion, which the view's arcs do not count
+``lef``                571 signal pins match, supply pins ``VDD`` and ``VSS``
+=====================  ==============================================================
+
+The flat part also ran on a stand-in top, one processor instance under a
+wrapper with a SPEF of one resistor a net, which read the partition's SPEF
+with ``-path`` and took the six register file derates from the
+partition's set. Its ``func`` figures equal flat timing's. The self-test
+on the processor printed::
+
+    # ldpc_processor_SS.lib: the setup_rising arc of rst_n halved, the only port of rst_n
+    # ldpc_processor.lef: PIN rst_n removed
+    SELFTEST handoff read arc: fails as expected
+      FAIL block func rst_n setup SS: +315.6 ps at rst_n, flat timing +309.4 ps, 6.2 ps above
+      FAIL handoff read: 1 of 28 checks failed, logs in build/scripts/handoff_read_selftest/arc.out
+    SELFTEST handoff read port: fails as expected
+      FAIL lef ldpc_processor.lef misses 1: rst_n; 570 signal pins for 571 ports of ldpc_processor.v
+      FAIL handoff read: 1 of 4 checks failed, logs in build/scripts/handoff_read_selftest/port.out
+    SELFTEST handoff read: the clean run passes, both bad copies fail
+
+In the self-test, "flat timing" in a line is the clean run's reference. A
+flat table with an unreadable value (``5l.5``) stopped the block part with
+``ERROR handoff read block: ... unparsed line``, and a hand-off without the
+decoder's files failed on each of them by name.
 
 IR maps
 ~~~~~~~
