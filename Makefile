@@ -25,6 +25,7 @@ include tests/proc/proc.mk
 include tests/top/top.mk
 include scripts/checks.mk
 include scripts/signoff_scripts.mk
+include scripts/handoff_read.mk
 
 # SIGN-OFF RUNS
 # Every run gets its own output folder, since a run empties it first.
