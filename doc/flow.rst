@@ -91,6 +91,13 @@ code without AVX, AVX2 and FMA. Two sources of variation were found:
 - The final SPEF carried the time of its writing. The final stage now
   writes it without a date.
 
+One source is still open. New cells take the numbers that earlier repairs
+freed, in an order that is not fixed. Two builds of c29d28a numbered the
+clock-gate clones of the clock-tree stage differently, and the global
+router, which repeats itself on one database, then routed two gated clock
+nets differently (run repeat_build). Until that is removed, two builds of
+one commit are not shown to give the same GDS.
+
 Synthesis
 ---------
 

@@ -425,6 +425,26 @@ fixes.
      - 0
      - 0 router markers; 0 DRC faults; worst slew 313.6 ps
      - 897.0 x 216.5 um
+   * - repeat_build, builds A and B
+     - 34fc637
+     - ldpc_processor
+     - GDS twice; same netlist, DEF, GDS and views; final report
+     - +10.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - not judged
+     - 200.4 x 101.3 um
+   * - repeat_build, build E
+     - c29d28a
+     - ldpc_processor
+     - global route (stopped in detailed route)
+     - -1.2
+     - 0
+     - +11.3
+     - 0
+     - not routed
+     - 200.4 x 101.3 um
    * - hop_branch, top
      - fcc8edb (spine_edge's ``5_2_route.odb``)
      - ldpc_decoder
@@ -577,3 +597,10 @@ Records
   modes, the clock check, scan shift, the floorplan and utilization checks
   and ``make handoff`` passed. The ECO branched five hops in its first
   round and left no slew violator after the second. This is release 1.0.
+- Repeated builds (repeat_build): builds of 34fc637 side by side gave the
+  same processor GDS, netlist, DEF and views, also with another path and
+  environment, but ``optimize_mirroring`` flipped 2 processor cells and 1
+  top cell at the clock tree in another session. Commit c29d28a leaves it
+  out and writes the SPEF without a date. Two builds of c29d28a then still
+  routed two gated clock nets differently at global route, because the
+  clock-gate clones took other freed instance numbers.
