@@ -62,9 +62,11 @@ The partition's timing views are written with ``SDC_NO_CLOCK_DRIVER=1``,
 which drops the driving cell on ``clk``. Note that ``write_timing_model``
 counts the clock driver into every arc, and the top would then read hold
 about 25 ps better than it is. Sign-off leaves the variable unset.
-``write_timing_model`` also ignores the session's derates, so the views
-stage sets each setup and hold value again from the derated timer (see
-Where the views are optimistic).
+``write_timing_model`` also ignores the session's derates and writes
+scalar checks, so the views stage sets each setup and hold value again
+from the derated timer, as a table over data and clock slew, and writes
+the clock-to-output arcs again over clock slew and load (see Where the
+views are optimistic).
 
 Drivers and loads
 -----------------
@@ -483,3 +485,48 @@ in run flat_reference these views still read up to 16.0 ps optimistic in
 hold at FF (``hin_*``, ``u_proc0``). The second change was not made, and
 that hold optimism needs a fast clock-to-output arc in the views or a
 margin at the top.
+
+Views over slew
+~~~~~~~~~~~~~~~
+
+Since commit 3135e59 the views stage characterises the partition over the
+slews that the routed top delivers. Each setup and hold check is a table
+over the data slew at the pin (5 to 350 ps) and the clock slew at ``clk``
+(0 to 160 ps), from the derated timer. Each clock-to-output arc is a pair
+of tables over the clock slew and ``write_timing_model``'s load axis, one
+with the latest arrival and one with the earliest, timed without derates
+since the top derates the view's arcs as it derates any cell. The pair
+carries the conditions ``clk`` and ``!clk``, because OpenSTA keeps only
+one of two identical arcs. The output pins carry no capacitance, since the
+wire inside is part of the arcs. The stage takes about 6.5 minutes a
+corner on 2 threads.
+
+We measured each term on the routed processor of run repeat_build (build
+A, whose layout is release 1.0's) with ``make block-view``, which times the
+processor from its netlist and SPEF and as its view at eight points off
+the view's grid, with the top's derates:
+
+====================================  ==================  ==================
+term                                  SS                  FF
+====================================  ==================  ==================
+scalar views, worst each way          +47.5 / -56.4 ps    +52.6 / -40.8 ps
+views over slew, eight points         +1.0 / -0.9 ps      +0.9 / -0.8 ps
+input wire lumped at the pin,         +3.1 ps hold,       +2.5 ps hold
+``BUFx6f`` at the pin                 -2.9 ps setup
+output wire given as pin load         up to 25.7 fF       (``hout_ctrl``)
+latest against earliest clock to      17.4 ps             9.6 ps
+output (``scan_out[7]``)
+====================================  ==================  ==================
+
+A positive difference is optimism of the view. The input pin term cannot be
+carried by Liberty, which gives a pin one capacitance, and min and max
+capacitances made hold up to 36 ps pessimistic at SS. It is to be taken as a
+margin of 3.1 ps of hold on the partitions' inputs, which the top's
+constraints do not carry yet. The comparison against
+flat timing of the whole design, per port group and instance (``make
+view-vs-flat``), was not run with these views, since no routed top built on
+them exists yet. The terms that only that comparison measures are the
+clock latency at ``clk`` against the budgets' mean-arrival reference,
+common-path pessimism removal, the clock pin's capacitance and the
+``shift`` mode, for which the views are not characterised apart. The
+table of run flat_reference above stays until then.
