@@ -488,17 +488,16 @@ pending list is empty. Two margins deserve the integrator's attention:
 Not checked
 -----------
 
-- The partition's Liberty views of run hop_tracks were written before the
-  views stage set their checks from the derated timer. Against flat timing
-  they read up to 75.2 ps optimistic in setup and 24.1 ps in hold at FF
-  (constraint notes, section Where the views are optimistic), so timing at
-  the next level must allow for it or be flat. The views of runs
-  release_1_0 and flat_reference carry the derated checks. Against flat
-  timing in run flat_reference (``make view-vs-flat``) they read up to 36.3 ps optimistic in setup at SS
-  (``scan_*``, ``u_proc3``), 62.4 ps at FF (``hin_*``, ``u_proc6``) and
-  16.0 ps in hold at FF (``hin_*``, ``u_proc0``). On the top's own ports the
-  difference, 33.9 ps of hold at FF, is the port reference, not the
-  views (see Misses).
+- The partition's Liberty views of release 1.0 are scalar. Against flat
+  timing in run flat_reference (``make view-vs-flat``) they read up to
+  36.3 ps optimistic in setup at SS (``scan_*``, ``u_proc3``), 62.4 ps at
+  FF (``hin_*``, ``u_proc6``) and 16.0 ps in hold at FF (``hin_*``,
+  ``u_proc0``), so timing at the next level must allow for it or be flat.
+  The views stage now writes them over data and clock slew. Against the
+  processor's own netlist they read within +1.0 and -0.9 ps (run
+  repeat_build, constraint notes section Views over slew), apart from
+  3.1 ps of hold where a strong cell drives an input at the pin. They have
+  not yet been compared with flat timing of a top built on them.
 - The register file has a typical timing view only, derated by 10%, no
   layout and no power data. Its timing, power and IR figures are
   estimates, and the GDS holds an empty cell for it.
