@@ -613,6 +613,26 @@ flat table with an unreadable value (``5l.5``) stopped the block part with
 ``ERROR handoff read block: ... unparsed line``, and a hand-off without the
 decoder's files failed on each of them by name.
 
+Repeat check
+~~~~~~~~~~~~
+
+``make repeat-check REPEAT_SECOND=other/build`` compares the build folder
+with another build of the same commit, stage by stage at both levels
+(``REPEAT_LEVELS`` narrows it). Netlists and GDS files must be the same
+bytes. A database that differs in its bytes is written out as DEF with its
+global routes in ``scripts/repeat_dump.tcl``, and those must be the same.
+A stage present in one build only, or one whose DEF cannot be written,
+fails the check, as does a comparison with no stage at all.
+``make repeat-check-selftest`` gives it a second build whose clock-tree
+database is the scan database. On build E of run repeat_build it printed:
+
+::
+
+    SELFTEST repeat: fails as expected:
+      REPEAT ldpc_processor 4_1_scan.odb: same bytes
+      REPEAT ldpc_processor 4_cts.odb: DIFFERENT, 23931 DEF lines and 0 guides differ
+      REPEAT: 2 stages compared, 1 different, 0 missing or unreadable
+
 IR maps
 ~~~~~~~
 
