@@ -31,6 +31,28 @@ against flat timing (run flat_reference; `make view-vs-flat` was not run on
 the release), so the next level should time flat; and one mutant of the
 top's syndrome word survives, which no functional input can reveal.
 
+## Since release 1.0
+
+Release 1.1 is not built yet, and every figure below is release 1.0's. The
+later commits change the flow and the views, not the RTL:
+
+- The flow leaves out `optimize_mirroring` and writes the final SPEF
+  without a date, since both made two builds of one commit differ (run
+  repeat_build). Two builds still differ in the numbering of the clock
+  tree's clock-gate clones, which changes two clock nets' global routes,
+  so a repeated build is not yet shown to give the same GDS.
+- The partition's timing views are characterised over data and clock slew
+  and read within +1.0 and -0.9 ps of the processor's own netlist (run
+  repeat_build, build A). They are not yet compared with flat timing of a
+  top built on them.
+- `make handoff-read` reads the hand-off with OpenSTA, OpenROAD and the kit
+  alone, against flat timing of the same files. It has run on the processor
+  alone, where the block's Liberty with its own SDC misses every port group
+  by about the reference register's clock insertion, and shift setup reads
+  8.4 ps below flat timing because the written set counts from another
+  reference register.
+- `make repeat-check` compares two build folders stage by stage.
+
 ## RTL freeze
 
 The RTL is frozen at 9a96f45, the last commit that changed `rtl/`. Any later
