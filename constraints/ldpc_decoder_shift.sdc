@@ -15,7 +15,12 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Timing views are written with SDC_NO_CLOCK_DRIVER=1, because
+# write_timing_model would count the clock driver into every arc.
+if {![info exists ::env(SDC_NO_CLOCK_DRIVER)] || $::env(SDC_NO_CLOCK_DRIVER) != 1} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -58,10 +58,12 @@ the SDFH flip-flops, so the flow still repairs hold on the shift paths. On
 the placed partition, the ``SI`` pins we sampled (about 200) had timed hold
 paths in ``func``.
 
-The partition's timing views are written with ``SDC_NO_CLOCK_DRIVER=1``,
-which drops the driving cell on ``clk``. Note that ``write_timing_model``
-counts the clock driver into every arc, and the top would then read hold
-about 25 ps better than it is. Sign-off leaves the variable unset.
+The timing views of both levels are written with ``SDC_NO_CLOCK_DRIVER=1``,
+which drops the driving cell on the clock ports (``clk``, and ``pclk`` at
+the top). Note that ``write_timing_model`` counts the clock driver into
+every arc, and the next level would then read hold about 25 ps better than
+it is. Sign-off leaves the variable unset, and with it unset both sets give
+every input the same driver as before.
 ``write_timing_model`` also ignores the session's derates, so the views
 stage sets each setup and hold value again from the derated timer (see
 Where the views are optimistic).

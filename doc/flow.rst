@@ -56,6 +56,7 @@ detailed route, ECO route                   ``ROUTE_THREADS``   ``set_thread_cou
                                             (8)
 GDS and pictures (KLayout)                  1                   (measured on the processor's GDS)
 check scripts (OpenROAD, OpenSTA)           1                   the tools' default, which is 1
+decoder views (OpenSTA)                     ``THREADS`` (8)     ``sta::set_thread_count``
 ``signoff run``                             ``SIGNOFF_CORES``   ``-j`` on every run in the Makefile
                                             (6)
 Verilator builds of the tests               ``THREADS`` or 4    ``-j``
@@ -1016,7 +1017,8 @@ levels. The integration notes list the files. Most are copies: the GDS of
 both levels, the processor's LEF and Liberty views from ``build/views``,
 and the netlists and SPEF files that the final stages write beside their
 databases. The top's GDS is refused if it was streamed while the processor
-had no GDS, since its partitions would then be abstracts.
+had no GDS, since its partitions would then be abstracts. The top's own
+LEF and Liberty views are written by the hand-off (see Decoder views).
 
 The SDC files are written by ``flow/lib/handoff.tcl``, one OpenROAD session
 for each level and mode. The session reads the final database with the
@@ -1028,22 +1030,128 @@ mode and ``::clock_tree_built`` set, and writes the set with
 budget's reference register is chosen on the routed clock. The stage fails
 if the written set has no clock, input delay or output delay.
 
+Decoder views
+~~~~~~~~~~~~~
+
+The top's abstract and timing views are written by
+``flow/lib/decoder_views.tcl`` from the routed top, its netlist and SPEF,
+and the processor's netlist and SPEF. ``DECODER_VIEWS_TOP`` and
+``DECODER_VIEWS_PROC`` (by default ``build/ldpc_decoder`` and
+``build/ldpc_processor``) name the folders that hold these final files, so
+that the views can be written from another build's files without making
+them.
+
+The LEF comes from an OpenROAD session on ``6_final.odb``. It starts from
+``write_abstract_lef -bloat_occupied_layers``, whose outline and signal
+pins are kept. On the top that writer leaves every metal open for 1.05 um
+along the south edge and 1.49 um along the east edge, lays its
+obstructions over the signal pins, gives the supply pins as the whole M9
+straps and marks the clocks as signal pins. The session therefore writes
+the rest again:
+
+- each signal pin is checked against the database's pin shape and layer and
+  must touch the outline, and the pins are counted by edge;
+- the ``VDD`` and ``VSS`` pins are the 16 um pieces of M9 strap under the
+  bumps of the flow's bump plan (``m9_straps`` and ``bump_feed_points``, as
+  ``bumps_top.tcl`` places them), where the top's IR sign-off feeds the
+  grid, and every feed point must lie on its own rail's strap;
+- M1 to M9 are obstructed over the whole outline, less each signal pin
+  grown by its layer's spacing and less the bump pads. The bump layer
+  ``Pad`` stays open;
+- ``clk`` and ``pclk`` take ``USE CLOCK``.
+
+The written LEF is read back in the same session: it must have the die's
+outline and every port, no obstruction may touch a pin, and on each metal
+the obstructions and holes must add up to the outline exactly.
+
+The Liberty views come from OpenSTA, one session a corner, one after the
+other. Each reads the design as flat timing does (``read_flat_design`` of
+``scripts/flat_timing.tcl``, the processor's SPEF read for each instance
+with ``-path``) and the top's ``func`` constraints with
+``SDC_NO_CLOCK_DRIVER=1``, then:
+
+- takes the SDC's exceptions off ``rst_n`` and ``presetn``, which reach
+  only the ``RESETN`` pins of their synchronizers, so that their recovery
+  and removal checks are timed;
+- writes the model with ``write_timing_model``;
+- sets every setup, hold, recovery and removal value again from the derated
+  timer, as the processor's views stage does, keyed by port, related clock,
+  kind of check and edge, and gives a setup or hold group whose checks are
+  recovery or removal that kind. A value without a derated check, or a
+  derated check without a place in the model, stops the session;
+- adds the specification's 320 ps as ``max_transition`` on every port,
+  ``max_capacitance`` on every output (its driver's limit less the load
+  inside the block), the outline's area from the LEF and the leakage of
+  every cell of both levels from ``report_power``. Outputs that tie cells
+  hold constant get no load limit;
+- times each port group of the flat design in a plain context (the SDC's
+  clocks, uncertainty, derates, drivers and loads, and the budgets counted
+  from the clock ports' edges, without exceptions). A second, small session
+  reads the written view under a wrapper in the same context, and the
+  difference of each group's worst slack is written to
+  ``build/decoder_views/view_vs_flat_<corner>.txt``.
+
+The clock-to-output arcs are not derated, as ``write_timing_model`` writes
+them, since the next level's derates apply to a cell's delay arcs but not
+to its checks.
+
 The target then checks every file: it must exist, must not be empty, and
-must hold the line that marks its kind (``MACRO ldpc_processor`` in the
-LEF, the ``ldpc_processor`` cell in each Liberty file, the level's module in
-each netlist, a ``*D_NET`` in each SPEF and a ``create_clock`` in each SDC).
-A GDS is checked for its size only. ``SHA256SUMS`` is written after the
-check. ``make signoff`` runs the target beside the top's sign-off run and
+must hold the line that marks its kind (the level's ``MACRO`` in each LEF,
+the level's cell in each Liberty file, the level's module in each netlist,
+a ``*D_NET`` in each SPEF and a ``create_clock`` in each SDC). A GDS is
+checked for its size only. Then ``flow/lib/view_ports.py`` compares the
+ports of each level: its LEF, its three Liberty views and its netlist must
+name the same port bits with the same directions. Buses are expanded bit
+by bit, from the Liberty bus types and the netlist's ranges, and the LEF
+must have a ``VDD`` power pin and a ``VSS`` ground pin. A file it cannot
+read stops the check with status 2. ``SHA256SUMS`` is written after the
+checks. ``make signoff`` runs the target beside the top's sign-off run and
 the scripts that read only the layouts, and fails if it fails.
 
 ``make handoff-selftest`` builds a folder of small stand-in views in which
-one Liberty view is missing, one SDC file is empty and one SPEF has no net,
-and passes only if the check fails and names exactly those three::
+one Liberty view is missing, one SDC file is empty, one SPEF has no net and
+the top's LEF holds another macro, and passes only if the check fails and
+names exactly those four::
 
+    CHECK handoff: build/handoff_selftest/ldpc_decoder.lef has no line matching '^MACRO ldpc_decoder$'
     CHECK handoff: build/handoff_selftest/ldpc_processor_TT.lib is missing or empty
     CHECK handoff: build/handoff_selftest/ldpc_decoder.spef has no line matching '^\*D_NET '
     CHECK handoff: build/handoff_selftest/ldpc_decoder_shift.sdc is missing or empty
-    CHECK handoff: 3 of 14 views unusable
+    CHECK handoff: 4 of 18 views unusable
+
+It first runs ``make view-ports-selftest``, which gives the port comparison
+the small files of ``tests/cases/handoff``: a clean set of 11 port bits,
+which must pass, and damaged copies, each of which must end with its status
+and line (``cases.txt``):
+
+==============  ======  ==========================================================
+case            status  line
+==============  ======  ==========================================================
+clean           0       ``PASS view ports: 11 port bits of ldpc_decoder agree ...``
+pin_removed     1       ``FAIL view ports: llr_data[2] missing in .../pin_removed.lef``
+flipped         1       ``FAIL view ports: pay_valid is output in .../ports.v but
+                        .../direction_flipped.lib input``
+bus_short       1       ``FAIL view ports: apb_prdata[2] missing in .../bus_short.lib``
+unreadable      2       ``ERROR view ports: .../broken.lib: unexpected 'direction' ...``
+no_netlist      2       ``ERROR view ports: ... absent.v``
+hold_missing    1       ``FAIL view ports: llr_data[1] has no hold_fall in .../hold_missing.lib``
+==============  ======  ==========================================================
+
+Each Liberty view must also time every port: setup and hold at both edges
+on every input, recovery and removal at the release of ``rst_n`` and
+``presetn``, an arc from a clock edge on every output and the clock flag on
+``clk`` and ``pclk``. ``scan_en``, held by case analysis in ``func``, is
+left out, and so are the port bits that the netlist leaves unconnected or
+drives from a tie cell, which the check lists. At the processor these are
+``cfg_word[15:9]``, and its views list ``VDD`` and ``VSS`` as input pins,
+which the check leaves out as the LEF's supply pins.
+
+``make decoder-views-selftest`` runs the decoder LEF stage on the top's
+floorplan (``DECODER_SELFTEST_ODB``), where it must pass, and on a copy in
+which ``pay_valid`` stands 10 um inside the outline
+(``tests/cases/handoff/pin_inward.tcl``), where it must stop with
+``CHECK decoder LEF: 1 pins wrong, first: pay_valid does not touch the
+outline``.
 
 Final stage and GDS of both levels
 ----------------------------------

@@ -38,6 +38,12 @@ file                                     corner or mode        written by
 ``ldpc_processor_SS.lib``                SS, 0.63 V, 100 C     processor views stage, one session a corner
 ``ldpc_processor_TT.lib``                TT, 0.70 V, 25 C      processor views stage
 ``ldpc_processor_FF.lib``                FF, 0.77 V, 0 C       processor views stage
+``ldpc_decoder.lef``                     all                   hand-off (``decoder_views.tcl``) from the
+                                                               top's final database
+``ldpc_decoder_SS.lib``                  SS, 0.63 V, 100 C     hand-off (``decoder_views.tcl``) from flat
+                                                               timing of both levels, one session a corner
+``ldpc_decoder_TT.lib``                  TT, 0.70 V, 25 C      hand-off, as the slow view
+``ldpc_decoder_FF.lib``                  FF, 0.77 V, 0 C       hand-off, as the slow view
 ``ldpc_processor.v``                     all                   processor final stage (``finish.tcl``)
 ``ldpc_decoder.v``                       all                   top final stage (``finish_top.tcl``)
 ``ldpc_processor.spef``                  SS, TT and FF alike   processor final stage
@@ -71,6 +77,50 @@ the third pass). They gave sign-off's slacks in both modes (setup -1.6 ps
 and hold +0.67 ps for the top in ``func``), except the partition's setup in
 ``shift``, 8.2 ps below sign-off's on a path from an input port, where the
 written set counts from another reference register.
+
+Decoder views
+-------------
+
+``ldpc_decoder.lef`` and the three ``ldpc_decoder_*.lib`` files stand for
+the whole macro at the next level. The flow notes (section Decoder views)
+describe how they are written.
+
+The abstract has the die's outline, 897.048 x 216.540 um, and every signal
+pin as built: 138 on M4 at the west edge and 81 on M5 at the north edge
+(see Top-level ports). ``clk`` and ``pclk`` are ``USE CLOCK``. ``VDD`` and
+``VSS`` are given as 105 pads each, the 16 um pieces of M9 strap under
+the bumps of the bump array (see Power), so the package must feed the
+macro there. M1 to M9 are obstructed over the whole outline except around
+each signal pin, by the layer's spacing, and over the pads. ``Pad`` is left
+open for the bumps.
+
+The Liberty views are written from flat timing of both levels with the
+top's ``func`` constraints, one corner a session:
+
+- ``clk`` and ``pclk`` are clock pins with their insertion as
+  ``min_clock_tree_path`` and ``max_clock_tree_path``;
+- every input has setup and hold at both edges, set from the derated timer
+  as in the partition's views;
+- ``rst_n`` and ``presetn`` reach only the ``RESETN`` pins of their reset
+  synchronizers (``DFFASRHQNx1``), so each has recovery and removal on its
+  rising edge against the clock of each synchronizer it reaches. The
+  macro's own SDC bounds them by ``set_max_delay 889`` instead and does not
+  check removal, which a Liberty view cannot express;
+- every output has its clock-to-output arc, not derated, since the next
+  level's derates apply to it;
+- every port has a ``max_transition`` of 320 ps, every output a
+  ``max_capacitance``, and the cell has the outline's area and the leakage
+  of both levels.
+
+The ports without arcs are ``scan_en``, held by case analysis in
+``func``, ``apb_pwdata[31:12]``, which the netlist leaves unconnected, and
+``apb_prdata[31:21]``, which tie cells hold at 0.
+
+Figures of the SS view, written from the global-route database of the
+reference build (``5_1_grt.odb``, top parasitics estimated from placement)
+with the processor's final netlist and SPEF of the same build:
+
+FIGURES_SS
 
 Partition
 ---------
@@ -508,10 +558,15 @@ Not checked
 - ASAP7 has no antenna rules, so antennas were not checked at either level.
 - There are no RC corners, since the kit has one set of extraction rules.
 - The hand-off check tests that each view is there, not empty and holds the
-  line that marks its kind. It does not read a GDS beyond its size, and it
-  does not compare the views with each other. The written SDC is not read
-  by sign-off, which reads the committed files.
-- The top has no LEF or Liberty view of its own in the hand-off.
+  line that marks its kind, and that each level's LEF, Liberty views and
+  netlist agree on every port bit and direction. It does not read a GDS
+  beyond its size, and it compares no geometry or timing between the
+  views. The written SDC is not read by sign-off, which reads the
+  committed files.
+- The top's own LEF and Liberty views were written only from the top's
+  global-route database of one build, with the top's parasitics estimated
+  from placement, and at SS only (see Decoder views). They have not been
+  written from a routed top, and no tool of the next level has read them.
 - The top's equivalence check compares the functional mode with the scan
   inputs of ``u_proc0`` to ``u_proc3`` held at 0, since the stitch by
   location feeds them from the top's own flops. The scan shift simulation

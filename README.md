@@ -112,7 +112,8 @@ views' error per port group and the IR pictures.
 Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
 `make place-proc`, `make place-top`, `make backend-proc`, `make backend-top`,
 `make utilization`, `make floorplan-check`, `make handoff`,
-`make handoff-selftest`, `make view-vs-flat`, `make ir-map`.
+`make handoff-selftest`, `make view-ports-selftest`, `make decoder-views-selftest`,
+`make view-vs-flat`, `make ir-map`.
 
 ## Required tools
 
