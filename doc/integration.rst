@@ -120,7 +120,28 @@ Figures of the SS view, written from the global-route database of the
 reference build (``5_1_grt.odb``, top parasitics estimated from placement)
 with the processor's final netlist and SPEF of the same build:
 
-FIGURES_SS
+=================  =====================================
+port group         worst value at SS (ps)
+=================  =====================================
+``llr_*``          setup -383.2, hold 566.6
+``scan_*[7:0]``    setup -385.0, hold 572.0
+``apb_*`` inputs   setup 459.3, hold 82.9
+``scan_in[8]``     setup -4.7, hold 75.6
+``rst_n``          recovery -133.7, removal 693.9
+``presetn``        recovery -241.5, removal 293.6
+``pay_*``          clock to output 930.8 at 5.76 fF
+``scan_out[7:0]``  clock to output 981.9 at 5.76 fF
+``apb_*`` outputs  clock to output 650.4 at 5.76 fF
+=================  =====================================
+
+The values count from the clock's edge at its port, so the clock insertion
+of about 700 ps at SS makes the setup values negative and the hold values
+large. Resetting the checks from the derated timer moved 538 values, by up
+to 49.1 ps. The leakage reads 5,623.8 uW and the area 194,246.8 um2. The
+session took 20 min at SS with 4 threads (10 min of it reading the design
+on a loaded machine) and peaked near 7.5 GB. The TT and FF views and the
+comparison with flat timing (``view_vs_flat_<corner>.txt``) were not
+obtained from this database in time.
 
 Partition
 ---------
