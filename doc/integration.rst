@@ -116,8 +116,9 @@ The ports without arcs are ``scan_en``, held by case analysis in
 ``func``, ``apb_pwdata[31:12]``, which the netlist leaves unconnected, and
 ``apb_prdata[31:21]``, which tie cells hold at 0.
 
-Figures of the SS view, written from the global-route database of the
-reference build (``5_1_grt.odb``, top parasitics estimated from placement)
+Figures of the SS view, written from the global-route database of
+build A of run repeat_build (``5_1_grt.odb``, top parasitics estimated from
+placement)
 with the processor's final netlist and SPEF of the same build:
 
 =================  =====================================
@@ -142,6 +143,21 @@ session took 20 min at SS with 4 threads (10 min of it reading the design
 on a loaded machine) and peaked near 7.5 GB. The TT and FF views and the
 comparison with flat timing (``view_vs_flat_<corner>.txt``) were not
 obtained from this database in time.
+
+``make handoff-read`` loads ``build/handoff`` with OpenSTA, OpenROAD and the
+kit alone and sets it against flat timing of the same netlists and SPEF
+files (Physical checks, section Hand-off read). It is not yet part of
+``make handoff``. On the processor alone it matched flat timing in
+``func``, read ``shift`` setup 8.4 ps low because the written set counts
+its budgets from another reference register than sign-off's choice per
+corner, and found the block's Liberty with its own SDC optimistic by about
+the reference register's clock insertion in every port group, since the
+budgets count from registers that a Liberty view does not contain. The
+hand-off has no SDC for timing a level as a block from its clock ports yet.
+
+The hand-off holds no power intent file, since each level has one supply,
+no noise or electromigration views, and no antenna data, since the kit has
+no antenna rules.
 
 Partition
 ---------

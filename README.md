@@ -51,6 +51,13 @@ later commits change the flow and the views, not the RTL:
   by about the reference register's clock insertion, and shift setup reads
   8.4 ps below flat timing because the written set counts from another
   reference register.
+- `make handoff` also writes the decoder's own LEF and SS, TT and FF
+  Liberty views, and checks that the LEF, Liberty and netlist of each level
+  name the same ports with the same directions. The decoder's views were
+  written at SS only, from the top's global-route database of run
+  repeat_build (build A). The TT and FF views and their comparison with
+  flat timing have not run, and the hand-off read test is not yet part of
+  `make handoff`.
 - `make repeat-check` compares two build folders stage by stage.
 
 ## RTL freeze
