@@ -17,6 +17,7 @@ module ldpc_apb
 
   input  logic                core_reset,
   input  logic                commit_ack,
+  input  logic                status_loaded,
   input  logic [15:0]         status_frames,
   input  logic [20:0]         status_last_unsat,
   input  logic [15:0]         status_dropped,
@@ -64,6 +65,7 @@ module ldpc_apb
   assign sel_shift      = (word_addr[9:6] == 4'h1) && (shift_index < 6'(SHIFTS));
 
   logic commit_due;   // automatic commit owed after a reset
+  logic pending;      // commit not yet acknowledged by the core
   logic mapped;
   logic read_only;
   logic config_reg;
@@ -75,7 +77,8 @@ module ldpc_apb
                       || sel_dropped || sel_overruns || sel_shift);
   assign read_only  = sel_status || sel_frames || sel_last_unsat || sel_dropped || sel_overruns;
   assign config_reg = sel_commit || sel_frame_len || sel_llr_scale || sel_offset || sel_shift;
-  assign busy       = !core_reset && (commit_due || (commit_req != commit_ack));
+  assign pending    = commit_req != commit_ack;
+  assign busy       = !core_reset && (commit_due || pending);
   assign error      = !mapped
                       || (apb_pwrite && (read_only
                                          || (sel_ctrl && core_reset)
@@ -84,6 +87,7 @@ module ldpc_apb
 
   // READ DATA
   logic [31:0] read_data;
+  logic [1:0]  ready_wait;
 
   always_comb begin
     read_data = 32'd0;
@@ -91,7 +95,7 @@ module ldpc_apb
       read_data[0] = enable;
     end
     if (sel_status) begin
-      read_data[3:0] = {status_overrun, status_ready, busy, core_reset};
+      read_data[3:0] = {status_overrun, status_ready && (ready_wait == 2'd0), busy, core_reset};
     end
     if (sel_frame_len) begin
       read_data[11:0] = frame_len;
@@ -125,12 +129,14 @@ module ldpc_apb
   // and the write acts exactly when pslverr says it may. These registers
   // have no reset: a transfer that waits out the reset must see the reset
   // values in the cycle after release.
+  logic clear_owed;
+  logic clear_owed_last;
   logic evaluate;
   logic complete;
   logic write_ok;
   logic do_write;
 
-  assign apb_pready = rst_n;
+  assign apb_pready = rst_n && !clear_owed && !clear_owed_last;
   assign evaluate   = apb_psel && !(apb_penable && apb_pready);
   assign complete   = apb_psel && apb_penable && apb_pready;
   assign do_write   = complete && write_ok;
@@ -142,25 +148,60 @@ module ldpc_apb
   end
 
   // CONTROL AND COMMIT
+  // An APB reset keeps the commit request, so that a broadcast under way
+  // ends with the values it started with, and the automatic commit follows
+  // once the configuration has been cleared.
   always_ff @(posedge pclk) begin
-    if (!rst_n || core_reset) begin
+    if (core_reset) begin
       enable     <= 1'b0;
       commit_req <= 1'b0;
+      commit_due <= 1'b1;
+    end else if (!rst_n) begin
+      enable     <= 1'b0;
       commit_due <= 1'b1;
     end else begin
       if (do_write && sel_ctrl) begin
         enable <= apb_pwdata[0];
       end
-      if (commit_due || (do_write && sel_commit)) begin
+      if ((commit_due && !pending && !clear_owed) || (do_write && sel_commit)) begin
         commit_req <= !commit_req;
         commit_due <= 1'b0;
       end
     end
   end
 
-  // CONFIGURATION REGISTERS
+  // READY AFTER AN ENABLE CHANGE
+  // The status copy can be older than a write that changes ENABLE. READY
+  // reads 0 from such a write until the second copy after it, which the core
+  // takes after an acknowledge sent at least one pclk cycle after the write,
+  // so after the new enable has reached the entry.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
+      ready_wait <= 2'd0;
+    end else if (do_write && sel_ctrl && (apb_pwdata[0] != enable)) begin
+      ready_wait <= 2'd2;
+    end else if (status_loaded && (ready_wait != 2'd0)) begin
+      ready_wait <= ready_wait - 2'd1;
+    end
+  end
+
+  // CONFIGURATION RESET
+  // The core reads the configuration until it acknowledges a commit. An APB
+  // reset during that time clears the configuration only after the
+  // acknowledge, and the port waits until the cycle after the clear, so that
+  // a waiting read sees the reset values.
+  logic clear_config;
+
+  assign clear_config = (!rst_n || clear_owed) && !pending;
+
+  always_ff @(posedge pclk) begin
+    clear_owed      <= (!rst_n || clear_owed) && pending;
+    clear_owed_last <= clear_owed;
+  end
+
+  // CONFIGURATION REGISTERS
+  always_ff @(posedge pclk) begin
+    if (clear_config) begin
       frame_len <= DEFAULT_FRAME_LEN;
       llr_scale <= DEFAULT_LLR_SCALE;
       offset    <= DEFAULT_OFFSET;
@@ -188,12 +229,12 @@ module ldpc_apb
       .clk         (pclk),
       .enable      (write),
       .test_enable (scan_en),
-      .reset_n     (rst_n),
+      .reset_n     (!clear_config),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= rst_n ? apb_pwdata[8:0] : default_shift(index);
+      entry <= clear_config ? default_shift(index) : apb_pwdata[8:0];
     end
 
     assign shift[9*index +: 9] = entry;

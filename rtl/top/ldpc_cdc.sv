@@ -17,6 +17,7 @@ module ldpc_cdc
   input  logic [SHIFTS*9-1:0] shift,
   output logic                core_reset_pclk,
   output logic                commit_ack_pclk,
+  output logic                status_loaded_pclk,
   output logic [15:0]         frames_pclk,
   output logic [20:0]         last_unsat_pclk,
   output logic [15:0]         dropped_pclk,
@@ -113,15 +114,15 @@ module ldpc_cdc
   // exit receives the frame's first unit. The broadcast starts only with
   // none in flight and no beat waiting at the entry outside a frame. The
   // entry takes its new values in that same cycle, so a frame that starts
-  // during the broadcast uses the new values at every user.
-  logic       transfer_reset;
+  // during the broadcast uses the new values at every user. An APB reset
+  // does not stop a broadcast, since the pclk side holds the configuration
+  // until the acknowledge.
   logic       broadcasting;
   logic [5:0] cfg_addr;
   logic [4:0] inflight;
   logic       commit_start;
   logic [15:0] cfg_data;
 
-  assign transfer_reset  = !reset_n || !apb_alive;
   assign commit_start    = (commit_req != commit_ack) && !broadcasting && (inflight == 5'd0)
                            && !entry_beat_waiting;
   assign stage_load      = commit_start;
@@ -141,7 +142,7 @@ module ldpc_cdc
   end
 
   always_ff @(posedge clk) begin
-    if (transfer_reset) begin
+    if (!reset_n) begin
       commit_ack   <= 1'b0;
       broadcasting <= 1'b0;
       cfg_addr     <= 6'd0;
@@ -173,12 +174,14 @@ module ldpc_cdc
 
   // STATUS SNAPSHOT
   // The core reloads the held copy each time the pclk side has seen the
-  // last toggle, so the copy is refreshed every few pclk cycles.
+  // last toggle, so the copy is refreshed every few pclk cycles. Both ends
+  // start again with either reset, since the pclk side resets its
+  // acknowledge and would otherwise load a snapshot taken before its reset.
   logic [STATUS_BITS-1:0] status_core;
   logic [STATUS_BITS-1:0] status_pclk;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !apb_alive) begin
       status_toggle <= 1'b0;
       status_core   <= '0;
     end else if (status_ack == status_toggle) begin
@@ -200,6 +203,8 @@ module ldpc_cdc
       end
     end
   end
+
+  assign status_loaded_pclk = core_alive && (status_req != status_seen);
 
   assign {frames_pclk, last_unsat_pclk, dropped_pclk, overruns_pclk, ready_pclk, overrun_pclk}
     = status_pclk;

@@ -56,6 +56,7 @@ module ldpc_decoder
   logic                enable_pclk;
   logic                commit_req_pclk;
   logic                commit_ack_pclk;
+  logic                status_loaded_pclk;
   logic                core_reset_pclk;
   logic [11:0]         frame_len;
   logic [3:0]          llr_scale;
@@ -82,6 +83,7 @@ module ldpc_decoder
     .apb_pslverr       (apb_pslverr),
     .core_reset        (core_reset_pclk),
     .commit_ack        (commit_ack_pclk),
+    .status_loaded     (status_loaded_pclk),
     .status_frames     (frames_pclk),
     .status_last_unsat (last_unsat_pclk),
     .status_dropped    (dropped_pclk),
@@ -126,6 +128,7 @@ module ldpc_decoder
     .shift              (shift),
     .core_reset_pclk    (core_reset_pclk),
     .commit_ack_pclk    (commit_ack_pclk),
+    .status_loaded_pclk (status_loaded_pclk),
     .frames_pclk        (frames_pclk),
     .last_unsat_pclk    (last_unsat_pclk),
     .dropped_pclk       (dropped_pclk),
