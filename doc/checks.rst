@@ -259,7 +259,8 @@ target                     what it does
                            view, at slews and loads off the view's grid, at SS and FF
 ``ir-map``                 the static drop of each rail of both levels, drawn from the node
                            voltages of their sign-off runs (``ir-map-top``, ``ir-map-proc``)
-``scripts-selftest``       every case of ``tests/cases/scripts``
+``scripts-selftest``       every case of ``tests/cases/scripts/cases.txt``
+``flat-timing-selftest``   the flat timing cases of a two-level design written by hand, in CI
 ``handoff-read``           the hand-off views read with the kit alone, against flat timing of
                            the same netlists and SPEF files (``scripts/handoff_read.mk``)
 ``handoff-read-selftest``  the hand-off read test on two bad copies of the hand-off
@@ -372,8 +373,10 @@ The table is written to ``build/scripts/flat_timing/flat_timing_MODE.txt``,
 one row per group and instance, then the worst over the instances, the
 whole design and each clock, where a clock's row counts the paths that it
 captures. Its ``func`` figures at SS fill the "before" column of the
-budget record in the constraint notes. The run fails on a negative worst
-slack and on a group without a timed path.
+budget record in the constraint notes. The run fails on a negative slack
+in any row, the whole design's and each clock's included, and on a group,
+a clock or the whole design without a timed path. A slack it cannot read
+stops it with status 2.
 
 The inputs are given by variables, so that other layouts can be timed:
 
@@ -708,8 +711,8 @@ Decisions
 - ``scan_*`` holds ``scan_in`` and ``scan_out``. ``scan_en`` is held by case
   analysis and carries no path. ``rst_n`` is a group of its own, since the
   budget record has a row for it.
-- Every group of the table has a timed path in both modes, so a group
-  without one is a fault.
+- Every group and every clock of the table has a timed path in both
+  modes, so one without is a fault.
 - Each corner's parasitics are read under one name. In this ``sta`` a plain
   ``read_spef`` replaces what the corner held, so only the last file would
   count. The corners are then defined as scenes on those names.
@@ -749,6 +752,8 @@ netlist with an unknown cell                  2       ``ERROR flat timing: link_
                                                       not found``
 500 ps of setup uncertainty                   1       ``FAIL flat timing: func, negative slack: hin_* setup SS
                                                       -445.6 ps``
+two-level design at 200 ps, its miss inside   1       ``FAIL flat timing: func, negative slack: whole design setup
+the block                                             SS -96.2 ps; clock clk setup SS -96.2 ps``
 time-out of 10 s                              124     none, the run is stopped
 SPEF missing, clock check                     2       ``ERROR clock check: cannot read SPEF``
 SDC without a clock                           1       ``FAIL clock check: 8749 clock pins see no propagated clock``
@@ -763,6 +768,14 @@ voltage file with a wrong header              2       ``ERROR ir map: ... the fi
 voltage file missing                          2       ``ERROR ir map: cannot read``
 frame file with an unreadable box             2       ``ERROR ir map: ...ir_frames_bad.txt:2: cannot read``
 ============================================  ======  ==============================================================
+
+The two-level case is one of ``make flat-timing-selftest``, which CI runs
+and which takes ``tests/cases/scripts/two_level_cases.txt`` the same way on
+``two_level.v``: a top with one block instance, whose two registers are
+joined by eight buffers, with a SPEF for each level. At 1000 ps
+(``two_level.sdc``) its clean run passes. At 200 ps every pin and port
+group meets, and the buffer chain, which crosses no pin and no port, misses
+setup at SS. A case takes about 13 s.
 
 The block view cases share one timing of the processor's netlist at SS.
 Their clean case allows 4 ps of optimism, since a pin driven right at the

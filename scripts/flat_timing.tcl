@@ -375,26 +375,17 @@ run_checked {
     }
     lappend lines [format "%-10s %-14s %s" $group all [join $cells " "]]
   }
-  lappend lines "" "# Whole design"
-  set cells {}
-  foreach corner $corners {
-    foreach side {max min} {
-      lappend cells [cell [worst $side $corner]]
-    }
-  }
-  lappend lines [format "%-10s %-14s %s" all $::flat_top [join $cells " "]]
 
-  # Each clock's rows count the paths that it captures.
-  lappend lines "" "# Worst per clock"
+  # The whole design and each clock count every path, those inside a
+  # partition too. A clock's row counts the paths that it captures.
+  set design_rows [list [list "whole design" all [group_slacks $corners]]]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set cells {}
-    foreach corner $corners {
-      foreach side {max min} {
-        lappend cells [cell [worst $side $corner -to [get_clocks $clock]]]
-      }
-    }
-    lappend lines [format "%-10s %-14s %s" $clock $::flat_top [join $cells " "]]
+    lappend design_rows [list "clock $clock" $clock [group_slacks $corners -to [get_clocks $clock]]]
   }
+  set design_lines [lmap row $design_rows {
+    format "%-10s %-14s %s" [lindex $row 1] $::flat_top [join [lmap value [lindex $row 2] {cell $value}] " "]
+  }]
+  lappend lines "" "# Whole design" [lindex $design_lines 0] "" "# Worst per clock" {*}[lrange $design_lines 1 end]
 
   set table [join $lines \n]
   set handle [open $out/flat_timing_$mode.txt w]
@@ -403,21 +394,42 @@ run_checked {
   puts $table
 
   # Every group of a partition pin or a top port carries a timed path in
-  # both modes, the scan pins included, so a group without one is a fault.
-  if {[llength $untimed] > 0} {
-    puts "FAIL $::check_name: $mode, no timed path through [join [lsort -unique $untimed] {, }]"
-    exit 1
-  }
+  # both modes, the scan pins included, and so does every clock at every
+  # corner, so a group, a clock or the whole design without one is a fault.
+  # A value that is not a finite number stops the run.
+  set empty {}
   set negative {}
   dict for {key value} $worst_by_group {
     if {$value < 0} {
       lappend negative "[lindex $key 0] [lindex $header [expr {[lindex $key 1] + 2}]] [format %.1f $value] ps"
     }
   }
+  foreach row $design_rows {
+    foreach value [lindex $row 2] column [lrange $header 2 end] {
+      if {$value eq ""} {
+        lappend empty "[lindex $row 0] $column"
+      } elseif {![string is double -strict $value] || abs($value) == Inf} {
+        error "cannot read the slack '$value' of [lindex $row 0] $column"
+      } elseif {$value < 0} {
+        lappend negative "[lindex $row 0] $column [format %.1f $value] ps"
+      }
+    }
+  }
+  if {[llength $untimed] + [llength $empty] > 0} {
+    set reasons {}
+    if {[llength $untimed] > 0} {
+      lappend reasons "no timed path through [join [lsort -unique $untimed] {, }]"
+    }
+    if {[llength $empty] > 0} {
+      lappend reasons "no timed path in [join $empty {, }]"
+    }
+    puts "FAIL $::check_name: $mode, [join $reasons {; }]"
+    exit 1
+  }
   if {[llength $negative] > 0} {
     puts "FAIL $::check_name: $mode, negative slack: [join $negative {; }]"
     exit 1
   }
-  puts "PASS $::check_name: $mode, every group met at [join $corners {, }], table in $out/flat_timing_$mode.txt"
+  puts "PASS $::check_name: $mode, every group, the whole design and every clock met at [join $corners {, }], table in $out/flat_timing_$mode.txt"
 }
 exit 0

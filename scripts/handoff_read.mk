@@ -27,8 +27,9 @@ handoff-read: $(foreach mode,$(HANDOFF_READ_MODES),$(HANDOFF_READ_FLAT)/flat_tim
 # FLAT TIMING OF THE HAND-OFF
 # The project's flat timing script on the hand-off's netlists and SPEF files
 # with the committed constraints, and with the top's scan and reset ports as
-# groups of their own. A negative slack or a group without a timed path
-# ends it with status 1 after its table is written, which is enough here.
+# groups of their own. A negative slack, or a group, a clock or the whole
+# design without a timed path, ends it with status 1 after its table is
+# written, which is enough here.
 # The tables follow the checksum file that make handoff writes last. The
 # hand-off files themselves are no prerequisites, since their rules would
 # bring both levels' layouts up to date first.

@@ -5,7 +5,8 @@ SCRIPTS_OUT := $(BUILD)/scripts
 SCRIPTS_TIMEOUT ?= 3600
 SCRIPTS_SIGNOFF ?= $(BUILD)/signoff
 
-.PHONY: scan-shift-proc scan-shift-top flat-timing flat-timing-func flat-timing-shift clock-check scripts-selftest
+.PHONY: scan-shift-proc scan-shift-top flat-timing flat-timing-func flat-timing-shift clock-check scripts-selftest \
+        flat-timing-selftest
 
 # SCAN SHIFT
 # The newest of a level's stitched databases. A stage that is being redone
@@ -146,6 +147,7 @@ ir-map-proc:
 # run on the processor's database, timing cases on the processor alone with
 # the flow's final netlist and SPEF, since the top is not routed yet. The
 # block view cases share one timing of the netlist at SS.
+SELFTEST_CASES := tests/cases/scripts/cases.txt
 SELFTEST_OUT := $(SCRIPTS_OUT)/selftest
 SELFTEST_NETLIST ?= $(PROC)/6_final.v
 SELFTEST_SPEF ?= $(PROC)/6_final.spef
@@ -157,7 +159,16 @@ SELFTEST_FLAT = FLAT_TOP=ldpc_processor FLAT_NETLISTS=$(SELFTEST_NETLIST) FLAT_S
   FLAT_SDC=$(PROC_SDC) FLAT_MODE=func FLAT_CORNERS="$(FLAT_CORNERS)" \
   FLAT_PORT_GROUPS="hin_* {hin_*} hout_* {hout_*} cfg_word {cfg_word*} rst_n {rst_n} scan_* {scan_in* scan_out*}"
 
-scripts-selftest: $(KIT_FILES)
+# flat-timing-selftest runs the flat cases of a two-level design written by
+# hand, which needs no layout, so that CI runs them.
+flat-timing-selftest: SELFTEST_CASES = tests/cases/scripts/two_level_cases.txt
+flat-timing-selftest: SELFTEST_OUT = $(SCRIPTS_OUT)/selftest_two_level
+flat-timing-selftest: SELFTEST_FLAT = FLAT_TOP=two_level_top FLAT_BLOCK=two_level_block \
+  FLAT_NETLISTS=tests/cases/scripts/two_level.v FLAT_SPEF=tests/cases/scripts/two_level_top.spef \
+  FLAT_BLOCK_SPEF=tests/cases/scripts/two_level_block.spef FLAT_SDC=tests/cases/scripts/two_level.sdc \
+  FLAT_MODE=func FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_PIN_GROUPS="din {din} dout {dout}" FLAT_PORT_GROUPS="a {a} y {y}"
+
+scripts-selftest flat-timing-selftest: $(KIT_FILES)
 	@rm -rf $(SELFTEST_OUT); mkdir -p $(SELFTEST_OUT); failed=0; count=0; \
 	while read -r name script wanted settings expected; do \
 	  case "$$name" in ''|'#'*) continue ;; esac; \
@@ -194,7 +205,7 @@ scripts-selftest: $(KIT_FILES)
 	  else \
 	    echo "SELFTEST $$name: status $$status as expected$${line:+: $$line}"; \
 	  fi; \
-	done < tests/cases/scripts/cases.txt; \
+	done < $(SELFTEST_CASES); \
 	if [ $$count -eq 0 ]; then echo "SELFTEST: no case found"; exit 1; fi; \
 	if [ $$failed -gt 0 ]; then echo "SELFTEST: $$failed of $$count cases FAILED"; exit 1; fi; \
 	echo "SELFTEST: all $$count cases ended as expected"

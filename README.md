@@ -59,6 +59,10 @@ later commits change the flow and the views, not the RTL:
   flat timing have not run, and the hand-off read test is not yet part of
   `make handoff`.
 - `make repeat-check` compares two build folders stage by stage.
+- Flat timing also fails on a negative slack in its whole-design and
+  per-clock rows. Release 1.0's flat timing was judged on the port groups:
+  its whole design read +10.7 ps of setup at SS and +3.5 ps of hold at FF
+  in `func`, and its `shift` rows were not recorded.
 
 ## RTL freeze
 
@@ -121,7 +125,8 @@ make ci
 It runs the reference model's own test, the unit tests of both levels, the
 four-state simulation, `signoff run` with lock, design, bench, coverage and
 mutants, synthesis, floorplan and placement of `ldpc_processor` with the
-flow's self-test and the floorplan check, and `signoff run --early` on both
+flow's self-test and the floorplan check, the flat timing self-test on a
+two-level design written by hand, and `signoff run --early` on both
 levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
 
 `make signoff` rebuilds both levels to GDS and runs `signoff run --release` on each
