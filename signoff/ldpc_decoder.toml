@@ -101,7 +101,7 @@ reason = "CTRL.ENABLE is a level that changes only on an APB write"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_reset_sync.rst_n_reg"]
-reason = "the synchronized APB reset is a level that clears the core's enable and its end of the configuration transfer"
+reason = "the synchronized APB reset is a level that clears the core's enable and holds the core's end of the status handshake in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,7 +116,7 @@ reason = "commit acknowledge and status request toggles, each held until the oth
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.frame_len[*]_reg", "u_apb.llr_scale[*]_reg", "u_apb.offset[*]_reg", "u_apb.g_shift[*].entry[*]_reg"]
-reason = "configuration registers are held from the last write before a commit and are sampled only after the commit request toggle has passed its synchronizer"
+reason = "configuration registers are held from the last write before a commit, and through an APB reset until a pending commit is acknowledged, and are sampled only after the commit request toggle has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
