@@ -56,10 +56,11 @@ review, S1 to S5 from the second.
      - One reset alone loses or duplicates configuration across the
        handshake.
      - serious
-     - Each reset is synchronized into the other domain and clears both ends
-       of the transfer. Configuration writes end with ``apb_pslverr`` while
-       the core is in reset, and the APB side commits its registers after
-       either reset.
+     - Each reset is synchronized into the other domain. The core reset
+       clears both ends of the transfer, and an APB reset lets a pending
+       commit finish before it clears the registers. Configuration writes
+       end with ``apb_pslverr`` while the core is in reset, and the APB side
+       commits its registers after either reset.
      - ``reset``, ``presetn``
    * - R7
      - Registers behind a closed clock gate miss their synchronous reset.
@@ -127,7 +128,7 @@ review, S1 to S5 from the second.
      - serious
      - Writes stay in the APB registers until a commit. The commit is
        broadcast in one burst of 51 cycles, only while no frame start is in
-       the chain and no frame can start at the entry before it ends.
+       the chain, and the entry loads its staged copy as the burst starts.
      - ``commit``
    * - S2
      - After a core reset in mid-stream, an automatic enable starts counting

@@ -533,15 +533,20 @@ step   software                                         then waits for
 
 - Between frames ``llr_valid`` must stay low for at least 192 cycles.
 - A configuration write in traffic is held in its register until the next
-  commit. The new values apply from the first frame that starts after the
-  broadcast. With continuous frames shorter than the chain (about 27
-  units), a commit waits for a pause in the stream.
-- Clearing ``CTRL.ENABLE`` drops ``READY`` at once. A frame in progress is
+  commit. The new values apply from the first frame whose first beat comes
+  after the broadcast has started. With continuous frames shorter than the
+  chain (about 27 units), a commit waits for a pause in the stream.
+- Clearing ``CTRL.ENABLE`` drops ``READY`` within three ``clk`` cycles, and
+  ``STATUS.READY`` reads 0 from the write on. A frame in progress is
   completed with erasure units and reported.
 - After ``rst_n`` alone, ``ENABLE`` is cleared and the registers are
   committed again automatically, so software repeats steps 4 and 5 once
   ``BUSY`` is 0. After ``presetn`` alone, every register returns to its
-  reset value, so software repeats steps 2 to 5.
+  reset value, so software waits for ``STATUS.BUSY`` 0 and repeats steps 2
+  to 5. A ``presetn`` during a commit lets the commit finish with its own
+  values first, and ``apb_pready`` stays 0 until then.
+- ``pclk`` must run while ``rst_n`` is low. It may be stopped while no APB
+  transfer is in progress.
 - Configuration writes while ``CORE_RESET`` or ``BUSY`` is 1, and ``CTRL``
   writes while ``CORE_RESET`` is 1, end with ``apb_pslverr`` and change
   nothing.

@@ -66,7 +66,9 @@ Enable and ready
   units (192 cycles) after anything it is still sending, and then sets
   ``READY``. Software should start the stream at a frame boundary only after
   it reads ``READY`` as 1.
-- When ``CTRL.ENABLE`` is cleared, ``READY`` falls at once. A frame in
+- When ``CTRL.ENABLE`` is cleared, ``READY`` falls, and beats are no longer
+  accepted, within three ``clk`` cycles of the ``pclk`` edge that ends the
+  ``CTRL`` write. ``STATUS.READY`` reads 0 from that write on. A frame in
   progress is completed with erasure units (channel value 0) from its first
   incomplete unit on, the partial unit being discarded, and is then decoded
   and reported like any other frame.
@@ -85,15 +87,21 @@ Payload stream
   ``pay_valid`` is 0.
 - Only frame units other than the two termination units produce payload.
   The inserted units produce none.
+- A frame's last units leave the chain only as later units enter it, so its
+  last payload and its ``FRAMES`` count wait while the next frame's first
+  unit is incomplete. After a pause they are out within 32 unit times of the
+  frame's last beat.
 
 APB
 ---
 
 The port is APB3 with 32-bit words. ``apb_pready`` is 1 in every access
-phase (no wait states) once the ``pclk`` logic is out of reset. While it is
-in reset, ``apb_pready`` is 0, so no transfer completes. ``apb_prdata`` is 0
-except in the access phase of a read. ``apb_pslverr`` is valid with
-``apb_pready`` and is 1 in these cases, in which a write changes nothing:
+phase (no wait states) once the ``pclk`` logic is out of reset. It is 0
+while that logic is in reset and, after a ``presetn`` that falls during a
+commit, until the configuration registers have been cleared (see Resets), so
+no transfer completes. ``apb_prdata`` is 0 except in the access phase of a
+read. ``apb_pslverr`` is valid with ``apb_pready`` and is 1 in these cases,
+in which a write changes nothing:
 
 - an address that is not in the register map, or not word aligned;
 - a write to a read-only register;
@@ -125,15 +133,27 @@ offset        name        access  reset           fields
 
 ``v`` is 0 for type A and 1 for type B. ``SHIFT[n]`` is at ``0x100 + 4n``.
 
-- ``CORE_RESET`` is 1 while the core is in reset, as seen on ``pclk``.
+- ``CORE_RESET`` is 1 while the core is in reset, as seen on ``pclk``. It
+  rises as ``rst_n`` falls and falls on the second ``pclk`` edge after
+  ``rst_n`` rises.
 - ``BUSY`` is 1 from a ``COMMIT`` write (or the automatic commit after a
   reset) until the core has broadcast every configuration register.
-- ``READY`` is 1 while the entry accepts beats.
+- ``READY`` is 1 while the entry accepts beats. After a ``CTRL`` write that
+  changes ``ENABLE`` it reads 0 until the second copy of the core's status
+  (see below) that is loaded after the write. That copy is taken after the
+  new enable has reached the entry, so ``READY`` reads 0 from a write that
+  clears ``ENABLE`` until the prep sequence after a new ``ENABLE`` has
+  ended.
 - ``OVERRUN`` is sticky until the core is reset.
 - ``FRAMES``, ``LAST_UNSAT``, ``DROPPED``, ``OVERRUNS``, ``READY`` and
   ``OVERRUN`` are copied from the core continuously and are at most 200 ns
-  old when read. ``FRAMES`` and ``LAST_UNSAT`` of one copy belong together.
-  They read 0 while the core is in reset.
+  old when read while ``pclk`` runs. ``FRAMES`` and ``LAST_UNSAT`` of one
+  copy belong together. They read 0 while the core is in reset. After
+  ``presetn`` they read 0 until their first copy, at most 200 ns after the
+  ``pclk`` logic leaves reset.
+- ``pclk`` may be stopped while no transfer is in progress. The copies read
+  in the first 8 ``pclk`` cycles after ``pclk`` restarts can be as old as the
+  stop.
 
 Commit
 ~~~~~~
@@ -141,37 +161,57 @@ Commit
 ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` and ``SHIFT`` hold what software
 wrote. The core uses them only after a commit, which transfers all of them
 to the core and broadcasts them to every user. The broadcast starts only
-while no frame start is in the chain and no frame can start at the entry
-before it ends. It then takes 51 cycles. The first frame that starts at the
-entry after the broadcast uses the new values, and every earlier frame uses
-the old ones. With frames shorter than the chain (about 27 units) in
-continuous traffic, a commit waits for a pause in the stream.
+while no frame start is in the chain, and then takes 51 cycles. Frames whose
+first beat comes before it starts use the old values, and frames whose first
+beat comes after it has started use the new ones. With frames shorter than
+the chain (about 27 units) in continuous traffic, a commit waits for a pause
+in the stream. With no frame start in the chain and no beat waiting at the
+entry, ``BUSY`` falls within 60 ``clk`` and 4 ``pclk`` cycles of the
+``COMMIT`` write.
 
 Resets
 ------
 
-Each reset can act alone while the other domain runs.
+Each reset can act alone while the other domain runs. ``pclk`` must run
+while ``rst_n`` is low.
 
 ``rst_n`` alone
-   The core leaves reset within 8 cycles of ``rst_n`` rising. The entry,
-   processors, exit, counters and all configuration copies in the core
-   return to their reset values. Bank contents are not reset, and the
-   inserted units make them harmless. Frames in flight are lost: payload
-   already sent stays sent, and they are not counted. On the APB side,
-   ``STATUS.CORE_RESET`` rises, ``CTRL.ENABLE`` is cleared, and configuration
-   writes end with ``apb_pslverr``. When the core leaves reset, the APB side
-   commits its registers automatically (``BUSY`` is 1 until done).
-   ``ENABLE`` stays 0 until software sets it.
+   The core enters reset within 5 cycles of ``rst_n`` falling and leaves it
+   within 8 cycles of ``rst_n`` rising. The entry, processors, exit,
+   counters and all configuration copies in the core return to their reset
+   values. Bank contents are not reset, and the inserted units make them
+   harmless. Frames in flight are lost: payload already sent stays sent, and
+   they are not counted. On the APB side, ``STATUS.CORE_RESET`` rises,
+   ``CTRL.ENABLE`` is cleared, and configuration writes end with
+   ``apb_pslverr``. When the core leaves reset, the APB side commits its
+   registers automatically (``BUSY`` is 1 until done). ``ENABLE`` stays 0
+   until software sets it.
 
 ``presetn`` alone
    The ``pclk`` logic leaves reset on the second rising edge of ``pclk``
-   after ``presetn`` rises. Every register returns to its reset value, which
+   after ``presetn`` rises. Every register returns to its reset value (the
+   configuration registers later if a commit is pending, see below), which
    clears ``ENABLE``. In the core, the synchronized ``presetn`` clears the
    enable (a frame in progress is completed with erasure units, as for a
-   cleared ``ENABLE``) and both ends of the configuration transfer. When the
-   ``pclk`` logic leaves reset, it commits the default registers
-   automatically, so that the registers describe what the core will use.
-   The core's counters are not affected.
+   cleared ``ENABLE``) and restarts the status copies. When the ``pclk``
+   logic leaves reset, it commits the default registers automatically, so
+   that the registers describe what the core will use. The core's counters
+   are not affected.
+
+   A commit that is pending when ``presetn`` falls is not cut. If its
+   broadcast has not started, it waits for no frame start in the chain like
+   any commit, and the chain drains because the enable is cleared.
+   ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` and ``SHIFT`` keep their values
+   until the core acknowledges the commit and are cleared then.
+   ``apb_pready`` stays 0 until the cycle after that clear, so a transfer
+   that waits reads the reset values. The automatic commit follows. With
+   ``llr_valid`` low after ``presetn`` falls, ``apb_pready`` rises at the
+   usual release edge or within 1.7 us of ``presetn`` falling, whichever is
+   later. Beats that arrive meanwhile are dropped, and each one outside a
+   frame holds the broadcast back for its cycle.
+
+   A frame is therefore framed and decoded under one whole configuration at
+   every user, whatever cycle of a broadcast ``presetn`` falls in.
 
 Conflicts
 ---------
@@ -181,9 +221,11 @@ case                                                   outcome
 =====================================================  ==========================================================
 configuration write during traffic                     held in the register until a commit, see Commit
 commit while a frame start is in the chain             waits, ``BUSY`` stays 1
-``CTRL`` write while ``BUSY``                          accepted, the enable acts at once
+``CTRL`` write while ``BUSY``                          accepted, the enable acts within three ``clk`` cycles
 configuration write while ``BUSY`` or core in reset    ``apb_pslverr``, register unchanged
 APB transfer while ``presetn`` logic is in reset       not completed (``apb_pready`` 0)
+``presetn`` while a commit is pending                  commit completes with its values, registers cleared
+                                                       after it, ``apb_pready`` 0 until then, see Resets
 LLR beat while core in reset                           ignored, not counted
 LLR beat while not ready                               discarded, counted in ``DROPPED``
 two resets together                                    both domains reset, then the automatic commit

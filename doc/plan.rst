@@ -189,9 +189,10 @@ loads from the staged copy when a frame starts:
   length).
 
 The broadcast of a commit starts only while no frame start is between the
-entry and the exit, and only at a time when no frame can start at the entry
-before the broadcast has ended. Every user therefore loads the same values
-for a given frame, and every frame is decoded under one configuration.
+entry and the exit. Frames whose first beat comes before it starts use the
+old values, and frames whose first beat comes after it has started use the
+new ones. Every user therefore loads the same values for a given frame, and
+every frame is decoded under one configuration.
 
 Processor
 ---------

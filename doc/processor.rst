@@ -340,8 +340,8 @@ setting                        meaning
                                first frame once its start has passed, and the
                                case's table again before the second frame
 ``+abort=N``                   after the first broadcast, the case's words 0 to
-                               ``N - 1`` once more, as an APB reset in the top
-                               leaves a cut broadcast; the output must not change
+                               ``N - 1`` once more, a cut broadcast that the top
+                               no longer sends; the output must not change
 ``+period_ns=T``               clock period, 1 ns by default
 =============================  ====================================================
 

@@ -230,9 +230,11 @@ an input pin to an output pin, and a write takes effect exactly when its
 registers are not reset: a transfer that waits out the ``pclk`` reset reads
 the reset values in the first access phase after release.
 
-``apb_pready`` is the output of ``u_apb_reset_sync``, so it is 0 while the
-``pclk`` logic is in reset and 1 from the second ``pclk`` edge after
-``presetn`` rises.
+``apb_pready`` is the output of ``u_apb_reset_sync``, held low while a
+configuration clear is owed and for one cycle after it (see Configuration
+clear). With no commit pending at the reset, it is 0 while the ``pclk``
+logic is in reset and 1 from the second ``pclk`` edge after ``presetn``
+rises.
 
 An error is raised for an unmapped or unaligned address, a write to a
 read-only register, a ``CTRL`` write while ``CORE_RESET``, a write to
@@ -240,21 +242,43 @@ read-only register, a ``CTRL`` write while ``CORE_RESET``, a write to
 ``CORE_RESET`` or ``BUSY``, and a ``FRAME_LEN`` write whose field is below
 3. A read of ``COMMIT`` returns 0 without error.
 
+``STATUS.READY`` is the status copy of the entry's ``READY``, masked by a
+2-bit count ``ready_wait``. A ``CTRL`` write that changes ``ENABLE`` sets the
+count to 2, and each status copy loaded afterwards takes one off, so
+``READY`` reads 0 until the second copy after the write. A copy loaded
+before the write may predate it, and the first copy after it may have been
+taken before the new enable reached the entry (see Crossings).
+
 Commit request and BUSY
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``COMMIT`` write toggles ``commit_req``. A flag ``commit_due`` is set by
-either reset and while ``CORE_RESET`` is 1, with ``commit_req`` held at 0.
-In the first cycle with both domains out of reset the flag toggles the
-request, which is the automatic commit. ``BUSY`` is ``commit_due`` or a
-request that the synchronized acknowledge has not yet matched, and reads 0
-while ``CORE_RESET`` is 1. It rises when the core leaves reset and stays 1
-until the automatic commit has been broadcast.
+either reset. While ``CORE_RESET`` is 1, ``commit_req`` is also held at 0.
+An APB reset keeps ``commit_req``, so that a commit under way ends with the
+values it started with. The flag toggles the request, which is the
+automatic commit, in the first cycle with both domains out of reset, no
+request pending and no configuration clear owed. ``BUSY`` is
+``commit_due`` or a request that the synchronized acknowledge has not yet
+matched, and reads 0 while ``CORE_RESET`` is 1. It rises when the core
+leaves reset and stays 1 until the automatic commit has been broadcast.
 
 Holding the request at 0 during a core reset keeps both toggles equal: the
 core resets its acknowledge to 0, and the ``pclk`` copy of the acknowledge
 settles to 0 before ``CORE_RESET`` falls, because both pass two ``pclk``
 stages.
+
+Configuration clear
+~~~~~~~~~~~~~~~~~~~
+
+The core reads ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` and ``SHIFT`` from
+the synchronized request until it toggles the acknowledge. With no request
+pending, the APB reset clears them while the ``pclk`` logic is in reset. If
+a request is pending, the reset sets ``clear_owed`` instead, and the
+registers are cleared in the first cycle in which the synchronized
+acknowledge matches the request. ``apb_pready`` stays 0 while
+``clear_owed`` is set and for one cycle after (``clear_owed_last``), so a
+transfer that waits reads the reset values. The automatic commit follows
+the clear.
 
 Crossings
 ---------
@@ -280,12 +304,24 @@ status snapshot                       ``clk`` to ``pclk``   qualified     ``u_cd
 
 - The configuration registers are stable while ``BUSY`` and are read in the
   ``clk`` domain only between the synchronized request and the
-  acknowledge.
+  acknowledge. An APB reset leaves them unchanged until the acknowledge.
 - The status copy is reloaded on ``clk`` each time the ``pclk`` side has
   acknowledged the last toggle, and the ``pclk`` side loads it when the
   synchronized toggle differs from what it has seen. A round trip takes
   about three ``pclk`` cycles, well inside the specification's 200 ns. The
   ``pclk`` copy is forced to 0 while ``CORE_RESET`` is 1.
+- The core holds its end of the status handshake (snapshot and toggle) in
+  reset while the synchronized APB reset is low. The ``pclk`` end resets
+  its acknowledge with ``presetn`` and would otherwise load a snapshot taken
+  before the reset.
+- The ``READY`` mask relies on ``pclk`` (100 MHz) being much slower than
+  ``clk``. The second copy after a ``CTRL`` write is taken after an
+  acknowledge sent at least one ``pclk`` cycle after the write, and by then
+  the new enable has reached the entry, which takes at most three ``clk``
+  cycles.
+- While ``pclk`` is stopped, the core keeps the snapshot it took after the
+  last acknowledge, so the copies loaded in the first ``pclk`` cycles after
+  the restart can be as old as the stop.
 - ``CORE_RESET`` uses a reset synchronizer on ``pclk`` driven by the
   ``rst_n`` pin, so that even a short core reset is seen and followed by
   the automatic commit.
@@ -326,12 +362,14 @@ at cycle ``F``.
   values.
 
 A frame that starts during the broadcast therefore uses the new values, and
-every frame that started before it the old ones.
+every frame that started before it the old ones. An APB reset changes
+neither, because the controller is reset only with the core and the
+``pclk`` side holds the registers until the acknowledge.
 
-``inflight`` is 5 bits. A frame start stays in flight for about 26 unit
-times (one unit in the entry, three periods in each processor), and frame
-starts are at least six unit times apart (``L`` = 3 plus ``X Z Z``), so at
-most 5 are in flight.
+``inflight`` is 5 bits. A frame start stays in flight for about 27 unit
+times (one unit in the entry, three periods and the output delay in each
+processor), and frame starts are at least six unit times apart (``L`` = 3
+plus ``X Z Z``), so at most 5 are in flight.
 
 Resets
 ------
@@ -343,21 +381,50 @@ reset                  effect
                        reset; processors through the reset stations. ``CORE_RESET``
                        reads 1, ``CTRL.ENABLE`` clears, configuration writes fail;
                        afterwards the automatic commit runs.
-``presetn``            ``pclk`` registers to their reset values. In the core the
-                       synchronized APB reset clears the enable (a frame in progress
-                       is padded) and resets the acknowledge and any broadcast under
-                       way; afterwards the automatic commit sends the defaults.
+``presetn``            ``pclk`` registers to their reset values, the configuration
+                       registers only after a pending commit is acknowledged. In the
+                       core the synchronized APB reset clears the enable (a frame in
+                       progress is padded) and holds the core's end of the status
+                       handshake. A commit under way completes. Afterwards the
+                       automatic commit sends the defaults.
 both                   both of the above, then one automatic commit.
 =====================  ==============================================================
 
-The core leaves reset 3 cycles after ``rst_n`` rises (two synchronizer
-stages and the local register). The processors of column ``c`` leave it
-``c + 4`` cycles after, so column 3 at 7, inside the specification's 8.
+The core enters reset 1 cycle after ``rst_n`` falls (the synchronizer
+asserts at once, then the local register) and leaves it 3 cycles after
+``rst_n`` rises (two synchronizer stages and the local register). The
+processors of column ``c`` follow ``c + 1`` cycles later through the
+stations and their own register, so column 3 enters at 5 and leaves at 7,
+inside the specification's 8.
+
+``pclk`` must run while ``rst_n`` is low, because the ``pclk`` side clears
+``commit_req`` only on ``pclk`` edges while ``CORE_RESET`` is 1.
 
 The APB reset reaches the core through ``u_cdc.u_presetn_sync``, which
 samples the output of ``u_apb_reset_sync`` rather than the pin. The core
-therefore leaves its APB reset only after the ``pclk`` registers hold
-their reset values, and cannot act on a stale request toggle.
+therefore leaves its APB reset only after the cleared ``ENABLE`` has reached
+it and after the ``pclk`` end of the status handshake has left reset, so
+its first snapshot is taken after the release. The commit controller does
+not see the APB reset.
+
+A commit pending at an APB reset still waits for ``inflight`` to reach 0.
+With ``llr_valid`` low, the bound on the wait is as follows.
+
+- The cleared enable reaches the entry within 3 cycles of ``presetn``
+  falling, so the last frame start is decided by then.
+- The cut sends that frame's unit 0 as an erasure unit within another 68
+  cycles, the sender being busy with a flush unit at worst.
+- The entry then sends units back to back. Each processor hands unit 0 on
+  at most 214 cycles after receiving it (three periods and the 22-cycle
+  output delay given in the processor design notes, section Output staging
+  and handoff timing), so ``inflight`` is 0 within
+  1,785 cycles of ``presetn`` falling.
+- The broadcast adds 52 cycles, the acknowledge up to 3 ``pclk`` cycles and
+  the clear with ``apb_pready`` 2 more.
+
+That makes 1,837 ``clk`` and 5 ``pclk`` cycles, under 1.7 us. Beats that
+arrive in the meantime are dropped, but each one outside a frame holds the
+broadcast back for its cycle.
 
 Stations and scan
 -----------------
@@ -435,13 +502,13 @@ enables.
 Decisions on open points
 ------------------------
 
-- **Safe point.** Read literally, "no frame can start at the entry before
-  the broadcast ends" is never true while the entry is ready and idle, so a
-  commit would wait forever in a pause after short frames. The Tenino-LDPC
-  interface specification (section Commit) says a pause lets it through. We
-  drop that condition and load the entry's staged copy when the broadcast
-  starts. A frame that starts during the broadcast then uses the new values
-  at every user (see Commit controller).
+- **Safe point.** The broadcast waits only for frame starts in the chain.
+  Waiting also for a time when no frame can start at the entry before the
+  broadcast ends would never end while the entry is ready and idle, so a
+  commit would wait forever in a pause after short frames. We load the
+  entry's staged copy when the broadcast starts instead, and a frame that
+  starts during the broadcast then uses the new values at every user (see
+  Commit controller).
 - **Entry staged copy.** The entry takes ``LLR_SCALE`` and ``FRAME_LEN``
   from the held registers at the start of the broadcast instead of from
   addresses 49 and 50, which carry the same values.
@@ -449,9 +516,13 @@ Decisions on open points
   when the core leaves reset.
 - **APB reset into the core** is taken from the ``pclk`` reset synchronizer
   output, not from the ``presetn`` pin (see Resets).
-- **presetn during a broadcast** aborts it. The staged copies may then mix
-  old and new words until the automatic commit has run, and a frame that
-  started during the aborted broadcast is decoded under that mix.
+- **presetn during a commit** does not cut it. The ``pclk`` side keeps the
+  request and holds the configuration registers until the core acknowledges,
+  then clears them, and the automatic commit follows. Every frame is framed
+  and decoded under one whole configuration at every user, the entry
+  included, and no configuration register changes while the core can read
+  it. The cost is an APB port that waits for the chain to drain (see
+  Resets).
 - **Prep after a cut frame.** The padded frame ends with its own ``X Z Z``
   and the prep sends ``X Z Z`` again, so ``X`` may appear twice. This
   changes no frame.
