@@ -523,6 +523,12 @@ Decisions on open points
   included, and no configuration register changes while the core can read
   it. The cost is an APB port that waits for the chain to drain (see
   Resets).
+- **Short core reset.** ``CORE_RESET`` clears ``commit_req`` on a ``pclk``
+  edge, so a ``rst_n`` pulse shorter than a ``pclk`` cycle can let the core
+  leave reset while the request still differs from its reset acknowledge.
+  The core then broadcasts the held registers once or twice more before the
+  automatic commit, which sends the same values, so no frame changes. We
+  found this by reading the RTL and have not simulated it.
 - **Prep after a cut frame.** The padded frame ends with its own ``X Z Z``
   and the prep sends ``X Z Z`` again, so ``X`` may appear twice. This
   changes no frame.
