@@ -74,7 +74,8 @@
       "+test=gaps",
       "+test=noisy",
       "+test=settings",
-      "+test=apb"
+      "+test=apb",
+      "+test=commit_presetn,status_presetn,ready_enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -160,6 +160,9 @@ reset               3      16     5 dB    5     default
 disable             2      16     5 dB    6     default, frame 0 cut after 6 units
 presetn             2      16/64  5 dB    9     frame 0 default and cut after 6 units,
                                                 frame 1 with the register reset values
+commit_presetn      4      3/64   5 dB    12    frame 0 ``FRAME_LEN`` 3 and frame 1 64, both cut
+                                                in unit 0; frames 2 and 3 with the register
+                                                reset values
 gaps                3      8      5 dB    8     default
 noisy               2      24     1.5 dB  10    default, LAST_UNSAT 1,115 and 1,035
 settings            2      16     2.0 dB  11    inverted table, ``OFFSET`` 0, LAST_UNSAT 160
@@ -171,6 +174,10 @@ settings            2      16     2.0 dB  11    inverted table, ``OFFSET`` 0, LA
 - The cut frames of ``disable`` and ``presetn`` list 6 whole units and then
   the first 32 beats of unit 6 as drawn from the channel. The model decodes
   them with units 6 to 15 as erasures.
+- Frames 0 and 1 of ``commit_presetn`` are two readings of one cut frame,
+  cut in unit 0 before any unit is whole: all erasure units, framed with 3
+  or with 64 units. Each lists the first 32 beats of its unit 0, and both
+  decode to payload 0 with LAST_UNSAT 0.
 - The inverted table of ``settings`` holds ``511 - s`` for every shift ``s``
   of the reset table, so every bit of every shift is the opposite of its
   reset value. Negating every shift keeps the table free of 4-cycles.

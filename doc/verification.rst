@@ -52,7 +52,11 @@ These run in every test:
   ``pay_data`` and ``pay_sof`` must be 0 while it is low. ``pay_valid`` must
   be 0 from the 16th cycle of a core reset on. No ``pay_*`` bit may be
   unknown once the core has been in reset for 32 cycles. A word with no
-  frame due is an error.
+  frame due is an error, and so is a word without ``pay_sof`` where a
+  frame should start; the first three are printed and the run ends with
+  their count. A run that does not know a frame's length beforehand
+  (``commit_presetn``) only records the words, their count and their
+  ``pay_sof`` bits meanwhile, and judges them itself.
 - APB. In every access phase ``apb_pready`` must be 1 once the ``pclk``
   logic is out of reset (no wait states) and 0 while it is in reset. The
   ``pclk`` logic counts as in reset from ``presetn`` low up to the second
@@ -63,16 +67,26 @@ These run in every test:
   reads ``FRAMES`` (frames completed since the last core reset) until it
   counts the frame, and then reads ``LAST_UNSAT`` (from ``unsat.hex``).
   Meanwhile only the previous count is accepted, and the frame must be
-  counted within 10 us of its last payload word.
+  counted within 10 us of its last payload word. A run that reads the
+  counters back to back itself holds the checker off the bus until it is
+  done.
 
-A global watchdog ends a run at 150 us of simulated time, and every wait on
-a status bit or on frames has its own time-out. Each error prints a line
-starting with ``BENCH FAIL``, and a run ends with ``BENCH PASS`` only when no
-error was counted. Every bench variable has an initial value, so the random
-starts of the gate-level runs only change the design's state.
+A watchdog ends a run after 150 us of simulated time in one test, and
+every wait on a status bit or on frames has its own time-out. Each error
+prints a line starting with ``BENCH FAIL``, and a run ends with ``BENCH
+PASS`` only when no error was counted. Every bench variable has an initial
+value, so the random starts of the gate-level runs only change the design's
+state.
 
 Runs
 ----
+
+``+test`` takes one test or several separated by commas, which then run
+one after the other in one simulation. The sign-off tool takes at most
+twelve runs, so ``design.json`` runs ``commit_presetn``, ``status_presetn``
+and ``ready_enable`` together as its twelfth,
+``+test=commit_presetn,status_presetn,ready_enable``, while ``make
+bench-rtl`` runs them one by one.
 
 The runs are listed in the order of the plusargs. Each one resets both
 domains, waits for the automatic commit, programs the registers that differ
@@ -193,6 +207,53 @@ that the run covers.
        must read its reset value.
      - APB, registers, commit, resets, conflicts
      - R6, S3
+   * - ``commit_presetn``
+     - With ``ENABLE`` 1 and ``READY`` 1, ``FRAME_LEN`` 3 is written and
+       committed. Counting the ``clk`` cycle of the ``pclk`` edge that ends
+       the ``COMMIT`` write as cycle 0, a frame starts at cycle 5 with a
+       beat every cycle, and ``presetn`` falls at cycle 3, 6, 20, 35, 50,
+       56, 66 and last 11 (the broadcast runs in about cycles 3 to 54). It
+       is held 3 ``pclk`` cycles, and the stream stops when it falls. Each
+       point starts from both resets. The cut frame has no unit in full, so
+       it is all erasure units. It must give one ``pay_sof``, with its first
+       word, and 32 words (3 units) or 1984 words (64 units), the model's
+       payload for that length, and ``FRAMES`` and ``LAST_UNSAT`` must count
+       it. Cut at cycle 3, before any beat, nothing may come out. After the
+       last point two frames of 64 units follow, once the prep and flush
+       units have passed the chain; they are compared, no other word may
+       come out, and ``FRAMES`` must end at 3.
+     - commit, resets (``presetn`` alone), enable and ready, payload stream
+     - none
+   * - ``status_presetn``
+     - Frames of the ``noisy`` case alternate, so that ``FRAMES`` and
+       ``LAST_UNSAT`` change with each. Twice ``pclk`` stops for 2 us while
+       a frame is completed, once in the setup phase of a read and once
+       with the bus idle, and ``FRAMES`` is read back to back from the
+       restart. The run prints ``FIGURE status_fresh_pclk_cycle``, the
+       ``pclk`` edge after the restart (edge 1 restarts it) from which every
+       read gave the new count, and fails above 8. Then ``presetn`` is held
+       low for 765 ns, from 2.6 ns after a ``pclk`` edge, four times with
+       the entry idle and ``READY`` 1 and four times while a frame is
+       completed at the exit, with 5 beats dropped in each. A read waits
+       through the reset, and one register is read back to back for 1 us
+       from the first access after the release: ``STATUS`` in the first
+       four, which must show ``READY``, ``OVERRUN`` and ``CORE_RESET`` 0 in
+       every read, then ``FRAMES``, ``LAST_UNSAT``, ``DROPPED`` and
+       ``OVERRUNS``, which must read their new value, or 0 in reads
+       sampled up to 200 ns after ``presetn`` rose.
+     - registers (status copies), resets (``presetn`` alone)
+     - none
+   * - ``ready_enable``
+     - Frames of the ``gaps`` case. ``ENABLE`` is cleared once with
+       ``READY`` 1, and ``STATUS`` is read back to back for 400 ns, with
+       ``READY`` 0 in every read. Then, three times with ``READY`` 1 and
+       ``ENABLE`` set for 300 cycles or more, 0 and 1 are written to
+       ``CTRL`` back to back, and ``STATUS`` is read back to back until
+       ``READY`` reads 1. That read must be sampled 192 cycles or more after
+       the second write, and a frame starts at once. ``DROPPED`` must not
+       change, and the frame is compared.
+     - enable and ready, registers (status copies)
+     - none
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -225,6 +286,19 @@ of the block would expect:
   ``rst_n`` rises for the LLR beat, and the first ``pclk`` cycle for the
   setup phase of the APB transfer. That beat may be ignored or counted, so
   ``DROPPED`` may be one above the count of later beats.
+- A frame that starts during a commit's broadcast and is cut by
+  ``presetn`` may be framed with the committed length or with the one
+  before, since the specification says which frames use the new values
+  only for a broadcast that ends. The bench accepts either length, as long
+  as entry and exit agree, and prints which it saw.
+- Right after ``presetn`` the copies may read their reset value 0 for
+  200 ns, as old as the release. Later reads must show the values of the
+  core, which stay put during those reads.
+- After ``pclk`` restarts, the copies may be as old as the stop for a few
+  cycles. The bench measures how many and bounds them at 8.
+- ``READY`` set again after ``ENABLE`` is cleared and set cannot read 1 in
+  a read sampled less than 192 cycles after the write that sets it, since
+  the entry's prep takes that long.
 - The overrun case assumes that the entry starts to send a complete unit
   within 20 cycles and sends the three inserted units in 192 cycles, so the
   waiting unit has gone when the frame resumes 192 cycles after the overrun
@@ -350,9 +424,11 @@ present RTL and case files, which builds the bench with Verilator 5.046
      - 32
      - 3
 
-The eleven runs take 5.1 s together on this machine. In run mut_top the
-sign-off tool's bench check (``signoff run signoff/ldpc_decoder.toml
---only lock,design,bench,mutants``) passes all 15 of its items, confirms
+The eleven runs take 5.1 s together on this machine. The runs
+``commit_presetn``, ``status_presetn`` and ``ready_enable`` came later and
+fail on the present RTL, on the faults that they were written for, until it
+is repaired. In run mut_top the sign-off tool's bench check (``signoff run
+signoff/ldpc_decoder.toml --only lock,design,bench,mutants``) passes all 15 of its items, confirms
 both clock periods, and records 4.5 s of simulation. It reads these figures
 from the ``workload`` run:
 

@@ -174,6 +174,20 @@ def presetn_case():
     return top_case([first, after_reset], frames)
 
 
+def commit_presetn_case():
+    # presetn during the broadcast of a commit of FRAME_LEN 3 cuts a frame in its unit 0, so no unit of it is
+    # streamed in full and it is all erasure units. Entry and exit must frame it with one length, the committed
+    # 3 (frame 0) or the reset value 64 (frame 1). Frames 2 and 3 follow under the reset values.
+    rng = np.random.default_rng(12)
+    after_reset = model.Configuration()
+    committed = default_config(3)
+    frames = [(model.random_frame(rng, committed, EBN0_MODERATE, streamed=0)[0], 1),
+              (model.random_frame(rng, after_reset, EBN0_MODERATE, streamed=0)[0], 0),
+              (model.random_frame(rng, after_reset, EBN0_MODERATE)[0], 0),
+              (model.random_frame(rng, after_reset, EBN0_MODERATE)[0], 0)]
+    return top_case([after_reset, committed], frames)
+
+
 # PROCESSOR CASES
 
 def proc_case(seed, config, processor, ebn0=EBN0_NOISY, zeros_ahead=(2, 2)):
@@ -223,6 +237,7 @@ CASES = {
     "reset": lambda: simple_case(5, default_config(16), 3, EBN0_MODERATE),
     "disable": lambda: simple_case(6, default_config(16), 2, EBN0_MODERATE, cut=6),
     "presetn": presetn_case,
+    "commit_presetn": commit_presetn_case,
     "gaps": lambda: simple_case(8, default_config(8), 3, EBN0_MODERATE),
     "noisy": lambda: simple_case(10, default_config(24), 2, EBN0_FAILING, expect="errors"),
     "settings": lambda: simple_case(11, inverted_config(16), 2, EBN0_MARGINAL, expect="errors"),

@@ -108,10 +108,17 @@ module ldpc_tb;
     end
   endfunction
 
+  // The watchdog counts from the start of each test of a run.
+  realtime test_start = 0.0;
+
   initial begin
-    #(WATCHDOG);
-    $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
-    $finish;
+    forever begin
+      #(1000.0);
+      if ($realtime >= test_start + WATCHDOG) begin
+        $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
+        $finish;
+      end
+    end
   end
 
   // CLOCKS
@@ -133,7 +140,11 @@ module ldpc_tb;
     end
   end
 
-  // pclk is asynchronous to clk, so its edges start at an odd offset
+  // pclk is asynchronous to clk, so its edges start at an odd offset. A test
+  // may stop it low by setting pclk_stop; it restarts with a rising edge.
+  logic    pclk_stop = 0;
+  realtime pclk_restart_time = 0.0;
+
   initial begin
     #(PCLK_OFFSET);
     forever begin
@@ -141,6 +152,10 @@ module ldpc_tb;
       #(PCLK_PERIOD / 2.0);
       pclk = 0;
       #(PCLK_PERIOD / 2.0);
+      if (pclk_stop) begin
+        wait (!pclk_stop);
+        pclk_restart_time = $realtime;
+      end
     end
   end
 
@@ -185,6 +200,7 @@ module ldpc_tb;
   // Entries carry a flag bit above the data that $readmemh clears, so a missing or short file is caught.
   task automatic load_case(string name);
     string directory = {"tests/cases/", name, "/"};
+    int errors_before = errors;
     int loaded;
     int total_beats = 0;
     int total_words = 0;
@@ -244,7 +260,7 @@ module ldpc_tb;
       if (frame_config[f] < MAX_CONFIGS && config_word(frame_config[f], 50) != frame_length[f])
         fail($sformatf("frame %0d has %0d units, its configuration's FRAME_LEN is %0d",
                        f, frame_length[f], config_word(frame_config[f], 50)));
-    if (errors != 0) begin
+    if (errors != errors_before) begin
       $display("BENCH FAIL case %s cannot be used", name);
       $finish;
     end
@@ -488,6 +504,7 @@ module ldpc_tb;
   int      out_word = 0;
   int      core_frames = 0;     // frames completed since the last core reset
   int      mismatches = 0;
+  int      stray_words = 0;     // payload words with no frame due
   int      words_compared = 0;
   longint  last_word_cycle = 0;
   logic    previous_valid = 0;
@@ -497,7 +514,26 @@ module ldpc_tb;
   longint  rate_start = -1;
   longint  rate_end = -1;
 
+  // While capture is set, payload words are only recorded, for a test that
+  // learns a frame's length from the port (see run_commit_presetn).
+  logic        capture = 0;
+  int          capture_words = 0;
+  int          capture_sofs = 0;
+  int          capture_first_sof = -1;
+  logic [15:0] capture_data [MAX_WORDS];
+
+  function automatic void start_capture();
+    capture_words = 0;
+    capture_sofs = 0;
+    capture_first_sof = -1;
+    capture = 1;
+  endfunction
+
   function automatic void expect_frame(int f, logic checked = 1);
+    if (expected_count >= MAX_FRAMES) begin
+      fail($sformatf("more than %0d frames expected at the payload port", MAX_FRAMES));
+      return;
+    end
     expected_frame[expected_count]   = f;
     expected_checked[expected_count] = checked;
     expected_count++;
@@ -519,8 +555,21 @@ module ldpc_tb;
       end else begin
         if (previous_valid)
           fail("pay_valid is high in two consecutive cycles");
-        if (out_frame >= expected_count) begin
-          fail($sformatf("payload word %h with no frame due", pay_data));
+        if (capture) begin
+          if (capture_words < MAX_WORDS) capture_data[capture_words] = pay_data;
+          if (pay_sof === 1'b1) begin
+            if (capture_sofs == 0) capture_first_sof = capture_words;
+            capture_sofs++;
+          end
+          capture_words++;
+        end else if (out_frame >= expected_count) begin
+          stray_words++;
+          if (stray_words <= 3) fail($sformatf("payload word %h with no frame due", pay_data));
+        end else if (out_unit == 0 && out_word == 0 && pay_sof !== 1'b1) begin
+          // a frame starts with pay_sof; a word before it belongs to no frame
+          stray_words++;
+          if (stray_words <= 3)
+            fail($sformatf("payload word %h without pay_sof ahead of frame %0d", pay_data, expected_frame[out_frame]));
         end else begin
           f = expected_frame[out_frame];
           index = frame_word_base[f] + out_unit * WORDS_PER_UNIT + out_word;
@@ -567,13 +616,14 @@ module ldpc_tb;
   // show the previous count meanwhile.
   int counters_checked = 0;
   int counter_reads = 0;
+  logic counter_hold = 0;      // a test reading the counters itself holds the checker off the bus
 
   initial begin
     int f;
     logic [31:0] counted;
     logic [31:0] expected;
     forever begin
-      wait (counters_checked < out_frame);
+      wait (counters_checked < out_frame && !counter_hold);
       f = expected_frame[counters_checked];
       expected = frame_done_number[counters_checked] & 32'hFFFF;
       forever begin
@@ -937,6 +987,347 @@ module ldpc_tb;
     check_quiet_status(0);
   endtask
 
+  // commit_presetn: presetn falls during the broadcast of a commit of FRAME_LEN
+  // 3, or around it, while a frame that started 5 cycles after the COMMIT
+  // write is in its unit 0. Cycle 0 is the clk cycle of the pclk edge that
+  // completes the COMMIT write, and the inputs of cycle k are driven at the
+  // k-th falling edge of clk after that edge. The stream stops when presetn
+  // falls. The cut frame is all erasure units, and entry and exit must frame
+  // it with one length: the committed 3 (frame 0 of the case) or the reset
+  // value 64 (frame 1). It is counted in FRAMES, and no inserted unit gives
+  // payload. The last point goes on with frames 2 and 3 (64 units).
+  localparam int      CUT_FIRST_BEAT = 5;
+  localparam int      CUT_POINTS [8] = '{3, 6, 20, 35, 50, 56, 66, 11};
+  localparam realtime CUT_FRAME_WAIT = 7000.0;   // a cut frame of 64 units is out in about 5.5 us
+  localparam realtime NO_FRAME_WAIT  = 3000.0;
+  localparam int      FLUSH_PASS     = 2800;     // cycles, about 44 units
+
+  // Closes the capture that holds the cut frame's payload and checks it.
+  task automatic check_cut_frame(int point, int beats);
+    logic [31:0] counted;
+    int f = -1;
+    int differ = 0;
+    realtime deadline = $realtime + CUT_FRAME_WAIT;
+    if (beats == 0) begin
+      #(NO_FRAME_WAIT);
+      apb_read(FRAMES, counted);
+    end else begin
+      do apb_read(FRAMES, counted); while (counted == 0 && $realtime < deadline);
+    end
+    capture = 0;
+
+    for (int c = 0; c < 2; c++)
+      if (capture_words == (frame_length[c] - TERMINATION) * WORDS_PER_UNIT) f = c;
+    if (beats == 0) begin
+      if (capture_words != 0 || counted != 0)
+        fail($sformatf("presetn at cycle %0d before any beat: %0d payload words and FRAMES %0d, expected none and 0",
+                       point, capture_words, counted));
+      return;
+    end
+    if (f < 0 || capture_sofs != 1 || capture_first_sof != 0 || counted != 1) begin
+      fail({$sformatf("presetn at cycle %0d after %0d beats: the cut frame gave %0d payload words with %0d pay_sof (first at word %0d) and FRAMES reads %0d",
+                      point, beats, capture_words, capture_sofs, capture_first_sof, counted),
+            "; expected one frame of 3 units (32 words) or 64 units (1984 words), pay_sof with its first word only, and FRAMES 1"});
+      return;
+    end
+    for (int i = 0; i < capture_words; i++)
+      if (capture_data[i] !== pay_memory[frame_word_base[f] + i][15:0]) differ++;
+    if (differ > 0)
+      fail($sformatf("presetn at cycle %0d: %0d of %0d words of the cut frame (%0d units) differ from the model",
+                     point, differ, capture_words, frame_length[f]));
+    words_compared += capture_words;
+    apb_expect(LAST_UNSAT, frame_unsat[f], $sformatf(" after the frame cut at cycle %0d", point));
+    core_frames++;
+    $display("ldpc_tb: presetn at cycle %0d after %0d beats: the cut frame came out as %0d units",
+             point, beats, frame_length[f]);
+  endtask
+
+  task automatic run_commit_presetn();
+    load_case("commit_presetn");
+    if (frame_count != 4 || frame_length[0] != 3 || frame_length[1] != 64 || frame_streamed[0] != 0
+        || frame_streamed[1] != 0 || frame_config[2] != 0 || frame_config[3] != 0)
+      fail("commit_presetn case needs cut frames of 3 and 64 units and two frames under the reset values");
+
+    foreach (CUT_POINTS[n]) begin
+      int point;
+      int beats;
+      point = CUT_POINTS[n];
+      beats = point > CUT_FIRST_BEAT ? point - CUT_FIRST_BEAT : 0;
+      reset_both();
+      enable();
+      apb_write(FRAME_LEN, 3);
+      register_value[50] = 3;
+      start_capture();
+      apb_write(COMMIT, 32'h1);
+      for (int k = 1; k < point; k++) begin
+        if (k < CUT_FIRST_BEAT) idle(1);
+        else beat(llr_memory[frame_beat_base[0] + (k - CUT_FIRST_BEAT) % frame_beats[0]][95:0]);
+      end
+      idle(1);
+      presetn = 0;
+      repeat (3) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1;
+      control_value = 0;
+      registers_to_default();
+      wait_status(BUSY, 0, 5000.0, $sformatf("automatic commit after presetn at cycle %0d", point));
+      check_cut_frame(point, beats);
+    end
+
+    // The last point goes on with two frames under the reset values. The
+    // entry's prep and flush units pass the chain first, so that payload from
+    // them cannot be taken for frame 2's.
+    enable();
+    idle(FLUSH_PASS);
+    expect_frame(2);
+    stream_frame(2);
+    idle(MIN_PAUSE);
+    expect_frame(3);
+    stream_frame(3);
+    finish_stream();
+    apb_expect(FRAMES, 3, " at the end (the cut frame and two more)");
+    check_quiet_status(0);
+  endtask
+
+  // status_presetn: the status copies read right after pclk restarts and right
+  // after presetn. Frames of the noisy case alternate, so FRAMES and
+  // LAST_UNSAT change with every frame, and each frame is completed at the
+  // exit while pclk is stopped or presetn is low.
+  localparam realtime STOP_TIME      = 2000.0;
+  localparam realtime STOP_READS     = 400.0;
+  localparam int      FRESH_BOUND    = 8;        // pclk cycles after a restart with copies as old as the stop
+  localparam realtime PRESETN_LOW    = 765.0;
+  localparam realtime READ_WINDOW    = 1000.0;
+  localparam realtime COPY_LIMIT     = 200.0;    // the specification's age of a copy
+  localparam int      PRESETN_BEATS  = 5;
+  localparam int      STATUS_PULSES  = 4;
+
+  // Streams frame f and returns when its last payload unit starts at the port.
+  task automatic stream_to_last_unit(int f);
+    expect_frame(f);
+    stream_frame(f);
+    idle(1);
+    wait (out_frame == expected_count - 1 && out_unit == frame_length[f] - TERMINATION - 1);
+  endtask
+
+  // pclk stops with the bus idle, or in the setup phase of the first read
+  // (straddle). FRAMES is read back to back from the restart on. A read whose
+  // setup phase is at pclk edge e after the restart (edge 1 restarts it)
+  // returns the copy of that edge. Returns the first edge from which every
+  // read gave the count of the frame completed during the stop.
+  task automatic pclk_stop_pass(int f, logic straddle, inout int fresh_from);
+    logic [31:0] counted;
+    int stale;
+    int fresh;
+    int edge_number;
+    stream_to_last_unit(f);
+    counter_hold = 1;
+    stale = core_frames & 32'hFFFF;
+    fresh = (core_frames + 1) & 32'hFFFF;
+    fork
+      begin
+        if (straddle) @(posedge apb_psel);
+        else @(negedge pclk);
+        #(1.0);
+        pclk_stop = 1;
+        #(STOP_TIME);
+        pclk_stop = 0;
+      end
+      begin
+        if (!straddle) begin
+          wait (pclk_stop);
+          #(PCLK_PERIOD);
+        end
+        forever begin
+          apb_read(FRAMES, counted);
+          edge_number = $rtoi(($realtime - pclk_restart_time) / PCLK_PERIOD + 0.5);
+          if (counted == stale) begin
+            if (edge_number + 1 > fresh_from) fresh_from = edge_number + 1;
+          end else if (counted != fresh) begin
+            fail($sformatf("FRAMES reads %0d at pclk edge %0d after a restart, expected %0d (or %0d from before the stop)",
+                           counted, edge_number, fresh, stale));
+          end
+          if ($realtime > pclk_restart_time + STOP_READS) break;
+        end
+      end
+    join
+    counter_hold = 0;
+    wait_frames(expected_count, 20000.0);
+  endtask
+
+  function automatic void check_copy(logic [11:0] address, logic [31:0] value, int frames_now, int unsat_now,
+                                     int dropped_now, realtime since_release);
+    logic [31:0] fresh;
+    logic reset_allowed;
+    reset_allowed = since_release <= COPY_LIMIT;
+    case (address)
+      STATUS: begin
+        if ((value & (READY | OVERRUN | CORE_RESET)) != 0)
+          fail($sformatf("STATUS reads %h %0.1f ns after presetn rose, READY, OVERRUN and CORE_RESET 0 expected",
+                         value, since_release));
+        return;
+      end
+      FRAMES:     fresh = frames_now & 32'hFFFF;
+      LAST_UNSAT: fresh = unsat_now;
+      DROPPED:    fresh = dropped_now & 32'hFFFF;
+      default:    fresh = 0;
+    endcase
+    if (value !== fresh && !(value === 0 && reset_allowed))
+      fail($sformatf("%s reads %0d %0.1f ns after presetn rose, expected %0d%s", register_name(address), value,
+                     since_release, fresh, reset_allowed ? " or its reset value 0" : ""));
+  endfunction
+
+  // presetn is low for PRESETN_LOW, from 2.6 ns after a rising pclk edge on,
+  // and PRESETN_BEATS beats are dropped meanwhile. With f at 0 or more, frame
+  // f is streamed first and presetn falls at its last payload unit, so that
+  // the exit completes it during the reset; otherwise the entry is idle and
+  // presetn falls after delay pclk cycles. A read of the given register waits
+  // through the reset, and the register is then read back to back for
+  // READ_WINDOW. Afterwards the case's configuration is committed again and
+  // ENABLE set.
+  task automatic presetn_episode(int f, int delay, logic [11:0] address, inout int dropped);
+    logic [31:0] value;
+    logic changed;
+    int frames_now;
+    int unsat_now;
+    realtime rise = 0.0;
+    if (f >= 0) begin
+      stream_to_last_unit(f);
+      counter_hold = 1;
+      frames_now = core_frames + 1;
+      unsat_now = frame_unsat[f];
+    end else begin
+      repeat (delay) @(posedge pclk);
+      frames_now = core_frames;
+      unsat_now = frame_unsat[expected_frame[expected_count - 1]];
+    end
+    dropped += PRESETN_BEATS;
+    @(posedge pclk);
+    #(2.6);
+    presetn = 0;
+    fork
+      begin
+        #(PRESETN_LOW / 2.0);
+        for (int i = 0; i < PRESETN_BEATS; i++) begin
+          beat({$urandom, $urandom, $urandom});
+          idle(2);
+        end
+      end
+      begin
+        #(PRESETN_LOW);
+        presetn = 1;
+        rise = $realtime;
+      end
+      begin
+        #(RESET_LENGTH);
+        do begin
+          apb_read(address, value);
+          check_copy(address, value, frames_now, unsat_now, dropped, $realtime - PCLK_PERIOD - rise);
+        end while ($realtime < rise + READ_WINDOW);
+      end
+    join
+    control_value = 0;
+    registers_to_default();
+    counter_hold = 0;
+    wait_frames(expected_count, 20000.0);
+    program_config(0, changed);
+    commit();
+    enable();
+  endtask
+
+  task automatic run_status_presetn();
+    logic [11:0] counters [4] = '{FRAMES, LAST_UNSAT, DROPPED, OVERRUNS};
+    int fresh_from = 1;
+    int dropped = 0;
+    int f = 0;
+    load_case("noisy");
+    if (frame_count != 2 || frame_unsat[0] == frame_unsat[1] || frame_unsat[0] == 0 || frame_unsat[1] == 0)
+      fail("status_presetn needs two frames with different LAST_UNSAT above 0");
+    reset_both();
+    setup_case(0);
+    expect_frame(f);
+    stream_frame(f);
+    idle(MIN_PAUSE);
+
+    // pclk stopped while a frame is completed
+    for (int pass = 0; pass < 2; pass++) begin
+      f = 1 - f;
+      pclk_stop_pass(f, pass == 0, fresh_from);
+    end
+    $display("FIGURE status_fresh_pclk_cycle %0d", fresh_from);
+    if (fresh_from > FRESH_BOUND)
+      fail($sformatf("FRAMES read as before a pclk stop up to pclk cycle %0d after the restart, the bound is %0d",
+                     fresh_from - 1, FRESH_BOUND));
+
+    // presetn with the entry idle and READY 1, at several phases of the copy's refresh
+    wait_frames(expected_count, 20000.0);
+    for (int n = 0; n < STATUS_PULSES; n++) presetn_episode(-1, 20 + n, STATUS, dropped);
+
+    // presetn while a frame is completed and beats are dropped
+    foreach (counters[n]) begin
+      f = 1 - f;
+      presetn_episode(f, 0, counters[n], dropped);
+    end
+    finish_stream();
+    check_quiet_status(dropped);
+  endtask
+
+  // ready_enable: READY after a single write of 0 to CTRL, and after 0 and 1
+  // written back to back, when a frame starts at the first READY read as 1.
+  task automatic run_ready_enable();
+    logic [31:0] status;
+    logic [31:0] dropped;
+    realtime written;
+    realtime sampled;
+    load_case("gaps");
+    if (frame_count != 3) fail("ready_enable needs the three frames of the gaps case");
+    reset_both();
+    setup_case(0);
+
+    // READY falls at once when ENABLE is cleared
+    idle(300);
+    apb_expect(STATUS, READY, " with ENABLE set for 300 cycles");
+    apb_write(CTRL, 32'h0);
+    control_value = 0;
+    written = $realtime;
+    while ($realtime < written + 400.0) begin
+      apb_read(STATUS, status);
+      if (status[2]) fail($sformatf("STATUS reads %h %0.1f ns after the write that cleared ENABLE",
+                                    status, $realtime - PCLK_PERIOD - written));
+    end
+    enable();
+
+    for (int f = 0; f < frame_count; f++) begin
+      idle(300 + 111 * f);
+      apb_expect(STATUS, READY, " with ENABLE set for some hundreds of cycles");
+      apb_read(DROPPED, dropped);
+      apb_write(CTRL, 32'h0);
+      apb_write(CTRL, 32'h1);
+      written = $realtime;
+      forever begin
+        apb_read(STATUS, status);
+        sampled = $realtime - PCLK_PERIOD;
+        if (status[2]) break;
+        if ($realtime > written + 3000.0) begin
+          fail($sformatf("STATUS still %h 3000 ns after ENABLE was cleared and set again", status));
+          return;
+        end
+      end
+      if (sampled < written + MIN_PAUSE * clk_period)
+        fail($sformatf("STATUS reads %h %0.1f ns after ENABLE was cleared and set again, the prep takes %0d cycles (%0.1f ns)",
+                       status, sampled - written, MIN_PAUSE, MIN_PAUSE * clk_period));
+      expect_frame(f);
+      stream_frame(f);
+      idle(1);
+      #(COPY_AGE);
+      apb_expect(DROPPED, dropped, $sformatf(" after frame %0d started at the first READY", f));
+      wait_frames(expected_count, 10000.0);
+      if (counters_checked < expected_count) return;
+    end
+    finish_stream();
+    check_quiet_status(0);
+  endtask
+
   // apb: register file, error responses, counters and reset behaviour
   task automatic check_defaults(string when);
     apb_expect(CTRL, 0, when);
@@ -1099,6 +1490,42 @@ module ldpc_tb;
     check_defaults(" after both resets");
   endtask
 
+  task automatic run_test(string test);
+    case (test)
+      "workload", "shifts", "adversarial", "noisy", "settings": run_stream_case(test);
+      "commit":   run_commit();
+      "reset":    run_reset();
+      "presetn":  run_cut(1);
+      "disable":  run_cut(0);
+      "gaps":     run_gaps();
+      "apb":      run_apb();
+      "commit_presetn": run_commit_presetn();
+      "status_presetn": run_status_presetn();
+      "ready_enable":   run_ready_enable();
+      default:    fail($sformatf("unknown test '%s'", test));
+    endcase
+  endtask
+
+  // Between the tests of one run. Every test starts with both resets, so only
+  // the bench's own state starts again, once the counter checker is idle.
+  task automatic restart_monitors();
+    realtime deadline = $realtime + COUNTER_WAIT;
+    while (counters_checked < out_frame && $realtime < deadline) #(50.0);
+    wait (!apb_lock);
+    expected_count = 0;
+    out_frame = 0;
+    out_unit = 0;
+    out_word = 0;
+    counters_checked = 0;
+    core_frames = 0;
+    capture = 0;
+    counter_hold = 0;
+    pclk_stop = 0;
+    idle_noise = 0;
+    measure_rate = 0;
+    test_start = $realtime;
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1131,20 +1558,26 @@ module ldpc_tb;
       end
     join_none
 
+    // +test takes one test or several separated by commas, which then run one
+    // after the other in this simulation
     if (!$value$plusargs("test=%s", test)) test = "";
     $display("ldpc_tb: test %s, clk period %0.3f ns", test, clk_period);
-    case (test)
-      "workload", "shifts", "adversarial", "noisy", "settings": run_stream_case(test);
-      "commit":   run_commit();
-      "reset":    run_reset();
-      "presetn":  run_cut(1);
-      "disable":  run_cut(0);
-      "gaps":     run_gaps();
-      "apb":      run_apb();
-      default:    fail($sformatf("unknown test '%s'", test));
-    endcase
+    begin
+      int first = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          if (first > 0) begin
+            restart_monitors();
+            $display("ldpc_tb: test %s at %0.1f ns", test.substr(first, i - 1), $realtime);
+          end
+          run_test(test.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
 
     if (mismatches > 0) fail($sformatf("%0d payload words differ from the model", mismatches));
+    if (stray_words > 0) fail($sformatf("%0d payload words came with no frame due", stray_words));
     $display("ldpc_tb: %0d frames out, %0d payload words compared, %0d counter reads, %0d beats sent, %0.1f ns",
              out_frame, words_compared, counter_reads, beats_sent, $realtime);
     if (errors == 0) $display("BENCH PASS");

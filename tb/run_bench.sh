@@ -25,9 +25,9 @@ for test in "$@"; do
     result=FAIL
     failed=1
   fi
-  printf '%-12s %-4s %3d.%03d s\n' "$test" "$result" $(( milliseconds / 1000 )) $(( milliseconds % 1000 ))
+  printf '%-15s %-4s %3d.%03d s\n' "$test" "$result" $(( milliseconds / 1000 )) $(( milliseconds % 1000 ))
   grep '^FIGURE' "$log"
   [ "$result" = pass ] || grep -m 5 'BENCH FAIL\|%Error\|Assertion' "$log"
 done
-printf 'total        %3d.%03d s\n' $(( total / 1000 )) $(( total % 1000 ))
+printf 'total           %3d.%03d s\n' $(( total / 1000 )) $(( total % 1000 ))
 exit $failed
