@@ -319,13 +319,28 @@ module ldpc_tb;
   logic apb_in_reset = 1;     // pclk logic in reset, from presetn low to the second pclk edge after it rises
   logic apb_checks = 0;
 
-  always @(negedge presetn) apb_in_reset = 1;
+  // After a presetn that falls while a commit can be unacknowledged, the port
+  // may wait past the release until the configuration has been cleared, at
+  // most 1.7 us after presetn fell (interface specification, section Resets).
+  localparam realtime CLEAR_WAIT = 1700.0;
+  logic    commit_may_pend = 1;   // from a COMMIT write or a reset release until BUSY reads 0
+  logic    apb_may_wait = 0;
+  realtime presetn_fell = 0.0;
+
+  always @(negedge presetn) begin
+    apb_in_reset = 1;
+    apb_may_wait = commit_may_pend;
+    presetn_fell = $realtime;
+  end
 
   always @(posedge presetn) begin
+    commit_may_pend = 1;
     @(posedge pclk);
     @(posedge pclk);
     if (presetn) apb_in_reset = 0;
   end
+
+  always @(posedge rst_n) commit_may_pend = 1;
 
   // APB outputs are sampled 1 ns before the rising edge of pclk
   always @(negedge pclk) begin
@@ -334,7 +349,8 @@ module ldpc_tb;
       if (apb_psel && apb_penable) begin
         if (apb_in_reset && apb_pready !== 1'b0)
           fail($sformatf("apb_pready is %b in an access phase while the pclk logic is in reset", apb_pready));
-        if (!apb_in_reset && apb_pready !== 1'b1)
+        if (!apb_in_reset && apb_pready !== 1'b1
+            && !(apb_may_wait && apb_pready === 1'b0 && $realtime - presetn_fell <= CLEAR_WAIT))
           fail($sformatf("apb_pready is %b in an access phase (no wait states allowed)", apb_pready));
         if (!apb_in_reset && $isunknown(apb_pslverr))
           fail("apb_pslverr is unknown in an access phase");
@@ -375,6 +391,9 @@ module ldpc_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
+    apb_may_wait = 0;
+    if (write && address == COMMIT && !error) commit_may_pend = 1;
+    if (!write && address == STATUS && !error && read_data[1:0] == 2'b00) commit_may_pend = 0;
     @(posedge pclk);
     apb_lock = 0;
   endtask
@@ -992,10 +1011,10 @@ module ldpc_tb;
   // write is in its unit 0. Cycle 0 is the clk cycle of the pclk edge that
   // completes the COMMIT write, and the inputs of cycle k are driven at the
   // k-th falling edge of clk after that edge. The stream stops when presetn
-  // falls. The cut frame is all erasure units, and entry and exit must frame
-  // it with one length: the committed 3 (frame 0 of the case) or the reset
-  // value 64 (frame 1). It is counted in FRAMES, and no inserted unit gives
-  // payload. The last point goes on with frames 2 and 3 (64 units).
+  // falls. The cut frame is all erasure units. Its first beat comes after the
+  // broadcast has started, so entry and exit must frame it with the committed
+  // length 3 (frame 0 of the case). It is counted in FRAMES, and no inserted
+  // unit gives payload. The last point goes on with frames 2 and 3 (64 units).
   localparam int      CUT_FIRST_BEAT = 5;
   localparam int      CUT_POINTS [8] = '{3, 6, 20, 35, 50, 56, 66, 11};
   localparam realtime CUT_FRAME_WAIT = 7000.0;   // a cut frame of 64 units is out in about 5.5 us
@@ -1016,8 +1035,7 @@ module ldpc_tb;
     end
     capture = 0;
 
-    for (int c = 0; c < 2; c++)
-      if (capture_words == (frame_length[c] - TERMINATION) * WORDS_PER_UNIT) f = c;
+    if (capture_words == (frame_length[0] - TERMINATION) * WORDS_PER_UNIT) f = 0;
     if (beats == 0) begin
       if (capture_words != 0 || counted != 0)
         fail($sformatf("presetn at cycle %0d before any beat: %0d payload words and FRAMES %0d, expected none and 0",
@@ -1027,7 +1045,7 @@ module ldpc_tb;
     if (f < 0 || capture_sofs != 1 || capture_first_sof != 0 || counted != 1) begin
       fail({$sformatf("presetn at cycle %0d after %0d beats: the cut frame gave %0d payload words with %0d pay_sof (first at word %0d) and FRAMES reads %0d",
                       point, beats, capture_words, capture_sofs, capture_first_sof, counted),
-            "; expected one frame of 3 units (32 words) or 64 units (1984 words), pay_sof with its first word only, and FRAMES 1"});
+            "; expected one frame of 3 units (32 words), pay_sof with its first word only, and FRAMES 1"});
       return;
     end
     for (int i = 0; i < capture_words; i++)
