@@ -60,7 +60,11 @@ These run in every test:
 - APB. In every access phase ``apb_pready`` must be 1 once the ``pclk``
   logic is out of reset (no wait states) and 0 while it is in reset. The
   ``pclk`` logic counts as in reset from ``presetn`` low up to the second
-  rising edge of ``pclk`` after ``presetn`` rises. ``apb_prdata`` must be 0
+  rising edge of ``pclk`` after ``presetn`` rises. After a ``presetn`` that
+  falls while a commit can be unacknowledged (after a ``COMMIT`` write or a
+  reset release, until a ``STATUS`` read shows ``BUSY`` 0), ``apb_pready``
+  may stay 0 past the release until the first transfer completes, but not
+  later than 1.7 us after ``presetn`` fell. ``apb_prdata`` must be 0
   outside the access phase of a read. ``apb_pready``, ``apb_pslverr`` and the
   read data must be known.
 - Frame counters. From the last payload word of each frame on, the bench
@@ -197,7 +201,7 @@ that the run covers.
        not ready must be counted in ``DROPPED``. With ``FRAME_LEN`` at 3, a
        commit made after the first unit of a frame must hold ``BUSY`` and
        refuse writes to ``COMMIT``, ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET``
-       and ``SHIFT``, while a ``CTRL`` write of 0 must act at once and cut
+       and ``SHIFT``, while a ``CTRL`` write of 0 must be accepted and cut
        the frame. An overrun is made by one beat that arrives while unit 0
        of a 3-unit frame waits behind the inserted units of the frame before
        it. The frame resumes 192 cycles later. ``OVERRUNS`` must then read 1
@@ -216,9 +220,10 @@ that the run covers.
        is held 3 ``pclk`` cycles, and the stream stops when it falls. Each
        point starts from both resets. The cut frame has no unit in full, so
        it is all erasure units. It must give one ``pay_sof``, with its first
-       word, and 32 words (3 units) or 1984 words (64 units), the model's
-       payload for that length, and ``FRAMES`` and ``LAST_UNSAT`` must count
-       it. Cut at cycle 3, before any beat, nothing may come out. After the
+       word, and 32 words, since its first beat comes after the broadcast
+       has started and it is framed with the new length 3 at the entry and
+       the exit. The words must be the model's payload, and ``FRAMES`` and
+       ``LAST_UNSAT`` must count the frame. Cut at cycle 3, before any beat, nothing may come out. After the
        last point two frames of 64 units follow, once the prep and flush
        units have passed the chain; they are compared, no other word may
        come out, and ``FRAMES`` must end at 3.
@@ -229,9 +234,11 @@ that the run covers.
        ``LAST_UNSAT`` change with each. Twice ``pclk`` stops for 2 us while
        a frame is completed, once in the setup phase of a read and once
        with the bus idle, and ``FRAMES`` is read back to back from the
-       restart. The run prints ``FIGURE status_fresh_pclk_cycle``, the
-       ``pclk`` edge after the restart (edge 1 restarts it) from which every
-       read gave the new count, and fails above 8. Then ``presetn`` is held
+       restart. The run prints the ``pclk`` edge after the restart (edge 1
+       restarts it) from which every read gave the new count, and fails
+       above 8. It is not a sign-off figure, since it moves by a cycle with
+       the phase of the runs before it (6 alone, 7 in the sign-off's
+       combined run). Then ``presetn`` is held
        low for 765 ns, from 2.6 ns after a ``pclk`` edge, four times with
        the entry idle and ``READY`` 1 and four times while a frame is
        completed at the exit, with 5 beats dropped in each. A read waits

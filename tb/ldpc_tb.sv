@@ -1272,7 +1272,7 @@ module ldpc_tb;
       f = 1 - f;
       pclk_stop_pass(f, pass == 0, fresh_from);
     end
-    $display("FIGURE status_fresh_pclk_cycle %0d", fresh_from);
+    $display("ldpc_tb: FRAMES fresh from pclk edge %0d after a restart", fresh_from);
     if (fresh_from > FRESH_BOUND)
       fail($sformatf("FRAMES read as before a pclk stop up to pclk cycle %0d after the restart, the bound is %0d",
                      fresh_from - 1, FRESH_BOUND));
