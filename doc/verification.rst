@@ -432,9 +432,27 @@ present RTL and case files, which builds the bench with Verilator 5.046
      - 3
 
 The eleven runs take 5.1 s together on this machine. The runs
-``commit_presetn``, ``status_presetn`` and ``ready_enable`` came later and
-fail on the present RTL, on the faults that they were written for, until it
-is repaired. In run mut_top the sign-off tool's bench check (``signoff run
+``commit_presetn``, ``status_presetn`` and ``ready_enable`` came later. On
+the top RTL of commit 2079532, before its repair, each fails on the fault
+that it was written for (``make bench-rtl``):
+
+::
+
+    commit_presetn  FAIL   4.483 s
+    BENCH FAIL at 12763.300 ns: presetn at cycle 6 after 1 beats: the cut frame gave 96 payload words
+      with 1 pay_sof (first at word 0) and FRAMES reads 0
+    status_presetn  FAIL   2.506 s
+    BENCH FAIL at 13685.300 ns: STATUS reads 00000006 32.4 ns after presetn rose, READY, OVERRUN and
+      CORE_RESET 0 expected
+    ready_enable    FAIL   0.630 s
+    BENCH FAIL at 1973.300 ns: STATUS reads 00000004 10.0 ns after ENABLE was cleared and set again,
+      the prep takes 192 cycles (170.7 ns)
+    BENCH FAIL at 2703.300 ns: DROPPED reads 000000e4, expected 00000000 after frame 0 started at the
+      first READY
+
+On the repaired RTL all fourteen runs pass, in 11.6 s together
+(``commit_presetn`` 1.95 s, ``status_presetn`` 2.70 s, ``ready_enable``
+0.71 s). In run mut_top the sign-off tool's bench check (``signoff run
 signoff/ldpc_decoder.toml --only lock,design,bench,mutants``) passes all 15 of its items, confirms
 both clock periods, and records 4.5 s of simulation. It reads these figures
 from the ``workload`` run:
