@@ -66,9 +66,16 @@ later commits change the flow and the views, not the RTL:
 
 ## RTL freeze
 
-The RTL is frozen at 9a96f45, the last commit that changed `rtl/`. Any later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit. Synthesis settings are not RTL: the top moved to ABC's own
+The RTL was frozen at 9a96f45. Any later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The one change
+since is 1a0a387, in the top's APB register file and crossings, for three
+faults that the bench runs `commit_presetn`, `status_presetn` and
+`ready_enable` show at the ports (Tenino-LDPC verification, section Runs):
+a `presetn` during a commit broadcast left the entry and the exit framing
+with different lengths, the status copies read after `presetn` could be
+about 800 ns old, and `STATUS.READY` could read 1 right after `ENABLE` was
+cleared and set again. The processor's RTL has not changed since the
+freeze. Synthesis settings are not RTL: the top moved to ABC's own
 script after the freeze, with the same RTL, because the size check failed
 (bd3923c).
 
