@@ -558,9 +558,17 @@ if {[info exists ::env(VIEW_CHECK)] && $::env(VIEW_CHECK) eq "1"} {
     set flat_file $out/context_flat_$corner.txt
     set flat [read_text [readable $flat_file "flat table"]]
     set netlist [read_text [readable [lindex [setting FLAT_NETLISTS] 0] "netlist"]]
-    if {![regexp {\mmodule\s+ldpc_decoder\s*\(([^)]*)\)\s*;(.*?)\mendmodule} $netlist -> header body]} {
+    # A lazy match up to endmodule takes hours on the routed netlist in Tcl's
+    # regexp engine, so the module's end is found by a plain search.
+    if {![regexp -indices {\mmodule\s+ldpc_decoder\s*\(([^)]*)\)\s*;} $netlist whole ports]} {
       error "no module ldpc_decoder in the top netlist"
     }
+    set header [string range $netlist {*}$ports]
+    set body_end [string first endmodule $netlist [lindex $whole 1]]
+    if {$body_end < 0} {
+      error "no endmodule after module ldpc_decoder in the top netlist"
+    }
+    set body [string range $netlist [lindex $whole 1]+1 $body_end-1]
     set declarations [regexp -all -inline -line {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?\w+\s*;} $body]
     set names [lmap name [split $header ,] {string trim $name}]
     set wrapper $out/context_$corner.v
