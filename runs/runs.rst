@@ -455,6 +455,18 @@ fixes.
      - 0
      - 0 router markers; 0 slew violators (ECO extraction)
      - 897.0 x 216.5 um
+   * - rtl_repair, both levels
+     - 47e073f (top RTL of 1a0a387)
+     - ldpc_decoder
+     - GDS; SIGNOFF PASS with ``--release`` at both levels (top 30
+       passed, record 19 of 19; processor 29 passed); flat timing with the
+       whole-design and per-clock verdict, clock check and scripts passed
+     - +50.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; worst slew 310.3 ps
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -604,3 +616,10 @@ Records
   out and writes the SPEF without a date. Two builds of c29d28a then still
   routed two gated clock nets differently at global route, because the
   clock-gate clones took other freed instance numbers.
+- Layout of the repaired top RTL (rtl_repair): the top RTL of 1a0a387
+  mends a ``presetn`` during a commit broadcast, stale status copies after
+  ``presetn`` and ``READY`` after ``ENABLE`` is set again. Both levels were
+  rebuilt from an empty build folder by a new run; both gave SIGNOFF PASS
+  with ``--release``, and flat timing passed in both modes with the verdict
+  that also judges the whole design and each clock (+10.9 ps setup at SS
+  and +3.5 ps hold at FF over the whole design in ``func``).

@@ -8,33 +8,48 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run clean_release_2](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run rtl_repair](runs/ldpc_decoder_route.png)
 
-**Release 1.0 is commit fcc8edb.** One `make signoff` at that commit, from a
-clean checkout with an empty build folder (run clean_release_2, 4 h 51 min),
-judged both levels with `signoff run --release` against the locked limits:
+**The signed-off design is commit 47e073f** (run rtl_repair). Its top RTL
+(1a0a387) mends three faults of the APB register file and the crossings
+that release 1.0 has (section RTL freeze). Both levels were rebuilt to GDS
+from an empty build folder and judged with `signoff run --release` against
+the locked limits:
 
 - **`ldpc_processor` is signed off**: SIGNOFF PASS, 29 passed, the record's
   16 figures within 2%.
 - **`ldpc_decoder` is signed off**: SIGNOFF PASS, 30 passed, the record's
   19 figures within 2%.
-- The project's own checks in the same make passed: flat timing of both
+- The project's own checks on the same build passed: flat timing of both
   routed levels in `func` and `shift` at SS and FF (every port group of
-  every instance met), the clock check, scan shift at both levels, the
-  floorplan and utilization checks, and `make handoff` (14 views).
+  every instance, the whole design and each clock met), the clock check,
+  scan shift at both levels, and the floorplan and utilization checks.
+- `make handoff` wrote the views of both levels except the decoder's
+  Liberty views, whose first check step had not ended after more than an
+  hour and was stopped (run rtl_repair, section Not run).
+
+The steps of `make signoff` were run as separate makes, not as one
+`make signoff`, so that the layout could start before the last bench and
+document commits, which change no stage's inputs (run rtl_repair). The
+repair was laid out by a new run, not by an ECO, so no ECO script or patch
+belongs to it.
 
 Nothing stands on the pending list. What stays open is listed in the
 integration notes (sections Misses and Not checked): the gap-to-gap hops lie
-near the slew limit (worst 313.6 ps); the partition's views read up to
-36.3 ps optimistic in setup at SS, 62.4 ps at FF and 16.0 ps in hold at FF
-against flat timing (run flat_reference; `make view-vs-flat` was not run on
-the release), so the next level should time flat; and one mutant of the
-top's syndrome word survives, which no functional input can reveal.
+near the slew limit (worst 310.3 ps in run rtl_repair); the partition's
+views read up to 36.3 ps optimistic in setup at SS, 62.4 ps at FF and
+16.0 ps in hold at FF against flat timing (run flat_reference; `make
+view-vs-flat` was not run since), so the next level should time flat.
+
+**Release 1.0 is commit fcc8edb** (run clean_release_2, one `make signoff`
+from a clean checkout, 4 h 51 min, SIGNOFF PASS with `--release` at both
+levels). It stays buildable at its commit, with the faults named above.
 
 ## Since release 1.0
 
-Release 1.1 is not built yet, and every figure below is release 1.0's. The
-later commits change the flow and the views, not the RTL:
+Release 1.1 (repeatable builds and bounded views) is not built yet. Besides
+the RTL repair above, the later commits change the flow, the checks and the
+views:
 
 - The flow leaves out `optimize_mirroring` and writes the final SPEF
   without a date, since both made two builds of one commit differ (run
@@ -62,7 +77,9 @@ later commits change the flow and the views, not the RTL:
 - Flat timing also fails on a negative slack in its whole-design and
   per-clock rows. Release 1.0's flat timing was judged on the port groups:
   its whole design read +10.7 ps of setup at SS and +3.5 ps of hold at FF
-  in `func`, and its `shift` rows were not recorded.
+  in `func`, and its `shift` rows were not recorded. In run rtl_repair the
+  whole design read +10.9 and +3.5 ps in `func` and +403.0 and +3.5 ps in
+  `shift`.
 
 ## RTL freeze
 
@@ -95,28 +112,28 @@ logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
-Every figure below is from run clean_release_2 at commit fcc8edb (sign-off
-with `--release`, and the project's scripts in the same make), unless the
-row names another run.
+Every figure below is from run rtl_repair at commit 47e073f (sign-off with
+`--release`, and the project's scripts on the same build), unless the row
+names another run.
 
 | target (the specification's) | measured |
 |---|---|
-| core clock 889 ps at SS | processor +10.7 ps, top +51.7 ps in `func` and `shift` (sign-off); flat timing in `func` +10.7 ps over the whole design, every group of every instance met in both modes |
-| hold at FF, 8 ps uncertainty | processor +6.7 ps, top +6.0 ps (sign-off); flat timing +3.5 ps over the whole design (inside a partition), +34.9 ps on the payload outputs, +6.5 ps worst on the partition pins (`u_proc7`'s `hout_*` at SS) |
+| core clock 889 ps at SS | processor +10.9 ps, top +50.4 ps in `func` (sign-off); flat timing in `func` +10.9 ps over the whole design, every group of every instance met in both modes |
+| hold at FF, 8 ps uncertainty | processor +6.1 ps, top +10.0 ps (sign-off); flat timing +3.5 ps over the whole design (inside a partition), +32.5 ps on the payload outputs, +8.8 ps worst on the partition pins (`u_proc7`'s `hout_*` at SS) |
 | payload 9 Gb/s | 8.9989 Gb/s (sign-off goal, at least 8.99); 8 bits a cycle in the bench |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.56243 Gb/s each |
 | partition utilization 50% at RTL freeze | 49.95% placed (also run backend_proc_frozen, 66f33d9), 53.8% routed |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um |
-| SLVT at most 35% of cells | processor 0.24%, top 0.52% routed |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +96.8, +309.4 and +4,827.0 ps |
-| static IR drop 3% per rail (0.6% in the partition) | processor 0.354%, top 1.680% against its 2.4%; 2.03% in sum (VSS) |
-| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets); 36.65 mW a processor, 309.62 mW the top |
+| SLVT at most 35% of cells | processor 0.36%, top 0.52% routed |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +96.7, +327.5 and +4,705.2 ps |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.393% (VDD) and 0.343% (VSS), top 1.101% and 1.673% against its 2.4%; 2.02% in sum (VSS) |
+| 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets; run clean_release_2); 36.47 mW a processor, 308.0 mW the top |
 | DRC and LVS | processor and top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
-| max slew 320 ps | processor 291.4 ps, top 313.6 ps (`wire4377/A`, the far end of a gap-to-gap hop) |
-| cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,154 after synthesis; 50,445 and 27,494 without buffers and ties (size check passes at both levels) |
+| max slew 320 ps | processor 304.6 ps, top 310.3 ps (`clk_trunk_gap1/A`, the far end of a clock trunk hop) |
+| cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,146 after synthesis; 50,445 and 27,431 without buffers and ties (size check passes at both levels) |
 | coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
-| mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 96.7% (control 100%), one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as Tenino-LDPC verification argues (section Syndrome word argument) |
-| scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,628 flops; each shifts its pattern through on the final netlist |
+| mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 100% (control 100%). Release 1.0's draw left one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as Tenino-LDPC verification argues (section Syndrome word argument); this run's draw did not take it |
+| scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,632 flops; each shifts its pattern through on the final netlist |
 
 The cell counts are about twice the plan's estimates. The reasons are given
 by unit in the processor and top design notes.
@@ -145,7 +162,11 @@ modes and the clock check. It runs outside CI. In the release run
 the processor took 1 h 24 min to GDS, the top 2 h 24 min more (its detailed
 route 62 min on 6 threads, peak 35.6 GB; its ECO 56 min in three rounds on
 12 threads, peak 26.0 GB), the top's sign-off run 50 min and flat timing
-and the clock check 13 min: 4 h 51 min in all. The thread counts are
+and the clock check 13 min: 4 h 51 min in all. In run rtl_repair the
+processor took 1 h 37 min to GDS and the top 2 h 12 min (detailed route
+56 min, peak 25.7 GB), and the top's sign-off run 44 min. Sampled every
+30 s from the top's detailed route on, memory in use peaked at 44.8 GB and
+no swap was used. The thread counts are
 pinned in the Makefile (`THREADS`, `TOP_ROUTE_THREADS`,
 `TOP_ECO_ROUTE_THREADS`). `make view-vs-flat` and `make ir-map` add the
 views' error per port group and the IR pictures.
