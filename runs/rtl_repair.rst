@@ -30,7 +30,7 @@ step                                               commit                   time
                                                    (same stage inputs)
 ``signoff run --release``, top                     47e073f                  07:38 to 08:21
 ``signoff-layout``, ``handoff``                    47e073f                  07:37 to 08:35
-``handoff``, decoder Liberty views                 4842ced                  from 08:36
+``handoff``, decoder Liberty views                 4842ced                  08:36 to 09:07
 ``signoff-timing``                                 47e073f                  07:48 to 08:02
 =================================================  =======================  ===============
 
@@ -180,6 +180,31 @@ llr_*       +96.7                   +39.9 (FF)
 pay_*       +327.5                  +32.5 (FF)
 apb_*       +4,705.2                +19.5 (FF)
 ==========  ======================  ==========================
+
+Hand-off
+--------
+
+The first ``make handoff`` wrote every view but the decoder's Liberty. Its
+check step of the SS view ran 38 min at full CPU without output and was
+stopped: it found the top module with a lazy regular expression up to
+``endmodule``, which Tcl matched in quadratic time (0.7 s for the first
+20 kB of the routed netlist, 50.9 s for 160 kB, about a day for its
+7.0 MB). Commit 4842ced finds the module's end by a plain search (40 ms),
+and ``make handoff`` on the same build then wrote the SS, TT and FF views
+in 31 min and passed the port check of both levels (571 and 219 port
+bits). The decoder views' own comparison with flat timing of the same
+build (``view_vs_flat_CORNER.txt``), view less flat, worst over the groups:
+
+======  ===============  ===============
+corner  setup (ps)       hold (ps)
+======  ===============  ===============
+SS      -30.0 (rst_n)    +30.0 (pay_*)
+TT      -19.0 (rst_n)    +21.4 (pay_*)
+FF      -12.9 (rst_n)    +16.0 (pay_*)
+======  ===============  ===============
+
+The hold rows read the view above flat timing, so the decoder's views are
+optimistic in hold by up to 30.0 ps on the payload outputs at SS.
 
 Memory and swap
 ---------------

@@ -24,9 +24,10 @@ the locked limits:
   routed levels in `func` and `shift` at SS and FF (every port group of
   every instance, the whole design and each clock met), the clock check,
   scan shift at both levels, and the floorplan and utilization checks.
-- `make handoff` wrote the views of both levels except the decoder's
-  Liberty views, whose first check step had not ended after more than an
-  hour and was stopped (run rtl_repair, section Not run).
+- `make handoff` wrote the 18 views of both levels into `build/handoff`,
+  the decoder's SS, TT and FF Liberty views included, and their port check
+  passed. The decoder views' check step needed a fix (4842ced) and was run
+  again on the same build (run rtl_repair).
 
 The steps of `make signoff` were run as separate makes, not as one
 `make signoff`, so that the layout could start before the last bench and
@@ -39,7 +40,9 @@ integration notes (sections Misses and Not checked): the gap-to-gap hops lie
 near the slew limit (worst 310.3 ps in run rtl_repair); the partition's
 views read up to 36.3 ps optimistic in setup at SS, 62.4 ps at FF and
 16.0 ps in hold at FF against flat timing (run flat_reference; `make
-view-vs-flat` was not run since), so the next level should time flat.
+view-vs-flat` was not run since), and the decoder's own Liberty views up to
+30.0 ps in hold on the payload outputs at SS (run rtl_repair), so the next
+level should time flat.
 
 **Release 1.0 is commit fcc8edb** (run clean_release_2, one `make signoff`
 from a clean checkout, 4 h 51 min, SIGNOFF PASS with `--release` at both
