@@ -86,8 +86,11 @@ module ldpc_apb
                                          || (sel_frame_len && (apb_pwdata[11:0] < 12'd3))));
 
   // READ DATA
+  // While a clear is owed, the configuration registers still hold what the
+  // core is broadcasting, and a read returns the reset values instead.
   logic [31:0] read_data;
   logic [1:0]  ready_wait;
+  logic        clear_owed;   // APB reset seen, configuration not yet cleared
 
   always_comb begin
     read_data = 32'd0;
@@ -98,13 +101,13 @@ module ldpc_apb
       read_data[3:0] = {status_overrun, status_ready && (ready_wait == 2'd0), busy, core_reset};
     end
     if (sel_frame_len) begin
-      read_data[11:0] = frame_len;
+      read_data[11:0] = clear_owed ? DEFAULT_FRAME_LEN : frame_len;
     end
     if (sel_llr_scale) begin
-      read_data[3:0] = llr_scale;
+      read_data[3:0] = clear_owed ? DEFAULT_LLR_SCALE : llr_scale;
     end
     if (sel_offset) begin
-      read_data[2:0] = offset;
+      read_data[2:0] = clear_owed ? DEFAULT_OFFSET : offset;
     end
     if (sel_frames) begin
       read_data[15:0] = status_frames;
@@ -119,7 +122,7 @@ module ldpc_apb
       read_data[15:0] = status_overruns;
     end
     if (sel_shift) begin
-      read_data[8:0] = shift[9*shift_index +: 9];
+      read_data[8:0] = clear_owed ? default_shift(int'(shift_index)) : shift[9*shift_index +: 9];
     end
   end
 
@@ -129,14 +132,12 @@ module ldpc_apb
   // and the write acts exactly when pslverr says it may. These registers
   // have no reset: a transfer that waits out the reset must see the reset
   // values in the cycle after release.
-  logic clear_owed;
-  logic clear_owed_last;
   logic evaluate;
   logic complete;
   logic write_ok;
   logic do_write;
 
-  assign apb_pready = rst_n && !clear_owed && !clear_owed_last;
+  assign apb_pready = rst_n;
   assign evaluate   = apb_psel && !(apb_penable && apb_pready);
   assign complete   = apb_psel && apb_penable && apb_pready;
   assign do_write   = complete && write_ok;
@@ -188,15 +189,14 @@ module ldpc_apb
   // CONFIGURATION RESET
   // The core reads the configuration until it acknowledges a commit. An APB
   // reset during that time clears the configuration only after the
-  // acknowledge, and the port waits until the cycle after the clear, so that
-  // a waiting read sees the reset values.
+  // acknowledge. No write can reach it meanwhile, since BUSY stays 1 until
+  // the automatic commit has been broadcast.
   logic clear_config;
 
   assign clear_config = (!rst_n || clear_owed) && !pending;
 
   always_ff @(posedge pclk) begin
-    clear_owed      <= (!rst_n || clear_owed) && pending;
-    clear_owed_last <= clear_owed;
+    clear_owed <= (!rst_n || clear_owed) && pending;
   end
 
   // CONFIGURATION REGISTERS
