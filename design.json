@@ -75,7 +75,7 @@
       "+test=noisy",
       "+test=settings",
       "+test=apb",
-      "+test=commit_presetn,status_presetn,ready_enable"
+      "+test=commit_presetn,status_presetn,ready_enable,presetn_busy,presetn_core_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -544,7 +544,9 @@ step   software                                         then waits for
   ``BUSY`` is 0. After ``presetn`` alone, every register returns to its
   reset value, so software waits for ``STATUS.BUSY`` 0 and repeats steps 2
   to 5. A ``presetn`` during a commit lets the commit finish with its own
-  values first, and ``apb_pready`` stays 0 until then.
+  values first. The registers read their reset values from the release on,
+  and ``BUSY`` stays 1 until the automatic commit after it. The port has no
+  wait states.
 - ``pclk`` must run while ``rst_n`` is low. It may be stopped while no APB
   transfer is in progress.
 - Configuration writes while ``CORE_RESET`` or ``BUSY`` is 1, and ``CTRL``

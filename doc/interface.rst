@@ -97,10 +97,8 @@ APB
 
 The port is APB3 with 32-bit words. ``apb_pready`` is 1 in every access
 phase (no wait states) once the ``pclk`` logic is out of reset. It is 0
-while that logic is in reset and, after a ``presetn`` that falls during a
-commit, until the configuration registers have been cleared (see Resets), so
-no transfer completes. ``apb_prdata`` is 0 except in the access phase of a
-read. ``apb_pslverr`` is valid with ``apb_pready`` and is 1 in these cases,
+while that logic is in reset, so no transfer completes then. ``apb_prdata``
+is 0 except in the access phase of a read. ``apb_pslverr`` is valid with ``apb_pready`` and is 1 in these cases,
 in which a write changes nothing:
 
 - an address that is not in the register map, or not word aligned;
@@ -189,26 +187,26 @@ while ``rst_n`` is low.
 
 ``presetn`` alone
    The ``pclk`` logic leaves reset on the second rising edge of ``pclk``
-   after ``presetn`` rises. Every register returns to its reset value (the
-   configuration registers later if a commit is pending, see below), which
-   clears ``ENABLE``. In the core, the synchronized ``presetn`` clears the
-   enable (a frame in progress is completed with erasure units, as for a
-   cleared ``ENABLE``) and restarts the status copies. When the ``pclk``
-   logic leaves reset, it commits the default registers automatically, so
-   that the registers describe what the core will use. The core's counters
-   are not affected.
+   after ``presetn`` rises. Every register reads its reset value from then
+   on, which clears ``ENABLE``. In the core, the synchronized ``presetn``
+   clears the enable (a frame in progress is completed with erasure units,
+   as for a cleared ``ENABLE``) and restarts the status copies. When the
+   ``pclk`` logic leaves reset, it commits the default registers
+   automatically, so that the registers describe what the core will use. The
+   core's counters are not affected.
 
    A commit that is pending when ``presetn`` falls is not cut. If its
    broadcast has not started, it waits for no frame start in the chain like
-   any commit, and the chain drains because the enable is cleared.
-   ``FRAME_LEN``, ``LLR_SCALE``, ``OFFSET`` and ``SHIFT`` keep their values
-   until the core acknowledges the commit and are cleared then.
-   ``apb_pready`` stays 0 until the cycle after that clear, so a transfer
-   that waits reads the reset values. The automatic commit follows. With
-   ``llr_valid`` low after ``presetn`` falls, ``apb_pready`` rises at the
-   usual release edge or within 1.7 us of ``presetn`` falling, whichever is
-   later. Beats that arrive meanwhile are dropped, and each one outside a
-   frame holds the broadcast back for its cycle.
+   any commit, and the chain drains because the enable is cleared. The core
+   broadcasts the values that were committed, although ``FRAME_LEN``,
+   ``LLR_SCALE``, ``OFFSET`` and ``SHIFT`` read their reset values from the
+   release on. The automatic commit of the reset values follows, and
+   ``BUSY`` stays 1 until it has been broadcast, so configuration writes end
+   with ``apb_pslverr`` until then. With ``llr_valid`` low after ``presetn``
+   falls, ``BUSY`` falls within 2 us of ``presetn`` falling or 200 ns of its
+   rising, whichever is later. Beats that arrive meanwhile are dropped, and
+   each one outside a frame holds the broadcast back for its cycle, so a
+   source that sends without a pause keeps ``BUSY`` at 1.
 
    A frame is therefore framed and decoded under one whole configuration at
    every user, whatever cycle of a broadcast ``presetn`` falls in.
@@ -224,11 +222,12 @@ commit while a frame start is in the chain             waits, ``BUSY`` stays 1
 ``CTRL`` write while ``BUSY``                          accepted, the enable acts within three ``clk`` cycles
 configuration write while ``BUSY`` or core in reset    ``apb_pslverr``, register unchanged
 APB transfer while ``presetn`` logic is in reset       not completed (``apb_pready`` 0)
-``presetn`` while a commit is pending                  commit completes with its values, registers cleared
-                                                       after it, ``apb_pready`` 0 until then, see Resets
+``presetn`` while a commit is pending                  commit completes with its values, registers read their
+                                                       reset values, ``BUSY`` until the automatic commit
 LLR beat while core in reset                           ignored, not counted
 LLR beat while not ready                               discarded, counted in ``DROPPED``
-two resets together                                    both domains reset, then the automatic commit
+two resets together, in any order                      both domains reset, then the automatic commit, and
+                                                       ``apb_pready`` as after ``presetn`` alone
 =====================================================  ==========================================================
 
 Processor ports

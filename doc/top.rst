@@ -230,11 +230,9 @@ an input pin to an output pin, and a write takes effect exactly when its
 registers are not reset: a transfer that waits out the ``pclk`` reset reads
 the reset values in the first access phase after release.
 
-``apb_pready`` is the output of ``u_apb_reset_sync``, held low while a
-configuration clear is owed and for one cycle after it (see Configuration
-clear). With no commit pending at the reset, it is 0 while the ``pclk``
-logic is in reset and 1 from the second ``pclk`` edge after ``presetn``
-rises.
+``apb_pready`` is the output of ``u_apb_reset_sync``. It is 0 while the
+``pclk`` logic is in reset and 1 from the second ``pclk`` edge after
+``presetn`` rises.
 
 An error is raised for an unmapped or unaligned address, a write to a
 read-only register, a ``CTRL`` write while ``CORE_RESET``, a write to
@@ -265,7 +263,10 @@ leaves reset and stays 1 until the automatic commit has been broadcast.
 Holding the request at 0 during a core reset keeps both toggles equal: the
 core resets its acknowledge to 0, and the ``pclk`` copy of the acknowledge
 settles to 0 before ``CORE_RESET`` falls, because both pass two ``pclk``
-stages.
+stages. Until it has settled, a request that was acknowledged before the
+core reset reads as pending for up to three ``pclk`` cycles. An APB reset in
+that time sets ``clear_owed`` (see Configuration clear), which delays the
+clear by those cycles and shows at no port.
 
 Configuration clear
 ~~~~~~~~~~~~~~~~~~~
@@ -275,10 +276,12 @@ the synchronized request until it toggles the acknowledge. With no request
 pending, the APB reset clears them while the ``pclk`` logic is in reset. If
 a request is pending, the reset sets ``clear_owed`` instead, and the
 registers are cleared in the first cycle in which the synchronized
-acknowledge matches the request. ``apb_pready`` stays 0 while
-``clear_owed`` is set and for one cycle after (``clear_owed_last``), so a
-transfer that waits reads the reset values. The automatic commit follows
-the clear.
+acknowledge matches the request. While ``clear_owed`` is set, the read
+multiplexer returns the reset values of these registers, so software sees
+the reset values from the release on while the core still broadcasts the
+committed ones. No write can reach the registers meanwhile, because
+``BUSY`` is 1 until the automatic commit, which follows the clear, has been
+broadcast.
 
 Crossings
 ---------
@@ -382,7 +385,8 @@ reset                  effect
                        reads 1, ``CTRL.ENABLE`` clears, configuration writes fail;
                        afterwards the automatic commit runs.
 ``presetn``            ``pclk`` registers to their reset values, the configuration
-                       registers only after a pending commit is acknowledged. In the
+                       registers only after a pending commit is acknowledged (they
+                       read their reset values meanwhile). In the
                        core the synchronized APB reset clears the enable (a frame in
                        progress is padded) and holds the core's end of the status
                        handshake. A commit under way completes. Afterwards the
@@ -407,8 +411,9 @@ it and after the ``pclk`` end of the status handshake has left reset, so
 its first snapshot is taken after the release. The commit controller does
 not see the APB reset.
 
-A commit pending at an APB reset still waits for ``inflight`` to reach 0.
-With ``llr_valid`` low, the bound on the wait is as follows.
+A commit pending at an APB reset still waits for ``inflight`` to reach 0,
+and ``BUSY`` stays 1 until the automatic commit after it has been
+broadcast. With ``llr_valid`` low, the bound on ``BUSY`` is as follows.
 
 - The cleared enable reaches the entry within 3 cycles of ``presetn``
   falling, so the last frame start is decided by then.
@@ -419,12 +424,19 @@ With ``llr_valid`` low, the bound on the wait is as follows.
   output delay given in the processor design notes, section Output staging
   and handoff timing), so ``inflight`` is 0 within
   1,785 cycles of ``presetn`` falling.
-- The broadcast adds 52 cycles, the acknowledge up to 3 ``pclk`` cycles and
-  the clear with ``apb_pready`` 2 more.
+- The broadcast adds 52 cycles and the acknowledge up to 3 ``pclk``
+  cycles, at the end of which the registers are cleared.
+- The automatic commit toggles the request one ``pclk`` cycle later. The
+  request takes 3 cycles to reach the controller, the broadcast 52 and the
+  acknowledge 3 ``pclk`` cycles.
 
-That makes 1,837 ``clk`` and 5 ``pclk`` cycles, under 1.7 us. Beats that
-arrive in the meantime are dropped, but each one outside a frame holds the
-broadcast back for its cycle.
+That makes 1,892 ``clk`` and 7 ``pclk`` cycles, under 1.76 us, so ``BUSY``
+falls within 2 us of ``presetn`` falling. After a longer reset the pending
+commit and the clear are done by the release, and ``BUSY`` falls within
+6 ``pclk`` cycles (the release, the toggle and the acknowledge) and 55
+``clk`` cycles of ``presetn`` rising, under 200 ns. Beats
+that arrive in the meantime are dropped, but each one outside a frame holds
+the broadcast back for its cycle.
 
 Stations and scan
 -----------------
@@ -521,8 +533,9 @@ Decisions on open points
   then clears them, and the automatic commit follows. Every frame is framed
   and decoded under one whole configuration at every user, the entry
   included, and no configuration register changes while the core can read
-  it. The cost is an APB port that waits for the chain to drain (see
-  Resets).
+  it. Software reads the reset values from the release on, through the read
+  multiplexer, and the port has no wait states. ``BUSY`` stays 1 until the
+  chain has drained and both commits are done (see Resets).
 - **Short core reset.** ``CORE_RESET`` clears ``commit_req`` on a ``pclk``
   edge, so a ``rst_n`` pulse shorter than a ``pclk`` cycle can let the core
   leave reset while the request still differs from its reset acknowledge.

@@ -60,11 +60,8 @@ These run in every test:
 - APB. In every access phase ``apb_pready`` must be 1 once the ``pclk``
   logic is out of reset (no wait states) and 0 while it is in reset. The
   ``pclk`` logic counts as in reset from ``presetn`` low up to the second
-  rising edge of ``pclk`` after ``presetn`` rises. After a ``presetn`` that
-  falls while a commit can be unacknowledged (after a ``COMMIT`` write or a
-  reset release, until a ``STATUS`` read shows ``BUSY`` 0), ``apb_pready``
-  may stay 0 past the release until the first transfer completes, but not
-  later than 1.7 us after ``presetn`` fell. ``apb_prdata`` must be 0
+  rising edge of ``pclk`` after ``presetn`` rises. A wait is reported once
+  for each transfer. ``apb_prdata`` must be 0
   outside the access phase of a read. ``apb_pready``, ``apb_pslverr`` and the
   read data must be known.
 - Frame counters. From the last payload word of each frame on, the bench
@@ -87,10 +84,11 @@ Runs
 
 ``+test`` takes one test or several separated by commas, which then run
 one after the other in one simulation. The sign-off tool takes at most
-twelve runs, so ``design.json`` runs ``commit_presetn``, ``status_presetn``
-and ``ready_enable`` together as its twelfth,
-``+test=commit_presetn,status_presetn,ready_enable``, while ``make
-bench-rtl`` runs them one by one.
+twelve runs, so ``design.json`` runs ``commit_presetn``, ``status_presetn``,
+``ready_enable``, ``presetn_busy`` and ``presetn_core_reset`` together as
+its twelfth,
+``+test=commit_presetn,status_presetn,ready_enable,presetn_busy,presetn_core_reset``,
+while ``make bench-rtl`` runs them one by one.
 
 The runs are listed in the order of the plusargs. Each one resets both
 domains, waits for the automatic commit, programs the registers that differ
@@ -260,6 +258,40 @@ that the run covers.
        the second write, and a frame starts at once. ``DROPPED`` must not
        change, and the frame is compared.
      - enable and ready, registers (status copies)
+     - none
+   * - ``presetn_busy``
+     - Every configuration register is written with a value unlike its
+       reset value, and ``COMMIT`` is written about 270 beats into a frame
+       of 64 units, so the commit waits for the frame's start in the chain
+       (``STATUS`` must read ``BUSY`` and ``READY``). ``presetn`` then falls
+       1.7 ns after a ``pclk`` edge and is low for 36.1 ns, with a
+       ``STATUS`` read started while it is low. The read must complete at
+       the third rising edge of ``pclk`` after ``presetn`` rises (the first
+       access phase after the release) and read ``BUSY`` alone. Twice: first
+       the source goes on sending beats back to back, which are dropped and
+       hold the pending broadcast back, while every configuration register
+       must read its reset value, a ``FRAME_LEN`` and a ``COMMIT`` write
+       must end with ``apb_pslverr`` and ``BUSY`` must still read 1; then
+       the source stops just before ``presetn`` falls, and ``BUSY`` must
+       read 0 within 2 us of ``presetn`` falling. Each cut frame must give
+       62 units of payload (32 words each, one ``pay_sof``) and be counted,
+       and ``DROPPED`` must grow by at least the beats sent after
+       ``presetn`` rose and at most those sent after it fell. Last, a frame
+       of 64 units under the reset values is compared.
+     - resets (``presetn`` alone), commit, conflicts
+     - none
+   * - ``presetn_core_reset``
+     - Six times, with ``ENABLE`` 1 and no commit pending after one
+       automatic commit since the core reset, ``presetn`` is low for 32.6 ns
+       and rises 5.7 ns before a ``pclk`` edge, with a ``STATUS`` read
+       started while it is low. ``rst_n`` falls 0.3, 1.5, 2.8, 4.2, 5.5 or
+       9.0 ns after ``presetn`` rises, before or just after that edge, and
+       is low for 18, 40 or 70 ns. The read must complete at the third
+       rising edge of ``pclk`` after ``presetn`` rises and read
+       ``CORE_RESET`` alone. The automatic commit must end, and
+       ``FRAME_LEN`` and ``CTRL`` read their reset values. A frame of 64
+       units is then compared.
+     - resets (both together), conflicts
      - none
 
 Checks in every run
@@ -432,29 +464,13 @@ present RTL and case files, which builds the bench with Verilator 5.046
      - 3
 
 The eleven runs take 5.1 s together on this machine. The runs
-``commit_presetn``, ``status_presetn`` and ``ready_enable`` came later. On
-the top RTL of commit 2079532, before its repair, each fails on the fault
-that it was written for (``make bench-rtl``):
-
-::
-
-    commit_presetn  FAIL   4.483 s
-    BENCH FAIL at 12763.300 ns: presetn at cycle 6 after 1 beats: the cut frame gave 96 payload words
-      with 1 pay_sof (first at word 0) and FRAMES reads 0
-    status_presetn  FAIL   2.506 s
-    BENCH FAIL at 13685.300 ns: STATUS reads 00000006 32.4 ns after presetn rose, READY, OVERRUN and
-      CORE_RESET 0 expected
-    ready_enable    FAIL   0.630 s
-    BENCH FAIL at 1973.300 ns: STATUS reads 00000004 10.0 ns after ENABLE was cleared and set again,
-      the prep takes 192 cycles (170.7 ns)
-    BENCH FAIL at 2703.300 ns: DROPPED reads 000000e4, expected 00000000 after frame 0 started at the
-      first READY
-
-On the repaired RTL all fourteen runs pass, in 11.6 s together
-(``commit_presetn`` 1.95 s, ``status_presetn`` 2.70 s, ``ready_enable``
-0.71 s). In run mut_top the sign-off tool's bench check (``signoff run
-signoff/ldpc_decoder.toml --only lock,design,bench,mutants``) passes all 15 of its items, confirms
-both clock periods, and records 4.5 s of simulation. It reads these figures
+``commit_presetn``, ``status_presetn``, ``ready_enable``, ``presetn_busy``
+and ``presetn_core_reset`` came later, each for a fault of the top RTL, and
+each fails on the RTL before its repair (run records rtl_repair and
+pready_repair). On the present RTL all sixteen runs pass, in 15.2 s
+together (``presetn_busy`` 1.95 s, ``presetn_core_reset`` 0.75 s). In run
+pready_repair the sign-off tool's bench check passes all 16 of its items
+and confirms both clock periods. It reads these figures
 from the ``workload`` run:
 
 ======================================  =====

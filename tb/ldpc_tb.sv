@@ -319,39 +319,30 @@ module ldpc_tb;
   logic apb_in_reset = 1;     // pclk logic in reset, from presetn low to the second pclk edge after it rises
   logic apb_checks = 0;
 
-  // After a presetn that falls while a commit can be unacknowledged, the port
-  // may wait past the release until the configuration has been cleared, at
-  // most 1.7 us after presetn fell (interface specification, section Resets).
-  localparam realtime CLEAR_WAIT = 1700.0;
-  logic    commit_may_pend = 1;   // from a COMMIT write or a reset release until BUSY reads 0
-  logic    apb_may_wait = 0;
-  realtime presetn_fell = 0.0;
-
-  always @(negedge presetn) begin
-    apb_in_reset = 1;
-    apb_may_wait = commit_may_pend;
-    presetn_fell = $realtime;
-  end
+  always @(negedge presetn) apb_in_reset = 1;
 
   always @(posedge presetn) begin
-    commit_may_pend = 1;
     @(posedge pclk);
     @(posedge pclk);
     if (presetn) apb_in_reset = 0;
   end
 
-  always @(posedge rst_n) commit_may_pend = 1;
+  // APB outputs are sampled 1 ns before the rising edge of pclk. A wait is
+  // reported once for each transfer.
+  logic wait_reported = 0;
 
-  // APB outputs are sampled 1 ns before the rising edge of pclk
   always @(negedge pclk) begin
     #(PCLK_PERIOD / 2.0 - 1.0);
+    if (!(apb_psel && apb_penable)) wait_reported = 0;
     if (apb_checks) begin
       if (apb_psel && apb_penable) begin
         if (apb_in_reset && apb_pready !== 1'b0)
           fail($sformatf("apb_pready is %b in an access phase while the pclk logic is in reset", apb_pready));
-        if (!apb_in_reset && apb_pready !== 1'b1
-            && !(apb_may_wait && apb_pready === 1'b0 && $realtime - presetn_fell <= CLEAR_WAIT))
-          fail($sformatf("apb_pready is %b in an access phase (no wait states allowed)", apb_pready));
+        if (!apb_in_reset && apb_pready !== 1'b1 && !wait_reported) begin
+          fail($sformatf("apb_pready is %b in an access phase of %s (no wait states allowed)",
+                         apb_pready, register_name(apb_paddr)));
+          wait_reported = 1;
+        end
         if (!apb_in_reset && $isunknown(apb_pslverr))
           fail("apb_pslverr is unknown in an access phase");
         if (!apb_pwrite && apb_pready === 1'b1 && $isunknown(apb_prdata))
@@ -391,9 +382,6 @@ module ldpc_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
-    apb_may_wait = 0;
-    if (write && address == COMMIT && !error) commit_may_pend = 1;
-    if (!write && address == STATUS && !error && read_data[1:0] == 2'b00) commit_may_pend = 0;
     @(posedge pclk);
     apb_lock = 0;
   endtask
@@ -1346,6 +1334,210 @@ module ldpc_tb;
     check_quiet_status(0);
   endtask
 
+  // presetn_busy: presetn falls while a commit waits for the frame start of
+  // frame 2, about 270 beats into the frame. A STATUS read is started while
+  // presetn is low and must complete in the first access phase after the
+  // release (the third pclk edge after presetn rises). In the first episode
+  // the source goes on sending beats, which are dropped and hold the
+  // broadcast back, and every configuration register must read its reset
+  // value while the commit is still pending. The second episode stops the
+  // source just before presetn falls, and BUSY must fall within 2 us of
+  // presetn falling. Each cut frame keeps the 64 units it started with, and
+  // frame 3 is then decoded under the reset values.
+  localparam int      PENDING_BEAT    = 270;
+  localparam realtime PENDING_PRESETN = 36.1;
+  localparam int      RELEASE_EDGE    = 3;       // pclk edge after presetn rises at which a waiting transfer completes
+  localparam realtime CUT_FRAME_LIMIT = 10000.0;
+  localparam realtime PRESETN_BUSY    = 2000.0;  // BUSY after presetn with llr_valid low
+
+  // Drives presetn low for low_time from 1.7 ns after a rising pclk edge, with
+  // a STATUS read started while it is low, and returns the read's value and
+  // the pclk edge after the rise at which it completed.
+  task automatic read_through_presetn(realtime low_time, output logic [31:0] status, output int edge_number,
+                                      output realtime rise);
+    realtime first_edge = 0.0;
+    @(posedge pclk);
+    #(1.7);
+    presetn = 0;
+    fork
+      apb_read(STATUS, status);
+      begin
+        #(low_time);
+        presetn = 1;
+        rise = $realtime;
+        @(posedge pclk);
+        first_edge = $realtime;
+      end
+    join
+    edge_number = $rtoi(($realtime - first_edge) / PCLK_PERIOD + 0.5) + 1;
+    control_value = 0;
+    registers_to_default();
+  endtask
+
+  task automatic presetn_busy_episode(int f, logic hold);
+    logic [31:0] status;
+    logic [31:0] counted;
+    logic [31:0] dropped_before;
+    logic        stop = 0;
+    int          edge_number;
+    int          sent = 0;
+    int          sent_at_fall = 0;
+    int          sent_at_rise = 0;
+    realtime     rise;
+    realtime     committed;
+    realtime     deadline;
+
+    // values unlike the reset values in every configuration register
+    for (int n = 0; n < CONFIG_WORDS; n++) begin
+      register_value[n] = (default_config(n) ^ 32'h5) & config_mask(n);
+      apb_write(config_address(n), register_value[n]);
+    end
+    apb_read(DROPPED, dropped_before);
+
+    start_capture();
+    fork
+      begin
+        while (!stop) begin
+          if (sent < frame_beats[f]) beat(llr_memory[frame_beat_base[f] + sent][95:0]);
+          else beat({$urandom, $urandom, $urandom});
+          sent++;
+        end
+        idle(1);
+      end
+      begin
+        wait (sent >= PENDING_BEAT);
+        apb_write(COMMIT, 32'h1);
+        committed = $realtime;
+        apb_expect(STATUS, BUSY | READY, $sformatf(" after COMMIT during frame %0d", f));
+        if (!hold) stop = 1;
+        fork
+          read_through_presetn(PENDING_PRESETN, status, edge_number, rise);
+          begin
+            wait (!presetn);
+            sent_at_fall = sent;
+            wait (presetn);
+            sent_at_rise = sent;
+          end
+        join
+        if (edge_number != RELEASE_EDGE)
+          fail($sformatf("a read started during presetn completed at pclk edge %0d after presetn rose, expected %0d",
+                         edge_number, RELEASE_EDGE));
+        if (status !== BUSY)
+          fail($sformatf("STATUS reads %h in the first access after presetn, BUSY expected", status));
+        if (hold) begin
+          check_registers_hold(" while a commit pending at presetn waits");
+          apb_write(FRAME_LEN, 32'h7, 1);
+          apb_write(COMMIT, 32'h1, 1);
+          apb_expect(FRAME_LEN, 64, " after a write refused while BUSY");
+          apb_expect(STATUS, BUSY, " after the reads while the commit waits");
+        end
+        stop = 1;
+      end
+    join
+    $display("ldpc_tb: presetn %0.1f ns after the COMMIT write, %0s the source, read through it completed at pclk edge %0d after the release",
+             rise - PENDING_PRESETN - committed, hold ? "with" : "without", edge_number);
+
+    wait_status(BUSY, 0, 5000.0, "the pending and the automatic commit after presetn");
+    if (!hold) begin
+      $display("ldpc_tb: BUSY read 0 %0.1f ns after presetn fell", $realtime - PCLK_PERIOD - (rise - PENDING_PRESETN));
+      if ($realtime - PCLK_PERIOD > rise - PENDING_PRESETN + PRESETN_BUSY)
+        fail($sformatf("BUSY read 1 until %0.1f ns after presetn fell with llr_valid low, the bound is %0.1f ns",
+                       $realtime - PCLK_PERIOD - (rise - PENDING_PRESETN), PRESETN_BUSY));
+    end
+    check_registers_hold(" after the automatic commit");
+    deadline = $realtime + CUT_FRAME_LIMIT;
+    do apb_read(FRAMES, counted); while (counted != core_frames + 1 && $realtime < deadline);
+    capture = 0;
+    if (counted != core_frames + 1 || capture_words != (frame_length[f] - TERMINATION) * WORDS_PER_UNIT
+        || capture_sofs != 1 || capture_first_sof != 0)
+      fail($sformatf("the frame cut by presetn gave %0d payload words with %0d pay_sof (first at word %0d) and FRAMES %0d, expected %0d words with one pay_sof and FRAMES %0d",
+                     capture_words, capture_sofs, capture_first_sof, counted,
+                     (frame_length[f] - TERMINATION) * WORDS_PER_UNIT, core_frames + 1));
+    core_frames++;
+    #(COPY_AGE);
+    apb_read(DROPPED, counted);
+    counted -= dropped_before;
+    if (counted < sent - sent_at_rise || counted > sent - sent_at_fall)
+      fail($sformatf("DROPPED grew by %0d, expected %0d to %0d (the beats sent after presetn rose, or fell)",
+                     counted, sent - sent_at_rise, sent - sent_at_fall));
+  endtask
+
+  task automatic run_presetn_busy();
+    logic [31:0] dropped;
+    load_case("commit_presetn");
+    if (frame_count != 4 || frame_length[2] != 64 || frame_config[2] != 0 || frame_config[3] != 0
+        || frame_streamed[2] != 64 || frame_streamed[3] != 64)
+      fail("presetn_busy needs two whole frames of 64 units under the reset values");
+    reset_both();
+    enable();
+    presetn_busy_episode(2, 1);
+    enable();
+    presetn_busy_episode(2, 0);
+
+    enable();
+    idle(FLUSH_PASS);
+    apb_read(DROPPED, dropped);
+    expect_frame(3);
+    stream_frame(3);
+    finish_stream();
+    apb_expect(FRAMES, 3, " at the end (two cut frames and frame 3)");
+    check_quiet_status(dropped);
+  endtask
+
+  // presetn_core_reset: rst_n falls shortly after presetn rises, with no commit
+  // pending and an odd number of commits since the last core reset, so that
+  // the core's commit acknowledge is 1 when it enters reset. A STATUS read
+  // started during presetn must complete at the third pclk edge after presetn
+  // rises. presetn rises 5.7 ns before a rising pclk edge, and rst_n falls
+  // before or after that edge and is low for 18 to 70 ns.
+  localparam realtime RST_N_AFTER [6] = '{0.3, 1.5, 2.8, 4.2, 5.5, 9.0};
+  localparam realtime RST_N_LOW   [3] = '{18.0, 40.0, 70.0};
+
+  task automatic run_presetn_core_reset();
+    logic [31:0] status;
+    int          edge_number;
+    realtime     rise;
+    load_case("commit_presetn");
+    if (frame_count != 4 || frame_config[2] != 0 || frame_streamed[2] != 64)
+      fail("presetn_core_reset needs a whole frame 2 under the reset values");
+    reset_both();
+
+    foreach (RST_N_AFTER[n]) begin
+      enable();
+      fork
+        read_through_presetn(32.6, status, edge_number, rise);
+        begin
+          wait (!presetn);
+          wait (presetn);
+          #(RST_N_AFTER[n]);
+          rst_n = 0;
+          core_frames = 0;
+          #(RST_N_LOW[n % 3]);
+          @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      if (edge_number != RELEASE_EDGE)
+        fail($sformatf("rst_n %0.1f ns after presetn rose: a read started during presetn completed at pclk edge %0d after the release, expected %0d",
+                       RST_N_AFTER[n], edge_number, RELEASE_EDGE));
+      if (status !== CORE_RESET)
+        fail($sformatf("rst_n %0.1f ns after presetn rose: STATUS reads %h, CORE_RESET expected", RST_N_AFTER[n], status));
+      wait_status(ALL_STATUS, 0, 5000.0, "automatic commit after presetn and rst_n");
+      apb_expect(FRAME_LEN, 64, " after presetn and rst_n");
+      apb_expect(CTRL, 0, " after presetn and rst_n");
+    end
+    $display("ldpc_tb: %0d reads through presetn with rst_n after it completed at pclk edge %0d",
+             $size(RST_N_AFTER), RELEASE_EDGE);
+
+    enable();
+    idle(FLUSH_PASS);
+    expect_frame(2);
+    stream_frame(2);
+    finish_stream();
+    apb_expect(FRAMES, 1, " at the end");
+    check_quiet_status(0);
+  endtask
+
   // apb: register file, error responses, counters and reset behaviour
   task automatic check_defaults(string when);
     apb_expect(CTRL, 0, when);
@@ -1520,6 +1712,8 @@ module ldpc_tb;
       "commit_presetn": run_commit_presetn();
       "status_presetn": run_status_presetn();
       "ready_enable":   run_ready_enable();
+      "presetn_busy":   run_presetn_busy();
+      "presetn_core_reset": run_presetn_core_reset();
       default:    fail($sformatf("unknown test '%s'", test));
     endcase
   endtask
