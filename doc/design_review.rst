@@ -161,5 +161,7 @@ review, S1 to S5 from the second.
      - serious
      - The APB side commits its registers after either reset, so after
        ``presetn`` the core adopts the defaults. The core's enable clears,
-       and a frame in progress is completed with erasure units.
-     - ``presetn``
+       and a frame in progress is completed with erasure units. A commit
+       pending at the reset completes first, and ``BUSY`` reads 1 until the
+       automatic commit is done.
+     - ``presetn``, ``presetn_busy``
