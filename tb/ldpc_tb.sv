@@ -1496,6 +1496,7 @@ module ldpc_tb;
   task automatic run_presetn_core_reset();
     logic [31:0] status;
     int          edge_number;
+    int          latest = 0;
     realtime     rise;
     load_case("commit_presetn");
     if (frame_count != 4 || frame_config[2] != 0 || frame_streamed[2] != 64)
@@ -1517,6 +1518,7 @@ module ldpc_tb;
           rst_n = 1;
         end
       join
+      if (edge_number > latest) latest = edge_number;
       if (edge_number != RELEASE_EDGE)
         fail($sformatf("rst_n %0.1f ns after presetn rose: a read started during presetn completed at pclk edge %0d after the release, expected %0d",
                        RST_N_AFTER[n], edge_number, RELEASE_EDGE));
@@ -1526,8 +1528,8 @@ module ldpc_tb;
       apb_expect(FRAME_LEN, 64, " after presetn and rst_n");
       apb_expect(CTRL, 0, " after presetn and rst_n");
     end
-    $display("ldpc_tb: %0d reads through presetn with rst_n after it completed at pclk edge %0d",
-             $size(RST_N_AFTER), RELEASE_EDGE);
+    $display("ldpc_tb: %0d reads through presetn with rst_n after it, the latest completed at pclk edge %0d",
+             $size(RST_N_AFTER), latest);
 
     enable();
     idle(FLUSH_PASS);
