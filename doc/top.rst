@@ -386,8 +386,8 @@ reset                  effect
                        afterwards the automatic commit runs.
 ``presetn``            ``pclk`` registers to their reset values, the configuration
                        registers only after a pending commit is acknowledged (they
-                       read their reset values meanwhile). In the
-                       core the synchronized APB reset clears the enable (a frame in
+                       read their reset values meanwhile). In the core the
+                       synchronized APB reset clears the enable (a frame in
                        progress is padded) and holds the core's end of the status
                        handshake. A commit under way completes. Afterwards the
                        automatic commit sends the defaults.
@@ -434,9 +434,9 @@ That makes 1,892 ``clk`` and 7 ``pclk`` cycles, under 1.76 us, so ``BUSY``
 falls within 2 us of ``presetn`` falling. After a longer reset the pending
 commit and the clear are done by the release, and ``BUSY`` falls within
 6 ``pclk`` cycles (the release, the toggle and the acknowledge) and 55
-``clk`` cycles of ``presetn`` rising, under 200 ns. Beats
-that arrive in the meantime are dropped, but each one outside a frame holds
-the broadcast back for its cycle.
+``clk`` cycles of ``presetn`` rising, under 200 ns. Beats that arrive in
+the meantime are dropped, but each one outside a frame holds the broadcast
+back for its cycle.
 
 Stations and scan
 -----------------

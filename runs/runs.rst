@@ -467,6 +467,18 @@ fixes.
      - 0
      - 0 router markers; 0 DRC faults; worst slew 310.3 ps
      - 897.0 x 216.5 um
+   * - pready_repair, top rebuilt
+     - de6201f (top RTL of 92234fd)
+     - ldpc_decoder
+     - GDS; SIGNOFF PASS with ``--release`` at both levels (top 30
+       passed, record 19 of 19; processor 29 passed, its database of run
+       rtl_repair); flat timing, clock check and scripts passed
+     - +51.5
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; worst slew 315.4 ps
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -623,3 +635,12 @@ Records
   with ``--release``, and flat timing passed in both modes with the verdict
   that also judges the whole design and each clock (+10.9 ps setup at SS
   and +3.5 ps hold at FF over the whole design in ``func``).
+- Layout of the APB ready repair (pready_repair): the top RTL of 92234fd
+  takes ``apb_pready`` from the APB reset synchronizer alone, so the port
+  no longer waits after a ``presetn`` during a commit or a ``rst_n`` just
+  after a ``presetn`` release, and the configuration registers read their
+  reset values while a pending commit completes. The top was rebuilt from
+  synthesis, the processor's routed database of run rtl_repair was reused,
+  both gave SIGNOFF PASS with ``--release``, and flat timing passed in both
+  modes (+10.9 ps setup at SS and +3.3 ps hold at FF over the whole design
+  in ``func``).

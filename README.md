@@ -8,13 +8,17 @@ pipeline chain inside the top `ldpc_decoder`, which also holds the LLR entry,
 the exit with hard decisions and unsatisfied-check count, and an APB register
 file. The target is ASAP7 at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed top with its eight partitions, run rtl_repair](runs/ldpc_decoder_route.png)
+![Routed top with its eight partitions, run pready_repair](runs/ldpc_decoder_route.png)
 
-**The signed-off design is commit 47e073f** (run rtl_repair). Its top RTL
-(1a0a387) mends three faults of the APB register file and the crossings
-that release 1.0 has (section RTL freeze). Both levels were rebuilt to GDS
-from an empty build folder and judged with `signoff run --release` against
-the locked limits:
+**The signed-off design is commit de6201f** (run pready_repair). Its top
+RTL (92234fd) mends three faults of the APB register file and the crossings
+that release 1.0 has (1a0a387), and the APB wait states that this first
+repair brought (section RTL freeze). The top was rebuilt to GDS from
+synthesis. The processor's RTL and scripts are unchanged since run
+rtl_repair, whose routed processor the same build folder held, so its
+stages were not run again and only its GDS and views were written again.
+Both levels were judged with `signoff run --release` against the locked
+limits:
 
 - **`ldpc_processor` is signed off**: SIGNOFF PASS, 29 passed, the record's
   16 figures within 2%.
@@ -26,23 +30,25 @@ the locked limits:
   scan shift at both levels, and the floorplan and utilization checks.
 - `make handoff` wrote the 18 views of both levels into `build/handoff`,
   the decoder's SS, TT and FF Liberty views included, and their port check
-  passed. The decoder views' check step needed a fix (4842ced) and was run
-  again on the same build (run rtl_repair).
+  passed.
 
 The steps of `make signoff` were run as separate makes, not as one
-`make signoff`, so that the layout could start before the last bench and
-document commits, which change no stage's inputs (run rtl_repair). The
-repair was laid out by a new run, not by an ECO, so no ECO script or patch
-belongs to it.
+`make signoff` (run pready_repair). Each repair was laid out by a new run, not by
+an ECO, so no ECO script or patch belongs to either. The commits after
+de6201f change documents, run records, pictures and one printed line of the
+bench, which no stage reads. The top's ECO means to keep its branch nets
+out of timing repair but looks them up by a name that the tool changes, so
+they are not protected (run pready_repair, section Weakness found); in this
+run they kept their pins.
 
 Nothing stands on the pending list. What stays open is listed in the
-integration notes (sections Misses and Not checked): the gap-to-gap hops lie
-near the slew limit (worst 310.3 ps in run rtl_repair); the partition's
-views read up to 36.3 ps optimistic in setup at SS, 62.4 ps at FF and
-16.0 ps in hold at FF against flat timing (run flat_reference; `make
-view-vs-flat` was not run since), and the decoder's own Liberty views up to
-30.0 ps in hold on the payload outputs at SS (run rtl_repair), so the next
-level should time flat.
+integration notes (sections Misses and Not checked): the gap-to-gap hops
+lie near the slew limit (worst 315.4 ps in run pready_repair, on a clock
+trunk hop); the partition's views read up to 36.3 ps optimistic in setup at
+SS, 62.4 ps at FF and 16.0 ps in hold at FF against flat timing (run
+flat_reference; `make view-vs-flat` was not run since), and the decoder's
+own Liberty views up to 30.9 ps in hold on the payload outputs at SS (run
+pready_repair), so the next level should time flat.
 
 **Release 1.0 is commit fcc8edb** (run clean_release_2, one `make signoff`
 from a clean checkout, 4 h 51 min, SIGNOFF PASS with `--release` at both
@@ -80,22 +86,31 @@ views:
 - Flat timing also fails on a negative slack in its whole-design and
   per-clock rows. Release 1.0's flat timing was judged on the port groups:
   its whole design read +10.7 ps of setup at SS and +3.5 ps of hold at FF
-  in `func`, and its `shift` rows were not recorded. In run rtl_repair the
-  whole design read +10.9 and +3.5 ps in `func` and +403.0 and +3.5 ps in
+  in `func`, and its `shift` rows were not recorded. In run pready_repair the
+  whole design read +10.9 and +3.3 ps in `func` and +396.9 and +3.3 ps in
   `shift`.
 
 ## RTL freeze
 
 The RTL was frozen at 9a96f45. Any later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The one change
-since is 1a0a387, in the top's APB register file and crossings, for three
-faults that the bench runs `commit_presetn`, `status_presetn` and
-`ready_enable` show at the ports (Tenino-LDPC verification, section Runs):
-a `presetn` during a commit broadcast left the entry and the exit framing
-with different lengths, the status copies read after `presetn` could be
-about 800 ns old, and `STATUS.READY` could read 1 right after `ENABLE` was
-cleared and set again. The processor's RTL has not changed since the
-freeze. Synthesis settings are not RTL: the top moved to ABC's own
+report, a review or a failing test, named in its commit. Two changes
+followed, both in the top's APB register file and crossings, for faults
+that bench runs show at the ports (Tenino-LDPC verification, section
+Runs):
+
+- 1a0a387 (runs `commit_presetn`, `status_presetn` and `ready_enable`): a
+  `presetn` during a commit broadcast left the entry and the exit framing
+  with different lengths, the status copies read after `presetn` could be
+  about 800 ns old, and `STATUS.READY` could read 1 right after `ENABLE`
+  was cleared and set again.
+- 92234fd (runs `presetn_busy` and `presetn_core_reset`): the first change
+  held `apb_pready` at 0 after a `presetn` that fell during a commit until
+  the commit was broadcast, up to a whole frame with the source running,
+  and for two cycles when `rst_n` fell just after a `presetn` release. The
+  port now has no wait states, and the configuration registers read their
+  reset values while a pending commit completes.
+
+The processor's RTL has not changed since the freeze. Synthesis settings are not RTL: the top moved to ABC's own
 script after the freeze, with the same RTL, because the size check failed
 (bd3923c).
 
@@ -115,28 +130,29 @@ logic's column (run top_backend, commit d10eaca).
 
 ## Targets and results
 
-Every figure below is from run rtl_repair at commit 47e073f (sign-off with
-`--release`, and the project's scripts on the same build), unless the row
-names another run.
+Every figure below is from run pready_repair at commit de6201f (sign-off
+with `--release`, and the project's scripts on the same build), unless the
+row names another run. The processor's figures are those of its routed
+database of run rtl_repair, judged again in this run.
 
 | target (the specification's) | measured |
 |---|---|
-| core clock 889 ps at SS | processor +10.9 ps, top +50.4 ps in `func` (sign-off); flat timing in `func` +10.9 ps over the whole design, every group of every instance met in both modes |
-| hold at FF, 8 ps uncertainty | processor +6.1 ps, top +10.0 ps (sign-off); flat timing +3.5 ps over the whole design (inside a partition), +32.5 ps on the payload outputs, +8.8 ps worst on the partition pins (`u_proc7`'s `hout_*` at SS) |
+| core clock 889 ps at SS | processor +10.9 ps, top +51.5 ps in `func` (sign-off); flat timing in `func` +10.9 ps over the whole design, every group of every instance met in both modes |
+| hold at FF, 8 ps uncertainty | processor +6.1 ps, top +10.4 ps (sign-off); flat timing +3.3 ps over the whole design (inside a partition), +40.4 ps on the payload outputs, +10.1 ps worst on the partition pins (`u_proc7`'s `hout_*` at SS) |
 | payload 9 Gb/s | 8.9989 Gb/s (sign-off goal, at least 8.99); 8 bits a cycle in the bench |
 | lanes 8 to 16, 0.56 Gb/s each | 16 lanes, 0.56243 Gb/s each |
 | partition utilization 50% at RTL freeze | 49.95% placed (also run backend_proc_frozen, 66f33d9), 53.8% routed |
 | top channels at most 12 um | spine 11.88 um, column gaps 10.8 um |
-| SLVT at most 35% of cells | processor 0.36%, top 0.52% routed |
-| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +96.7, +327.5 and +4,705.2 ps |
-| static IR drop 3% per rail (0.6% in the partition) | processor 0.393% (VDD) and 0.343% (VSS), top 1.101% and 1.673% against its 2.4%; 2.02% in sum (VSS) |
+| SLVT at most 35% of cells | processor 0.36%, top 0.48% routed |
+| LLR 400 ps, payload 355 ps, APB 4.5 ns | constrained; flat setup slack +103.3, +319.9 and +4,761.0 ps |
+| static IR drop 3% per rail (0.6% in the partition) | processor 0.393% (VDD) and 0.343% (VSS), top 1.092% and 1.880% against its 2.4%; 2.22% in sum (VSS) |
 | 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets; run clean_release_2); 36.47 mW a processor, 308.0 mW the top |
 | DRC and LVS | processor and top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
-| max slew 320 ps | processor 304.6 ps, top 310.3 ps (`clk_trunk_gap1/A`, the far end of a clock trunk hop) |
-| cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,146 after synthesis; 50,445 and 27,431 without buffers and ties (size check passes at both levels) |
+| max slew 320 ps | processor 304.6 ps, top 315.4 ps (`clk_top_return_gap0/A`, the far end of a clock trunk hop) |
+| cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,301 after synthesis; 50,445 and 27,598 without buffers and ties (size check passes at both levels) |
 | coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
 | mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 100% (control 100%). Release 1.0's draw left one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as Tenino-LDPC verification argues (section Syndrome word argument); this run's draw did not take it |
-| scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,632 flops; each shifts its pattern through on the final netlist |
+| scan chains flush | processor 8 chains, 8,741 flops; top 9 chains, 79,631 flops; each shifts its pattern through on the final netlist |
 
 The cell counts are about twice the plan's estimates. The reasons are given
 by unit in the processor and top design notes.
@@ -154,7 +170,9 @@ four-state simulation, `signoff run` with lock, design, bench, coverage and
 mutants, synthesis, floorplan and placement of `ldpc_processor` with the
 flow's self-test and the floorplan check, the flat timing self-test on a
 two-level design written by hand, and `signoff run --early` on both
-levels. A run from a clean checkout took 9.5 minutes on this 15-core machine.
+levels. A run from a clean checkout with an empty home folder took 10.8 minutes
+on this 15-core machine (commit 9cfd156, beside the hand-off views of run
+pready_repair).
 
 `make signoff` rebuilds both levels to GDS and runs `signoff run --release` on each
 (the processor's beside the top's back end, the top's beside scan shift,
@@ -166,10 +184,13 @@ the processor took 1 h 24 min to GDS, the top 2 h 24 min more (its detailed
 route 62 min on 6 threads, peak 35.6 GB; its ECO 56 min in three rounds on
 12 threads, peak 26.0 GB), the top's sign-off run 50 min and flat timing
 and the clock check 13 min: 4 h 51 min in all. In run rtl_repair the
-processor took 1 h 37 min to GDS and the top 2 h 12 min (detailed route
-56 min, peak 25.7 GB), and the top's sign-off run 44 min. Sampled every
-30 s from the top's detailed route on, memory in use peaked at 44.8 GB and
-no swap was used. The thread counts are
+processor took 1 h 37 min to GDS. In run pready_repair the top took 2 h
+48 min from synthesis to GDS (detailed route 65 min, peak 32.0 GB; ECO
+75 min) and its sign-off run 53 min. Sampled every 30 s, memory in use
+reached 47.6 GB, with 3.5 GB of swap, while the three flat timing sessions
+(10.8 GB each) ran beside the decoder's Liberty views and the top's
+sign-off run, so the views were stopped and written again afterwards. The
+thread counts are
 pinned in the Makefile (`THREADS`, `TOP_ROUTE_THREADS`,
 `TOP_ECO_ROUTE_THREADS`). `make view-vs-flat` and `make ir-map` add the
 views' error per port group and the IR pictures.
