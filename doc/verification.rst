@@ -467,8 +467,8 @@ The eleven runs take 5.1 s together on this machine. The runs
 ``commit_presetn``, ``status_presetn``, ``ready_enable``, ``presetn_busy``
 and ``presetn_core_reset`` came later, each for a fault of the top RTL, and
 each fails on the RTL before its repair (run records rtl_repair and
-pready_repair). On the present RTL all sixteen runs pass, in 15.2 s
-together (``presetn_busy`` 1.95 s, ``presetn_core_reset`` 0.75 s). In run
+pready_repair). On the present RTL all sixteen runs pass, in 12.2 s
+together (``presetn_busy`` 1.36 s, ``presetn_core_reset`` 0.66 s). In run
 pready_repair the sign-off tool's bench check passes all 16 of its items
 and confirms both clock periods. It reads these figures
 from the ``workload`` run:

@@ -45,7 +45,8 @@ repair (49c5d71), ``make bench-rtl`` with the new bench:
 In ``presetn_core_reset`` the points at 0.3, 1.5, 2.8 and 4.2 ns completed
 at edge 5 and the point at 5.5 ns at edge 6. The point at 9.0 ns, after
 the first ``pclk`` edge, passed before the repair as well. The other
-thirteen runs passed. On 92234fd all sixteen pass in 15.2 s. In
+thirteen runs passed. On 92234fd, with the bench of 9cfd156, all sixteen
+pass in 12.2 s. In
 ``presetn_busy`` both reads through the reset complete at the third edge,
 every configuration register reads its reset value while ``clear_owed``
 is 1 (seen once by probing the register in a throwaway copy of the bench,
@@ -110,7 +111,7 @@ figure                   before 1   before 2   before 3   after
 setup WNS SS (ps)        -17.1      42.7       45.3       51.5
 hold WNS FF (ps)         9.4        10.5       10.5       10.5
 hold WNS SS (ps)         10.3       10.7       10.9       10.9
-slew violators           13         0          0          0
+slew violators           13         1          0          0
 capacitance violators    0          0          0          0
 instances                46,878     46,930     46,932     46,933
 router markers           0          0          0          0
