@@ -68,7 +68,7 @@
       "+test=shifts",
       "+test=adversarial",
       "+test=commit",
-      "+test=reset",
+      "+test=reset,reset_payload",
       "+test=presetn",
       "+test=disable",
       "+test=gaps",

@@ -8,7 +8,7 @@ Tenino-LDPC specification and the Tenino-LDPC interface specification. We wrote
 it from those two documents alone. It runs under Verilator (``--binary
 --timing``) once per ``+test`` argument, and the sign-off tool runs it the same
 way. A short Icarus bench in ``tests/fourstate`` adds a four-state check of
-the control outputs after reset.
+the control outputs in and after reset.
 
 Testbench
 ---------
@@ -84,9 +84,10 @@ Runs
 
 ``+test`` takes one test or several separated by commas, which then run
 one after the other in one simulation. The sign-off tool takes at most
-twelve runs, so ``design.json`` runs ``commit_presetn``, ``status_presetn``,
-``ready_enable``, ``presetn_busy`` and ``presetn_core_reset`` together as
-its twelfth,
+twelve runs, so ``design.json`` runs ``reset_payload`` after ``reset`` in
+its fifth run (``+test=reset,reset_payload``), and ``commit_presetn``,
+``status_presetn``, ``ready_enable``, ``presetn_busy`` and
+``presetn_core_reset`` together as its twelfth,
 ``+test=commit_presetn,status_presetn,ready_enable,presetn_busy,presetn_core_reset``,
 while ``make bench-rtl`` runs them one by one.
 
@@ -150,6 +151,17 @@ that the run covers.
        frame 1 must produce no payload.
      - resets (``rst_n`` alone), conflicts
      - R6, R7, S2
+   * - ``reset_payload``
+     - Frames 0 and 1 of the ``reset`` case are streamed, and ``rst_n``
+       alone falls after the eighth payload word, at the falling edge of
+       ``clk`` where ``pay_valid`` is 1, and in a second pass one cycle
+       later, so that the core's reset reaches the payload register in both
+       phases of the word rhythm. ``pay_valid`` must be 0 in the 16th to
+       47th cycles of each reset. The words before the reset are recorded
+       only. After the automatic commit and ``ENABLE``, frame 2 is streamed
+       and compared.
+     - payload stream, resets (``rst_n`` alone)
+     - none
    * - ``presetn``
      - ``presetn`` alone is pulsed after 32 beats of unit 6 of frame 0, with
        a read of ``CTRL`` waiting through the reset. ``apb_pready`` must stay
@@ -357,8 +369,10 @@ now refuses, so the run keeps the length of 64. That changes nothing that the
 run checks, because no frame reaches the exit in 840 ns. It fails if
 ``pay_valid``, ``pay_sof``, ``pay_data``, ``apb_pready`` or ``apb_pslverr`` is
 X or Z at any sample from the fourth ``pclk`` edge after reset, or
-``apb_prdata`` is in the access phase of a read. It also fails if an assertion
-message appears after the reset release.
+``apb_prdata`` is in the access phase of a read. It also fails unless
+``pay_valid``, ``pay_sof`` and ``pay_data`` read 0 at every falling edge of
+``clk`` from the 16th cycle of the reset to its release, and if an
+assertion message appears after the reset release.
 
 Icarus 13 cannot elaborate the processor RTL, so the target takes the
 processor from a Yosys (``read_slang``) conversion of the processor's RTL
@@ -377,7 +391,10 @@ To show that the check fails, we removed the reset of ``out_active`` (which
 drives ``pay_valid``) in a copy of ``ldpc_payload.sv`` under ``build/tb``.
 We then ran ``make fourstate FOURSTATE_TOP="..."`` with that copy in place of
 the original. The run reported ``FOURSTATE FAIL ... pay_valid unknown`` from
-144 ns on, and make exited with an error.
+144 ns on, and make exited with an error. The check in reset was shown to
+fail the same way, on a copy of the sources with the reset of ``pay_valid``
+itself removed (``ldpc_payload.sv`` line 96): ``pay_valid`` read X at 97
+samples in reset, the first at 20.5 ns, and make exited with an error.
 
 Results
 -------
@@ -467,8 +484,10 @@ The eleven runs take 5.1 s together on this machine. The runs
 ``commit_presetn``, ``status_presetn``, ``ready_enable``, ``presetn_busy``
 and ``presetn_core_reset`` came later, each for a fault of the top RTL, and
 each fails on the RTL before its repair (run records rtl_repair and
-pready_repair). On the present RTL all sixteen runs pass, in 12.2 s
-together (``presetn_busy`` 1.36 s, ``presetn_core_reset`` 0.66 s). In run
+pready_repair). ``reset_payload`` came later still, for a lost reset of
+``pay_valid`` that no run showed (section Mutants). On the present RTL all
+seventeen runs pass, in 21.1 s together on a machine busy with a layout
+run (``reset_payload`` 0.77 s). In run
 pready_repair the sign-off tool's bench check passes all 16 of its items
 and confirms both clock periods. It reads these figures
 from the ``workload`` run:
@@ -594,6 +613,19 @@ the first column are those of the draw, which the new tests did not move.
        run, reaches it.
      - signoff_top_third: caught by ``noisy``; mut_top: caught by
        ``settings``
+   * - ``ldpc_payload.sv`` line 96: the reset of ``pay_valid`` removed
+       (not a mutant of the draw)
+     - ``pay_valid`` then keeps its last value through a core reset. The
+       monitor requires 0 from the 16th cycle of reset, but no run reset
+       the core while payload words were leaving, so the value kept was
+       always 0. Verilator starts it at 0, so the power-up reset showed
+       nothing either.
+     - ``reset_payload`` resets the core in both phases of the word rhythm
+       while words leave. The four-state run requires ``pay_*`` to read 0
+       in the power-up reset.
+     - Sources copied with the line removed: ``reset_payload`` fails
+       (``pay_valid is high during core reset``) and the other sixteen runs
+       pass; the four-state run fails. Both pass on the present RTL.
 
 .. list-table::
    :header-rows: 1

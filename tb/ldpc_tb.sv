@@ -1702,11 +1702,78 @@ module ldpc_tb;
     check_defaults(" after both resets");
   endtask
 
+  // reset_payload: rst_n falls while payload words leave, once in a cycle with
+  // pay_valid high and once in the cycle after, so that the core's reset
+  // reaches the payload register in both phases of the word rhythm. The
+  // monitor requires pay_valid low from the 16th cycle of reset on.
+  task automatic run_reset_payload();
+    logic [31:0] status;
+    load_case("reset");
+    if (frame_count != 3) fail("reset case needs three frames");
+    reset_both();
+    setup_case(0);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      logic stop = 0;
+      logic cut = 0;
+      int next = frame_beat_base[0];
+      int last = frame_beat_base[1] + frame_beats[1];
+      int valid_cycles = 0;
+      start_capture();
+      fork
+        begin
+          while (!stop && next < last) begin
+            beat(llr_memory[next][95:0]);
+            next++;
+            if (next == frame_beat_base[1]) idle(MIN_PAUSE);
+          end
+          idle(1);
+        end
+        begin
+          wait (capture_words >= 8 || next >= last);
+          if (capture_words < 8) begin
+            fail($sformatf("phase %0d: %0d payload words before the stream ended, 8 needed", phase,
+                           capture_words));
+          end else begin
+            @(negedge clk iff pay_valid === 1'b1);
+            if (phase == 1) @(negedge clk);
+            rst_n = 0;
+            cut = 1;
+            stop = 1;
+          end
+        end
+      join
+      if (cut) begin
+        core_frames = 0;
+        control_value = 0;
+        repeat (16) @(negedge clk);
+        repeat (32) begin
+          @(negedge clk);
+          if (pay_valid === 1'b1) valid_cycles++;
+        end
+        if (valid_cycles > 0)
+          fail($sformatf("phase %0d: pay_valid high in %0d of 32 cycles of core reset", phase, valid_cycles));
+        @(negedge clk);
+        rst_n = 1;
+        wait_status(CORE_RESET | BUSY, 0, 3000.0, "automatic commit after core reset");
+      end
+      capture = 0;
+      restart_monitors();
+      enable();
+    end
+
+    expect_frame(2);
+    stream_frame(2);
+    finish_stream();
+    check_quiet_status(0);
+  endtask
+
   task automatic run_test(string test);
     case (test)
       "workload", "shifts", "adversarial", "noisy", "settings": run_stream_case(test);
       "commit":   run_commit();
       "reset":    run_reset();
+      "reset_payload": run_reset_payload();
       "presetn":  run_cut(1);
       "disable":  run_cut(0);
       "gaps":     run_gaps();

@@ -1,8 +1,9 @@
 # TESTBENCH
 TB_BUILD := $(BUILD)/tb
-# design.json runs the last five as one run, +test=commit_presetn,status_presetn,ready_enable,presetn_busy,presetn_core_reset,
+# design.json runs reset_payload after reset in one run, and the last five as one run,
+# +test=commit_presetn,status_presetn,ready_enable,presetn_busy,presetn_core_reset,
 # since the sign-off tool takes at most twelve runs
-TB_TESTS := workload shifts adversarial commit reset presetn disable gaps noisy settings apb commit_presetn status_presetn ready_enable presetn_busy presetn_core_reset
+TB_TESTS := workload shifts adversarial commit reset reset_payload presetn disable gaps noisy settings apb commit_presetn status_presetn ready_enable presetn_busy presetn_core_reset
 TB_PERIOD_NS := 0.889
 TB_DESIGN := design.json
 

@@ -1,4 +1,4 @@
-// Four-state check that no control output of ldpc_decoder is unknown after reset.
+// Four-state check that ldpc_decoder's control outputs are known in and after reset.
 `timescale 1ns / 1ps
 module fourstate_tb;
 
@@ -73,6 +73,24 @@ module fourstate_tb;
     if ($isunknown(pay_data)) report("pay_data");
   end
 
+  // The core is in reset within 5 cycles of rst_n falling, and the payload
+  // outputs must then read 0 rather than unknown. Sampling starts at the 16th
+  // cycle, as in the testbench.
+  integer reset_cycles = 0;
+  integer reset_samples = 0;
+  integer reset_errors = 0;
+
+  always @(negedge clk) begin
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (reset_cycles >= 16) reset_samples = reset_samples + 1;
+    if (reset_cycles >= 16 && {pay_valid, pay_sof, pay_data} !== 18'b0) begin
+      reset_errors = reset_errors + 1;
+      if (reset_errors <= 10)
+        $display("FOURSTATE FAIL at %0.3f ns: pay_valid %b pay_sof %b pay_data %h in core reset", $realtime,
+                 pay_valid, pay_sof, pay_data);
+    end
+  end
+
   always @(negedge pclk) if (checking) begin
     if ($isunknown(apb_pready)) report("apb_pready");
     if ($isunknown(apb_pslverr)) report("apb_pslverr");
@@ -132,8 +150,9 @@ module fourstate_tb;
     apb(0, 12'h004, 0, value);
     repeat (300) @(negedge clk);
 
-    if (errors == 0) $display("FOURSTATE PASS");
-    else $display("FOURSTATE FAIL %0d unknown samples", errors);
+    if (reset_samples == 0) $display("FOURSTATE FAIL no payload sample in core reset");
+    else if (errors == 0 && reset_errors == 0) $display("FOURSTATE PASS");
+    else $display("FOURSTATE FAIL %0d unknown samples, %0d payload samples in reset not 0", errors, reset_errors);
     $finish;
   end
 
