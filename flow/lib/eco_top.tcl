@@ -351,7 +351,11 @@ dict for {name pins} $pins_after {
 }
 set added [expr {[dict size $states_after] - [dict size $states_before]}]
 puts "ECO: $added cells added, [dict size $changed] nets touched"
-timed global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_$round.rpt
+
+# The incremental route may leave overflow where a round adds many hold
+# buffers (108 in round 1 of run clean_head_2, which stopped here with
+# GRT-0116). The detailed route settles it, and its markers are counted below.
+timed global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_eco_$round.rpt
 
 # SPINE LAYERS
 # FastRoute put new 200 um hops on M2 along the spine, where the routed
