@@ -560,7 +560,22 @@ Misses
 ------
 
 The release's databases (run clean_release_2) miss no target, and the
-pending list is empty. Two margins deserve the integrator's attention:
+pending list is empty. A rebuild from a clean checkout does not repeat
+them yet:
+
+- Two builds of 1a36551 outside this project, each one ``make signoff``
+  from a clean checkout, missed the top's slew limit at ``wire4361/A``:
+  368.5 ps at SS, 356.4 ps at TT and 351.5 ps at FF, against 320 ps. The
+  pin is the input of a repeater in column gap 1 on ``cfg_out[9]`` of
+  station 1. Its net is 6.2 um long and read 12.6 ps at the route in run
+  clean_head_2, so the ECO of those builds changed it. The cause is not
+  known.
+- The same build here (run clean_head_2) routed the top differently (hold
+  -18.9 ps at SS before the ECO, against +10.3 ps in run pready_repair)
+  and stopped in the first ECO round on an incremental global route with
+  congestion (GRT-0116).
+
+Two margins deserve the integrator's attention:
 
 - The gap-to-gap hops are 200 um nets with no row to buffer in, and their
   far ends lie near the 320 ps slew limit. The worst in run clean_release_2

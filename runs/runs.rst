@@ -479,6 +479,17 @@ fixes.
      - 0
      - 0 router markers; 0 DRC faults; worst slew 315.4 ps
      - 897.0 x 216.5 um
+   * - clean_head_2, ``make signoff`` from a clean checkout
+     - 1a36551
+     - ldpc_decoder
+     - detailed route; ECO round 1 stopped (GRT-0116); processor SIGNOFF
+       PASS with ``--release``
+     - -22.0 (routed, ECO extraction)
+     - -47.8
+     - -18.9 (SS)
+     - 0
+     - 0 router markers
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -644,3 +655,9 @@ Records
   both gave SIGNOFF PASS with ``--release``, and flat timing passed in both
   modes (+10.9 ps setup at SS and +3.3 ps hold at FF over the whole design
   in ``func``).
+- Clean rebuild of 1a36551 (clean_head_2): two outside builds of this
+  commit failed the top's slew limit at ``wire4361/A`` (368.5 ps). Here the
+  same ``make signoff`` routed the top differently (hold -18.9 ps at SS
+  before the ECO) and stopped in the first ECO round, whose incremental
+  global route ended with congestion after 108 hold buffers. 2860462 lets
+  that route finish and leaves the overflow to the detailed route.

@@ -41,6 +41,17 @@ out of timing repair but looks them up by a name that the tool changes, so
 they are not protected (run pready_repair, section Weakness found); in this
 run they kept their pins.
 
+**`make signoff` from a clean checkout does not pass yet.** Two builds of
+1a36551 outside this project, each one `make signoff` from a clean checkout,
+failed the top's slew limit at `wire4361/A` (368.5 ps at SS, 356.4 at TT,
+351.5 at FF, against 320 ps), with everything else passing. Our own build
+of the same commit (run clean_head_2) routed the top differently and
+stopped earlier, in the first ECO round, where the incremental global route
+ended with congestion (GRT-0116). 2860462 lets that route finish and leaves
+the overflow to the detailed route. Neither miss is on the pending list,
+since the signed-off database passes, and the integration notes list them
+(section Misses).
+
 Nothing stands on the pending list. What stays open is listed in the
 integration notes (sections Misses and Not checked): the gap-to-gap hops
 lie near the slew limit (worst 315.4 ps in run pready_repair, on a clock
@@ -148,7 +159,7 @@ database of run rtl_repair, judged again in this run.
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.393% (VDD) and 0.343% (VSS), top 1.092% and 1.880% against its 2.4%; 2.22% in sum (VSS) |
 | 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets; run clean_release_2); 36.47 mW a processor, 308.0 mW the top |
 | DRC and LVS | processor and top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
-| max slew 320 ps | processor 304.6 ps, top 315.4 ps (`clk_top_return_gap0/A`, the far end of a clock trunk hop) |
+| max slew 320 ps | processor 304.6 ps, top 315.4 ps (`clk_top_return_gap0/A`, the far end of a clock trunk hop); **missed** by two outside clean builds of 1a36551, 368.5 ps at `wire4361/A` |
 | cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,301 after synthesis; 50,445 and 27,598 without buffers and ties (size check passes at both levels) |
 | coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
 | mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 100% (control 100%). Release 1.0's draw left one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as Tenino-LDPC verification argues (section Syndrome word argument); this run's draw did not take it |
