@@ -79,10 +79,30 @@ ECO again at 2860462
 --------------------
 
 ``make backend-top`` at 2860462 in the same build folder reused the top's
-stages to the detailed route and ran the ECO from round 1.
+stages to the detailed route and ran the ECO from round 1. The round made
+the same edits, and its incremental global route finished with a warning
+(GRT-0115). Its detailed route met DRT-1231 once
+(``u_entry/g_slot[4].word[41]_reg/D``) and ended with 0 markers in its
+second attempt (27 min on 12 threads, 41 min for the round). The
+extraction of round 2 reads:
+
+=======================  ==============  =============
+figure (ECO extraction)  before round 1  after round 1
+=======================  ==============  =============
+setup WNS SS (ps)        -22.0           +43.3
+hold WNS FF (ps)         +1.3            +12.2
+hold WNS SS (ps)         -18.9           +15.3
+slew violators           12              0
+instances                46,878          47,032
+router markers           0               0
+=======================  ==============  =============
+
+``wire4361/A`` read 12.8 ps after round 1. Rounds 2 and 3, the final stage
+and GDS were still running when this record was written.
 
 Not run
 -------
 
-The top's sign-off, flat timing, the clock check, scan shift, the layout
-scripts and ``make handoff`` did not run on this build.
+ECO rounds 2 and 3 had not ended, and the top's sign-off, flat timing, the
+clock check, scan shift, the layout scripts and ``make handoff`` did not
+run on this build. The mutant check was not run on the new bench run.

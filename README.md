@@ -48,7 +48,10 @@ failed the top's slew limit at `wire4361/A` (368.5 ps at SS, 356.4 at TT,
 of the same commit (run clean_head_2) routed the top differently and
 stopped earlier, in the first ECO round, where the incremental global route
 ended with congestion (GRT-0116). 2860462 lets that route finish and leaves
-the overflow to the detailed route. Neither miss is on the pending list,
+the overflow to the detailed route. On that build the first round then
+routed with 0 markers and left no slew violator at the ECO's extraction;
+the later rounds and the top's sign-off had not ended when this was
+written. Neither miss is on the pending list,
 since the signed-off database passes, and the integration notes list them
 (section Misses).
 
