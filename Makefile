@@ -60,7 +60,7 @@ early: place-proc synth-top
 # CONTINUOUS INTEGRATION
 ci-function: model proc-test top-test fourstate function
 
-ci-layout: ci-flow floorplan-check early flat-timing-selftest
+ci-layout: ci-flow floorplan-check early flat-timing-selftest eco-verdict-selftest
 
 ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout

@@ -29,7 +29,8 @@ TOP_ENV = BLOCK=ldpc_decoder OUT=$(TOP) THREADS=$(THREADS) SDC=$(TOP_SDC) PROC_V
           PROC_CHAINS=$(PROC_CHAINS)
 top_stage = openroad -exit -no_init -no_splash flow/lib/$(1)
 
-.PHONY: scan-top cts-top grt-top route-top eco-top final-top gds-top bumps-top backend-top backend-top-selftest
+.PHONY: scan-top cts-top grt-top route-top eco-top final-top gds-top bumps-top backend-top backend-top-selftest \
+        eco-verdict-selftest
 
 scan-top: $(TOP)/4_1_scan.odb
 cts-top: $(TOP)/4_cts.odb
@@ -85,46 +86,75 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 # ECO ON EXTRACTED PARASITICS
 # Three rounds, each reading the extraction of the database before it from a
 # session of its own. A round repairs, takes the wires off the nets that it
-# touched and routes again. The last extraction gives the figures after it.
+# touched and routes again. Each round writes a database of its own, so that
+# a stopped run goes on from the round that it stopped in.
 TOP_ECO_ROUNDS := 1 2 3
 top_eco_in = $(if $(filter 1,$(1)),$(TOP)/5_2_route.odb,$(TOP)/5_3_eco_$(shell expr $(1) - 1).odb)
 top_eco_drc = $(if $(filter 1,$(1)),$(TOP)/reports/route_drc.rpt,$(TOP)/reports/eco_drc_$(shell expr $(1) - 1).rpt)
-top_eco_out = $(if $(filter $(lastword $(TOP_ECO_ROUNDS)),$(1)),$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco_$(1).odb)
 
-# A round's route that stops on a pin without an access point (status 3)
-# has named that pin's net, and the round runs again, up to four attempts.
-define top_eco_round
-	$(call run_tool,env $(TOP_ENV) ECO_ODB=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
-	  ECO_REPORT=$(TOP)/reports/eco_before_$(1).txt ECO_TITLE="Routed timing before ECO round $(1) at SS and FF" \
-	  ECO_FIGURES=$(TOP)/reports/eco_figures_$(1).txt ECO_DRC=$(call top_eco_drc,$(1)) \
-	  $(call top_stage,extract_top.tcl),$(TOP)/eco_extract_$(1).log)
-	rm -f $(TOP)/eco_access_$(1).txt $(TOP)/eco_$(1).log
-	set -o pipefail; for attempt in 1 2 3 4; do \
-	  timeout $(FLOW_TIMEOUT) env $(TOP_ENV) ECO_ROUND=$(1) ECO_IN=$(call top_eco_in,$(1)) ECO_SPEF=$(TOP)/eco_$(1).spef \
-	    ECO_DRC_IN=$(call top_eco_drc,$(1)) ECO_OUT=$(call top_eco_out,$(1)) ROUTE_THREADS=$(TOP_ECO_ROUTE_THREADS) \
-	    ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) $(call top_stage,eco_top.tcl) 2>&1 | tee -a $(TOP)/eco_$(1).log > /dev/null; \
-	  status=$$?; test $$status -eq 3 -a $$attempt -lt 4 || break; \
-	done; \
-	test $$status -eq 0 || { tail -n 30 $(TOP)/eco_$(1).log; echo "FAILED: $@ (see $(TOP)/eco_$(1).log)"; exit 1; }
-	@cat $(TOP)/reports/eco_round_$(1).txt
+# The extraction before round $(1) of database $(2), whose router report is
+# $(3), under the title $(4), with the settings $(5) added.
+top_eco_extract = set -o pipefail; timeout $(FLOW_TIMEOUT) env $(TOP_ENV) ECO_ODB=$(2) ECO_SPEF=$(TOP)/eco_$(1).spef \
+  ECO_REPORT=$(TOP)/reports/eco_before_$(1).txt ECO_TITLE="$(4)" ECO_FIGURES=$(TOP)/reports/eco_figures_$(1).txt \
+  ECO_DRC=$(3) $(5) $(call top_stage,extract_top.tcl) 2>&1 | tee $(TOP)/eco_extract_$(1).log > /dev/null \
+  || { tail -n 30 $(TOP)/eco_extract_$(1).log; echo "FAILED: $@ (see $(TOP)/eco_extract_$(1).log)"; exit 1; }
 
-endef
+# Round $(1) on database $(2) with router report $(3). A round's route that
+# stops on a pin without an access point (status 3) has named that pin's
+# net, and the round runs again, up to four attempts.
+top_eco_repair = set -o pipefail; rm -f $(TOP)/eco_access_$(1).txt $(TOP)/eco_$(1).log; \
+  for attempt in 1 2 3 4; do \
+    timeout $(FLOW_TIMEOUT) env $(TOP_ENV) ECO_ROUND=$(1) ECO_IN=$(2) ECO_SPEF=$(TOP)/eco_$(1).spef \
+      ECO_DRC_IN=$(3) ECO_OUT=$(TOP)/5_3_eco_$(1).odb ROUTE_THREADS=$(TOP_ECO_ROUTE_THREADS) \
+      ROUTE_END_PASS=$(TOP_ROUTE_END_PASS) $(call top_stage,eco_top.tcl) 2>&1 | tee -a $(TOP)/eco_$(1).log > /dev/null; \
+    status=$$?; test $$status -eq 3 -a $$attempt -lt 4 || break; \
+  done; \
+  test $$status -eq 0 || { tail -n 30 $(TOP)/eco_$(1).log; echo "FAILED: $@ (see $(TOP)/eco_$(1).log)"; exit 1; }; \
+  cat $(TOP)/reports/eco_round_$(1).txt
 
 $(TOP)/5_3_eco.stamp: FORCE $(TOP)/5_2_route.odb
 	$(call stamp,$(TOP)/5_2_route.odb $(TOP_SDC) $(TOP_BACKEND_LIB) flow/lib/eco_top.tcl flow/lib/extract_top.tcl \
 	  flow/lib/eco_figures.tcl flow/lib/spine_top.tcl $(TOP_SETUP) $(TOP_VIEW_FILES), \
 	  $(TOP_SDC) $(TOP_PROC_VIEWS) $(TOP_ROUTE_END_PASS) $(TOP_ECO_ROUNDS))
 
+define top_eco_round_rule
+$(TOP)/5_3_eco_$(1).odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
+$(TOP)/5_3_eco_$(1).odb: $(if $(filter 1,$(1)),$(TOP)/5_3_eco.stamp,$(TOP)/5_3_eco_$(shell expr $(1) - 1).odb)
+	$$(call top_eco_extract,$(1),$(call top_eco_in,$(1)),$(call top_eco_drc,$(1)),Routed timing before ECO round $(1) at SS and FF)
+	$$(call top_eco_repair,$(1),$(call top_eco_in,$(1)),$(call top_eco_drc,$(1)))
+endef
+$(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round_rule,$(round))))
+
+# MORE ROUNDS WHERE THE LAST ONE LEFT A MISS
+# A round's hold buffers and legalization come after its own slew repair, and
+# its route after both, so no check of the round reads what they did. The
+# extraction after the last round is therefore judged (eco_verdict.py): a
+# slew or capacitance violator, a negative slack or a router marker brings
+# one more round, up to the rounds listed here. The last extraction gives the
+# figures after the ECO, and what it still shows is left to sign-off.
+TOP_ECO_MORE_ROUNDS := 4 5
+TOP_ECO_LAST := $(TOP)/5_3_eco_$(lastword $(TOP_ECO_ROUNDS)).odb
+
+$(TOP)/5_3_eco_more.stamp: FORCE $(TOP_ECO_LAST)
+	$(call stamp,$(TOP_ECO_LAST) flow/lib/eco_verdict.py,$(TOP_ECO_MORE_ROUNDS))
+
 $(TOP)/5_3_eco.odb: private FLOW_TIMEOUT = $(ROUTE_TIMEOUT)
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
-	$(foreach round,$(TOP_ECO_ROUNDS),$(call top_eco_round,$(round)))
-	$(call run_tool,env $(TOP_ENV) ECO_ODB=$@ ECO_SPEF=$(TOP)/eco_after.spef \
-	  ECO_REPORT=$(TOP)/reports/eco_after.txt ECO_TITLE="Routed timing after the ECO at SS and FF" \
-	  ECO_FIGURES=$(TOP)/reports/eco_figures_after.txt \
-	  ECO_DRC=$(TOP)/reports/eco_drc_$(lastword $(TOP_ECO_ROUNDS)).rpt \
-	  ECO_SUMMARY=$(TOP)/reports/eco_summary.txt ECO_ROUNDS="$(TOP_ECO_ROUNDS)" \
-	  $(call top_stage,extract_top.tcl),$(TOP)/eco_extract_after.log)
-	cp $(TOP)/reports/eco_drc_$(lastword $(TOP_ECO_ROUNDS)).rpt $(TOP)/reports/eco_drc.rpt
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_more.stamp
+	set -o pipefail; last=$(lastword $(TOP_ECO_ROUNDS)); rounds="$(TOP_ECO_ROUNDS)"; \
+	for round in $(TOP_ECO_MORE_ROUNDS) $(shell expr $(lastword $(TOP_ECO_MORE_ROUNDS)) + 1); do \
+	  $(call top_eco_extract,$$round,$(TOP)/5_3_eco_$$last.odb,$(TOP)/reports/eco_drc_$$last.rpt,$(strip \
+	    Routed timing after ECO round $$last at SS and FF),ECO_SUMMARY=$(TOP)/reports/eco_summary.txt ECO_ROUNDS="$$rounds"); \
+	  $(PYTHON) flow/lib/eco_verdict.py $(TOP)/reports/eco_figures_$$round.txt; verdict=$$?; \
+	  test $$verdict -le 1 || { echo "FAILED: $@ (no verdict on $(TOP)/reports/eco_figures_$$round.txt)"; exit 1; }; \
+	  test $$verdict -eq 1 -a $$round -le $(lastword $(TOP_ECO_MORE_ROUNDS)) || break; \
+	  $(call top_eco_repair,$$round,$(TOP)/5_3_eco_$$last.odb,$(TOP)/reports/eco_drc_$$last.rpt); \
+	  last=$$round; rounds="$$rounds $$round"; \
+	done; \
+	test $$verdict -eq 0 || echo "ECO: round $$last leaves a miss to sign-off"; \
+	cp $(TOP)/reports/eco_before_$$round.txt $(TOP)/reports/eco_after.txt; \
+	cp $(TOP)/reports/eco_figures_$$round.txt $(TOP)/reports/eco_figures_after.txt; \
+	cp $(TOP)/reports/eco_drc_$$last.rpt $(TOP)/reports/eco_drc.rpt; \
+	cp $(TOP)/5_3_eco_$$last.odb $@
 	@cat $(TOP)/reports/eco_summary.txt
 
 # FILL, FINAL DATABASE AND REPORTS
@@ -185,3 +215,27 @@ backend-top-selftest: $(TOP)/5_1_grt.odb $(TOP)/6_final.odb
 	  -rd out=$(TOP)/selftest/wrong_block.gds > $(TOP)/selftest/gds.log 2>&1; then \
 	  echo "SELFTEST gds: merged a stream without the partition"; exit 1; fi
 	@echo "SELFTEST gds: fails as expected: $$(grep -m1 -o 'gds: [^\"]*' $(TOP)/selftest/gds.log)"
+
+# The ECO's verdict must pass clean figures, call for another round on a slew
+# violator, a hold miss or a router marker, and stop on a figures file that it
+# cannot read: each case ends with its status and the line that it printed.
+ECO_VERDICT_CASES := tests/cases/eco_verdict
+
+eco-verdict-selftest:
+	@failed=0; count=0; \
+	while read -r name file wanted expected; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  text=$$($(PYTHON) flow/lib/eco_verdict.py $(ECO_VERDICT_CASES)/$$file 2>&1); status=$$?; \
+	  line=$$(printf '%s\n' "$$text" | grep -E -m 1 -- "$$expected"); \
+	  if [ "$$status" != "$$wanted" ]; then \
+	    echo "SELFTEST eco verdict $$name: FAILED, status $$status instead of $$wanted: $$text"; failed=$$((failed + 1)); \
+	  elif [ -z "$$line" ]; then \
+	    echo "SELFTEST eco verdict $$name: FAILED, no line matches '$$expected': $$text"; failed=$$((failed + 1)); \
+	  else \
+	    echo "SELFTEST eco verdict $$name: status $$status as expected: $$line"; \
+	  fi; \
+	done < $(ECO_VERDICT_CASES)/cases.txt; \
+	if [ $$count -eq 0 ]; then echo "SELFTEST eco verdict: no case found"; exit 1; fi; \
+	if [ $$failed -gt 0 ]; then echo "SELFTEST eco verdict: $$failed of $$count cases FAILED"; exit 1; fi; \
+	echo "SELFTEST eco verdict: all $$count cases ended as expected"
