@@ -824,9 +824,12 @@ run 50 min and the flat timing and clock check 13 min.
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed top is repaired on its own extraction in three rounds, since
-slew, setup and hold read differently there than on the global routes that
-the earlier repairs saw. Each round is two sessions:
+The routed top is repaired on its own extraction in three rounds, and in up
+to two more where the third leaves a miss, since slew, setup and hold read
+differently there than on the global routes that the earlier repairs saw.
+Each round is two sessions and writes a database of its own,
+``5_3_eco_N.odb``, so that a stopped run goes on from the round that it
+stopped in:
 
 #. ``extract_top.tcl`` reads the round's input database, extracts it, writes
    the SPEF, and reports the figures before the round. It never writes the
@@ -843,8 +846,24 @@ the earlier repairs saw. Each round is two sessions:
 Placement estimates are switched on before the SPEF is read, so that a net
 that the repair creates or changes is estimated from placement while every
 other net keeps its extraction. Without them the resizer falls back to
-wire-load models (EST-0027). A last extraction session gives the figures
-after the ECO, and ``reports/eco_summary.txt`` puts the rounds side by side.
+wire-load models (EST-0027).
+
+A round's hold buffers, its legalization and its route come after its own
+slew repair, so no check of that round reads what they did; the next
+round's extraction does. The extraction after the third round is therefore
+judged by ``flow/lib/eco_verdict.py``: a slew or capacitance violator, a
+negative setup or hold slack (SS setup, FF and SS hold) or a router marker
+brings a fourth round, and the same judgement after it a fifth
+(``TOP_ECO_MORE_ROUNDS``). The last extraction gives the figures after the
+ECO (``reports/eco_after.txt``), ``5_3_eco.odb`` is a copy of the last
+round's database, and ``reports/eco_summary.txt`` puts the rounds side by
+side. A miss that the last extraction still shows is printed and left to
+sign-off. The verdict's figures are the ECO's own extraction and the
+library's 320 ps limit, not sign-off's extraction. ``make
+eco-verdict-selftest`` (part of ``make ci``) runs the verdict on the cases
+in ``tests/cases/eco_verdict``: clean figures pass, a slew violator, a hold
+miss and a marker each ask for a round, and an empty, short, non-numeric or
+missing file or a slack that is not a number stops it with status 2.
 
 The repair, between ``global_route -start_incremental`` and
 ``-end_incremental``, has these steps:

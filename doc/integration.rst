@@ -560,8 +560,8 @@ Misses
 ------
 
 The release's databases (run clean_release_2) miss no target, and the
-pending list is empty. A rebuild from a clean checkout does not repeat
-them yet:
+pending list is empty. A rebuild from a clean checkout has not repeated
+them everywhere:
 
 - Two builds of 1a36551 outside this project, each one ``make signoff``
   from a clean checkout, missed the top's slew limit at ``wire4361/A``:
@@ -569,11 +569,22 @@ them yet:
   pin is the input of a repeater in column gap 1 on ``cfg_out[9]`` of
   station 1. Its net is 6.2 um long and read 12.6 ps at the route in run
   clean_head_2, so the ECO of those builds changed it. The cause is not
-  known.
+  known, and the miss was not reproduced here.
 - The same build here (run clean_head_2) routed the top differently (hold
-  -18.9 ps at SS before the ECO, against +10.3 ps in run pready_repair)
-  and stopped in the first ECO round on an incremental global route with
-  congestion (GRT-0116).
+  -18.9 ps at SS before the ECO, against +10.3 ps in run pready_repair),
+  so the routed top is not repeatable from one machine to the next. It
+  stopped in the first ECO round on an incremental global route with
+  congestion (GRT-0116), which 2860462 lets finish.
+- Since 24ff2a6 the ECO judges the extraction after its third round and
+  runs up to two more rounds while a slew or capacitance violator, a
+  negative slack or a router marker remains, because a round's hold
+  buffers, legalization and route come after its own slew repair (run
+  eco_verdict: round 2 left a hop at 324.7 ps, which round 3 mended).
+  ``make signoff`` at 24ff2a6 on the build of run clean_head_2 passed at
+  both levels with ``--release`` (run eco_verdict). A miss that the last
+  round leaves is printed and goes to sign-off, and the verdict reads the
+  ECO's own extraction, which in that run agreed with sign-off's worst
+  slew (314.2 ps).
 
 Two margins deserve the integrator's attention:
 

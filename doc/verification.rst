@@ -656,13 +656,25 @@ the first column are those of the draw, which the new tests did not move.
      - 29 of 30
      - 20 of 20
      - 31
+   * - mut_top_2
+     - top
+     - 30 of 30
+     - 20 of 20
+     - none
 
 In mut_top three mutants were proved equivalent and replaced, as in the
 earlier top runs. A check stops at the first run that fails and tries the
 runs in its own order, so the run named for a caught mutant need not be the
 only one that catches it. In mut_top, mutant 30 was caught by ``settings``
 first. The mutant part of mut_proc took 102 s and that of mut_top 608 s,
-with four jobs while other jobs ran on the machine.
+with four jobs while other jobs ran on the machine. Run mut_top_2 is the
+top's check on the present RTL with the bench run ``reset_payload``
+(``signoff run signoff/ldpc_decoder.toml --only lock,design,bench,mutants
+-j 3``): bench 16 of 16, and its draw, in which three mutants were proved
+equivalent and replaced, was caught whole, in 961 s for the mutant part
+beside a layout run. Its draw does not hold the line-96 mutant of
+``ldpc_payload.sv``, which was tried by hand (table above). The top's
+sign-off run of run eco_verdict passed its mutant check too.
 
 Syndrome word argument
 ~~~~~~~~~~~~~~~~~~~~~~

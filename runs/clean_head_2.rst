@@ -97,12 +97,12 @@ instances                46,878          47,032
 router markers           0               0
 =======================  ==============  =============
 
-``wire4361/A`` read 12.8 ps after round 1. Rounds 2 and 3, the final stage
-and GDS were still running when this record was written.
+``wire4361/A`` read 12.8 ps after round 1. The build went on at 24ff2a6
+from round 2 (run eco_verdict).
 
 Not run
 -------
 
-ECO rounds 2 and 3 had not ended, and the top's sign-off, flat timing, the
-clock check, scan shift, the layout scripts and ``make handoff`` did not
-run on this build. The mutant check was not run on the new bench run.
+ECO rounds 2 and 3, the top's sign-off, flat timing, the clock check, scan
+shift, the layout scripts and ``make handoff`` did not run at 2860462; run
+eco_verdict ran them on this build at 24ff2a6.

@@ -490,6 +490,18 @@ fixes.
      - 0
      - 0 router markers
      - 897.0 x 216.5 um
+   * - eco_verdict, ``make signoff`` on the build of clean_head_2
+     - 24ff2a6
+     - ldpc_decoder
+     - GDS; SIGNOFF PASS with ``--release`` at both levels (top 30
+       passed, record 19 of 19; processor 29 passed); flat timing, clock
+       check, scan shift and hand-off passed
+     - +51.8
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 router markers; 0 DRC faults; worst slew 314.2 ps
+     - 897.0 x 216.5 um
 
 Records
 -------
@@ -661,3 +673,8 @@ Records
   before the ECO) and stopped in the first ECO round, whose incremental
   global route ended with congestion after 108 hold buffers. 2860462 lets
   that route finish and leaves the overflow to the detailed route.
+- ECO verdict (eco_verdict): the top's ECO judges the extraction after its
+  third round and runs up to two more rounds while a miss remains. ``make
+  signoff`` at 24ff2a6, on the build of run clean_head_2 from its second
+  ECO round on, passed at both levels with ``--release``; round 2 left a
+  hop at 324.7 ps that round 3 mended, and no extra round was needed.

@@ -41,19 +41,33 @@ out of timing repair but looks them up by a name that the tool changes, so
 they are not protected (run pready_repair, section Weakness found); in this
 run they kept their pins.
 
-**`make signoff` from a clean checkout does not pass yet.** Two builds of
-1a36551 outside this project, each one `make signoff` from a clean checkout,
-failed the top's slew limit at `wire4361/A` (368.5 ps at SS, 356.4 at TT,
-351.5 at FF, against 320 ps), with everything else passing. Our own build
-of the same commit (run clean_head_2) routed the top differently and
-stopped earlier, in the first ECO round, where the incremental global route
-ended with congestion (GRT-0116). 2860462 lets that route finish and leaves
-the overflow to the detailed route. On that build the first round then
-routed with 0 markers and left no slew violator at the ECO's extraction;
-the later rounds and the top's sign-off had not ended when this was
-written. Neither miss is on the pending list,
-since the signed-off database passes, and the integration notes list them
-(section Misses).
+**`make signoff` of the present flow passes here; the outside builds' miss
+is not reproduced.** Two builds of 1a36551 outside this project, each one
+`make signoff` from a clean checkout, failed the top's slew limit at
+`wire4361/A` (368.5 ps at SS, 356.4 at TT, 351.5 at FF, against 320 ps),
+with everything else passing. Our build of that commit (run clean_head_2)
+routed the top differently and stopped in the first ECO round, where the
+incremental global route ended with congestion (GRT-0116); 2860462 lets
+that route finish. A round's hold buffers, legalization and route come
+after its own slew repair, so no check read what the last round did before
+sign-off. 24ff2a6 judges the extraction after the third round
+(`flow/lib/eco_verdict.py`): a slew or capacitance violator, a negative
+slack or a router marker brings a fourth round, and a fifth if needed.
+`make signoff` at 24ff2a6 (run eco_verdict), in the build folder of run
+clean_head_2, whose stamps kept the processor, the top to its detailed
+route and the first ECO round, ended with status 0: SIGNOFF PASS with
+`--release` at both levels (top 30 passed, setup +51.8 ps, hold +12.0 ps,
+worst slew 314.2 ps), and flat timing, the clock check, scan shift and the
+hand-off passed. In it round 2 left a hop at 324.7 ps, which round 3
+mended, and the verdict found nothing after round 3, so rounds 4 and 5 did
+not run. Whether the outside builds' miss came from their last round is
+not known, since their databases were not available, so no fix of that
+miss is shown. No CI output can show a layout's slew: `make ci` must end
+within 180 minutes, and the routed top takes about five hours. The check
+that shows it is sign-off's electrical check on the routed top, which
+`make signoff` runs; CI runs the verdict's self-test. Neither miss is on
+the pending list, since the signed-off database passes, and the
+integration notes list them (section Misses).
 
 Nothing stands on the pending list. What stays open is listed in the
 integration notes (sections Misses and Not checked): the gap-to-gap hops
@@ -162,7 +176,7 @@ database of run rtl_repair, judged again in this run.
 | static IR drop 3% per rail (0.6% in the partition) | processor 0.393% (VDD) and 0.343% (VSS), top 1.092% and 1.880% against its 2.4%; 2.22% in sum (VSS) |
 | 2 mW per SRAM macro | 16.36 mW for 8 macros (16 mW stated, 0.36 mW switching on their read-data nets; run clean_release_2); 36.47 mW a processor, 308.0 mW the top |
 | DRC and LVS | processor and top: 0 DRC faults, LVS clean (metal traced to the cells' pins, as sign-off does on ASAP7) |
-| max slew 320 ps | processor 304.6 ps, top 315.4 ps (`clk_top_return_gap0/A`, the far end of a clock trunk hop); **missed** by two outside clean builds of 1a36551, 368.5 ps at `wire4361/A` |
+| max slew 320 ps | processor 304.6 ps, top 315.4 ps (`clk_top_return_gap0/A`, the far end of a clock trunk hop); 314.2 ps at the same pin in run eco_verdict (24ff2a6); **missed** by two outside clean builds of 1a36551, 368.5 ps at `wire4361/A` (not reproduced here) |
 | cells: 1.5 times the planned 48,000 and 20,000 at most (estimates 24,000 and 10,000) | 53,432 and 30,301 after synthesis; 50,445 and 27,598 without buffers and ties (size check passes at both levels) |
 | coverage 90% of lines and branches | processor 100% and 98.9%, top 100% and 99.5% |
 | mutants caught: 85% and 70% | processor 93.3% (control 95%) by `ldpc_tb` alone, as a release counts, and 30 of 30 with `proc_tb` (run mut_proc); top 100% (control 100%). Release 1.0's draw left one survivor in `ldpc_unsat` (a syndrome-word data bit) that no functional input can reveal, as Tenino-LDPC verification argues (section Syndrome word argument); this run's draw did not take it |
@@ -183,7 +197,8 @@ It runs the reference model's own test, the unit tests of both levels, the
 four-state simulation, `signoff run` with lock, design, bench, coverage and
 mutants, synthesis, floorplan and placement of `ldpc_processor` with the
 flow's self-test and the floorplan check, the flat timing self-test on a
-two-level design written by hand, and `signoff run --early` on both
+two-level design written by hand, the self-test of the top ECO's verdict
+(`make eco-verdict-selftest`), and `signoff run --early` on both
 levels. A run from a clean checkout with an empty home folder took 10.8 minutes
 on this 15-core machine (commit 9cfd156, beside the hand-off views of run
 pready_repair).
@@ -213,6 +228,7 @@ Other targets: `make model`, `make bench`, `make bench-rtl`, `make fourstate`,
 `make place-proc`, `make place-top`, `make backend-proc`, `make backend-top`,
 `make utilization`, `make floorplan-check`, `make handoff`,
 `make handoff-selftest`, `make view-ports-selftest`, `make decoder-views-selftest`,
+`make eco-verdict-selftest`,
 `make view-vs-flat`, `make ir-map`.
 
 ## Required tools
