@@ -864,6 +864,10 @@ eco-verdict-selftest`` (part of ``make ci``) runs the verdict on the cases
 in ``tests/cases/eco_verdict``: clean figures pass, a slew violator, a hold
 miss and a marker each ask for a round, and an empty, short, non-numeric or
 missing file or a slack that is not a number stops it with status 2.
+In run eco_verdict the verdict found nothing after round 3. Run again from
+that run's round-2 database with ``TOP_ECO_ROUNDS="1 2"``, it read the one
+slew violator that round 2 had left, ran round 3 as its extra round and
+gave the same database byte for byte.
 
 The repair, between ``global_route -start_incremental`` and
 ``-end_incremental``, has these steps:

@@ -74,6 +74,20 @@ violator from the last round went to sign-off unrepaired. Whether that is
 what happened in the two outside builds of 1a36551 is not known, since
 their databases were not available.
 
+The extra round, tried
+----------------------
+
+To see the verdict bring a round on a routed top, make was run again in a
+build folder of its own with ``TOP_ECO_ROUNDS="1 2"`` and
+``TOP_ECO_MORE_ROUNDS="3 4"``, from a copy of this run's round-2 database
+(``make -o build/ldpc_decoder/5_3_eco_2.odb build/ldpc_decoder/5_3_eco.odb``
+in a clone of f25cd3f, 14:36 to 14:58). The extraction after round 2 gave
+``eco verdict: another round: slew violators 1``, the recipe ran round 3 as
+its first extra round (the same edits as above: ``net4949`` branched), and
+the extraction after it gave ``eco verdict: clean``, so round 4 did not run.
+Its ``5_3_eco.odb`` equals this run's byte for byte, and its summary holds
+the same four columns.
+
 Sign-off of the top
 -------------------
 
@@ -107,6 +121,8 @@ Not run
 The run did not begin from an empty build folder: the processor, the top's
 stages to the detailed route and the first ECO round are those of run
 clean_head_2 at 1a36551 and 2860462, kept by their stamps. Rounds 4 and 5
-did not run, so the verdict's extra rounds have not yet been seen to repair
-a routed top; only its self-test (``make eco-verdict-selftest``) shows its
-decisions. The outside builds' miss at ``wire4361/A`` was not reproduced.
+did not run in the run itself; an extra round was seen only in the trial
+above, where it ran as round 3, and a fifth round has never run. The outside
+builds' miss at ``wire4361/A`` was not reproduced, so it is not shown that
+the verdict would have caught it: it would if the ECO's extraction read
+that pin over 320 ps, as it read sign-off's worst pin here.

@@ -60,7 +60,8 @@ route and the first ECO round, ended with status 0: SIGNOFF PASS with
 worst slew 314.2 ps), and flat timing, the clock check, scan shift and the
 hand-off passed. In it round 2 left a hop at 324.7 ps, which round 3
 mended, and the verdict found nothing after round 3, so rounds 4 and 5 did
-not run. Whether the outside builds' miss came from their last round is
+not run; run again from its round-2 database with two fixed rounds, the
+verdict brought round 3 as an extra round and gave the same database. Whether the outside builds' miss came from their last round is
 not known, since their databases were not available, so no fix of that
 miss is shown. No CI output can show a layout's slew: `make ci` must end
 within 180 minutes, and the routed top takes about five hours. The check
